@@ -1,0 +1,64 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.70
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = "obs_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# drive and probe ports take this entry in func mode, so that the drive bus
+# revision can tighten them with named entries of its own
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[goal]]
+figure = "bench_sample_rate_pct"
+min = 100
+
+[[goal]]
+figure = "bench_max_update_cycles"
+max = 1500
