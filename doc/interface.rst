@@ -1,0 +1,210 @@
+Pompano-DCAL interface reference
+================================
+
+This reference gives what is seen at the ports and in the registers of
+``dcal``, with the outcome of every case in which requests meet on one
+address or resource. The data path and its arithmetic are specified in the
+block plan, under Data flow and Number formats.
+
+Ports
+-----
+
+===================  =====  =====  ============  ==================================================
+Port                 Dir    Bits   Clock         Meaning
+===================  =====  =====  ============  ==================================================
+``clk``              in     1                    main clock, 8.70 ns
+``rst_n``            in     1                    main reset, active low, asynchronous assertion
+``drv_valid``        in     1      ``clk``       ``drv_data`` and ``drv_chain`` hold a drive sample
+``drv_chain``        in     2      ``clk``       chain of the drive sample
+``drv_data``         in     64     ``clk``       main I, main Q, peaking I, peaking Q, 16 bits each from bit 0
+``obs_valid``        in     1      ``clk``       ``obs_data`` holds an observation
+``obs_data``         in     28     ``clk``       I in bits 13:0, Q in bits 27:14
+``prb_en``           out    1      ``clk``       probes are to be added
+``prb_data``         out    16     ``clk``       I sign (bit 2i) and Q sign (bit 2i+1) of branch i
+``ring_clk``         in     1                    ring clock, 40 ns
+``ring_rst_n``       in     1                    ring reset, active low, asynchronous assertion
+``ring_in_valid``    in     1      ``ring_clk``  ``ring_in_data`` holds a flit
+``ring_in_data``     in     64     ``ring_clk``  incoming flit
+``ring_out_valid``   out    1      ``ring_clk``  ``ring_out_data`` holds a flit
+``ring_out_data``    out    64     ``ring_clk``  outgoing flit
+``test_mode``        in     1                    0 in functional operation
+``scan_en``          in     1                    0 in functional operation
+``scan_in``          in     8      either        scan chain inputs
+``scan_out``         out    8      either        scan chain outputs, 0 in the RTL
+===================  =====  =====  ============  ==================================================
+
+Every input is captured, and every output driven, by a register at its pin.
+While ``rst_n`` is low, and until the initial sweep has ended, the drive and
+observation ports accept nothing, ``prb_en`` is 0 and ``prb_data`` is 0.
+While ``ring_rst_n`` is low the ring node takes no flit (an incoming flit is
+lost), and ``ring_out_valid`` is 0. Both resets must stay low for at least
+eight ``ring_clk`` periods.
+
+Drive, observation and probe
+----------------------------
+
+A drive sample is presented in a cycle with ``drv_valid`` = 1, an
+observation in a cycle with ``obs_valid`` = 1. There is no back pressure.
+The pairing of observation and drive by the ``DELAY`` register, the chips
+that go with each sample, and the capture rules are given in the block plan,
+under Data flow. The chips on ``prb_data`` in cycle ``t`` belong to the drive
+sample presented in cycle ``t``.
+
+Ring protocol
+-------------
+
+The ring is slotted and runs on ``ring_clk``. A slot holds one flit of 64
+bits, a header in bits 63:32 and data in bits 31:0, so every message is
+complete in one slot. The node forwards every flit that it does not take
+with one cycle of latency: ``ring_out`` in cycle ``t + 1`` is ``ring_in`` of
+cycle ``t``.
+
+==========  =======  =========================================================
+Bits        Field    Meaning
+==========  =======  =========================================================
+63:60       node     request: destination node; response: node that answers
+59          resp     0 request, 1 response
+58:56       op       request: 0 register read, 1 register write, 2 memory read,
+                     3 memory write; response: 0 ok, 1 retry, 2 busy, 3 error
+55:48       tag      copied from the request into its response
+47:32       address  register or memory address
+31:0        data     write data, or read data in a response; 0 otherwise
+==========  =======  =========================================================
+
+This node's number is 3. The node takes a flit that is valid, has node 3 and
+resp 0, and leaves its slot empty. It places a response (node 3, resp 1, the
+request's op replaced by the status, the tag and address of the request) in
+the first empty slot, that is a cycle in which ``ring_in_valid`` is 0 or a
+request is taken. Every other flit, including responses of this node that
+have come round the ring, passes unchanged. A request op of 4 to 7 is
+answered with error.
+
+The node keeps two request classes, register and memory, each with one
+request in progress at a time. A class is busy from the cycle its request is
+taken until its response has been placed. A request of a busy class is
+discarded without a response and counted in ``RING_LOST``. When both classes
+have a response ready, the register response goes first, so a register
+request never waits behind a memory request.
+
+Registers
+---------
+
+Registers are 32 bits, addressed by word. The main-domain registers live in
+the ring domain and are copied into the main domain by a handshake. A write
+to one of them is answered only after the main domain has acknowledged it,
+and the ring copy changes only then. Such a write is answered with retry, and
+changes nothing, when another main-domain write or the resend after a reset
+is in progress, when the main domain is in reset, or when a reset of either
+domain drops the transfer. A write to a read-only register, a read or write
+of an address that is not listed, and a write with nonzero reserved bits are
+answered with error and change nothing. Reads of main-domain registers
+return the ring copy at once.
+
+=======  =================  ======  ===========  ================================================
+Address  Name               Access  Reset        Bits
+=======  =================  ======  ===========  ================================================
+0x0000   ``ID``             RO      0xDCA10100   block identifier
+0x0001   ``CTRL``           RW, M   0            0 ``RUN``, 1 ``HOLD``, 2 ``PROBE_EN``
+0x0002   ``STATUS``         RO      see below    main-domain status
+0x0003   ``DELAY``          RW, M   0            3:0 drive delay in samples
+0x0004   ``BIN_SHIFT``      RW, M   0            4:0 envelope shift
+0x0005   ``CAPTURES``       RW, M   1            7:0 captures of a chain per update, 0 = no update
+0x0006   ``MAX_LENGTH``     RW, M   0            15:0 pairs per capture, 0 = 65,536
+0x0007   ``LAMBDA``         RW, M   0xF000       15:0 forgetting factor, λ = value / 2^16
+0x0008   ``RHO_MAIN``       RW, M   0x0200       15:0 ρ of the main branches, value / 2^16
+0x0009   ``RHO_PEAK``       RW, M   0x0200       15:0 ρ of the peaking branches, value / 2^16
+0x000A   ``SEED``           RW, M   1            22:0 scrambler seed
+0x000B   ``SCRATCH``        RW      0            31:0 no effect
+0x0010   ``DROPS``          RO      0            valid pairs dropped, saturating
+0x0011   ``CAP_SKIPS``      RO      0            pairs skipped at the bin cap, saturating
+0x0012   ``UPDATES``        RO      0            completed updates, wrapping
+0x0013   ``UPDATE_CYCLES``  RO      0            15:0 cycles of the last update, from the engine's start to its end
+0x0014   ``RING_LOST``      RO      0            15:0 requests discarded by the node, saturating
+0x0015   ``CAPTURE_COUNT``  RO      0            captures since the last update, chain c in bits 8c+7:8c
+=======  =================  ======  ===========  ================================================
+
+M marks a main-domain register. The reset values of the ring copies are set
+by ``ring_rst_n``. ``DROPS``, ``CAP_SKIPS``, ``UPDATES``, ``UPDATE_CYCLES``
+and ``CAPTURE_COUNT`` are kept in the main domain, reset by ``rst_n``, and
+reach the ring domain with the status. ``RING_LOST`` is kept in the ring
+domain and reset by ``ring_rst_n``.
+
+``STATUS`` bits, all 0 while the main domain is in reset:
+
+===  ================  =======================================================
+Bit  Name              Meaning
+===  ================  =======================================================
+0    ``LOADED``        the main domain holds every main-domain register
+1    ``DRAINED``       ``HOLD`` = 1, no capture, drain, clear or update active, memory requests are served
+2    ``UPDATING``      a drain for an update or an update is running
+3    ``SWEEPING``      the initial sweep is running
+4    ``CLEARING``      a settings change is pending or its clear is running
+5    ``CAPTURING``     a capture is active
+6    ``MAIN_READY``    the main domain is out of reset
+===  ================  =======================================================
+
+The status and the main-domain counters are copied to the ring domain
+continuously, with a delay of at most 0.5 us.
+
+Memory access
+-------------
+
+A memory request addresses one word of one macro:
+
+============  ====================================  ==================================
+Address bits  Meaning                               Values
+============  ====================================  ==================================
+15:12         macro                                 0 to 11: lane m / 2, I (m even) or Q (m odd); 12 hit memory; 13 to 15 ``est0`` to ``est2``
+7:0           word of a two-port macro              bits 11:8 must be 0
+9:1, 0        word and half of an estimate macro    half 0 is bits 31:0, half 1 bits 63:32; bits 11:10 must be 0
+============  ====================================  ==================================
+
+A hit-memory read returns the count in bits 15:0 and zero above, and a write
+stores bits 15:0. An address with nonzero bits where the table says 0 is
+answered with error.
+
+Memory requests are served only while the block is drained. Setting
+``HOLD`` ends the current capture at the next pair boundary and blocks new
+captures and the start of updates. Once the pipelines have drained and no
+clear or update runs, ``DRAINED`` is set. A memory request that finds the
+ring copy of ``DRAINED`` at 0 is answered with busy at once. One that reaches
+the main domain when it is not drained (``HOLD`` was cleared meanwhile) is
+answered with busy and has no effect.
+
+A 64-bit estimate word is read whole when its low half is read: the node
+returns the low half and keeps the high half with its address. A read of the
+high half of that same word returns the kept half without a memory access.
+A read of any other high half reads its word afresh and returns the high
+half. A write of a low half is kept in the node with its address and
+answered ok at once. A write of the high half of the same word writes the
+whole word and is answered once the main domain has done it. A high-half
+write with no kept low half for that word is answered with error and writes
+nothing. The kept halves are cleared by ``ring_rst_n``, and a kept low half
+is used by one high-half write only.
+
+Where requests meet
+-------------------
+
+================================================  =====================================================================
+Case                                              Outcome
+================================================  =====================================================================
+memory request during a capture, drain or update  busy at once, no effect
+memory request while ``HOLD`` = 1 and drained     served, ok with data for a read
+register request while a memory request waits     served first, answered without waiting
+second request of a class in progress             discarded without response, ``RING_LOST`` + 1
+main-domain register write during another one     retry, no change
+main-domain register write during main reset      retry, no change
+register read                                     answered at once from the ring copy
+firmware read of an estimate across an update     cannot happen, since memory is served only when drained; the low-half read takes the whole word
+two-port read and write of one address            cannot reach the macro in one cycle: the lane forwards the newer sum
+estimate macro users                              exclusive: sweep, then canceller reads during captures, update between captures, firmware while drained
+settings write during a capture                   applied at the capture's end, with a clear of every sum, count and capture count
+settings write while ``HOLD`` = 1                 applied at once, with the clear
+update due while ``HOLD`` = 1                     waits until ``HOLD`` = 0
+``ring_rst_n`` during a register write            the main side clears its end synchronously; the write is lost whole or arrived whole; after the ring reset every register is resent, then ``LOADED`` is set again
+``rst_n`` during a register write                 retry; after the sweep every register is resent
+``ring_rst_n`` during a memory request            the request is lost whole or done whole; no response
+``rst_n`` during a memory request                 retry, no effect on any macro beyond the sweep
+``rst_n`` alone                                   main domain reset and swept; ring node keeps its registers and serves register requests
+``ring_rst_n`` alone                              ring registers reset; main domain keeps running, ends the current capture when ``LOADED`` falls, and keeps its estimates
+================================================  =====================================================================

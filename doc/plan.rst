@@ -1,0 +1,457 @@
+Pompano-DCAL block plan
+=======================
+
+Pompano-DCAL estimates the complex gain of each Doherty branch of a
+four-chain small-cell transmitter, per envelope bin, while live traffic runs.
+It sends Walsh-coded probe chips for all eight branches to the transmit
+datapath, pairs each drive sample with the observation that the shared
+receiver returns for it, subtracts the predicted traffic from the
+observation, and correlates the residual with the probe chips of the observed
+chain's two branches. Between captures an update engine turns the
+correlations into exponentially weighted least-squares estimates, which
+firmware reads over the register ring. The chip has one instance of the
+block.
+
+The block is one level, ``dcal``, in IHP SG13G2 at 115 MHz, with 16 SRAM
+macros and about 31,000 standard cells. It is built twice: the base revision
+with the pins below, and the drive bus revision, a timing ECO on the routed
+base database. The ports, registers and ring protocol are specified in the
+Pompano-DCAL interface reference.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  ===========================================================
+Name           Value        Use
+=============  ===========  ===========================================================
+``clk``        8.70 ns      main domain: datapath, update engine, every macro
+``ring_clk``   40 ns        register ring node and registers, asynchronous to ``clk``
+``rst_n``      active low   resets the main domain
+``ring_rst_n`` active low   resets the ring domain
+=============  ===========  ===========================================================
+
+Both resets are asserted asynchronously and released through a reset
+synchronizer on their own clock. ``test_mode`` bypasses both synchronizers.
+
+==========  =======================================  ===========================
+Mode        Settings                                 Clocks
+==========  =======================================  ===========================
+``func``    ``test_mode`` = 0, ``scan_en`` = 0       ``clk`` 8.70 ns, ``ring_clk`` 40 ns
+``shift``   ``test_mode`` = 1, ``scan_en`` = 1       both at 40 ns
+==========  =======================================  ===========================
+
+Each reset alone leaves the other domain running. Every handshake crossing
+has flops on both sides, and either reset clears both sides. The domain that
+is not in reset clears its side synchronously, from a two-flop synchronized
+copy of the other domain's reset, because an asynchronous clear in a running
+domain would change the inputs of registers that drive macro pins inside
+their setup window. The toggle synchronizers have four stages, two more than
+that copy, so the clear always arrives before a toggle that the reset has
+changed. A transfer in flight is therefore dropped whole and never delivered
+in part or twice. The held data registers of a crossing take no reset.
+
+Both resets must be held low for at least eight ``ring_clk`` periods
+(320 ns, which is 37 ``clk`` periods). That covers the two-stage copy of the
+reset on the slower clock plus the four-stage toggle synchronizers, with
+margin.
+
+After ``rst_n`` ends, an initial sweep writes zero to every word of the 16
+macros. The two-port macros take 256 cycles in parallel and the estimate
+macros 512. No sample pair and no memory request is accepted until the sweep
+ends, so the estimates do not survive a main reset. Registers that drive
+macro pins take no asynchronous reset.
+
+After either reset ends, the ring node sends every main-domain register
+again, followed by a load marker. The main domain refuses captures until the
+marker has arrived, which the status bit ``LOADED`` shows. A ring reset
+alone returns the ring registers to their reset values, and the resend
+copies those values into the main domain.
+
+Data flow
+---------
+
+Probe generator
+~~~~~~~~~~~~~~~
+
+The generator drives ``prb_data`` and ``prb_en`` from registers. While the
+``PROBE_EN`` register bit is 0, ``prb_en`` and ``prb_data`` are 0, the
+scrambler state ``S`` (23 bits) holds ``SEED`` and the Walsh counter ``w``
+(3 bits) holds 0. In each cycle with ``prb_en`` = 1 the chips are formed from
+the current state, and then the state advances:
+
+.. code-block:: text
+
+   b0 = S[22] ^ S[17]
+   b1 = S[21] ^ S[16]
+   h(i) = parity(i & w)                   for branch i = 0 .. 7
+   prb_data[2i]   = b0 ^ h(i)             I sign of branch i
+   prb_data[2i+1] = b1 ^ h(i)             Q sign of branch i
+   S = {S[20:0], b0, b1}
+   w = w + 1
+
+This is the PRBS-23 scrambler (x^23 + x^18 + 1) advanced two steps a cycle,
+times Walsh code ``i`` of length 8. A sign bit of 1 means -1, so the chip
+value is (1 - 2 I sign) + j (1 - 2 Q sign). Branch ``i`` = chain x 2 +
+(0 main, 1 peaking). ``prb_en`` rises in the cycle after the main domain sees
+``PROBE_EN`` = 1 and the sweep has ended. The chips driven in cycle ``t``
+are those that the transmit datapath adds to the drive sample that it
+presents in cycle ``t``, and the block records them with that sample.
+
+Pairing, alignment and binning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample pair at cycle ``t`` is the observation presented in cycle ``t``
+with the drive sample presented in cycle ``t - D``, where ``D`` is the
+``DELAY`` register (0 to 15). The pair is valid when ``obs_valid`` was 1 in
+cycle ``t`` and ``drv_valid`` was 1 in cycle ``t - D``. Its chain is that
+drive sample's ``drv_chain``. The chips of the pair are the chips of cycles
+``t - D + 1`` (early), ``t - D`` (on time) and ``t - D - 1`` (late), counted
+in cycles whatever the valids were.
+
+The bin of a pair comes from the main drive of its drive sample
+(``mI`` = ``drv_data[15:0]``, ``mQ`` = ``drv_data[31:16]``, signed):
+
+.. code-block:: text
+
+   envelope = mI*mI + mQ*mQ                 32 bits unsigned
+   bin      = min(63, envelope >> BIN_SHIFT)
+
+Traffic canceller
+~~~~~~~~~~~~~~~~~
+
+The canceller reads the main and peaking on-time estimates of (chain, bin)
+from ``est0`` and ``est1`` at word ``chain x 64 + bin``, and uses the top 16
+bits of each component: ``g = G >> 8`` (floor), where ``G`` is the 24-bit
+estimate. With the drive components ``mI``, ``mQ``, ``pI`` (bits 47:32) and
+``pQ`` (bits 63:48), and the observation ``oI`` = ``obs_data[13:0]`` and
+``oQ`` = ``obs_data[27:14]`` (signed):
+
+.. code-block:: text
+
+   predI = (mI*gmI - mQ*gmQ + pI*gpI - pQ*gpQ) >>> 12
+   predQ = (mI*gmQ + mQ*gmI + pI*gpQ + pQ*gpI) >>> 12
+   rI = clip(oI - predI, -32767, 32767)
+   rQ = clip(oQ - predQ, -32767, 32767)
+
+``>>>`` is an arithmetic shift (floor). Each complex product uses three real
+multiplies of 16-bit operands, whose exact result equals the four-multiply
+form above. The residual is clipped symmetrically, so the lane product below
+fits 17 bits even for a residual of (-32,768, -32,768).
+
+Correlator lanes and hit counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``l`` = branch x 3 + tap, with branch 0 main and 1 peaking, and tap 0
+early, 1 on time and 2 late. For a pair of chain ``c`` the lane takes the
+chip ``(cI, cQ)`` of branch ``c x 2 + branch`` at its tap and accumulates
+the residual times the conjugate chip into word ``c x 64 + bin`` of its I
+and Q memories:
+
+.. code-block:: text
+
+   pI = rI*cI + rQ*cQ
+   pQ = rQ*cI - rI*cQ
+   A_I[c][bin] += pI
+   A_Q[c][bin] += pQ
+
+The hit memory holds the count ``H[c][bin]`` of accumulated pairs. A pair is
+accumulated only while ``H`` < 32,767, counting every earlier pair, and then
+``H`` and all six lanes change together. A pair that finds ``H`` = 32,767 is
+skipped in every lane and counted in ``CAP_SKIPS``. Sums therefore stay
+within 32,767 x 65,534 < 2^31 and never wrap.
+
+Each accumulate is a read, an add and a write. The read address is
+registered at the macro, the read data is captured next to the pins, the sum
+is registered, and the write comes from that register a cycle later. A
+pair's write lands three cycles after its read, so each lane compares the
+address with those of the three previous pairs and forwards the newest
+matching sum. The macro model does not show a read and a write of one
+address in one cycle, so the lane asserts in simulation that such a read is
+always replaced by a forwarded sum. The hit counter uses the same scheme, one
+stage ahead of the lanes, so its accept decision reaches every lane through
+a register.
+
+Captures
+~~~~~~~~
+
+A capture is a run of valid pairs of one chain. A new capture starts with a
+valid pair while ``RUN`` = 1, ``HOLD`` = 0, ``LOADED`` = 1, the sweep has
+ended, and no clear, settings change, drain or update is pending or running.
+The capture ends in the first cycle that has no valid pair, or whose pair
+has another chain, or in which ``RUN``, ``HOLD`` or ``LOADED`` leaves the
+values above. It also ends right after its ``MAX_LENGTH``-th pair
+(0 means 65,536). A pair that ends a capture by its chain starts the next
+capture at once if a new capture may start in that cycle. The end of a
+capture of chain ``c`` adds one to that chain's capture count.
+
+Every pair of a capture is accumulated or skipped at the cap. Every other
+valid pair is dropped and counted in ``DROPS``.
+
+When a chain's capture count reaches ``CAPTURES`` (0 means never), an update
+of that chain is due. From that cycle on no pair is accepted, including the
+pair that ended the capture by a change of chain. The lane pipelines drain
+for a fixed 16 cycles, so every accepted pair has been written, and the update
+engine then runs for that chain. An update that is due while ``HOLD`` = 1
+waits until ``HOLD`` returns to 0. An update that has started always
+finishes.
+
+A write of ``DELAY``, ``BIN_SHIFT``, ``RHO_MAIN`` or ``RHO_PEAK`` takes
+effect at the next capture boundary, at once if no capture is active, and
+after any update that is due. The new value is applied together with a clear
+of every accumulator, every hit count and every capture count (256 cycles
+after the drain), so no update mixes two settings. The write starts a clear
+even when the value is unchanged. The estimates and weights are kept,
+because they do not depend on these settings. The other registers take
+effect as soon as the main domain receives them, and ``LAMBDA`` is read when
+an update starts.
+
+Update engine
+~~~~~~~~~~~~~
+
+The update is exponentially weighted least squares with forgetting factor
+``λ`` = ``LAMBDA`` / 2^16. For each bin of the chain, with ``n`` = ``H``
+hits and lane sums ``A``, it first forms the weight
+
+.. code-block:: text
+
+   W_new = λ W_old + n
+
+and then, for each lane and component, with ``|chip|^2`` = 2 and ``ρ`` the
+programmed reciprocal of the chip amplitude of the lane's branch
+(``RHO_MAIN`` for lanes 0 to 2, ``RHO_PEAK`` for lanes 3 to 5):
+
+.. code-block:: text
+
+   g_new = g + (ρ A - 2 n g) / (2 W_new)
+
+The stored estimate is then the branch gain in observation LSB per drive LSB,
+which is what the canceller multiplies by the drive. A bin with ``n`` = 0
+keeps its estimates, and its weight decays. When ``W_old`` is zero (the first
+update after the sweep) the old estimate is taken as zero, so the update
+gives ``ρ A / (2 n)`` directly. The engine then clears the chain's sums and
+counts and its capture count. Its exact integer form is given below under
+Number formats.
+
+One reciprocal of the weight mantissa per bin gives both coefficients, so
+each lane component needs two multiplies, 24 per bin, shared by two
+pipelined multipliers. Each estimate macro takes four accesses per bin (two
+reads, two writes), in parallel over the three macros. A chain must finish
+within 1,500 cycles from the engine's start to its end, which the register
+``UPDATE_CYCLES`` reports.
+
+Number formats
+--------------
+
+======================  ==========================================================
+Quantity                Format
+======================  ==========================================================
+drive component         16-bit signed, drive LSB
+observation component   14-bit signed, observation LSB
+residual                16-bit signed, clipped to ±32,767
+lane sum ``A``          32-bit signed
+hit count ``H``         16-bit unsigned, at most 32,767
+estimate ``G``          24-bit signed, ``g = G / 2^20`` observation LSB per drive LSB
+weight ``W``            IEEE 754 binary32, sign 0, no subnormals
+``LAMBDA``              16-bit unsigned fraction, ``λ = L / 2^16``
+``RHO_*``               16-bit unsigned fraction, ``ρ = P / 2^16`` per drive LSB
+======================  ==========================================================
+
+An estimate word is 64 bits: ``G`` of I in bits 23:0, ``G`` of Q in bits
+47:24, and a half of the weight in bits 63:48. ``est0`` words hold the upper
+half ``W[31:16]``, ``est1`` words the lower half ``W[15:0]``, and ``est2``
+words hold zero there. The engine reads the weight from the on-time words of
+``est0`` and ``est1`` in parallel. A weight whose exponent field is zero is
+taken as zero, and bit 31 is ignored on reading and written as 0.
+
+=========  ===============================  ==================
+Macro      Words 0 to 255                   Words 256 to 511
+=========  ===============================  ==================
+``est0``   main on time (lane 1)            main early (lane 0)
+``est1``   peaking on time (lane 4)         peaking early (lane 3)
+``est2``   main late (lane 2)               peaking late (lane 5)
+=========  ===============================  ==================
+
+Within each half the word is ``chain x 64 + bin``.
+
+The update of one bin, in exact integer arithmetic (unbounded intermediate
+values, ``floor`` toward minus infinity):
+
+.. code-block:: text
+
+   W_new = trunc(L * W_old / 2^16 + n)     exact value, truncated to binary32
+                                           (toward zero; below 2^-126 gives 0)
+   if n == 0:
+       keep G of every lane
+   else:
+       m  = 2^23 + fraction(W_new)         24-bit mantissa
+       E  = exponent field of W_new        at least 127, because W_new >= 1
+       R  = floor(2^40 / m)                17 bits, 2^16 < R <= 2^17
+       k  = E - 109
+       (C2m, s2) = norm(2 * n * R)
+       for each lane:
+           (C1m, s1) = norm(16 * P * R)    P of the lane's branch
+           G0 = 0 if W_old == 0 else G
+           T1 = A * C1m * 2^s1
+           T2 = G0 * C2m * 2^s2
+           G  = clamp(G0 + floor(T1 / 2^k) - floor(T2 / 2^k), -2^23, 2^23 - 1)
+
+   norm(x): if x < 2^16 then (x, 0) else (x >> (len(x) - 16), len(x) - 16)
+
+``len(x)`` is the number of bits of ``x``. This follows from
+``1 / (2 W) = 2^(149 - E) / m`` and ``g = G / 2^20``. Note that
+``|floor(T2 / 2^k)|`` never exceeds ``|G0|`` + 1, because ``n <= W_new``, so
+only the first term can overflow, and the clamp then decides.
+
+Memories
+--------
+
+=======================================  ===================================  ========
+Instances                                Macro                                Address
+=======================================  ===================================  ========
+``acc_i``, ``acc_q`` of lanes 0 to 5     RM_IHPSG13_2P_256x32_c2_bm_bist      chain x 64 + bin
+hit memory                               RM_IHPSG13_2P_256x16_c2_bm_bist      chain x 64 + bin
+``est0``, ``est1``, ``est2``             RM_IHPSG13_1P_512x64_c2_bm_bist      see above
+=======================================  ===================================  ========
+
+Each macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1, the
+BIST inputs to 0 and the bit masks to ones, and writes whole words. Port A
+of a two-port macro reads and port B writes. The users of the estimate
+macros never overlap: the sweep runs alone after reset, the canceller reads
+only during captures, the update engine only between them, and firmware only
+while the block is drained.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, width to height, with the core inset by 20 um.
+Its size follows from the measured standard-cell area, scan flops included:
+
+.. code-block:: text
+
+   core area = (cell area + 1.663 mm^2 of macros) / 0.56
+
+The first estimate of 0.70 mm² of cells gives a core of 4.22 mm² and a die of
+2,568 by 1,712 um. The outline is recomputed from the measured area at RTL
+freeze and then fixed. Every macro pin lies on one long edge on Metal2, and
+macros block Metal1 to Metal4, so every macro faces its pins into a channel
+that holds the logic that uses them. Positions are lower-left corners in um.
+
+==========================================  ========================  ==============================  =======================================
+Region or macro                             Position                  Orientation                     Holds
+==========================================  ========================  ==============================  =======================================
+observation band                            x 20 to 825, y 20 to 180                                  observation port registers and delay
+``est1``                                    (40, 180)                 MX, pins north
+canceller channel                           x 20 to 825, y 372 to 880                                 canceller, 0.41 mm²
+``est0``                                    (40, 880)                 R0, pins south
+front end                                   x 20 to 825, y 1,072 to 1,692                             drive port registers (north-west corner), alignment, binning, probe generator
+lane pairs, column A (lanes 0 to 2)         x 924, y 40, 450, 860     Q macro MX at the base, I macro R0 256.97 um above  a 120 um lane channel between them
+lane pairs, column B (lanes 3 to 5)         x 1,726, same rows        same
+update band                                 x 924 to 2,429, y 1,254 to 1,500                          update engine, hit counter
+``est2``                                    (924, 1,500)              R0, pins south
+hit memory                                  (1,760, 1,555)            R0, pins south
+east strip                                  x 2,429 to 2,548                                          ring node, registers, crossings
+==========================================  ========================  ==============================  =======================================
+
+Macro heights are 136.97 um (two-port) and 191.34 um (estimate). The residual
+broadcast runs from the canceller channel east through the 99 um gap between
+x 825 and 924 into the lane channels, with a register at each lane's input.
+Lane read data reaches the update engine over a shared 64-bit bus through the
+99 um gap between the columns. About 450 vertical nets cross the west gap, so
+TopMetal1 over ``est0`` carries part of them. Metal5 and TopMetal1 are free
+for signals over the macros except where the grid uses them.
+
+Pins
+~~~~
+
+================  =====================================  ==================================
+Group             Edge                                   Note
+================  =====================================  ==================================
+drive             west, upper half                       registers in the north-west corner
+probe             west, below the drive bus
+observation       south, west part
+ring              east
+``clk``, ``rst_n``  north, middle
+``ring_clk``, ``ring_rst_n``  east
+test and scan     north, east part
+================  =====================================  ==================================
+
+The north edge west of x = 800 um carries no pin, and the front end keeps
+placement density below 50%, so that the drive bus revision can bring the
+drive bus there and buffer it.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, Metal5 straps across the core and over each macro,
+and TopMetal1 straps as the block's supply pins. TopMetal2 belongs to the
+top. A macro's Metal4 supply stripes run across its whole width, with
+``VDD!`` only in the band next to the pin edge and ``VDDARRAY!`` in the
+array band, so every macro gets at least one VDD strap in each band (the
+bands swap sides under MX) and VSS straps anywhere across it. Static drop is
+limited to 3% per rail of the block's supply pins.
+
+Clock
+~~~~~
+
+The clock enters at the north edge between ``est2`` and the hit memory. One
+balanced tree serves about 6,000 flops and 29 macro clock pins, in clusters
+of 8 at most, which is the kit's fanout limit. ``ring_clk`` has its own tree
+in the east strip.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Full scan uses mux-D scan flops swapped in after the floorplan, and eight
+chains stitched by location after the first global placement. Chains 0 to 6
+hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes
+clocks, and no chain ends on a synchronizer's first stage. Clock gates
+(sg13g2_slgcp_1 behind the clock gate wrapper) take ``scan_en`` on their test
+enable. The gated groups are the delay line, each lane, the canceller, the
+update engine and the register banks.
+
+Timing budgets
+--------------
+
+Slow corner (1.08 V, 125 C), 5% derates early and late, 0.26 ns setup and
+50 ps hold uncertainty. Hold is also met at the fast corner.
+
+=====================================  ===========================================  ======================================
+Path                                   Budget                                       Plan
+=====================================  ===========================================  ======================================
+drive pin to port register             8.70 - 3.5 - 0.26 = 4.94 ns                  register within 300 um of the pin
+drive pin to port register, revision   8.70 - 4.35 - 0.26 = 4.09 ns                 north pins within 500 um of the same registers
+observation pin to register            4.09 ns                                      register at the south edge
+probe register to pin                  4.94 ns, revision 4.09 ns                    register at the west edge
+ring pins                              40 - 16 - 0.26 = 23.7 ns                     registers in the east strip
+``est`` read to capture register       clock to output 6.42 to 6.59 ns, 6.92 derated  register within 100 um, no logic
+``acc`` read to capture register       5.25 to 5.40 ns, 5.67 derated                register next to the pins
+flop to macro input                    setup up to 0.85 ns, hold 0.85 to 1.38 ns slow  about 0.7 ns of hold delay per input at the slow corner
+accumulate loop                        one cycle                                    about 4 ns of logic in the lane channel
+=====================================  ===========================================  ======================================
+
+Hold into the macros binds at the slow corner, so about 0.7 ns of delay (one
+dlygate4sd3_1) is planned per macro input, with room for 900 to 1,800 delay
+cells in the channels. The multipliers of the canceller and the envelope
+squarers are pipelined in two stages each, so that no path in the RTL needs
+more than about 6 ns at the slow corner before placement.
+
+The block is one level, so no flat timing across a hierarchy is needed.
+
+Drive bus revision
+------------------
+
+The revision moves the drive bus to the north edge, west of x = 800 um, and
+tightens the drive input and probe output delays to 4.35 ns. RTL, clock
+tree, macros and every other pin stay unchanged, and at most 600 standard
+cells are added or moved. It is a script on the routed base database, with
+its own sign-off configuration, which includes the same limits and adds a
+frozen table and named port entries for the tighter delays.
+
+Sign-off figures
+----------------
+
+The workload run of the testbench prints ``FIGURE sample_rate_pct N``, the
+pairs accumulated per 100 cycles of capture, counted from the hit counts read
+back over the ring. Every run that updates a chain prints
+``FIGURE update_cycles N``, read from ``UPDATE_CYCLES``. The limits hold
+these at 100 or more and at 1,500 or fewer.
