@@ -1,0 +1,153 @@
+Pompano-DCAL design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+review of the plan added cases A1 to A4. Every finding below was fixed in the
+plan before the RTL was written. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers the finding. The testbench runs
+are listed in the verification section of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Chips at 128 drive LSB and a branch gain of 0.25 give A/(2n) = 32, so
+       the canceller predicts 32 times the drive and the residual clips on
+       nearly every sample.
+     - serious
+     - A programmed reciprocal ρ of the chip amplitude per branch enters the
+       update, so the estimate is the gain in observation LSB per drive LSB.
+     - run ``amplitude``: non-unit amplitude, estimates against the model,
+       residual power falls after the first update
+   * - R2
+     - With λ = 0.95, batches of 3 and 500 hits get equal weight, and the
+       estimate reaches only 1 - λ^k of the gain from a zero start.
+     - serious
+     - A weight W per (chain, bin), W ← λW + n and
+       ĝ ← ĝ + (ρA - 2nĝ)/(2W). Estimates narrow to 24 bits.
+     - run ``ewls``: unequal hit counts per update, checked word by word
+   * - R3
+     - Continuous traffic on one chain never ends a capture. A constant
+       envelope stops a 16-bit count at 65,535 while the sums keep growing.
+     - serious
+     - A programmed maximum capture length, and a bin cap of 32,767 hits
+       that stops the bin in all lanes and its count together.
+     - run ``cap``: continuous single-bin traffic to the cap and the maximum
+       length
+   * - R4
+     - Gate simulation starts the macros at all ones, and an asynchronous
+       reset in mid-write changes macro inputs inside their setup window.
+     - serious
+     - An initial sweep writes zero to all 16 macros after ``rst_n``.
+       Registers that drive macro pins take no asynchronous reset.
+     - sign-off gate simulation from random and all-ones starts; run
+       ``resets``: ``rst_n`` in mid-write, then a checked capture
+   * - R5
+     - During continuous traffic every macro is busy in every cycle, so a
+       memory read waits forever and every register request behind it gets a
+       retry.
+     - serious
+     - Register requests never wait behind memory requests. Memory is served
+       only while held and drained, and answered busy otherwise.
+     - run ``access``: memory and register requests during a capture, under
+       hold and across an update
+   * - R6
+     - A capture ends with samples in flight, and the clear of a bin lands
+       before the in-flight write to it, which puts the old sum back.
+     - serious
+     - The update engine starts only after a fixed drain of the lane
+       pipelines.
+     - run ``forward``: back-to-back samples in one bin, then an update at
+       once
+   * - R7
+     - ``ring_rst_n`` alone clears the request toggle after an odd number of
+       transfers, and the main side sees a change and writes reset data.
+     - serious
+     - Either reset clears the handshake flops on both sides, held data takes
+       no reset, every register is resent after either reset, and captures
+       wait for the loaded status.
+     - run ``resets``: each reset alone, both together, and each in every
+       cycle of a register transfer, from a random start state
+   * - R8
+     - Captures at bin shift 6 and then 7 put envelopes 3 dB apart into one
+       bin.
+     - serious
+     - A delay or bin shift write takes effect at a capture boundary with a
+       clear of every sum, count and capture count.
+     - run ``settings``: bin shift written in mid-interval
+   * - R9
+     - Eight 32 x 16 multipliers need 14,000 to 19,000 cells, and the
+       canceller channel would exceed 95% density.
+     - serious
+     - 16-bit operands, three real multiplies per complex product, a
+       0.41 mm² channel, two multipliers in the update engine.
+     - cell count per unit at first synthesis, placed density of the
+       canceller channel
+   * - R10
+     - A 2,490 by 1,660 um die with a 20 um inset gives 58.5% over the core,
+       and two macros overlapped their neighbours.
+     - serious
+     - Core area = (cells + macros) / 0.56, die 2,568 by 1,712 um for
+       0.70 mm² of cells, floorplan rebuilt with true macro heights.
+     - the floorplan check in CI
+   * - R11
+     - Address and data hold into the SRAMs is 0.85 to 1.38 ns at the slow
+       corner against 0.44 ns of flop clock-to-output, so about 900 inputs
+       fail hold by about 0.6 ns.
+     - serious
+     - About 0.7 ns of hold delay per macro input at the slow corner,
+       repaired at both corners, with room kept in the channels.
+     - sign-off hold slack in every mode at both corners
+   * - R12
+     - ``VDD!`` lies only in the pin-side band and ``VDDARRAY!`` in the
+       array band of each macro.
+     - minor
+     - Each macro gets a VDD strap in each band, by orientation.
+     - sign-off grid and macros checks
+   * - R13
+     - A residual of (-32,768, -32,768) with chip -1 - j gives 65,536, which
+       wraps in 17 bits.
+     - minor
+     - The residual is clipped to ±32,767.
+     - run ``forward``: full-scale negative residual
+   * - A1
+     - Flits carried no header or data mark. A response placed in the empty
+       slot between another node's header and data flit is taken as that
+       node's write data, and a ring reset between header and data makes the
+       data look like a header.
+     - serious
+     - Flits are 64 bits, header and data in one slot, so no flit depends on
+       an earlier one.
+     - run ``ring``: gaps, foreign flits and responses in every free slot;
+       run ``resets``
+   * - A2
+     - ``ring_rst_n`` alone cleared the main side's handshake flops
+       asynchronously while ``clk`` ran, so macro write enable and address
+       registers could capture a mix inside their setup window.
+     - serious
+     - The running domain clears its side synchronously from a two-flop copy
+       of the other reset, and the toggles have four stages, so the clear
+       always arrives first.
+     - run ``resets``; the sign-off crossings check
+   * - A3
+     - Halving the probe amplitude and rewriting ρ after two of four
+       captures gives 1.5 times the true gain, because earlier sums remain.
+     - serious
+     - A write of ρ is applied at a capture boundary with a clear of every
+       sum, count and capture count. Estimates are kept.
+     - run ``settings``: ρ written in mid-window
+   * - A4
+     - A 16-bit floating weight has 11 fraction bits. With λ = 1 - 2^-13 a
+       bin without hits never decays and a bin with 100 hits a window sticks
+       at 294,912 instead of 819,200.
+     - serious
+     - W is one binary32 value, its upper half in ``est0`` and its lower half
+       in ``est1``, both read in parallel.
+     - run ``ewls``: λ = 1 - 2^-13 with steady hits, weights word by word
