@@ -1,0 +1,83 @@
+include tools/tools.mk
+
+TOP := dcal
+B := build/flow
+THREADS ?= 8
+RTL ?= real
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2
+FUNC_SDC := constraints/dcal_func.sdc
+FLOW_SDC := constraints/dcal_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# the RTL list of design.json, else rtl/*.sv; RTL=standin takes the stand-in under the build folder
+ifeq ($(RTL),standin)
+RTL_FILES := $(sort $(wildcard $(B)/standin/*.sv))
+else
+RTL_FILES := $(shell python3 -c 'import json,os,glob; print(" ".join(json.load(open("design.json"))["files"]) if os.path.exists("design.json") else " ".join(sorted(glob.glob("rtl/*.sv"))))')
+endif
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+
+.PHONY: synth floorplan place eqcheck early check-floorplan test clean FORCE
+synth: $(B)/synth/synth.v $(B)/reports/cells_by_unit.txt
+floorplan: $(B)/2_floorplan.odb
+place: $(B)/6_place.odb
+check-floorplan: $(B)/reports/check_floorplan.txt
+early: $(B)/6_place.odb
+	signoff run signoff/dcal.toml --early $(B)/6_place.def
+eqcheck: $(B)/synth/synth.v
+	$(call equivalence,all)
+test:
+	python3 -m pytest -q tests
+clean:
+	rm -rf $(B)/synth $(B)/sums $(B)/logs $(B)/reports $(B)/[0-9]_*
+
+$(B)/sums $(B)/logs $(B)/reports $(B)/synth:
+	mkdir -p $@
+
+# content(stage, files, words): a sum that changes only when the files or words do, so a stage reruns only then
+define content
+$(B)/sums/$(1).sum: FORCE $(2) | $(B)/sums
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE)))
+$(eval $(call content,floorplan,$(B)/synth/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call content,scan,$(B)/2_floorplan.odb flow/scan_insert.tcl $(FLOW_COMMON)))
+$(eval $(call content,gplace,$(B)/3_scan.odb flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call content,stitch,$(B)/4_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call content,place,$(B)/5_stitch.odb flow/place.tcl $(FLOW_COMMON)))
+
+$(B)/synth/synth.v: $(B)/sums/synth.sum | $(B)/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL: add rtl/*.sv or design.json, or use RTL=standin"; exit 1; }
+	$(call synth_netlist,$(B)/synth,netlist)
+
+$(B)/reports/cells_by_unit.txt: $(B)/sums/synth.sum scripts/cells_by_unit.py | $(B)/reports
+	$(call synth_netlist,$(B)/synth,units)
+	python3 scripts/cells_by_unit.py $(B)/synth/units.v $(B)/synth/synth.v > $@
+
+$(B)/2_floorplan.odb: $(B)/sums/floorplan.sum | $(B)/logs $(B)/reports
+	$(call layout,2_floorplan,flow/floorplan.tcl)
+
+$(B)/3_scan.odb: $(B)/sums/scan.sum | $(B)/logs $(B)/reports
+	$(call layout,3_scan,flow/scan_insert.tcl)
+
+$(B)/4_gplace.odb: $(B)/sums/gplace.sum | $(B)/logs $(B)/reports
+	DCAL_PASS=first $(call layout,4_gplace,flow/place.tcl)
+
+$(B)/5_stitch.odb: $(B)/sums/stitch.sum | $(B)/logs $(B)/reports
+	$(call layout,5_stitch,flow/scan_stitch.tcl)
+
+$(B)/6_place.odb: $(B)/sums/place.sum | $(B)/logs $(B)/reports
+	DCAL_PASS=final $(call layout,6_place,flow/place.tcl)
+
+$(B)/reports/check_floorplan.txt: $(B)/6_place.odb scripts/check_floorplan.py flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(B)/6_place.def --settings flow/settings.tcl > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	cat $@

@@ -1,0 +1,97 @@
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set top dcal
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# floorplan
+set die_area {0 0 2568 1712}
+set core_area {20 20 2548 1692}
+set site CoreSite
+set target_utilization 56
+# layer, x pitch, x offset, y pitch, y offset; none on TopMetal2, which carries nothing
+set tracks {
+  {Metal1 0.48 0 0.42 0}
+  {Metal2 0.48 0 0.42 0}
+  {Metal3 0.48 0 0.42 0}
+  {Metal4 0.48 0 0.42 0}
+  {Metal5 0.48 0 0.42 0}
+  {TopMetal1 2.28 1.46 2.28 1.46}
+}
+
+# macros: instance, master, lower-left x and y in um, orientation
+# the top row ends at 1689.66 um on the site grid, so est2 and the hit memory sit 2 and 3 um below the floorplan's figures
+set macro_table {
+  {u_est1/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    180    MX}
+  {u_est0/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    880    R0}
+  {u_lane0/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   40     MX}
+  {u_lane0/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   296.97 R0}
+  {u_lane1/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   450    MX}
+  {u_lane1/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   706.97 R0}
+  {u_lane2/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   860    MX}
+  {u_lane2/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   1116.97 R0}
+  {u_lane3/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  40     MX}
+  {u_lane3/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  296.97 R0}
+  {u_lane4/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  450    MX}
+  {u_lane4/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  706.97 R0}
+  {u_lane5/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  860    MX}
+  {u_lane5/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  1116.97 R0}
+  {u_est2/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   924   1498   R0}
+  {u_hits/u_mem/u_macro   RM_IHPSG13_2P_256x16_c2_bm_bist   1760  1552   R0}
+}
+# placement keep-out around each macro, in um
+set macro_halo 6
+# row pieces narrower or lower than this are cut, so that no sliver of rows is left beside a macro
+set row_min_size 30
+
+# pins: edge, first and last position along the edge in um, ports in order; the north edge west of 800 um stays free
+set pin_free_north_west 800
+set pin_layers {north Metal2 south Metal2 west Metal3 east Metal3}
+set pin_table {
+  {west  1680 1300 {drv_valid drv_chain[1] drv_chain[0] drv_data[63:0]}}
+  {west  1270 1110 {prb_en prb_data[15:0]}}
+  {south 100  700  {obs_valid obs_data[27:0]}}
+  {north 1730 1742 {clk rst_n}}
+  {north 2200 2500 {test_mode scan_en scan_in[7:0] scan_out[7:0]}}
+  {east  100  1640 {ring_clk ring_rst_n ring_in_valid ring_in_data[63:0] ring_out_valid ring_out_data[63:0]}}
+}
+
+# power grid
+set rail_width 0.44
+# Metal5 straps lie midway between rails; a pitch under 38 um puts a VDD strap in both supply bands of every macro
+set metal5_strap {-width 2.0 -pitch 30.24 -offset 0.89}
+set topmetal1_strap {-width 4.0 -pitch 60.0 -offset 20.0}
+set supply_pins {{VDD ^VDD$} {VSS ^VSS$} {VDD ^VDD!$} {VDD ^VDDARRAY!$} {VSS ^VSS!$}}
+
+# scan
+set scan_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+# chain, clock; chains on one clock are balanced
+set scan_chains {{0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 clk} {6 clk} {7 ring_clk}}
+# synchronizer first stages, which must not end a chain
+set sync_first_stages {*sync*.stage[0]*}
+
+# placement
+set place_density 0.62
+# region, highest density in percent
+set density_caps {
+  {front_end {20 1072 825 1692} 50}
+}
+set canceller_channel {20 372 825 880}
+
+# routing
+set signal_layers Metal1-TopMetal1
