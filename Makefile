@@ -24,13 +24,13 @@ endif
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 
 .PHONY: synth floorplan place eqcheck early check-floorplan test clean FORCE
-synth: $(B)/synth/synth.v $(B)/reports/cells_by_unit.txt
+synth: $(B)/synth/$(TOP).v $(B)/reports/cells_by_unit.txt
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/6_place.odb
 check-floorplan: $(B)/reports/check_floorplan.txt
 early: $(B)/6_place.odb
 	signoff run signoff/dcal.toml --early $(B)/6_place.def
-eqcheck: $(B)/synth/synth.v
+eqcheck: $(B)/synth/$(TOP).v
 	$(call equivalence,all)
 test:
 	python3 -m pytest -q tests
@@ -48,19 +48,19 @@ $(B)/sums/$(1).sum: FORCE $(2) | $(B)/sums
 endef
 
 $(eval $(call content,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE)))
-$(eval $(call content,floorplan,$(B)/synth/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call content,floorplan,$(B)/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content,scan,$(B)/2_floorplan.odb flow/scan_insert.tcl $(FLOW_COMMON)))
 $(eval $(call content,gplace,$(B)/3_scan.odb flow/place.tcl $(FLOW_COMMON)))
 $(eval $(call content,stitch,$(B)/4_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
 $(eval $(call content,place,$(B)/5_stitch.odb flow/place.tcl $(FLOW_COMMON)))
 
-$(B)/synth/synth.v: $(B)/sums/synth.sum | $(B)/synth
+$(B)/synth/$(TOP).v: $(B)/sums/synth.sum | $(B)/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL: add rtl/*.sv or design.json, or use RTL=standin"; exit 1; }
 	$(call synth_netlist,$(B)/synth,netlist)
 
 $(B)/reports/cells_by_unit.txt: $(B)/sums/synth.sum scripts/cells_by_unit.py | $(B)/reports
 	$(call synth_netlist,$(B)/synth,units)
-	python3 scripts/cells_by_unit.py $(B)/synth/units.v $(B)/synth/synth.v > $@
+	python3 scripts/cells_by_unit.py $(B)/synth/units.v $(B)/synth/$(TOP).v > $@
 
 $(B)/2_floorplan.odb: $(B)/sums/floorplan.sum | $(B)/logs $(B)/reports
 	$(call layout,2_floorplan,flow/floorplan.tcl)

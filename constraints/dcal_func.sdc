@@ -24,6 +24,12 @@ if {!$::dcal_scan_free} {
   set_case_analysis 0 [get_ports scan_en]
   # functional mode holds test_mode low, so the reset synchronizers are not bypassed
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # scan_en and test_mode change only between tests, so in the flow the shift period alone bounds them
+  set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  # past their synchronizers the resets reach the flops only through the test_mode bypass, which shifts at 40 ns
+  set_max_delay 40.0 -from [get_ports {rst_n ring_rst_n}]
 }
 
 # port drive and load

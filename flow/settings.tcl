@@ -82,8 +82,8 @@ set scan_map {
 }
 # chain, clock; chains on one clock are balanced
 set scan_chains {{0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 clk} {6 clk} {7 ring_clk}}
-# synchronizer first stages, which must not end a chain
-set sync_first_stages {*sync*.stage[0]*}
+# first stages of the bit and reset synchronizers, whose flops are named stage; none may end a chain
+set sync_first_stages {{*.stage\[0\]*}}
 
 # placement
 set place_density 0.62
