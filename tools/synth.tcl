@@ -34,4 +34,4 @@ report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_register_record -flat $out/synth_registers.tsv
-write_netlist -flat $out/synth.v
+write_netlist -flat $out/$top.v
