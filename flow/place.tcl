@@ -36,6 +36,16 @@ set_dont_use $dont_use
 check_constraints $build/reports/place_check_setup.txt
 global_placement -incremental -timing_driven -density $place_density
 
+# legal sites, so that the keep-outs hold and check_placement can judge macros and cells; the legalizer
+# takes a density cap for a hard blockage, so the caps go first and their regions are measured below
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $build/reports/place_check_placement.txt} message]} {
+  stop "placement is not legal: $message"
+}
+
 # placed timing at the slow corner, with ideal clocks
 estimate_parasitics -placement
 set report $build/reports/place.txt

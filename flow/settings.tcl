@@ -19,6 +19,7 @@ set die_area {0 0 2568 1712}
 set core_area {20 20 2548 1692}
 set site CoreSite
 set target_utilization 56
+set utilization_tolerance 3
 # layer, x pitch, x offset, y pitch, y offset; none on TopMetal2, which carries nothing
 set tracks {
   {Metal1 0.48 0 0.42 0}
