@@ -23,7 +23,7 @@ endif
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place eqcheck early check-floorplan test clean FORCE
+.PHONY: synth floorplan place eqcheck early check-floorplan clean FORCE
 synth: $(B)/synth/$(TOP).v $(B)/reports/cells_by_unit.txt
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/6_place.odb
@@ -32,8 +32,6 @@ early: $(B)/6_place.odb
 	signoff run signoff/dcal.toml --early $(B)/6_place.def
 eqcheck: $(B)/synth/$(TOP).v
 	$(call equivalence,all)
-test:
-	python3 -m pytest -q tests
 clean:
 	rm -rf $(B)/synth $(B)/sums $(B)/logs $(B)/reports $(B)/[0-9]_*
 
@@ -77,7 +75,9 @@ $(B)/5_stitch.odb: $(B)/sums/stitch.sum | $(B)/logs $(B)/reports
 $(B)/6_place.odb: $(B)/sums/place.sum | $(B)/logs $(B)/reports
 	DCAL_PASS=final $(call layout,6_place,flow/place.tcl)
 
-$(B)/reports/check_floorplan.txt: $(B)/6_place.odb scripts/check_floorplan.py flow/settings.tcl
+# the check on the placed design, then on broken copies of it, each of which must fail
+$(B)/reports/check_floorplan.txt: $(B)/6_place.odb scripts/check_floorplan.py tests/test_check_floorplan.py flow/settings.tcl
 	python3 scripts/check_floorplan.py --def $(B)/6_place.def --settings flow/settings.tcl > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	DCAL_PLACED_DEF=$(B)/6_place.def python3 -m unittest -v tests.test_check_floorplan
 	mv $@.new $@
 	cat $@
