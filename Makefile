@@ -30,7 +30,7 @@ place: $(B)/6_place.odb
 check-floorplan: $(B)/reports/check_floorplan.txt
 early: $(B)/6_place.odb
 	signoff run signoff/dcal.toml --early $(B)/6_place.def
-eqcheck: $(B)/synth/$(TOP).v
+eqcheck: $(B)/synth/$(TOP).v $(B)/6_place.odb
 	$(call equivalence,all)
 clean:
 	rm -rf $(B)/synth $(B)/sums $(B)/logs $(B)/reports $(B)/[0-9]_*
