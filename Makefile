@@ -5,7 +5,7 @@ B := build/flow
 THREADS ?= 8
 RTL ?= real
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)

@@ -1,18 +1,22 @@
 # kit
+# the platform's LEF views, as sign-off reads them; the platform lacks the two-port macros, which come from the kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_masters {
   RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_2P_256x16_c2_bm_bist
   RM_IHPSG13_1P_512x64_c2_bm_bist
 }
-set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set macro_lefs [lmap master $macro_masters {
+  expr {[file exists $platform/lef/$master.lef] ? "$platform/lef/$master.lef" : "$kit/sg13g2_sram/lef/$master.lef"}
+}]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set top dcal
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script $platform/setRC.tcl
 
 # floorplan
 set die_area {0 0 2568 1712}
