@@ -156,10 +156,10 @@ module dcal_cancel (
   end
 
   // multiply, second stage: real part k1 - k2, imaginary part k1 + k3, main plus peaking
-  assign full_i = $signed({m1_hi, 8'd0}) + m1_lo - $signed({m2_hi, 8'd0}) - m2_lo
-                + $signed({p1_hi, 8'd0}) + p1_lo - $signed({p2_hi, 8'd0}) - p2_lo;
-  assign full_q = $signed({m1_hi, 8'd0}) + m1_lo + $signed({m3_hi, 8'd0}) + m3_lo
-                + $signed({p1_hi, 8'd0}) + p1_lo + $signed({p3_hi, 8'd0}) + p3_lo;
+  assign full_i = 34'($signed({m1_hi, 8'd0})) + 34'(m1_lo) - 34'($signed({m2_hi, 8'd0})) - 34'(m2_lo)
+                + 34'($signed({p1_hi, 8'd0})) + 34'(p1_lo) - 34'($signed({p2_hi, 8'd0})) - 34'(p2_lo);
+  assign full_q = 34'($signed({m1_hi, 8'd0})) + 34'(m1_lo) + 34'($signed({m3_hi, 8'd0})) + 34'(m3_lo)
+                + 34'($signed({p1_hi, 8'd0})) + 34'(p1_lo) + 34'($signed({p3_hi, 8'd0})) + 34'(p3_lo);
 
   always_ff @(posedge cancel_clk) begin
     pred_i <= full_i[33:12];
@@ -167,8 +167,8 @@ module dcal_cancel (
   end
 
   // residual, saturated to +-32,767
-  assign diff_i  = $signed(obs9[13:0]) - pred_i;
-  assign diff_q  = $signed(obs9[27:14]) - pred_q;
+  assign diff_i  = 23'($signed(obs9[13:0])) - 23'(pred_i);
+  assign diff_q  = 23'($signed(obs9[27:14])) - 23'(pred_q);
   assign over_i  = ~diff_i[22] & (|diff_i[21:15]);
   assign under_i = diff_i[22] & ~((&diff_i[21:15]) & (|diff_i[14:0]));
   assign over_q  = ~diff_q[22] & (|diff_q[21:15]);
