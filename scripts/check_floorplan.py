@@ -97,7 +97,7 @@ def read_def(path):
     for name, master in re.findall(r"^\s+- (\S+) (\S+) ;", section(text, "COMPONENTS"), re.M):
         comps.setdefault(name.replace("\\", ""), (master, "UNPLACED", 0.0, 0.0, "N"))
     pins = {}
-    for entry in section(text, "PINS").split("\n    - ")[1:]:
+    for entry in ("\n" + section(text, "PINS")).split("\n    - ")[1:]:
         name = entry.split()[0]
         layer = re.search(r"\+ LAYER (\S+)", entry)
         place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
@@ -106,7 +106,7 @@ def read_def(path):
         elif layer:
             pins.setdefault(name.replace("\\", ""), (layer.group(1), None, None))
     nets = {}
-    for entry in section(text, "NETS").split("\n    - ")[1:]:
+    for entry in ("\n" + section(text, "NETS")).split("\n    - ")[1:]:
         name = entry.split()[0].replace("\\", "")
         nets[name] = [(i.replace("\\", ""), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])]
     blockages = []
@@ -337,7 +337,9 @@ def check(settings, design, cells, check):
         ends_out = f"scan_out[{number}]" in ports and not found
         clocks = collections.Counter(clock_of(pin_net.get((f, "CLK"))) for f in chain)
         last = chain[-1] if chain else ""
-        check(ends_out and len(chain) > 0, f"chain {number} runs from scan_in[{number}] through {len(chain)} flops to scan_out[{number}]")
+        stop = "" if ends_out else f", stops at net {net} with scan inputs {found} and ports {ports}"
+        check(ends_out and len(chain) > 0,
+              f"chain {number} runs from scan_in[{number}] through {len(chain)} flops to scan_out[{number}]{stop}")
         check(list(clocks) == [clock], f"chain {number} is clocked by {clock} alone ({dict(clocks)})")
         check(not any(p.match(last) for p in patterns), f"chain {number} does not end on a synchronizer first stage ({last})")
         chained.update(chain)
