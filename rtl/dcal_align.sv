@@ -59,7 +59,7 @@ module dcal_align (
   logic [14:0]        q_hh;
   logic signed [16:0] q_hl;
   logic [15:0]        q_ll;
-  logic signed [33:0] sum;
+  logic [32:0]        sum;
   logic [31:0]        envelope;
   logic [31:0]        shifted;
 
@@ -153,8 +153,8 @@ module dcal_align (
   end
 
   // envelope squares, second stage, and the bin
-  assign sum      = $signed({1'b0, i_hh, 16'd0}) + $signed({i_hl, 9'd0}) + $signed({1'b0, i_ll})
-                  + $signed({1'b0, q_hh, 16'd0}) + $signed({q_hl, 9'd0}) + $signed({1'b0, q_ll});
+  assign sum      = 33'({i_hh, 16'd0}) + 33'($signed({i_hl, 9'd0})) + 33'(i_ll)
+                  + 33'({q_hh, 16'd0}) + 33'($signed({q_hl, 9'd0})) + 33'(q_ll);
   assign envelope = sum[31:0];
   assign shifted  = envelope >> bin_shift;
 
