@@ -5,7 +5,7 @@ synth_netlist = DCAL_TOP=$(TOP) DCAL_SYNTH_DIR=$(1) DCAL_THREADS=$(THREADS) DCAL
   DCAL_SDC_DIR=/opt/signoff DCAL_SDC=$(FUNC_SDC) gatesyn tools/synth.tcl $(2) > $(1)/$(2).log 2>&1 \
   || { tail -25 $(1)/$(2).log; exit 1; }
 
-layout = DCAL_BUILD=$(B) DCAL_NETLIST=$(B)/synth/$(TOP).v DCAL_SDC="$(FLOW_SDC)" \
+layout = DCAL_BUILD=$(B) DCAL_NETLIST=$(B)/synth/$(TOP).v DCAL_SDC="$(FLOW_SDC)" DCAL_SETTINGS=$(SETTINGS) \
   laypnr -threads $(THREADS) -no_splash -exit -log $(B)/logs/$(1).log $(2) > /dev/null \
   || { tail -25 $(B)/logs/$(1).log; exit 1; }
 
