@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 TOP := dcal
-B := build/flow
+B ?= build/flow
+SETTINGS ?= flow/settings.tcl
 THREADS ?= 8
 RTL ?= real
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -11,7 +12,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2
 FUNC_SDC := constraints/dcal_func.sdc
-FLOW_SDC := constraints/dcal_func.sdc
+FLOW_SDC ?= constraints/dcal_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 # the RTL list of design.json, else rtl/*.sv; RTL=standin takes the stand-in under the build folder
@@ -21,7 +22,7 @@ else
 RTL_FILES := $(shell python3 -c 'import json,os,glob; print(" ".join(json.load(open("design.json"))["files"]) if os.path.exists("design.json") else " ".join(sorted(glob.glob("rtl/*.sv"))))')
 endif
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC_FILES) $(filter-out $(SDC_FILES),$(FLOW_SDC))
 
 .PHONY: synth floorplan place eqcheck early check-floorplan clean FORCE
 synth: $(B)/synth/$(TOP).v $(B)/reports/cells_by_unit.txt
@@ -75,9 +76,9 @@ $(B)/5_stitch.odb: $(B)/sums/stitch.sum | $(B)/logs $(B)/reports
 $(B)/6_place.odb: $(B)/sums/place.sum | $(B)/logs $(B)/reports
 	DCAL_PASS=final $(call layout,6_place,flow/place.tcl)
 
-# the check on the placed design, then on broken copies of it, each of which must fail
-$(B)/reports/check_floorplan.txt: $(B)/6_place.odb scripts/check_floorplan.py tests/test_check_floorplan.py flow/settings.tcl
-	python3 scripts/check_floorplan.py --def $(B)/6_place.def --settings flow/settings.tcl > $@.new || { cat $@.new; rm $@.new; exit 1; }
-	DCAL_PLACED_DEF=$(B)/6_place.def python3 -m unittest -v tests.test_check_floorplan
+# the check on the placed design, then on broken copies of it and of the floorplan's inputs, each of which must fail
+$(B)/reports/check_floorplan.txt: $(B)/6_place.odb scripts/check_floorplan.py tests/test_check_floorplan.py tests/test_flow_guards.py $(SETTINGS)
+	python3 scripts/check_floorplan.py --def $(B)/6_place.def --settings $(SETTINGS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	DCAL_PLACED_DEF=$(B)/6_place.def DCAL_BUILD_FLOW=$(B) python3 -m unittest -v tests.test_check_floorplan tests.test_flow_guards
 	mv $@.new $@
 	cat $@

@@ -1,5 +1,9 @@
 # shared by the stage scripts; the make file passes the paths in the environment
-source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(DCAL_SETTINGS)]} {
+  source $::env(DCAL_SETTINGS)
+} else {
+  source [file join [file dirname [info script]] settings.tcl]
+}
 set build $::env(DCAL_BUILD)
 
 proc stop {message} {
