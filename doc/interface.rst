@@ -199,7 +199,7 @@ firmware read of an estimate across an update     cannot happen, since memory is
 two-port read and write of one address            cannot reach the macro in one cycle: the lane forwards the newer sum
 estimate macro users                              exclusive: sweep, then canceller reads during captures, update between captures, firmware while drained
 settings write during a capture                   applied at the capture's end, with a clear of every sum, count and capture count
-settings write while ``HOLD`` = 1                 applied at once, with the clear
+settings write while ``HOLD`` = 1                 applied after the drain, with the clear; a due update goes first once ``HOLD`` = 0
 update due while ``HOLD`` = 1                     waits until ``HOLD`` = 0
 ``ring_rst_n`` during a register write            the main side clears its end synchronously; the write is lost whole or arrived whole; after the ring reset every register is resent, then ``LOADED`` is set again
 ``rst_n`` during a register write                 retry; after the sweep every register is resent

@@ -187,8 +187,8 @@ capture of chain ``c`` adds one to that chain's capture count.
 Every pair of a capture is accumulated or skipped at the cap. Every other
 valid pair is dropped and counted in ``DROPS``.
 
-When a chain's capture count reaches ``CAPTURES`` (0 means never), an update
-of that chain is due. From that cycle on no pair is accepted, including the
+A capture count is 8 bits. When the end of a capture brings a chain's count
+to ``CAPTURES`` or above (0 means never), an update of that chain is due. From that cycle on no pair is accepted, including the
 pair that ended the capture by a change of chain. The lane pipelines drain
 for a fixed 16 cycles, so every accepted pair has been written, and the update
 engine then runs for that chain. An update that is due while ``HOLD`` = 1
@@ -197,9 +197,10 @@ finishes.
 
 A write of ``DELAY``, ``BIN_SHIFT``, ``RHO_MAIN`` or ``RHO_PEAK`` takes
 effect at the next capture boundary, at once if no capture is active, and
-after any update that is due. The new value is applied together with a clear
-of every accumulator, every hit count and every capture count (256 cycles
-after the drain), so no update mixes two settings. The write starts a clear
+after any update that is due. The new values are taken when the clear starts, after the 16-cycle drain,
+and the clear of every accumulator, every hit count and every capture count
+takes 256 cycles, so no update mixes two settings. A write that arrives
+during a clear starts another drain and clear. The write starts a clear
 even when the value is unchanged. The estimates and weights are kept,
 because they do not depend on these settings. The other registers take
 effect as soon as the main domain receives them, and ``LAMBDA`` is read when
@@ -228,8 +229,8 @@ The stored estimate is then the branch gain in observation LSB per drive LSB,
 which is what the canceller multiplies by the drive. A bin with ``n`` = 0
 keeps its estimates, and its weight decays. When ``W_old`` is zero (the first
 update after the sweep) the old estimate is taken as zero, so the update
-gives ``ρ A / (2 n)`` directly. The engine then clears the chain's sums and
-counts and its capture count. Its exact integer form is given below under
+gives ``ρ A / (2 n)`` directly. The engine clears the sums and counts of each bin after reading them, and
+the chain's capture count is cleared when the update ends. Its exact integer form is given below under
 Number formats.
 
 One reciprocal of the weight mantissa per bin gives both coefficients, so
