@@ -80,8 +80,10 @@ have come round the ring, passes unchanged. A request op of 4 to 7 is
 answered with error.
 
 The node keeps two request classes, register and memory, each with one
-request in progress at a time. A class is busy from the cycle its request is
-taken until its response has been placed. A request of a busy class is
+request in progress at a time. Ops 0, 1, 4 and 5 are register requests and
+ops 2, 3, 6 and 7 memory requests. A class is busy from the cycle its
+request is taken through the cycle in which its response is placed. The data
+bits of a slot whose request was taken are not defined. A request of a busy class is
 discarded without a response and counted in ``RING_LOST``. When both classes
 have a response ready, the register response goes first, so a register
 request never waits behind a memory request.
@@ -171,16 +173,23 @@ ring copy of ``DRAINED`` at 0 is answered with busy at once. One that reaches
 the main domain when it is not drained (``HOLD`` was cleared meanwhile) is
 answered with busy and has no effect.
 
+A memory request is answered with error first (address, or a high-half
+write with no kept low half), then with busy when the ring copy of
+``DRAINED`` is 0, and only then served. This order holds for every memory
+request, including low-half writes and reads of a kept high half.
+
 A 64-bit estimate word is read whole when its low half is read: the node
 returns the low half and keeps the high half with its address. A read of the
 high half of that same word returns the kept half without a memory access.
 A read of any other high half reads its word afresh and returns the high
-half. A write of a low half is kept in the node with its address and
-answered ok at once. A write of the high half of the same word writes the
+half, without replacing the kept half. A write of a low half is kept in
+the node with its address and answered ok at once. An ok high-half write
+drops a kept high half of the same word. A write of the high half of the same word writes the
 whole word and is answered once the main domain has done it. A high-half
 write with no kept low half for that word is answered with error and writes
 nothing. The kept halves are cleared by ``ring_rst_n``, and a kept low half
-is used by one high-half write only.
+is used by one high-half write that is answered ok, and survives busy and
+retry answers.
 
 Where requests meet
 -------------------
