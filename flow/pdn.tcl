@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer TopMetal1 {*}$topmetal1_strap
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen
 
-# Metal5 straps go in a second pass: in the same grid as the rails they block the rails' via stacks (PDN-0179);
+# Metal5 straps go in a second pass: in the same grid as the rails they block the rails' via stacks;
 # they join only TopMetal1 over the rows, so they are kept untrimmed
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
