@@ -22,3 +22,36 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops and their eight chains are added after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_regs.cfg_ack", "u_regs.acc_toggle", "u_regs.acc_ack", "u_regs.stat_req", "u_regs.stat_ack"]
+reason = "toggle handshakes of the configuration, memory and status transfers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through the reset synchronizer of their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage[1]", "u_rst_ring.stage[1]"]
+modes = ["func"]
+reason = "each domain's reset reaches the other through a two-stage copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_index_held", "u_regs.cfg_value_held", "u_regs.acc_write_held", "u_regs.acc_macro_held", "u_regs.acc_word_held", "u_regs.acc_wdata_held"]
+reason = "configuration and memory requests held in the ring domain and taken after the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ret_busy", "u_regs.ret_rdata", "u_regs.snap_bits", "u_regs.snap_drops", "u_regs.snap_cap_skips", "u_regs.snap_updates", "u_regs.snap_update_cycles", "u_regs.snap_capture_count"]
+reason = "memory answers and status snapshots held in the main domain and taken after their toggle"

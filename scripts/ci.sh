@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# every step runs, failed or not, and the last line counts them
+set -u
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step function signoff run signoff/dcal.toml --only lock,design,bench --out build/ci/function
+step place make place
+step equivalence make eqcheck
+step early make early
+step floorplan make check-floorplan
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
