@@ -19,8 +19,10 @@ set top dcal
 set rc_script $platform/setRC.tcl
 
 # floorplan
-set die_area {0 0 2568 1712}
-set core_area {20 20 2548 1692}
+# 0.800 mm2 of cells in the stitched scan netlist and 1.663 mm2 of macros at 56% give a core of 4.398 mm2;
+# a 3:2 die with the core 20 um inside it is then 2,619 by 1,746 um
+set die_area {0 0 2619 1746}
+set core_area {20 20 2599 1726}
 set site CoreSite
 set target_utilization 56
 set utilization_tolerance 3
@@ -35,10 +37,11 @@ set tracks {
 }
 
 # macros: instance, master, lower-left x and y in um, orientation
-# the top row ends at 1689.66 um on the site grid, so est2 and the hit memory sit 2 and 3 um below the floorplan's figures
+# the lane pairs keep their rows, and the added height goes to the canceller channel, the front end and the update band;
+# the top row ends at 1723.68 um on the site grid, so est2 and the hit memory sit there
 set macro_table {
-  {u_est1/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    180    MX}
-  {u_est0/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    880    R0}
+  {u_est1/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    183    MX}
+  {u_est0/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    897    R0}
   {u_lane0/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   40     MX}
   {u_lane0/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   296.97 R0}
   {u_lane1/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   450    MX}
@@ -51,8 +54,8 @@ set macro_table {
   {u_lane4/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  706.97 R0}
   {u_lane5/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  860    MX}
   {u_lane5/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  1116.97 R0}
-  {u_est2/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   924   1498   R0}
-  {u_hits/u_mem/u_macro   RM_IHPSG13_2P_256x16_c2_bm_bist   1760  1552   R0}
+  {u_est2/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   924   1532.34 R0}
+  {u_hits/u_mem/u_macro   RM_IHPSG13_2P_256x16_c2_bm_bist   1760  1586.71 R0}
 }
 # placement keep-out around each macro, in um
 set macro_halo 6
@@ -63,12 +66,12 @@ set row_min_size 30
 set pin_free_north_west 800
 set pin_layers {north Metal2 south Metal2 west Metal3 east Metal3}
 set pin_table {
-  {west  1680 1300 {drv_valid drv_chain[1] drv_chain[0] drv_data[63:0]}}
-  {west  1270 1110 {prb_en prb_data[15:0]}}
+  {west  1713 1326 {drv_valid drv_chain[1] drv_chain[0] drv_data[63:0]}}
+  {west  1295 1132 {prb_en prb_data[15:0]}}
   {south 100  700  {obs_valid obs_data[27:0]}}
   {north 1730 1742 {clk rst_n}}
-  {north 2200 2500 {test_mode scan_en scan_in[7:0] scan_out[7:0]}}
-  {east  100  1640 {ring_clk ring_rst_n ring_in_valid ring_in_data[63:0] ring_out_valid ring_out_data[63:0]}}
+  {north 2244 2550 {test_mode scan_en scan_in[7:0] scan_out[7:0]}}
+  {east  102  1673 {ring_clk ring_rst_n ring_in_valid ring_in_data[63:0] ring_out_valid ring_out_data[63:0]}}
 }
 
 # power grid
@@ -94,9 +97,9 @@ set sync_first_stages {{*.stage\[0\]*}}
 set place_density 0.62
 # region, highest density in percent
 set density_caps {
-  {front_end {20 1072 825 1692} 50}
+  {front_end {20 1089 825 1726} 50}
 }
-set canceller_channel {20 372 825 880}
+set canceller_channel {20 375 825 897}
 
 # routing
 set signal_layers Metal1-TopMetal1

@@ -64,7 +64,7 @@ class CheckFloorplan(unittest.TestCase):
     def test_pin_on_wrong_edge_fails(self):
         entry = re.search(r"- drv_valid .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\w+) ;", self.text, re.S)
         old = entry.group(0)
-        new = old.replace(f"( {entry.group(1)} {entry.group(2)} )", f"( 400000 1711640 )")
+        new = old.replace(f"( {entry.group(1)} {entry.group(2)} )", f"( 400000 1745640 )")
         path = self.broken("pin", old, new)
         self.assert_fails(path, r"FAIL  pin drv_valid on the west edge|FAIL  the north edge west of 800")
 

@@ -79,8 +79,8 @@ class FlowGuards(unittest.TestCase):
         self.assertRegex(output, r"constraints leave gaps")
 
     def test_overlapping_macro_stops(self):
-        row = re.search(r"\{u_est0/u_macro\s+\S+\s+40\s+880\s+R0\}", read(SETTINGS)).group(0)
-        settings = self.changed_settings("overlap.tcl", row, row.replace(" 880 ", " 300 "))
+        row = re.search(r"\{u_est0/u_macro\s+\S+\s+40\s+897\s+R0\}", read(SETTINGS)).group(0)
+        settings = self.changed_settings("overlap.tcl", row, row.replace(" 897 ", " 300 "))
         code, output = self.floorplan("overlap", settings=settings)
         self.assertNotEqual(code, 0)
         self.assertRegex(output, r"overlap")
