@@ -11,3 +11,19 @@ layout = DCAL_BUILD=$(B) DCAL_NETLIST=$(B)/synth/$(TOP).v DCAL_SDC="$(FLOW_SDC)"
 
 equivalence = $(MAKE) -f tools/eqcheck.mk B=$(B) TOP=$(TOP) THREADS=$(THREADS) \
   RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS)" $(1)
+
+# simulation by poppy, in four states; netlists start from X with the kit's cell and memory models
+SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+
+# simulation(top, files, log, plusargs): true only if the run ends cleanly and the bench printed its pass line
+simulation = timeout 120 poppy sim --timescale 1ns/1ps -nospecify -DFUNCTIONAL --threads 4 --build-threads 4 --seed 1 \
+  --top $(1) $(addprefix -v ,$(SIM_MODELS)) $(2) $(4) > $(3) 2>&1 && grep -q ': pass$$' $(3)
+
+simulate = $(simulation) || { tail -25 $(3); exit 1; }
+
+# simulate_fails(top, files, log, plusargs, message): the run must fail and print the message
+simulate_fails = ! { $(simulation); } && grep -m 1 -F -- '$(5)' $(3) \
+  || { echo "$(3): expected a failure with '$(5)'"; tail -25 $(3); exit 1; }
