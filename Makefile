@@ -84,3 +84,33 @@ $(B)/reports/check_floorplan.txt: $(B)/6_place.odb scripts/check_floorplan.py te
 	DCAL_PLACED_DEF=$(B)/6_place.def DCAL_BUILD_FLOW=$(B) python3 -m unittest -v tests.test_check_floorplan tests.test_flow_guards
 	mv $@.new $@
 	cat $@
+
+DFT := build/dft
+
+$(DFT) $(DFT)/bad:
+	mkdir -p $@
+
+# shift through every chain of the stitched and the placed netlist, then through copies with chain 2 cut
+# from its scan input and with chain 3 fed from scan_in[4], each of which must fail
+.PHONY: scan-sim xprop-sim
+scan-sim: $(B)/5_stitch.odb $(B)/6_place.odb tests/scan/scan_tb.sv | $(DFT)
+	cp $(B)/reports/scan_chains.txt $(DFT)/scan_chains.txt
+	cp $(B)/5_stitch.v $(DFT)/stitch.v
+	cp $(B)/6_place.v $(DFT)/place.v
+	$(call simulate,scan_tb,$(DFT)/stitch.v tests/scan/scan_tb.sv,$(DFT)/scan_stitch.log,+chains=$(DFT)/scan_chains.txt)
+	$(call simulate,scan_tb,$(DFT)/place.v tests/scan/scan_tb.sv,$(DFT)/scan_place.log,+chains=$(DFT)/scan_chains.txt)
+	sed 's/\.SCD(scan_in\[2\])/.SCD()/' $(DFT)/stitch.v > $(DFT)/scan_cut.v
+	$(call simulate_fails,scan_tb,$(DFT)/scan_cut.v tests/scan/scan_tb.sv,$(DFT)/scan_cut.log,+chains=$(DFT)/scan_chains.txt,FAIL chain 2: scan_out is x)
+	sed 's/\.SCD(scan_in\[3\])/.SCD(scan_in[4])/' $(DFT)/stitch.v > $(DFT)/scan_crossed.v
+	$(call simulate_fails,scan_tb,$(DFT)/scan_crossed.v tests/scan/scan_tb.sv,$(DFT)/scan_crossed.log,+chains=$(DFT)/scan_chains.txt,FAIL chain 3: scan_out differs)
+	grep -h '^chain .* on ' $(DFT)/scan_place.log
+
+# outputs known after both resets, on the RTL and on the synthesized netlist, then on RTL whose probe
+# scrambler is never loaded, which must fail
+xprop-sim: $(B)/synth/$(TOP).v tests/xprop/xprop_tb.sv | $(DFT)/bad
+	cp $(B)/synth/$(TOP).v $(DFT)/synth.v
+	$(call simulate,xprop_tb,$(RTL_FILES) tests/xprop/xprop_tb.sv,$(DFT)/xprop_rtl.log)
+	$(call simulate,xprop_tb,$(DFT)/synth.v tests/xprop/xprop_tb.sv,$(DFT)/xprop_synth.log)
+	sed 's/state <= seed;/state <= state;/' rtl/dcal_probe.sv > $(DFT)/bad/dcal_probe.sv
+	$(call simulate_fails,xprop_tb,$(patsubst rtl/dcal_probe.sv,$(DFT)/bad/dcal_probe.sv,$(RTL_FILES)) tests/xprop/xprop_tb.sv,$(DFT)/xprop_bad.log,,prb_data is)
+	grep -h '^checked' $(DFT)/xprop_rtl.log $(DFT)/xprop_synth.log
