@@ -114,3 +114,12 @@ xprop-sim: $(B)/synth/$(TOP).v tests/xprop/xprop_tb.sv | $(DFT)/bad
 	sed 's/state <= seed;/state <= state;/' rtl/dcal_probe.sv > $(DFT)/bad/dcal_probe.sv
 	$(call simulate_fails,xprop_tb,$(patsubst rtl/dcal_probe.sv,$(DFT)/bad/dcal_probe.sv,$(RTL_FILES)) tests/xprop/xprop_tb.sv,$(DFT)/xprop_bad.log,,prb_data is)
 	grep -h '^checked' $(DFT)/xprop_rtl.log $(DFT)/xprop_synth.log
+
+# layout from the placed design to GDS, each stage with its own database
+.PHONY: cts
+cts: $(B)/7_cts.odb
+
+$(eval $(call content,cts,$(B)/6_place.odb flow/cts.tcl $(FLOW_COMMON)))
+
+$(B)/7_cts.odb: $(B)/sums/cts.sum | $(B)/logs $(B)/reports
+	$(call layout,7_cts,flow/cts.tcl)

@@ -11,11 +11,19 @@ proc stop {message} {
   exit 1
 }
 
-proc read_kit {} {
+# with corners named, each reads its own libraries, so that hold is repaired at both
+proc read_kit {{corners {}}} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::macro_lefs { read_lef $lef }
-  foreach lib $::slow_libs { read_liberty $lib }
+  if {$corners eq ""} {
+    foreach lib $::slow_libs { read_liberty $lib }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
+  }
 }
 
 # constraints that name nothing or warn stop the flow
@@ -29,8 +37,8 @@ proc read_constraints {} {
   source $::rc_script
 }
 
-proc read_stage {name} {
-  read_kit
+proc read_stage {name {corners {}}} {
+  read_kit $corners
   read_db $::build/$name.odb
   read_constraints
 }
@@ -78,3 +86,49 @@ proc utilization {} {
   }
   expr {100.0 * $cells / $core_area}
 }
+
+proc cell_count_and_area {} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match sg13g2_fill* [$master getName]]} continue
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  list $count $area
+}
+
+# slack at each corner, limits, cells and clocks of a stage, in its report and the log
+proc report_stage {name} {
+  set report $::build/reports/$name.txt
+  set file [open $report w]
+  foreach corner [sta::corners] {
+    foreach {kind delay} {setup max hold min} {
+      puts $file [format "%s %s WNS %.3f ns, TNS %.3f ns" [$corner name] $kind \
+        [expr {1e9 * [sta::worst_slack_scene $corner $delay]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner $delay]}]]
+    }
+  }
+  puts $file [format "setup WNS %.3f ns, TNS %.3f ns, failing ends %d" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::endpoint_violation_count max]]
+  puts $file [format "hold WNS %.3f ns, TNS %.3f ns, failing ends %d" \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
+  puts $file [format "slew, capacitance and fanout violations %d %d %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  lassign [cell_count_and_area] count area
+  puts $file [format "standard cells %d, area %.0f um2, utilization over the core %.1f%%" $count $area [utilization]]
+  close $file
+  foreach corner [sta::corners] {
+    set file [open $report a]
+    puts $file "\nclocks at the [$corner name] corner"
+    close $file
+    report_clock_skew -corner [$corner name] >> $report
+    report_clock_latency -corner [$corner name] >> $report
+  }
+  puts [read [set file [open $report]]][close $file]
+  report_checks -path_delay max -group_path_count 5 -format end > $::build/reports/${name}_setup_ends.txt
+  report_checks -path_delay min -group_path_count 5 -format end > $::build/reports/${name}_hold_ends.txt
+  report_checks -path_delay max -fields {slew capacitance fanout} > $::build/reports/${name}_setup_path.txt
+  report_checks -path_delay min -fields {slew capacitance fanout} > $::build/reports/${name}_hold_path.txt
+}
+

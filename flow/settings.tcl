@@ -14,6 +14,9 @@ set macro_lefs [lmap master $macro_masters {
 }]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
+set corners {slow fast}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set top dcal
 set rc_script $platform/setRC.tcl
@@ -100,6 +103,17 @@ set density_caps {
   {front_end {20 1089 825 1726} 50}
 }
 set canceller_channel {20 375 825 897}
+
+# clock tree
+# the kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+
+# repair
+# hold into the macros is about 0.7 ns at the slow corner and tight on short paths, so both corners keep a margin
+set hold_margin 0.1
+set setup_margin 0.05
 
 # routing
 set signal_layers Metal1-TopMetal1

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 6_place $corners
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# one balanced tree a clock, through the clock gates; clk enters from its pin on the north edge
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew
+report_cts -out_file $build/reports/cts_tree.txt
+
+# port delays now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage cts_built
+
+# limits, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $build/reports/cts_check_placement.txt} message]} {
+  stop "placement is not legal after the tree: $message"
+}
+
+estimate_parasitics -placement
+report_stage cts
+save_stage 7_cts
