@@ -116,10 +116,20 @@ xprop-sim: $(B)/synth/$(TOP).v tests/xprop/xprop_tb.sv | $(DFT)/bad
 	grep -h '^checked' $(DFT)/xprop_rtl.log $(DFT)/xprop_synth.log
 
 # layout from the placed design to GDS, each stage with its own database
-.PHONY: cts
+.PHONY: cts grt route
 cts: $(B)/7_cts.odb
+grt: $(B)/8_grt.odb
+route: $(B)/9_route.odb
 
 $(eval $(call content,cts,$(B)/6_place.odb flow/cts.tcl $(FLOW_COMMON)))
+$(eval $(call content,grt,$(B)/7_cts.odb flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call content,route,$(B)/8_grt.odb flow/route.tcl $(FLOW_COMMON)))
 
 $(B)/7_cts.odb: $(B)/sums/cts.sum | $(B)/logs $(B)/reports
 	$(call layout,7_cts,flow/cts.tcl)
+
+$(B)/8_grt.odb: $(B)/sums/grt.sum | $(B)/logs $(B)/reports
+	$(call layout,8_grt,flow/global_route.tcl)
+
+$(B)/9_route.odb: $(B)/sums/route.sum | $(B)/logs $(B)/reports
+	$(call layout,9_route,flow/route.tcl)

@@ -132,3 +132,10 @@ proc report_stage {name} {
   report_checks -path_delay min -fields {slew capacitance fanout} > $::build/reports/${name}_hold_path.txt
 }
 
+# the router's checker on the wires as they stand; a report that is not written counts as a failure
+proc router_violations {report} {
+  file delete -force $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} { stop "the router's checker wrote no report $report" }
+  regexp -all {violation type} [read [set file [open $report]]][close $file]
+}

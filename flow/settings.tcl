@@ -99,8 +99,12 @@ set sync_first_stages {{*.stage\[0\]*}}
 # placement
 set place_density 0.62
 # region, highest density in percent
+# the two gaps carry the vertical nets between the update band, the front end and the canceller channel, and the
+# lane bus; filled like the channels, they overflowed at lane 2 in global routing
 set density_caps {
   {front_end {20 1089 825 1726} 50}
+  {west_gap {825 20 924 1726} 40}
+  {column_gap {1627 20 1726 1254} 40}
 }
 set canceller_channel {20 375 825 897}
 
@@ -117,3 +121,11 @@ set setup_margin 0.05
 
 # routing
 set signal_layers Metal1-TopMetal1
+# Metal1 is left to the cells' pins; nothing goes on TopMetal2, which belongs to the top
+set route_layers Metal2-TopMetal1
+# capacity held back by the global router for the detailed router, most on Metal2, which carries the pin access
+set layer_adjustments {Metal2 0.35 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set extraction_rules $platform/rcx_patterns.rules
+

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 7_cts $corners
+set_dont_use $dont_use
+set_routing_layers -signal $route_layers
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# an overflow stops the flow here, with the crowded places in the congestion report
+if {[catch {global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose} message]} {
+  stop "global routing leaves overflow: $message"
+}
+estimate_parasitics -global_routing
+report_stage grt_routed
+
+# repair on the routes' wires, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# antenna diodes on the global routes
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_antennas -report_file $build/reports/grt_antennas.txt
+if {[catch {check_placement -verbose -report_file_name $build/reports/grt_check_placement.txt} message]} {
+  stop "placement is not legal after repair: $message"
+}
+
+estimate_parasitics -global_routing
+report_stage grt
+save_stage 8_grt
