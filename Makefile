@@ -116,14 +116,24 @@ xprop-sim: $(B)/synth/$(TOP).v tests/xprop/xprop_tb.sv | $(DFT)/bad
 	grep -h '^checked' $(DFT)/xprop_rtl.log $(DFT)/xprop_synth.log
 
 # layout from the placed design to GDS, each stage with its own database
-.PHONY: cts grt route
+.PHONY: cts grt route final gds picture layout
 cts: $(B)/7_cts.odb
 grt: $(B)/8_grt.odb
 route: $(B)/9_route.odb
+final: $(B)/final/$(TOP).odb
+gds: $(B)/final/$(TOP).gds
+picture: runs/layout.png
+layout: $(B)/final/$(TOP).gds
+
+$(B)/final:
+	mkdir -p $@
 
 $(eval $(call content,cts,$(B)/6_place.odb flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call content,grt,$(B)/7_cts.odb flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call content,route,$(B)/8_grt.odb flow/route.tcl $(FLOW_COMMON)))
+$(eval $(call content,final,$(B)/9_route.odb flow/final.tcl $(FLOW_COMMON)))
+$(eval $(call content,gds,$(B)/final/$(TOP).def scripts/merge_gds.py $(SETTINGS)))
+$(eval $(call content,picture,$(B)/final/$(TOP).def flow/picture.tcl $(SETTINGS)))
 
 $(B)/7_cts.odb: $(B)/sums/cts.sum | $(B)/logs $(B)/reports
 	$(call layout,7_cts,flow/cts.tcl)
@@ -133,3 +143,20 @@ $(B)/8_grt.odb: $(B)/sums/grt.sum | $(B)/logs $(B)/reports
 
 $(B)/9_route.odb: $(B)/sums/route.sum | $(B)/logs $(B)/reports
 	$(call layout,9_route,flow/route.tcl)
+
+$(B)/final/$(TOP).odb: $(B)/sums/final.sum | $(B)/logs $(B)/reports $(B)/final
+	$(call layout,final,flow/final.tcl)
+
+$(B)/final/$(TOP).def: $(B)/final/$(TOP).odb ;
+
+# the cells' and macros' layouts merged into the routed DEF by KLayout, with pin shapes and labels
+$(B)/final/$(TOP).gds: $(B)/sums/gds.sum | $(B)/logs
+	klayout -b -r scripts/merge_gds.py -rd settings_file=$(SETTINGS) -rd def_file=$(B)/final/$(TOP).def -rd gds_file=$@.new \
+	  > $(B)/logs/gds.log 2>&1 || { tail -25 $(B)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+runs/layout.png: $(B)/sums/picture.sum | $(B)/logs
+	mkdir -p runs
+	DCAL_SETTINGS=$(SETTINGS) DCAL_DEF=$(B)/final/$(TOP).def DCAL_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1 \
+	  || { tail -25 $(B)/logs/picture.log; exit 1; }

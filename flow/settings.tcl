@@ -129,3 +129,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set extraction_rules $platform/rcx_patterns.rules
 
+# finishing
+# decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set layer_map $platform/sg13g2.map
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [lmap master $macro_masters { string cat $kit/sg13g2_sram/gds/$master.gds }]

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 9_route $corners
+set_dont_use $dont_use
+
+# fill and supplies
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose -report_file_name $build/reports/final_check_placement.txt} message]} {
+  stop "placement is not legal after fill: $message"
+}
+check_supplies $build/reports/final_power_grid
+set violations [router_violations $build/reports/final_drc.rpt]
+puts "router violations after fill: $violations"
+if {$violations > 0} { stop "the router's checker finds $violations violations after fill, see $build/reports/final_drc.rpt" }
+
+file mkdir $build/final
+write_db $build/final/$top.odb
+write_def $build/final/$top.def
+write_verilog $build/final/$top.v
+write_sdc $build/final/$top.sdc
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_stage final
