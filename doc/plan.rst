@@ -240,6 +240,34 @@ reads, two writes), in parallel over the three macros. A chain must finish
 within 1,500 cycles from the engine's start to its end, which the register
 ``UPDATE_CYCLES`` reports.
 
+Units and size
+--------------
+
+=======================  ===============  ===================  ==============
+Unit                     Module           Planned cells        Synthesized
+=======================  ===============  ===================  ==============
+probe generator          ``dcal_probe``   500                  138
+alignment and binning    ``dcal_align``   3,500                4,424
+traffic canceller        ``dcal_cancel``  8,000                9,527
+correlator lanes (6)     ``dcal_lane``    7,800                9,700
+hit counter              ``dcal_hits``    700                  390
+update engine            ``dcal_update``  6,000                9,089
+ring node and registers  ``dcal_ring``,   3,500                3,312
+                         ``dcal_regs``
+capture control          ``dcal_ctrl``    1,000 with the rest  1,596
+wrappers and glue        ``dcal``                              820
+total                                     31,000               39,024
+=======================  ===============  ===================  ==============
+
+The synthesized counts come from the hierarchical synthesis of the first
+full RTL, at 8.70 ns with every register kept. The number of taps per branch
+sets the size and may be 2 or 3, but the 16 macros of the plan exist only at
+3 taps, so the block is built with 3. At that setting the block needs about
+39,000 cells, which is the planned size from here on. The overrun lies in the
+multipliers: the kit has no full-adder cell, so every adder maps to
+exclusive-OR and AND-OR-invert gates, and the update engine's two
+multipliers alone take about 3,700 cells.
+
 Number formats
 --------------
 
