@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_stage 6_place $corners
 set_dont_use $dont_use
+
+# a buffer at every port that switches, which later repairs keep
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+detailed_placement
 estimate_parasitics -placement
 
 # one balanced tree a clock, through the clock gates; clk enters from its pin on the north edge

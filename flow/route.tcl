@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# the database holds a built tree, so port delays count from its mean arrival
+set ::clock_tree_built 1
 read_stage 8_grt $corners
 set_dont_use $dont_use
 set_routing_layers -signal $route_layers
