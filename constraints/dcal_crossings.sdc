@@ -1,4 +1,5 @@
 # shared by both modes: every crossing between clk and ring_clk lies in u_regs and keeps a bound of one clk period
+set crossing_bound [get_property [get_clocks clk] period]
 
 # ring_clk to clk
 set ring_to_core_first [get_cells {
@@ -12,10 +13,10 @@ set ring_to_core_held [get_cells {
   u_regs.mem_write* u_regs.mem_macro[*]* u_regs.mem_word[*]* u_regs.mem_wdata[*]*
 }]
 # first stages of the ring reset copy and of the request and acknowledge toggle synchronizers sample at any time
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_first
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_first
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_first
 # configuration and memory requests are held in the ring domain and taken only after their toggle has passed the synchronizer
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_held
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_held
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_held
 
 # clk to ring_clk
@@ -28,10 +29,10 @@ set core_to_ring_held [get_cells {
   u_regs.st_cap_skips[*]* u_regs.st_updates[*]* u_regs.st_update_cycles[*]* u_regs.st_capture_count[*]*
 }]
 # first stages of the main reset copy and of the request and acknowledge toggle synchronizers sample at any time
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring_first
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring_first
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring_first
 # memory answers and status snapshots are held in the main domain and taken only after their toggle has passed the synchronizer
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring_held
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring_held
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring_held
 
 # reset copies
