@@ -359,35 +359,42 @@ Its size follows from the measured standard-cell area, scan flops included:
 
    core area = (cell area + 1.663 mm^2 of macros) / 0.56
 
-The first estimate of 0.70 mm² of cells gives a core of 4.22 mm² and a die of
-2,568 by 1,712 um. The outline is recomputed from the measured area at RTL
-freeze and then fixed. Every macro pin lies on one long edge on Metal2, and
-macros block Metal1 to Metal4, so every macro faces its pins into a channel
-that holds the logic that uses them. Positions are lower-left corners in um.
+The first estimate of 0.70 mm² of cells gave a die of 2,568 by 1,712 um.
+The stitched scan netlist of the full RTL measures 0.800 mm², so the core is
+(0.800 + 1.663) / 0.56 = 4.398 mm² and the die is 2,619 by 1,746 um, with the
+core from (20, 20) to (2,599, 1,726). The outline is fixed at RTL freeze.
+Every macro pin lies on one long edge on Metal2, and macros block Metal1 to
+Metal4, so every macro faces its pins into a channel that holds the logic
+that uses them. Positions are lower-left corners in um.
 
-==========================================  ========================  ==============================  =======================================
-Region or macro                             Position                  Orientation                     Holds
-==========================================  ========================  ==============================  =======================================
-observation band                            x 20 to 825, y 20 to 180                                  observation port registers and delay
-``est1``                                    (40, 180)                 MX, pins north
-canceller channel                           x 20 to 825, y 372 to 880                                 canceller, 0.41 mm²
-``est0``                                    (40, 880)                 R0, pins south
-front end                                   x 20 to 825, y 1,072 to 1,692                             drive port registers (north-west corner), alignment, binning, probe generator
-lane pairs, column A (lanes 0 to 2)         x 924, y 40, 450, 860     Q macro MX at the base, I macro R0 256.97 um above  a 120 um lane channel between them
-lane pairs, column B (lanes 3 to 5)         x 1,726, same rows        same
-update band                                 x 924 to 2,429, y 1,254 to 1,500                          update engine, hit counter
-``est2``                                    (924, 1,500)              R0, pins south
-hit memory                                  (1,760, 1,555)            R0, pins south
-east strip                                  x 2,429 to 2,548                                          ring node, registers, crossings
-==========================================  ========================  ==============================  =======================================
+===================================  ===================================  ============================  ==================================
+Region or macro                      Position                             Orientation                   Holds
+===================================  ===================================  ============================  ==================================
+observation band                     x 20 to 825, y 20 to 183                                           observation port registers and delay
+``est1``                             (40, 183)                            MX, pins north
+canceller channel                    x 20 to 825, y 375 to 897                                          canceller
+``est0``                             (40, 897)                            R0, pins south
+front end                            x 20 to 825, y 1,089 to 1,726                                      drive port registers (north-west corner), alignment, binning, probe generator
+lane pairs, column A (lanes 0 to 2)  x 924, y 40, 450 and 860              Q macro MX, I macro R0 256.97 above  a 120 um lane channel between them
+lane pairs, column B (lanes 3 to 5)  x 1,726, same rows                   same
+update band                          x 924 to 2,429, y 1,254 to 1,532                                   update engine, hit counter
+``est2``                             (924, 1,532.34)                      R0, pins south
+hit memory                           (1,760, 1,586.71)                    R0, pins south
+east strip                           x 2,429 to 2,599                                                   ring node, registers, crossings
+===================================  ===================================  ============================  ==================================
 
-Macro heights are 136.97 um (two-port) and 191.34 um (estimate). The residual
-broadcast runs from the canceller channel east through the 99 um gap between
-x 825 and 924 into the lane channels, with a register at each lane's input.
-Lane read data reaches the update engine over a shared 64-bit bus through the
-99 um gap between the columns. About 450 vertical nets cross the west gap, so
-TopMetal1 over ``est0`` carries part of them. Metal5 and TopMetal1 are free
-for signals over the macros except where the grid uses them.
+The added height over the first estimate went to the canceller channel, the
+front end and the update band, and the added width to the east strip. The
+top row ends at 1,723.68 um on the site grid, which sets the heights of
+``est2`` and the hit memory. Macro heights are 136.97 um (two-port) and
+191.34 um (estimate). The residual broadcast runs from the canceller channel
+east through the 99 um gap between x 825 and 924 into the lane channels,
+with a register at each lane's input. Lane read data reaches the update
+engine over a shared 64-bit bus through the 99 um gap between the columns.
+Both gaps also carry the update engine's links to ``est0`` and ``est1``, so
+their placement density is capped at 40% to leave routing room. Metal5 and
+TopMetal1 are free for signals over the macros except where the grid uses
+them.
 
 Pins
 ~~~~
