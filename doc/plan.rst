@@ -21,14 +21,14 @@ Pompano-DCAL interface reference.
 Clocks, resets and modes
 ------------------------
 
-=============  ===========  ===========================================================
-Name           Value        Use
-=============  ===========  ===========================================================
-``clk``        8.70 ns      main domain: datapath, update engine, every macro
-``ring_clk``   40 ns        register ring node and registers, asynchronous to ``clk``
-``rst_n``      active low   resets the main domain
-``ring_rst_n`` active low   resets the ring domain
-=============  ===========  ===========================================================
+==============  ===========  ===========================================================
+Name            Value        Use
+==============  ===========  ===========================================================
+``clk``         8.70 ns      main domain: datapath, update engine, every macro
+``ring_clk``    40 ns        register ring node and registers, asynchronous to ``clk``
+``rst_n``       active low   resets the main domain
+``ring_rst_n``  active low   resets the ring domain
+==============  ===========  ===========================================================
 
 Both resets are asserted asynchronously and released through a reset
 synchronizer on their own clock. ``test_mode`` bypasses both synchronizers.
@@ -367,21 +367,21 @@ Every macro pin lies on one long edge on Metal2, and macros block Metal1 to
 Metal4, so every macro faces its pins into a channel that holds the logic
 that uses them. Positions are lower-left corners in um.
 
-===================================  ===================================  ============================  ==================================
-Region or macro                      Position                             Orientation                   Holds
-===================================  ===================================  ============================  ==================================
-observation band                     x 20 to 825, y 20 to 183                                           observation port registers and delay
-``est1``                             (40, 183)                            MX, pins north
-canceller channel                    x 20 to 825, y 375 to 897                                          canceller
-``est0``                             (40, 897)                            R0, pins south
-front end                            x 20 to 825, y 1,089 to 1,726                                      drive port registers (north-west corner), alignment, binning, probe generator
-lane pairs, column A (lanes 0 to 2)  x 924, y 40, 450 and 860              Q macro MX, I macro R0 256.97 above  a 120 um lane channel between them
-lane pairs, column B (lanes 3 to 5)  x 1,726, same rows                   same
-update band                          x 924 to 2,429, y 1,254 to 1,532                                   update engine, hit counter
-``est2``                             (924, 1,532.34)                      R0, pins south
-hit memory                           (1,760, 1,586.71)                    R0, pins south
-east strip                           x 2,429 to 2,599                                                   ring node, registers, crossings
-===================================  ===================================  ============================  ==================================
+===================================  ================================  ===================================  =============================================================================
+Region or macro                      Position                          Orientation                          Holds
+===================================  ================================  ===================================  =============================================================================
+observation band                     x 20 to 825, y 20 to 183                                               observation port registers and delay
+``est1``                             (40, 183)                         MX, pins north
+canceller channel                    x 20 to 825, y 375 to 897                                              canceller
+``est0``                             (40, 897)                         R0, pins south
+front end                            x 20 to 825, y 1,089 to 1,726                                          drive port registers (north-west corner), alignment, binning, probe generator
+lane pairs, column A (lanes 0 to 2)  x 924, y 40, 450 and 860          Q macro MX, I macro R0 256.97 above  a 120 um lane channel between them
+lane pairs, column B (lanes 3 to 5)  x 1,726, same rows                same
+update band                          x 924 to 2,429, y 1,254 to 1,532                                       update engine, hit counter
+``est2``                             (924, 1,532.34)                   R0, pins south
+hit memory                           (1,760, 1,586.71)                 R0, pins south
+east strip                           x 2,429 to 2,599                                                       ring node, registers, crossings
+===================================  ================================  ===================================  =============================================================================
 
 The added height over the first estimate went to the canceller channel, the
 front end and the update band, and the added width to the east strip. The
@@ -399,17 +399,17 @@ them.
 Pins
 ~~~~
 
-================  =====================================  ==================================
-Group             Edge                                   Note
-================  =====================================  ==================================
-drive             west, upper half                       registers in the north-west corner
-probe             west, below the drive bus
-observation       south, west part
-ring              east
-``clk``, ``rst_n``  north, middle
+============================  =========================  ==================================
+Group                         Edge                       Note
+============================  =========================  ==================================
+drive                         west, upper half           registers in the north-west corner
+probe                         west, below the drive bus
+observation                   south, west part
+ring                          east
+``clk``, ``rst_n``            north, middle
 ``ring_clk``, ``ring_rst_n``  east
-test and scan     north, east part
-================  =====================================  ==================================
+test and scan                 north, east part
+============================  =========================  ==================================
 
 The north edge west of x = 800 um carries no pin, and the front end keeps
 placement density below 50%, so that the drive bus revision can bring the
