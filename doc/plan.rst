@@ -451,19 +451,19 @@ Timing budgets
 Slow corner (1.08 V, 125 C), 5% derates early and late, 0.26 ns setup and
 50 ps hold uncertainty. Hold is also met at the fast corner.
 
-=====================================  ===========================================  ======================================
-Path                                   Budget                                       Plan
-=====================================  ===========================================  ======================================
-drive pin to port register             8.70 - 3.5 - 0.26 = 4.94 ns                  register within 300 um of the pin
-drive pin to port register, revision   8.70 - 4.35 - 0.26 = 4.09 ns                 north pins within 500 um of the same registers
-observation pin to register            4.09 ns                                      register at the south edge
-probe register to pin                  4.94 ns, revision 4.09 ns                    register at the west edge
-ring pins                              40 - 16 - 0.26 = 23.7 ns                     registers in the east strip
-``est`` read to capture register       clock to output 6.42 to 6.59 ns, 6.92 derated  register within 100 um, no logic
-``acc`` read to capture register       5.25 to 5.40 ns, 5.67 derated                register next to the pins
-flop to macro input                    setup up to 0.85 ns, hold 0.85 to 1.38 ns slow  about 0.7 ns of hold delay per input at the slow corner
-accumulate loop                        one cycle                                    about 4 ns of logic in the lane channel
-=====================================  ===========================================  ======================================
+====================================  =============================================  ==========================================================
+Path                                  Budget                                         Plan
+====================================  =============================================  ==========================================================
+drive pin to port register            8.70 - 3.5 - 0.26 = 4.94 ns                    register within 300 um of the pin
+drive pin to port register, revision  8.70 - 4.35 - 0.26 = 4.09 ns                   north pins within 500 um of the same registers
+observation pin to register           4.09 ns                                        register at the south edge
+probe register to pin                 4.94 ns, revision 4.09 ns                      register at the west edge
+ring pins                             40 - 16 - 0.26 = 23.7 ns                       registers in the east strip
+``est`` read to capture register      clock to output 6.42 to 6.59 ns, 6.92 derated  register within 100 um, no logic
+``acc`` read to capture register      5.25 to 5.40 ns, 5.67 derated                  register next to the pins
+flop to macro input                   setup up to 0.85 ns, hold 0.85 to 1.38 ns    about 0.7 ns of hold delay per input at the slow corner
+accumulate loop                       one cycle                                      about 4 ns of logic in the lane channel
+====================================  =============================================  ==========================================================
 
 Hold into the macros binds at the slow corner, so about 0.7 ns of delay (one
 dlygate4sd3_1) is planned per macro input, with room for 900 to 1,800 delay
