@@ -461,7 +461,7 @@ probe register to pin                 4.94 ns, revision 4.09 ns                 
 ring pins                             40 - 16 - 0.26 = 23.7 ns                       registers in the east strip
 ``est`` read to capture register      clock to output 6.42 to 6.59 ns, 6.92 derated  register within 100 um, no logic
 ``acc`` read to capture register      5.25 to 5.40 ns, 5.67 derated                  register next to the pins
-flop to macro input                   setup up to 0.85 ns, hold 0.85 to 1.38 ns    about 0.7 ns of hold delay per input at the slow corner
+flop to macro input                   setup up to 0.85 ns, hold 0.85 to 1.38 ns      about 0.7 ns of hold delay per input at the slow corner
 accumulate loop                       one cycle                                      about 4 ns of logic in the lane channel
 ====================================  =============================================  ==========================================================
 
