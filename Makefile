@@ -160,3 +160,9 @@ runs/layout.png: $(B)/sums/picture.sum | $(B)/logs
 	DCAL_SETTINGS=$(SETTINGS) DCAL_DEF=$(B)/final/$(TOP).def DCAL_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1 \
 	  || { tail -25 $(B)/logs/picture.log; exit 1; }
+
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks
+.PHONY: signoff
+signoff: layout
+	$(MAKE) scan-sim xprop-sim check-floorplan
+	signoff run signoff/dcal.toml --out build/signoff/dcal
