@@ -28,10 +28,21 @@
   "bench": {
     "top": "dcal_tb",
     "files": ["tb/dcal_model.sv", "tb/dcal_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forward +seed=2",
+      "+test=cap +seed=3",
+      "+test=amplitude +seed=4",
+      "+test=ewls +seed=5",
+      "+test=settings +seed=6",
+      "+test=access +seed=7",
+      "+test=ring +seed=8",
+      "+test=resets +seed=9",
+      "+test=sweep +seed=10"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/dcal_model.sv",
