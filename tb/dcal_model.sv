@@ -398,7 +398,7 @@ package dcal_model_pkg;
     function void end_capture(); /* verilator no_inline_task */
       capture_active = 0;
       capture_count[capture_chain] = capture_count[capture_chain] + 8'd1;
-      if (regs[REG_CAPTURES][7:0] != 0 && capture_count[capture_chain] == regs[REG_CAPTURES][7:0]) begin
+      if (regs[REG_CAPTURES][7:0] != 0 && capture_count[capture_chain] >= regs[REG_CAPTURES][7:0]) begin
         update_due = 1;
         due_chain = capture_chain;
         block();
@@ -642,10 +642,10 @@ package dcal_model_pkg;
         end
         OP_MEM_READ, OP_MEM_WRITE: begin
           if (!mem_address_ok(address)) return ST_ERROR;
-          if (!drained) return ST_BUSY;
           if (request.op == OP_MEM_WRITE && address[15:12] >= MACRO_EST0 && address[0] &&
               !(write_kept && write_kept_address == {address[15:1], 1'b0}))
             return ST_ERROR;
+          if (!drained) return ST_BUSY;
           return ST_OK;
         end
         default: return ST_ERROR;

@@ -122,6 +122,11 @@ package dcal_bench_pkg;
     real amplitude [2];
     int noise;
     bit checks_on;
+    port_cycle_t drive_now;
+    slot_t ring_in_now;
+    bit rst_n_level;
+    bit ring_rst_n_level;
+    event resets_changed;
     int probe_expect;
     longint probe_zero_until;
     bit window_on;
@@ -175,16 +180,15 @@ package dcal_bench_pkg;
       return entry;
     endfunction
 
-    task clk_process();
+    // one clk cycle: record the probes, present the next drive and observation
+    function void clk_step(bit prb_en_now, bit [15:0] prb_data_now);
       plan_t entry;
       plan_t source;
       port_cycle_t seen;
       int slot;
-      forever begin
-      @(negedge pins.clk);
       slot = int'(cycle[4:0]);
-      prb_history[slot] = pins.prb_data;
-      prb_en_history[slot] = pins.prb_en;
+      prb_history[slot] = prb_data_now;
+      prb_en_history[slot] = prb_en_now;
       // pop_front loses the last element of a queue of wide structs in the simulator
       if (plan_q.size() > 0) begin
         entry = plan_q[0];
@@ -206,25 +210,20 @@ package dcal_bench_pkg;
       else if (source.valid) seen.obs_data = channel(source, prb_en_history[5'(cycle - tx_delay)],
                                                      prb_history[5'(cycle - tx_delay)]);
       else seen.obs_data = 28'($urandom);
-      seen.prb_en = pins.prb_en;
-      pins.drv_valid = seen.drv_valid;
-      pins.drv_chain = seen.drv_chain;
-      pins.drv_data = seen.drv_data;
-      pins.obs_valid = seen.obs_valid;
-      pins.obs_data = seen.obs_data;
+      seen.prb_en = prb_en_now;
+      drive_now = seen;
       model.step(seen);
       if (window_on) window_log.push_back(seen);
       if (checks_on) begin
-        if (pins.prb_data != model.expected_prb)
-          fail($sformatf("prb_data 0x%04h, model 0x%04h", pins.prb_data, model.expected_prb));
-        if (probe_expect == 0 && pins.prb_en) fail("prb_en is 1 where it must be 0");
-        if ((probe_zero_until < 0 || cycle < probe_zero_until) && pins.prb_en)
+        if (prb_data_now != model.expected_prb)
+          fail($sformatf("prb_data 0x%04h, model 0x%04h", prb_data_now, model.expected_prb));
+        if (probe_expect == 0 && prb_en_now) fail("prb_en is 1 where it must be 0");
+        if ((probe_zero_until < 0 || cycle < probe_zero_until) && prb_en_now)
           fail("prb_en is 1 in reset or in the sweep");
-        if (probe_expect == 1 && !pins.prb_en) fail("prb_en is 0 where it must be 1");
+        if (probe_expect == 1 && !prb_en_now) fail("prb_en is 0 where it must be 1");
       end
       cycle++;
-      end
-    endtask
+    endfunction
 
     // ring host
 
@@ -294,25 +293,22 @@ package dcal_bench_pkg;
       end
     endfunction
 
-    task ring_process();
+    // one ring_clk cycle: check what the node sent, then present the next slot
+    function void ring_step(bit out_valid, flit_t out, bit reset_pin);
       slot_t next;
-      flit_t out;
       ring_request r;
-      forever begin
-      @(negedge pins.ring_clk);
-      out = pins.ring_out_data;
-      if (!pins.ring_rst_n) begin
-        if (checks_on && pins.ring_out_valid) fail("ring_out_valid during ring reset");
+      if (!reset_pin) begin
+        if (checks_on && out_valid) fail("ring_out_valid during ring reset");
         since_release = 0;
       end else begin
         if (since_release < 1000) since_release++;
         if (checks_on) begin
           if (previous_pass && since_release > 3) begin
             checks++;
-            if (!pins.ring_out_valid || out != previous.flit)
-              fail($sformatf("flit %016h did not pass: out valid %0d data %016h", previous.flit, pins.ring_out_valid, out));
+            if (!out_valid || out != previous.flit)
+              fail($sformatf("flit %016h did not pass: out valid %0d data %016h", previous.flit, out_valid, out));
             else foreign_seen++;
-          end else if (pins.ring_out_valid) begin
+          end else if (out_valid) begin
             if (previous_pass && out == previous.flit) foreign_seen++;
             else if (out.node == NODE && out.resp) response_seen(out);
             else fail($sformatf("flit %016h in a free slot", out));
@@ -334,8 +330,8 @@ package dcal_bench_pkg;
           tx_request.delete(0);
           r.presented = 1;
           r.sent_at = ring_cycle;
-          if (!pins.ring_rst_n || since_release <= 3) r.may_vanish = 1;
-          if (!pins.ring_rst_n) begin
+          if (!reset_pin || since_release <= 3) r.may_vanish = 1;
+          if (!reset_pin) begin
             r.done = 1;
             r.vanished = 1;
           end else begin
@@ -347,13 +343,11 @@ package dcal_bench_pkg;
         next.flit = foreign_flit();
       end
       if (!next.valid) next.flit = flit_t'({$urandom, $urandom});
-      pins.ring_in_valid = next.valid;
-      pins.ring_in_data = next.flit;
+      ring_in_now = next;
       previous = next;
-      previous_pass = next.valid && !takes(next) && pins.ring_rst_n;
+      previous_pass = next.valid && !takes(next) && reset_pin;
       ring_cycle++;
-      end
-    endtask
+    endfunction
 
     function ring_request make_request(bit [2:0] op, bit [15:0] address, bit [31:0] data);
       ring_request r;
@@ -556,6 +550,7 @@ package dcal_bench_pkg;
       end else begin
         model.mem_store(address[15:12], int'(address[9:1]), {value, ring_model.write_kept_half});
         ring_model.write_kept = 0;
+        if (ring_model.read_kept && ring_model.read_kept_address == {address[15:1], 1'b0}) ring_model.read_kept = 0;
       end
     endtask
 
@@ -714,15 +709,21 @@ package dcal_bench_pkg;
     // resets
 
     // prb_en must stay 0 in reset and in the sweep that follows it
+    function void set_resets(bit main_level, bit ring_level);
+      rst_n_level = main_level;
+      ring_rst_n_level = ring_level;
+      -> resets_changed;
+    endfunction
+
     function void main_reset_assert();
-      pins.rst_n = 1'b0;
+      set_resets(1'b0, ring_rst_n_level);
       model.main_reset();
       probe_expect = 2;
       probe_zero_until = -1;
     endfunction
 
     function void main_reset_release();
-      pins.rst_n = 1'b1;
+      set_resets(1'b1, ring_rst_n_level);
       probe_zero_until = cycle + 500;
     endfunction
 
@@ -733,7 +734,7 @@ package dcal_bench_pkg;
     endtask
 
     task ring_reset_pulse(real low_ns);
-      pins.ring_rst_n = 1'b0;
+      set_resets(rst_n_level, 1'b0);
       ring_model.ring_reset();
       foreach (pending[tag]) begin
         pending[tag].done = 1;
@@ -741,7 +742,7 @@ package dcal_bench_pkg;
       end
       pending.delete();
       #(low_ns);
-      pins.ring_rst_n = 1'b1;
+      set_resets(rst_n_level, 1'b1);
     endtask
 
     // after a reset: the sweep and the resend end with LOADED
@@ -757,11 +758,11 @@ package dcal_bench_pkg;
 
     task start_block();
       main_reset_assert();
-      pins.ring_rst_n = 1'b0;
+      set_resets(rst_n_level, 1'b0);
       #100;
       checks_on = 1;
       #400;
-      pins.ring_rst_n = 1'b1;
+      set_resets(rst_n_level, 1'b1);
       #137;
       main_reset_release();
       wait_loaded(1);
@@ -787,18 +788,10 @@ package dcal_bench_pkg;
 
     task main();
       int timeout_us;
-      pins.rst_n = 1'b0;
-      pins.ring_rst_n = 1'b0;
-      pins.drv_valid = 0;
-      pins.drv_chain = 0;
-      pins.drv_data = 0;
-      pins.obs_valid = 0;
-      pins.obs_data = 0;
-      pins.ring_in_valid = 0;
-      pins.ring_in_data = 0;
-      pins.test_mode = 0;
-      pins.scan_en = 0;
-      pins.scan_in = 0;
+      rst_n_level = 0;
+      ring_rst_n_level = 0;
+      drive_now = '0;
+      ring_in_now = '0;
       errors = 0;
       checks = 0;
       cycle = 0;
@@ -838,11 +831,7 @@ package dcal_bench_pkg;
           finish_run();
         end
       join_none
-      fork
-        clk_process();
-        ring_process();
-      join_none
-      $display("run %s, seed %0d, pins.clk period %0.3f ns", test_name, seed, period_ns);
+      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
       start_block();
       case (test_name)
         "workload":  run_workload();
@@ -909,10 +898,50 @@ module dcal_tb;
     forever #20.0 pins.ring_clk = ~pins.ring_clk;
   end
 
+  // the bench drives the pins only from here, because the simulator does not
+  // settle the design's logic after writes through a virtual interface
   initial begin
+    pins.rst_n = 1'b0;
+    pins.ring_rst_n = 1'b0;
+    pins.drv_valid = 1'b0;
+    pins.drv_chain = '0;
+    pins.drv_data = '0;
+    pins.obs_valid = 1'b0;
+    pins.obs_data = '0;
+    pins.ring_in_valid = 1'b0;
+    pins.ring_in_data = '0;
+    pins.test_mode = 1'b0;
+    pins.scan_en = 1'b0;
+    pins.scan_in = '0;
     #0;
     bench = new(pins, period_ns);
+    fork
+      forever begin
+        @(bench.resets_changed);
+        pins.rst_n = bench.rst_n_level;
+        pins.ring_rst_n = bench.ring_rst_n_level;
+      end
+    join_none
     bench.main();
+  end
+
+  always @(negedge pins.clk) begin
+    if (bench != null) begin
+      bench.clk_step(pins.prb_en, pins.prb_data);
+      pins.drv_valid = bench.drive_now.drv_valid;
+      pins.drv_chain = bench.drive_now.drv_chain;
+      pins.drv_data = bench.drive_now.drv_data;
+      pins.obs_valid = bench.drive_now.obs_valid;
+      pins.obs_data = bench.drive_now.obs_data;
+    end
+  end
+
+  always @(negedge pins.ring_clk) begin
+    if (bench != null) begin
+      bench.ring_step(pins.ring_out_valid, pins.ring_out_data, pins.ring_rst_n);
+      pins.ring_in_valid = bench.ring_in_now.valid;
+      pins.ring_in_data = bench.ring_in_now.flit;
+    end
   end
 
 endmodule

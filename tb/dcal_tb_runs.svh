@@ -450,6 +450,8 @@
       mem_request(OP_MEM_WRITE, two_port_address(4, 3), 32'h1111_2222, 4'b0100, status, value);
       mem_request(OP_MEM_WRITE, est_address(0, 5, 0), 32'h3333_4444, 4'b0100, status, value);
       mem_request(OP_MEM_READ, est_address(2, 300, 1), 0, 4'b0100, status, value);
+      mem_request(OP_MEM_WRITE, est_address(1, 7, 1), 32'h5555_5555, 4'b1000, status, value);
+      mem_request(OP_MEM_READ, 16'h0300, 0, 4'b1000, status, value);
       reg_expect(REG_ID, 32'hDCA1_0100);
       reg_expect(REG_SCRATCH, 32'h5A5A_A5A5);
       reg_expect(REG_CTRL, ctrl);
