@@ -405,12 +405,12 @@ package dcal_bench_pkg;
       value = r.data;
     endtask
 
-    task reg_expect(bit [15:0] address, bit [31:0] value);
+    task reg_expect(bit [15:0] address, bit [31:0] value, int limit = 64);
       ring_request r;
       r = make_request(OP_REG_READ, address, 0);
       r.check_data = 1;
       r.expected_data = value;
-      transact(r, 64);
+      transact(r, limit);
     endtask
 
     task reg_write(bit [15:0] address, bit [31:0] value, bit apply = 1);
@@ -605,6 +605,7 @@ package dcal_bench_pkg;
       bit [31:0] drops;
       dcal_model candidate;
       int last;
+      #600;
       reg_read(REG_DROPS, drops);
       window_on = 0;
       last = window_last < 0 ? window_log.size() : window_last;

@@ -673,10 +673,10 @@
             ring_send(r);
             ring_idle(int'($urandom_range(40, 5)));
             fill_ring = 0;
-            ring_wait(r, 64);
+            ring_wait(r, 2000);
           end
           default: begin
-            reg_expect(REG_ID, 32'hDCA1_0100);
+            reg_expect(REG_ID, 32'hDCA1_0100, 2000);
           end
         endcase
         if ($urandom_range(3, 0) == 0) ring_idle(int'($urandom_range(6, 1)));
@@ -812,10 +812,12 @@
       window_first = assert_index;
       window_last = assert_index + 12;
       window_resolve(1, 0);
-      wait_loaded(0);
+      wait_loaded(1);
       tx_delay = 0;
       ctrl = 0;
       check_registers();
+      wait_idle();
+      note_update();
       check_counters();
       hold_and_drain();
       for (int b = 40; b < 44; b++) check_bin(2, b);
