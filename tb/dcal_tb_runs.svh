@@ -247,6 +247,17 @@
       end
     endtask
 
+    function real weight_value(bit [31:0] weight);
+      real value;
+      value = 0.0;
+      if (weight[30:23] != 0) begin
+        value = real'({1'b1, weight[22:0]});
+        for (int e = 150; e < int'(weight[30:23]); e++) value = value * 2.0;
+        for (int e = int'(weight[30:23]); e < 150; e++) value = value / 2.0;
+      end
+      return value;
+    endfunction
+
     task run_ewls();
       int bin_list [$];
       int counts [$];
@@ -303,12 +314,20 @@
       reg_write(REG_RHO_MAIN, 16'h0200);
       reg_write(REG_LAMBDA, 16'hFFF8);
       wait_idle();
+
+      // weights near where a 16-bit float sticks, and one that underflows
+      est_write(0, 3*64 + 7, {16'h4890, 24'h020000, 24'hFE0000});
+      est_write(1, 3*64 + 7, {16'h0000, 24'h010000, 24'h001000});
+      est_write(0, 3*64 + 9, {16'h4943, 24'h030000, 24'hFD0000});
+      est_write(1, 3*64 + 9, {16'h5000, 24'h000000, 24'h000000});
+      est_write(0, 3*64 + 8, {16'h0080, 24'h000100, 24'h000200});
+      est_write(1, 3*64 + 8, {16'h0001, 24'h000300, 24'h000400});
       release_hold();
 
       // lambda = 1 - 2^-13: 100 hits a window in bin 5, bin 6 only in the first
       for (int window = 0; window < 12; window++) begin
-        bin_list = '{5, 6};
-        counts = '{100, window == 0 ? 40 : 0};
+        bin_list = '{5, 6, 7, 9};
+        counts = '{100, window == 0 ? 40 : 0, 100, 100};
         push_counts(3, bin_list, counts, 20);
         traffic_done();
         wait_idle();
@@ -318,12 +337,21 @@
         check_est(1, 3*64 + 5);
         check_est(0, 3*64 + 6);
         check_est(1, 3*64 + 6);
+        check_est(0, 3*64 + 7);
+        check_est(1, 3*64 + 7);
+        check_est(0, 3*64 + 9);
+        check_est(1, 3*64 + 9);
+        if (window < 2) begin
+          check_est(0, 3*64 + 8);
+          check_est(1, 3*64 + 8);
+        end
         if (window == 11) begin
           check_bin(3, 5);
           check_bin(3, 6);
         end
-        weight = {model.est[0][3*64+5][63:48], model.est[1][3*64+5][63:48]};
-        $display("ewls: window %0d weight of bin 5 0x%08h (%0.3f)", window, weight, $bitstoshortreal(weight));
+        weight = {model.est[0][3*64+7][63:48], model.est[1][3*64+7][63:48]};
+        $display("ewls: window %0d weight of bin 7 0x%08h (%0.1f), of bin 5 %0.3f", window, weight,
+                 weight_value(weight), weight_value({model.est[0][3*64+5][63:48], model.est[1][3*64+5][63:48]}));
         release_hold();
       end
       hold_and_drain();
