@@ -96,6 +96,7 @@ package dcal_bench_pkg;
         $display("MISMATCH bench presented %0d pairs while an update or clear had no known end",
                  model.uncertain_pairs);
       end
+      $display("summary %s: register reads answered within %0d ring cycles on a free ring", test_name, register_latency);
       $display("summary %s: %0d clk cycles, %0d ring cycles, %0d checks, %0d pairs presented, %0d in captures, %0d accumulated, %0d updates, %0d errors",
                test_name, cycle, ring_cycle, checks, model.pairs_presented, model.pairs_in_captures,
                model.pairs_accepted, model.updates, errors);
@@ -241,6 +242,7 @@ package dcal_bench_pkg;
     bit fill_ring;
     bit [7:0] next_tag;
     int responses_seen;
+    int register_latency;
     int foreign_seen;
     int circulated_seen;
 
@@ -285,6 +287,8 @@ package dcal_bench_pkg;
       r.answered_at = ring_cycle;
       r.answered_clk = cycle;
       responses_seen++;
+      if (r.flit.op == OP_REG_READ && foreign_pct == 0 && !fill_ring && ring_cycle - r.sent_at > register_latency)
+        register_latency = int'(ring_cycle - r.sent_at);
       pending.delete(out.tag);
       if (r.circulate && !r.circulated) begin
         r.circulated = 1;
@@ -489,6 +493,7 @@ package dcal_bench_pkg;
       reg_expect(REG_UPDATES, model.updates);
       reg_expect(REG_CAPTURE_COUNT, model.capture_count_word());
       reg_expect(REG_RING_LOST, {16'd0, ring_model.ring_lost});
+      if (model.updates == 0) reg_expect(REG_UPDATE_CYCLES, 0);
       read_status(status);
       expected = model.quiet_status();
       if (model.update_due) begin

@@ -742,7 +742,15 @@
       reg_write(REG_SCRATCH, $urandom);
       probes_on();
 
-      // rst_n alone in mid-traffic, with accesses in the first cycle after it
+      // rst_n alone in mid-traffic, with capture counts standing and accesses
+      // in the first cycle after it
+      reg_write(REG_CAPTURES, 4);
+      push_pairs(0, 50, 24, 0, 63);
+      push_gap(5);
+      push_pairs(2, 50, 24, 0, 63);
+      push_gap(5);
+      push_pairs(3, 50, 24, 0, 63);
+      push_gap(5);
       push_pairs(1, 3000, 24, 0, 63);
       clk_idle(1000 + int'($urandom_range(200, 0)));
       #($urandom_range(8000, 100) / 1000.0);
@@ -766,6 +774,10 @@
         end
       join
       clk_idle(300);
+      reg_expect(REG_CAPTURE_COUNT, 0);
+      reg_expect(REG_DROPS, 0);
+      reg_expect(REG_CAP_SKIPS, 0);
+      reg_expect(REG_UPDATES, 0);
       probe_expect = 2;
       wait_loaded(1);
       check_counters();
@@ -773,6 +785,8 @@
       hold_and_drain();
       check_bin(1, 0);
       check_hits(1);
+      check_hits(3);
+      reg_write(REG_CAPTURES, 1);
       release_hold();
       push_pairs(1, 600, 24, 0, 3);
       traffic_done();
