@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/dcal.toml --only lock,design,bench --out build/ci/function
+step function signoff run signoff/dcal.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place
 step equivalence make eqcheck
 step early make early
