@@ -161,8 +161,9 @@ runs/layout.png: $(B)/sums/picture.sum | $(B)/logs
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1 \
 	  || { tail -25 $(B)/logs/picture.log; exit 1; }
 
-# the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan
-	signoff run signoff/dcal.toml --out build/signoff/dcal
+	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
