@@ -473,6 +473,28 @@ more than about 6 ns at the slow corner before placement.
 
 The block is one level, so no flat timing across a hierarchy is needed.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit be8eca4, once the testbench passed on it with
+90% line and branch coverage and the mutant check met its bars. From then on
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The outline was derived from the stitched scan netlist
+of that RTL and is fixed:
+
+===========================  ==========================
+Figure                       Value
+===========================  ==========================
+die                          2,619 by 1,746 um
+die area                     4,572,774 um²
+core                         (20, 20) to (2,599, 1,726)
+utilization after scan       56.2%
+utilization after placement  56.8%
+===========================  ==========================
+
+The utilization figures are those of the project's floorplan check and the
+flow's own report, over the core, macros included.
+
 Drive bus revision
 ------------------
 
