@@ -36,8 +36,9 @@ Port                 Dir    Bits   Clock         Meaning
 Every input is captured, and every output driven, by a register at its pin.
 While ``rst_n`` is low, and until the initial sweep has ended, the drive and
 observation ports accept nothing, ``prb_en`` is 0 and ``prb_data`` is 0.
-While ``ring_rst_n`` is low the ring node takes no flit (an incoming flit is
-lost), and ``ring_out_valid`` is 0. Both resets must stay low for at least
+While ``ring_rst_n`` is low, and in the first three ``ring_clk`` cycles
+after it rises, the ring node takes no flit (an incoming flit is lost), and
+``ring_out_valid`` is 0. Both resets must stay low for at least
 eight ``ring_clk`` periods.
 
 Drive, observation and probe

@@ -65,7 +65,10 @@ After either reset ends, the ring node sends every main-domain register
 again, followed by a load marker. The main domain refuses captures until the
 marker has arrived, which the status bit ``LOADED`` shows. A ring reset
 alone returns the ring registers to their reset values, and the resend
-copies those values into the main domain.
+copies those values into the main domain. The resend goes in address order,
+and its writes of ``DELAY``, ``BIN_SHIFT``, ``RHO_MAIN`` and ``RHO_PEAK``
+count as settings writes, so every resend starts a clear of the sums, counts
+and capture counts.
 
 Data flow
 ---------
@@ -95,7 +98,9 @@ value is (1 - 2 I sign) + j (1 - 2 Q sign). Branch ``i`` = chain x 2 +
 (0 main, 1 peaking). ``prb_en`` rises in the cycle after the main domain sees
 ``PROBE_EN`` = 1 and the sweep has ended. The chips driven in cycle ``t``
 are those that the transmit datapath adds to the drive sample that it
-presents in cycle ``t``, and the block records them with that sample.
+presents in cycle ``t``, and the block records them with that sample. A
+sample of a cycle with ``prb_en`` = 0 therefore carries the chips +1+j of
+every branch. ``SEED`` is meant to be written while ``PROBE_EN`` is 0.
 
 Pairing, alignment and binning
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,9 +190,10 @@ capture at once if a new capture may start in that cycle. The end of a
 capture of chain ``c`` adds one to that chain's capture count.
 
 Every pair of a capture is accumulated or skipped at the cap. Every other
-valid pair is dropped and counted in ``DROPS``.
+valid pair from the end of the initial sweep on is dropped and counted in
+``DROPS``.
 
-A capture count is 8 bits. When the end of a capture brings a chain's count
+A capture count is 8 bits and wraps. When the end of a capture brings a chain's count
 to ``CAPTURES`` or above (0 means never), an update of that chain is due. From that cycle on no pair is accepted, including the
 pair that ended the capture by a change of chain. The lane pipelines drain
 for a fixed 16 cycles, so every accepted pair has been written, and the update
