@@ -752,7 +752,11 @@
       push_pairs(3, 50, 24, 0, 63);
       push_gap(5);
       push_pairs(1, 3000, 24, 0, 63);
-      clk_idle(1000 + int'($urandom_range(200, 0)));
+      clk_idle(600);
+      checks++;
+      if (model.capture_count_word() == 0) fail("bench: no capture count stands before rst_n");
+      reg_expect(REG_CAPTURE_COUNT, model.capture_count_word());
+      clk_idle(400 + int'($urandom_range(200, 0)));
       #($urandom_range(8000, 100) / 1000.0);
       main_reset_assert();
       #(RESET_MIN_NS);
@@ -767,7 +771,16 @@
       main_reset_release();
       first_cycle_pairs();
       fork
-        transact(r, 64);
+        begin
+          transact(r, 64);
+
+          // rst_n cleared the counts, and the clear after the resend comes
+          // only after the sweep, so read them before it
+          for (int i = 0; i < 3; i++) begin
+            ring_idle(12);
+            reg_expect(REG_CAPTURE_COUNT, 0);
+          end
+        end
         begin
           @(negedge pins.ring_clk);
           transact(memory);
