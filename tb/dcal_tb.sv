@@ -26,6 +26,7 @@ package dcal_bench_pkg;
   import dcal_model_pkg::*;
 
   localparam real RESET_MIN_NS = 320.0;
+  localparam real RING_PERIOD_NS = 40.0;
 
   typedef struct packed {
     bit        valid;
@@ -47,6 +48,7 @@ package dcal_bench_pkg;
     bit check_data;
     bit [31:0] expected_data;
     bit presented;
+    real presented_ns;
     bit done;
     bit vanished;
     bit may_vanish;
@@ -333,6 +335,7 @@ package dcal_bench_pkg;
           r = tx_request[0];
           tx_request.delete(0);
           r.presented = 1;
+          r.presented_ns = $realtime;
           r.sent_at = ring_cycle;
           if (!reset_pin || since_release <= 3) r.may_vanish = 1;
           if (!reset_pin) begin
@@ -367,6 +370,14 @@ package dcal_bench_pkg;
       tx_request.push_back(r);
       tx_q.push_back({1'b1, r.flit});
       while (!r.presented) @(negedge pins.ring_clk);
+    endtask
+
+    // returns within a nanosecond of the flit reaching the pins, where
+    // ring_send may return a ring cycle later
+    task ring_present(ring_request r);
+      tx_request.push_back(r);
+      tx_q.push_back({1'b1, r.flit});
+      while (!r.presented) #1;
     endtask
 
     task ring_wait(ring_request r, int limit);
@@ -901,7 +912,7 @@ module dcal_tb;
   initial begin
     pins.ring_clk = 1'b0;
     #7.3;
-    forever #20.0 pins.ring_clk = ~pins.ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) pins.ring_clk = ~pins.ring_clk;
   end
 
   // the bench drives the pins only from here, because the simulator does not

@@ -737,6 +737,8 @@
       int offset;
       int assert_index;
       real fraction;
+      real taken_ns;
+      int early_resets;
       configure(2, 24, 1, 0);
       reg_write(REG_LAMBDA, 16'($urandom_range(65535, 32768)));
       reg_write(REG_SCRATCH, $urandom);
@@ -901,18 +903,33 @@
 
       // every cycle of a register transfer, for each reset and both
       set_ctrl(0);
+      early_resets = 0;
       for (kind = 0; kind < 3; kind++) begin
-        for (offset = 0; offset < 12; offset++) begin
+        for (offset = -1; offset < 12; offset++) begin
           old_seed = ring_model.regs[REG_SEED];
           new_seed = {9'd0, 23'($urandom)};
           r = make_request(OP_REG_WRITE, REG_SEED, new_seed);
           r.allowed = kind == 0 ? 4'b0011 : 4'b0001;
           r.may_vanish = kind != 0;
-          ring_send(r);
-          ring_idle(offset);
-          #($urandom_range(39000, 0) / 1000.0);
+          if (offset < 0) begin
+            ring_present(r);
+            taken_ns = r.presented_ns + RING_PERIOD_NS / 2.0;
+            #(taken_ns + $urandom_range(19000, 2000) / 1000.0 - $realtime);
+          end else begin
+            ring_send(r);
+            taken_ns = r.presented_ns + RING_PERIOD_NS / 2.0;
+            ring_idle(offset);
+            #($urandom_range(39000, 0) / 1000.0);
+          end
           if (kind != 1) begin
             main_reset_assert();
+
+            // the value needs four clk stages to reach the main domain, so a
+            // reset that comes sooner after the node took the write drops it
+            if (kind == 0 && $realtime < taken_ns + 3.0 * period_ns) begin
+              r.allowed = 4'b0010;
+              early_resets++;
+            end
           end
           if (kind != 0) ring_reset_pulse(RESET_MIN_NS);
           else #(RESET_MIN_NS);
@@ -930,6 +947,7 @@
           if (offset % 4 == 3) check_counters();
         end
       end
+      $display("resets: %0d register writes met rst_n before they could reach the main domain", early_resets);
       check_counters();
       check_registers();
     endtask
