@@ -1,0 +1,16 @@
+name,figure,value
+dcal,bench_sample_rate_pct,100
+dcal,bench_update_cycles,1048
+dcal,cell_area_um2,924183
+dcal,core_area_um2,4.38613e+06
+dcal,die_area_um2,4.57277e+06
+dcal,excepted_endpoints,1646
+dcal,exceptions,18
+dcal,hold_slack_ns,0.009678
+dcal,max_delays_ns,48.7
+dcal,period_ns,8.7
+dcal,power_mw,50.5118
+dcal,setup_slack_ns,0.892721
+dcal,synth_cells,38461
+dcal,timed_endpoints,35754
+dcal,wire_length_um,3.75728e+06
