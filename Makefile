@@ -24,7 +24,7 @@ endif
 
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC_FILES) $(filter-out $(SDC_FILES),$(FLOW_SDC))
 
-.PHONY: ci synth floorplan place eqcheck early check-floorplan clean FORCE
+.PHONY: ci synth floorplan place equivalence early check-floorplan clean FORCE
 synth: $(B)/synth/$(TOP).v $(B)/reports/cells_by_unit.txt
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/6_place.odb
@@ -33,7 +33,7 @@ ci:
 	bash scripts/ci.sh
 early: $(B)/6_place.odb
 	signoff run signoff/dcal.toml --early $(B)/6_place.def
-eqcheck: $(B)/synth/$(TOP).v $(B)/6_place.odb
+equivalence: $(B)/synth/$(TOP).v $(B)/6_place.odb
 	$(call equivalence,all)
 clean:
 	rm -rf $(B)/synth $(B)/sums $(B)/logs $(B)/reports $(B)/[0-9]_*

@@ -23,7 +23,7 @@ step() {
 
 step function signoff run signoff/dcal.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 

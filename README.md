@@ -111,7 +111,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/dcal.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement (`make place`), equivalence of the synthesized and
-placed netlists with the RTL (`make eqcheck`), early sign-off on the placed
+placed netlists with the RTL (`make equivalence`), early sign-off on the placed
 design (`make early`) and the floorplan check (`make check-floorplan`), and
 ends with a line `N passed, N failed`. It takes about four minutes.
 
