@@ -27,3 +27,8 @@ simulate = $(simulation) || { tail -25 $(3); exit 1; }
 # simulate_fails(top, files, log, plusargs, message): the run must fail and print the message
 simulate_fails = ! { $(simulation); } && grep -m 1 -F -- '$(5)' $(3) \
   || { echo "$(3): expected a failure with '$(5)'"; tail -25 $(3); exit 1; }
+
+# eco_layout(build folder, start database, constraints, log name, script): a layout script on a finished database
+eco_layout = DCAL_BUILD=$(1) DCAL_BASE_DB=$(2) DCAL_SDC="$(3)" DCAL_SETTINGS=$(SETTINGS) \
+  laypnr -threads $(THREADS) -no_splash -exit -log $(1)/logs/$(4).log $(5) > /dev/null \
+  || { tail -25 $(1)/logs/$(4).log; exit 1; }
