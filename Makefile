@@ -161,9 +161,38 @@ runs/layout.png: $(B)/sums/picture.sum | $(B)/logs
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1 \
 	  || { tail -25 $(B)/logs/picture.log; exit 1; }
 
-# the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the drive bus revision: an ECO on the routed base database, in a build folder of its own
+E := build/eco
+ECO_SDC := eco/dcal_func.sdc
+.PHONY: eco
+eco: $(E)/final/$(TOP).gds
+
+$(E)/sums $(E)/logs $(E)/final:
+	mkdir -p $@
+
+$(E)/sums/eco.sum: FORCE $(B)/final/$(TOP).odb eco/drive_bus.tcl $(ECO_SDC) $(FLOW_COMMON) | $(E)/sums
+	@{ sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E)/sums/eco_gds.sum: FORCE $(E)/final/$(TOP).def scripts/merge_gds.py $(SETTINGS) | $(E)/sums
+	@{ sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E)/final/$(TOP).odb: $(E)/sums/eco.sum | $(E)/logs $(E)/final
+	$(call eco_layout,$(E),$(B)/final/$(TOP).odb,$(ECO_SDC),drive_bus,eco/drive_bus.tcl)
+
+$(E)/final/$(TOP).def: $(E)/final/$(TOP).odb ;
+
+$(E)/final/$(TOP).gds: $(E)/sums/eco_gds.sum | $(E)/logs
+	klayout -b -r scripts/merge_gds.py -rd settings_file=$(SETTINGS) -rd def_file=$(E)/final/$(TOP).def -rd gds_file=$@.new \
+	  > $(E)/logs/gds.log 2>&1 || { tail -25 $(E)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
+# then the drive bus revision and its sign-off; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
+	$(MAKE) eco
+	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
