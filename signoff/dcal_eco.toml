@@ -1,0 +1,85 @@
+include = "signoff/dcal.limits.toml"
+name = "dcal-eco"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/dcal.v"
+def = "build/eco/final/dcal.def"
+gds = "build/eco/final/dcal.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/dcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcal_shift.sdc"]
+
+[frozen]
+start = "build/flow/final/dcal.def"
+keep = ["logic", "pins", "outline", "clock_tree", "placement"]
+except = [
+  "drv_*",
+  "input11132", "input11133", "input11134", "input11135", "input11136", "input11137", "input11138", "input11139",
+  "input11140", "input11141", "input11142", "input11143", "input11144", "input11145", "input11146", "input11147",
+  "input11148", "input11149", "input11150", "input11151", "input11152", "input11153", "input11154", "input11155",
+  "input11156", "input11157", "input11158", "input11159", "input11160", "input11161", "input11162", "input11163",
+  "input11164", "input11165", "input11166", "input11167", "input11168", "input11169", "input11170", "input11171",
+  "input11172", "input11173", "input11174", "input11175", "input11176", "input11177", "input11178", "input11179",
+  "input11180", "input11181", "input11182", "input11183", "input11184", "input11185", "input11186", "input11187",
+  "input11188", "input11189", "input11190", "input11191", "input11192", "input11193", "input11194", "input11195",
+  "input11196", "input11197", "input11198",
+]
+reason = "the drive bus moves to the north edge, and the port buffers of its 67 inputs (input11132 to input11198) follow their pins"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops and their eight chains are added after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_regs.cfg_ack", "u_regs.acc_toggle", "u_regs.acc_ack", "u_regs.stat_req", "u_regs.stat_ack"]
+reason = "toggle handshakes of the configuration, memory and status transfers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through the reset synchronizer of their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage[1]", "u_rst_ring.stage[1]"]
+modes = ["func"]
+reason = "each domain's reset reaches the other through a two-stage copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_index_held", "u_regs.cfg_value_held", "u_regs.acc_write_held", "u_regs.acc_macro_held", "u_regs.acc_word_held", "u_regs.acc_wdata_held"]
+reason = "configuration and memory requests held in the ring domain and taken after the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ret_busy", "u_regs.ret_rdata", "u_regs.snap_bits", "u_regs.snap_drops", "u_regs.snap_cap_skips", "u_regs.snap_updates", "u_regs.snap_update_cycles", "u_regs.snap_capture_count"]
+reason = "memory answers and status snapshots held in the main domain and taken after their toggle"
+
+[[timing.port]]
+name = "drv_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "prb_*"
+modes = ["func"]
+output_ns = [0.0, 4.35]
