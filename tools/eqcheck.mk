@@ -8,7 +8,7 @@ comma := ,
 LIB_LIST := $(subst $() ,$(comma) ,$(foreach lib,$(LIBS),'$(lib)'))
 LIB_ARGS := $(foreach lib,$(LIBS),--lib $(lib))
 
-.PHONY: all synth place
+.PHONY: all synth place eco
 
 all: synth place
 
@@ -43,3 +43,6 @@ endef
 
 $(eval $(call job,synth,$(B)/synth/$(TOP).v,,))
 $(eval $(call job,place,$(B)/6_place.v,--remove-port scan_out,scan_out))
+
+# the drive bus revision's routed netlist, given as ECO_NETLIST
+$(eval $(call job,eco,$(ECO_NETLIST),--remove-port scan_out,scan_out))
