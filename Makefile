@@ -164,8 +164,10 @@ runs/layout.png: $(B)/sums/picture.sum | $(B)/logs
 # the drive bus revision: an ECO on the routed base database, in a build folder of its own
 E := build/eco
 ECO_SDC := eco/dcal_func.sdc
-.PHONY: eco
+.PHONY: eco eco-equivalence
 eco: $(E)/final/$(TOP).gds
+eco-equivalence: $(B)/synth/$(TOP).v $(E)/final/$(TOP).odb
+	$(call equivalence,eco EQ=$(realpath $(E))/eq ECO_NETLIST=$(E)/final/$(TOP).v)
 
 $(E)/sums $(E)/logs $(E)/final:
 	mkdir -p $@
