@@ -16,4 +16,5 @@ first global routing                       8ac9b24  detailed routing        +0.9
 first slack sign-off                       b5349c7  sign-off slack          -11.026  -11.026  +0.010        25              0             0.924
 first whole sign-off of the routed design  8663014  sign-off, no testbench  +0.893   0        +0.010        25              0 (kit deck)  0.924, utilization 59.0%
 first whole sign-off with the testbench    3135d79  sign-off, PASS          +0.893   0        +0.010        25              0 (kit deck)  0.924, utilization 59.0%
+second whole sign-off with the testbench   31af86e  sign-off, PASS          +0.893   0        +0.010        25              0 (kit deck)  0.924, utilization 59.0%
 =========================================  =======  ======================  =======  =======  ============  ==============  ============  ========================

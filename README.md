@@ -13,9 +13,9 @@ at 115 MHz, with 16 SRAM macros and about 39,000 synthesized cells.
 
 ## Targets and results
 
-Base revision, RTL frozen at `be8eca4`. Layout and sign-off figures come from
-the whole sign-off run of commit `3135d79` (record "first whole sign-off with
-the testbench" in `runs/`), mutant figures from commit `393da8f`.
+Base revision, RTL frozen at `be8eca4`. Every figure comes from the whole
+sign-off run of commit `31af86e` (record "second whole sign-off with the
+testbench" in `runs/`), which gave SIGNOFF PASS.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -36,8 +36,8 @@ the testbench" in `runs/`), mutant figures from commit `393da8f`.
 ## Status
 
 Closed: the specification and interface reference, the reference model and
-self-checking testbench (ten runs, 90% line and branch coverage, mutants
-28 of 30 and 19 of 20 caught), the full RTL, constraints for `func` and
+self-checking testbench (ten runs, 99.4% of lines and 98.2% of branches
+covered, mutants 28 of 30 and 19 of 20 caught), the full RTL, constraints for `func` and
 `shift`, synthesis, floorplan, power grid, scan (eight chains), placement,
 clock tree, routing, GDS, and a whole sign-off run of the base revision,
 which gave SIGNOFF PASS. The base revision is signed off.
