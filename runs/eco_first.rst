@@ -51,3 +51,57 @@ buffers of most drive bits are hold delay cells, which now drive the wire
 from the north edge down to the register column; the worst path,
 ``drv_data[7]``, spends 0.95 ns in its sg13g2_dlygate4sd3_1. The probe
 outputs did not move.
+
+Sign-off's own timing gives the probe outputs +1.920 ns of setup slack at
+the slow corner (+3.305 fast). No drive input path is among its worst
+paths, which stay where they were in the base (setup +0.893 ns, fast-corner
+hold +0.010 ns).
+
+Sign-off
+--------
+
+``signoff run signoff/dcal_eco.toml --only lock,logic,timing`` passed
+first, in 4 minutes. The whole run,
+``signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco --record``,
+took 31 minutes (DRC 30 of them) and gave SIGNOFF PASS. Its frozen check
+compares the layout with the base DEF, and its equivalence checks compare
+the routed netlist with the base synthesized netlist and the RTL.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  frozen       6 of 6 items passed, 212 s
+           note: pins: frozen.except allows 67 changes
+           note: placement: frozen.except allows 67 changes
+   PASS  slack        42 of 42 items passed, 106 s
+   PASS  rtl          7 of 7 items passed, 417 s
+           note: not a full proof: 425 of 28750 compare points rest on 20000 random cycles (u_align.i_hh[10], ...)
+   PASS  lvs          12 of 12 items passed, 618 s
+   PASS  drc          3 of 3 items passed, 1831 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dcal-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+================  ==========  ==========
+Figure            Base        Revision
+================  ==========  ==========
+cells added                   0
+cells resized                 0
+cells moved                   67
+nets rerouted                 134
+wire length (m)   3.757       3.778
+power (mW)        50.51       50.59
+================  ==========  ==========
+
+The rtl check rests partly on random cycles. For that reason
+``make eco-equivalence`` also proves the routed netlist of the revision
+equal to the RTL with ``scan_en`` held at 0 (EQUIVALENT, exit 0, in one
+minute), and it fails on a copy with the AND gate ahead of the
+``drv_valid`` register turned into an OR. The script's own stop on the
+interface slack was seen to fail on constraints with a 10 ns drive input
+delay.
+
+Not checked on the revision: the scan shift, the known-output bench and the
+floorplan check, which ``make signoff`` runs on the base alone (the
+floorplan check holds the base pin table), the stricter antenna deck, and
+DRC density. The record figures of ``dcal-eco`` were written for the first
+time, so nothing was compared.

@@ -14,3 +14,18 @@ dcal,setup_slack_ns,0.892721
 dcal,synth_cells,38461
 dcal,timed_endpoints,35754
 dcal,wire_length_um,3.75728e+06
+dcal-eco,bench_sample_rate_pct,100
+dcal-eco,bench_update_cycles,1048
+dcal-eco,cell_area_um2,924183
+dcal-eco,core_area_um2,4.38613e+06
+dcal-eco,die_area_um2,4.57277e+06
+dcal-eco,excepted_endpoints,1646
+dcal-eco,exceptions,18
+dcal-eco,hold_slack_ns,0.009678
+dcal-eco,max_delays_ns,48.7
+dcal-eco,period_ns,8.7
+dcal-eco,power_mw,50.5943
+dcal-eco,setup_slack_ns,0.892721
+dcal-eco,synth_cells,38461
+dcal-eco,timed_endpoints,35754
+dcal-eco,wire_length_um,3.77751e+06
