@@ -15,7 +15,9 @@ at 115 MHz, with 16 SRAM macros and about 39,000 synthesized cells.
 
 Base revision, RTL frozen at `be8eca4`. Every figure comes from the whole
 sign-off run of commit `31af86e` (record "second whole sign-off with the
-testbench" in `runs/`), which gave SIGNOFF PASS.
+testbench" in `runs/`), which gave SIGNOFF PASS. The drive bus revision's
+figures come from its whole sign-off at commit `a03f6a7` (record "first
+drive bus revision"), which gave SIGNOFF PASS as well.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -32,6 +34,8 @@ testbench" in `runs/`), which gave SIGNOFF PASS.
 | update of one chain | ≤ 1,500 cycles | 1,048 cycles |
 | DRC, LVS, antennas | clean, no waiver | clean |
 | size | about 31,000 cells planned | 38,461 synthesized (see the plan, Units and size) |
+| drive bus revision: drive in, probe out | 4.35 ns, drive bus on the north edge west of x = 800 um | setup slack +2.434 and +1.874 ns, hold +0.093 and +0.133 ns (fast) |
+| drive bus revision: ECO limits | RTL, clock tree, macros and other pins unchanged, at most 600 cells added or moved | 0 added, 0 resized, 67 port buffers moved, frozen check passed |
 
 ## Status
 
@@ -40,9 +44,14 @@ self-checking testbench (ten runs, 99.4% of lines and 98.2% of branches
 covered, mutants 28 of 30 and 19 of 20 caught), the full RTL, constraints for `func` and
 `shift`, synthesis, floorplan, power grid, scan (eight chains), placement,
 clock tree, routing, GDS, and a whole sign-off run of the base revision,
-which gave SIGNOFF PASS. The base revision is signed off.
+which gave SIGNOFF PASS. The base revision is signed off. The drive bus
+revision, a timing ECO on the routed base database (`make eco`, script in
+`eco/`, configuration `signoff/dcal_eco.toml`), is signed off too, and its
+routed netlist is proved equal to the RTL (`make eco-equivalence`).
 
-Open: the drive bus revision (the timing ECO) is not started. Three mutant
+Open: the hand-off views (LEF, Liberty, SPEF) are not built yet, and the
+scan shift, known-output and floorplan checks run on the base revision
+only. Three mutant
 survivors are not observable at the ports (see Verification). The locked
 limits plan 62,000 cells, twice the specification's 31,000, so the size
 check is looser than the specification; `signoff/pending` lists this.
@@ -116,6 +125,8 @@ design (`make early`) and the floorplan check (`make check-floorplan`), and
 ends with a line `N passed, N failed`. It takes about four minutes.
 
 `make layout` builds the routed design and GDS in `build/flow/final/` in
-about two minutes. `make signoff` builds everything from a clean checkout,
-runs the project's own checks and then the whole sign-off (about 45 minutes);
+about two minutes, and `make eco` the drive bus revision from it in
+`build/eco/final/`. `make signoff` builds everything from a clean checkout,
+runs the project's own checks and then the whole sign-off of both revisions
+(about 70 minutes);
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
