@@ -62,3 +62,8 @@ min = 100
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 1500
+
+# outline fixed at RTL freeze: 2,619 by 1,746 um, 3:2, from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4573000
