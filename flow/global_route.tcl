@@ -9,10 +9,19 @@ foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# an overflow stops the flow here, with the crowded places in the congestion report
-if {[catch {global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose} message]} {
-  stop "global routing leaves overflow: $message"
+# any overflow stops the flow, also one within the tracks that the router holds back for detailed
+# routing; the router writes the crowded places to the congestion report only when there are some
+set congestion_report $build/reports/grt_congestion.rpt
+proc stop_on_overflow {step} {
+  if {[file exists $::congestion_report] && [regexp {violation type} [read [set file [open $::congestion_report]]][close $file]]} {
+    stop "global routing leaves overflow $step, see $::congestion_report"
+  }
 }
+file delete -force $congestion_report
+if {[catch {global_route -congestion_report_file $congestion_report -keep_to_tracks -verbose} message]} {
+  stop "global routing fails: $message"
+}
+stop_on_overflow "in the first route"
 estimate_parasitics -global_routing
 report_stage grt_routed
 
@@ -23,12 +32,14 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+stop_on_overflow "after timing repair"
 
 # antenna diodes on the global routes
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
+stop_on_overflow "after antenna repair"
 check_antennas -report_file $build/reports/grt_antennas.txt
 if {[catch {check_placement -verbose -report_file_name $build/reports/grt_check_placement.txt} message]} {
   stop "placement is not legal after repair: $message"

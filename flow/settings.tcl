@@ -41,22 +41,24 @@ set tracks {
 
 # macros: instance, master, lower-left x and y in um, orientation
 # the lane pairs keep their rows, and the added height goes to the canceller channel, the front end and the update band;
-# the top row ends at 1723.68 um on the site grid, so est2 and the hit memory sit there
+# the top row ends at 1723.68 um on the site grid, so est2 and the hit memory sit there;
+# the lane columns stand 139 um east of est0 and 99 um apart, because the gap beside est0 carries the vertical
+# nets between the canceller channel, the front end and the update band, and at 99 um it overflowed
 set macro_table {
   {u_est1/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    183    MX}
   {u_est0/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   40    897    R0}
-  {u_lane0/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   40     MX}
-  {u_lane0/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   296.97 R0}
-  {u_lane1/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   450    MX}
-  {u_lane1/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   706.97 R0}
-  {u_lane2/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   860    MX}
-  {u_lane2/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  924   1116.97 R0}
-  {u_lane3/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  40     MX}
-  {u_lane3/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  296.97 R0}
-  {u_lane4/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  450    MX}
-  {u_lane4/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  706.97 R0}
-  {u_lane5/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  860    MX}
-  {u_lane5/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1726  1116.97 R0}
+  {u_lane0/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  964   40     MX}
+  {u_lane0/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  964   296.97 R0}
+  {u_lane1/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  964   450    MX}
+  {u_lane1/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  964   706.97 R0}
+  {u_lane2/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  964   860    MX}
+  {u_lane2/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  964   1116.97 R0}
+  {u_lane3/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1766  40     MX}
+  {u_lane3/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1766  296.97 R0}
+  {u_lane4/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1766  450    MX}
+  {u_lane4/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1766  706.97 R0}
+  {u_lane5/u_acc_q/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1766  860    MX}
+  {u_lane5/u_acc_i/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist  1766  1116.97 R0}
   {u_est2/u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist   924   1532.34 R0}
   {u_hits/u_mem/u_macro   RM_IHPSG13_2P_256x16_c2_bm_bist   1760  1586.71 R0}
 }
@@ -103,8 +105,8 @@ set place_density 0.62
 # lane bus; filled like the channels, they overflowed at lane 2 in global routing
 set density_caps {
   {front_end {20 1089 825 1726} 50}
-  {west_gap {825 20 924 1726} 40}
-  {column_gap {1627 20 1726 1254} 40}
+  {west_gap {825 20 964 1726} 40}
+  {column_gap {1667 20 1766 1254} 40}
 }
 set canceller_channel {20 375 825 897}
 
@@ -123,11 +125,17 @@ set setup_margin 0.05
 set signal_layers Metal1-TopMetal1
 # Metal1 is left to the cells' pins; nothing goes on TopMetal2, which belongs to the top
 set route_layers Metal2-TopMetal1
-# capacity held back by the global router for the detailed router, most on Metal2, which carries the pin access
-set layer_adjustments {Metal2 0.35 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# capacity held back by the global router for the detailed router's pin access: the cells' and macros' pins
+# are reached on Metal2 and through Metal3, and no pin lies higher, so Metal4 to TopMetal1 hold nothing back
+set layer_adjustments {Metal2 0.35 Metal3 0.45 Metal4 0 Metal5 0 TopMetal1 0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
-set extraction_rules $platform/rcx_patterns.rules
+# extraction with the kit's rules, as sign-off reads them: the slow corner with 12% more capacitance than
+# nominal and the fast corner with 12% less
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+# hold repair on the extracted routing; the margin is kept for flat timing at the top
+set routed_hold_margin 0.05
 
 # finishing
 # decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells
