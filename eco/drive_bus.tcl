@@ -34,7 +34,7 @@ proc report_interfaces {label} {
 }
 
 file delete -force $build/reports/interfaces.txt
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_corner_parasitics
 report_interfaces base
 
 # the base cells by master and place, fill aside, to tell which are added, resized or moved
@@ -163,7 +163,7 @@ write_sdc $build/final/$top.sdc
 
 # the moved bus keeps its port buffers as they are, so limits and the tighter delays must hold without repair;
 # the views are taken back where they do not
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_corner_parasitics
 set least [report_interfaces eco]
 report_stage eco
 puts [read [set file [open $build/reports/interfaces.txt]]][close $file]

@@ -132,6 +132,27 @@ proc report_stage {name} {
   report_checks -path_delay min -fields {slew capacitance fanout} > $::build/reports/${name}_hold_path.txt
 }
 
+# extracted wires at each corner: one extraction at nominal, and each corner's copy of it with that corner's capacitance
+proc read_corner_parasitics {} {
+  set spef $::build/reports/routed.spef
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  set text [read [set file [open $spef]]][close $file]
+  set at [string first "*C_UNIT" $text]
+  set end [string first "\n" $text $at]
+  if {$at < 0 || ![regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} [string range $text $at $end-1] -> value unit]} {
+    stop "$spef has no capacitance unit"
+  }
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set scaled [expr {$value * [dict get $::corner_capacitance $name]}]
+    set file [open $::build/reports/routed_$name.spef w]
+    puts -nonewline $file [string replace $text $at $end-1 "*C_UNIT $scaled $unit"]
+    close $file
+    read_spef -corner $name $::build/reports/routed_$name.spef
+  }
+}
+
 # the router's checker on the wires as they stand; a report that is not written counts as a failure
 proc router_violations {report} {
   file delete -force $report

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # the database holds a built tree, so port delays count from its mean arrival
 set ::clock_tree_built 1
-read_stage 9_route $corners
+read_stage 10_repair $corners
 set_dont_use $dont_use
 
 # fill and supplies
@@ -22,5 +22,5 @@ write_def $build/final/$top.def
 write_verilog $build/final/$top.v
 write_sdc $build/final/$top.sdc
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_corner_parasitics
 report_stage final

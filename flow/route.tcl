@@ -21,5 +21,5 @@ puts "antenna violations after detailed routing: $antennas"
 
 # extraction drops the router's patches, so the stage is saved first
 save_stage 9_route
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_corner_parasitics
 report_stage route
