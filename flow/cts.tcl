@@ -6,6 +6,17 @@ set_dont_use $dont_use
 # a buffer at every port that switches, which later repairs keep
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs
+
+# each port buffer takes its port's name, so that later scripts and the revision's frozen list can name them
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match {input*} [$inst getName]] && ![string match {output*} [$inst getName]]} continue
+  $inst rename "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+}
 detailed_placement
 estimate_parasitics -placement
 

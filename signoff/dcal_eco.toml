@@ -18,19 +18,8 @@ sdc = ["constraints/dcal_shift.sdc"]
 [frozen]
 start = "build/flow/final/dcal.def"
 keep = ["logic", "pins", "outline", "clock_tree", "placement"]
-except = [
-  "drv_*",
-  "input11132", "input11133", "input11134", "input11135", "input11136", "input11137", "input11138", "input11139",
-  "input11140", "input11141", "input11142", "input11143", "input11144", "input11145", "input11146", "input11147",
-  "input11148", "input11149", "input11150", "input11151", "input11152", "input11153", "input11154", "input11155",
-  "input11156", "input11157", "input11158", "input11159", "input11160", "input11161", "input11162", "input11163",
-  "input11164", "input11165", "input11166", "input11167", "input11168", "input11169", "input11170", "input11171",
-  "input11172", "input11173", "input11174", "input11175", "input11176", "input11177", "input11178", "input11179",
-  "input11180", "input11181", "input11182", "input11183", "input11184", "input11185", "input11186", "input11187",
-  "input11188", "input11189", "input11190", "input11191", "input11192", "input11193", "input11194", "input11195",
-  "input11196", "input11197", "input11198",
-]
-reason = "the drive bus moves to the north edge, and the port buffers of its 67 inputs (input11132 to input11198) follow their pins"
+except = ["drv_*"]
+reason = "the drive bus moves to the north edge, and the port buffers of its 67 inputs (named drv_*_buffer after their ports) follow their pins"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
