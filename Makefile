@@ -36,7 +36,7 @@ early: $(B)/6_place.odb
 equivalence: $(B)/synth/$(TOP).v $(B)/6_place.odb
 	$(call equivalence,all)
 clean:
-	rm -rf $(B)/synth $(B)/sums $(B)/logs $(B)/reports $(B)/[0-9]_*
+	rm -rf $(B)/synth $(B)/sums $(B)/logs $(B)/reports $(B)/[0-9]_* $(B)/1[0-9]_* $(B)/final
 
 $(B)/sums $(B)/logs $(B)/reports $(B)/synth:
 	mkdir -p $@
@@ -116,10 +116,11 @@ xprop-sim: $(B)/synth/$(TOP).v tests/xprop/xprop_tb.sv | $(DFT)/bad
 	grep -h '^checked' $(DFT)/xprop_rtl.log $(DFT)/xprop_synth.log
 
 # layout from the placed design to GDS, each stage with its own database
-.PHONY: cts grt route final gds picture layout
+.PHONY: cts grt route repair final gds picture layout
 cts: $(B)/7_cts.odb
 grt: $(B)/8_grt.odb
 route: $(B)/9_route.odb
+repair: $(B)/10_repair.odb
 final: $(B)/final/$(TOP).odb
 gds: $(B)/final/$(TOP).gds
 picture: runs/layout.png
@@ -131,7 +132,8 @@ $(B)/final:
 $(eval $(call content,cts,$(B)/6_place.odb flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call content,grt,$(B)/7_cts.odb flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call content,route,$(B)/8_grt.odb flow/route.tcl $(FLOW_COMMON)))
-$(eval $(call content,final,$(B)/9_route.odb flow/final.tcl $(FLOW_COMMON)))
+$(eval $(call content,repair,$(B)/9_route.odb flow/repair.tcl $(FLOW_COMMON)))
+$(eval $(call content,final,$(B)/10_repair.odb flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call content,gds,$(B)/final/$(TOP).def scripts/merge_gds.py $(SETTINGS)))
 $(eval $(call content,picture,$(B)/final/$(TOP).def flow/picture.tcl $(SETTINGS)))
 
@@ -143,6 +145,9 @@ $(B)/8_grt.odb: $(B)/sums/grt.sum | $(B)/logs $(B)/reports
 
 $(B)/9_route.odb: $(B)/sums/route.sum | $(B)/logs $(B)/reports
 	$(call layout,9_route,flow/route.tcl)
+
+$(B)/10_repair.odb: $(B)/sums/repair.sum | $(B)/logs $(B)/reports
+	$(call layout,10_repair,flow/repair.tcl)
 
 $(B)/final/$(TOP).odb: $(B)/sums/final.sum | $(B)/logs $(B)/reports $(B)/final
 	$(call layout,final,flow/final.tcl)
@@ -190,11 +195,38 @@ $(E)/final/$(TOP).gds: $(E)/sums/eco_gds.sum | $(E)/logs
 	  > $(E)/logs/gds.log 2>&1 || { tail -25 $(E)/logs/gds.log; exit 1; }
 	mv $@.new $@
 
+# global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
+# again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
+G := $(B)/guards/grt
+.PHONY: grt-guard
+grt-guard: $(B)/7_cts.odb
+	rm -rf $(G)
+	mkdir -p $(G)
+	cp $(B)/7_cts.odb $(G)/
+	sed 's/^set layer_adjustments .*/set layer_adjustments {Metal2 0.35 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}/' $(SETTINGS) > $(G)/settings.tcl
+	! $(MAKE) -s -o $(G)/7_cts.odb $(G)/8_grt.odb B=$(G) SETTINGS=$(G)/settings.tcl > $(G)/make.log 2>&1
+	grep -m 1 'global routing leaves overflow' $(G)/logs/8_grt.log
+
+# the drive bus revision's own checks on its routed netlist and layout: shift through every chain, known
+# outputs after both resets, and the floorplan check against the revision's pin table, which must fail on the base
+.PHONY: eco-checks
+eco-checks: $(E)/final/$(TOP).odb $(B)/final/$(TOP).odb tests/scan/scan_tb.sv tests/xprop/xprop_tb.sv scripts/check_floorplan.py eco/settings.tcl | $(DFT)
+	cp $(B)/reports/scan_chains.txt $(DFT)/scan_chains.txt
+	cp $(E)/final/$(TOP).v $(DFT)/eco.v
+	$(call simulate,scan_tb,$(DFT)/eco.v tests/scan/scan_tb.sv,$(DFT)/scan_eco.log,+chains=$(DFT)/scan_chains.txt)
+	$(call simulate,xprop_tb,$(DFT)/eco.v tests/xprop/xprop_tb.sv,$(DFT)/xprop_eco.log)
+	python3 scripts/check_floorplan.py --def $(E)/final/$(TOP).def --settings eco/settings.tcl > $(E)/reports/check_floorplan.txt \
+	  || { grep -v '^pass' $(E)/reports/check_floorplan.txt; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(B)/final/$(TOP).def --settings eco/settings.tcl > $(DFT)/check_floorplan_base.txt
+	grep -m 1 'FAIL  pin drv_valid on the north edge' $(DFT)/check_floorplan_base.txt
+	grep -h '^chain .* on \|^checked' $(DFT)/scan_eco.log $(DFT)/xprop_eco.log
+	tail -n 1 $(E)/reports/check_floorplan.txt
+
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
 # then the drive bus revision and its sign-off; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
-	$(MAKE) scan-sim xprop-sim check-floorplan
+	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
-	$(MAKE) eco
+	$(MAKE) eco eco-checks
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)

@@ -230,7 +230,7 @@ def check(settings, design, cells, check):
         x0, y0, x1, y1 = (float(v) for v in tcl_list(box))
         used = 0.0
         for comp in comps.values():
-            if comp[0] in cells and not comp[0].startswith("RM_IHPSG13") and comp[1] != "UNPLACED":
+            if comp[0] in cells and not re.match(r"RM_IHPSG13|sg13g2_(fill|decap)", comp[0]) and comp[1] != "UNPLACED":
                 width, height = cells[comp[0]]["size"]
                 if x0 <= comp[2] + width / 2 < x1 and y0 <= comp[3] + height / 2 < y1:
                     used += width * height
@@ -301,7 +301,7 @@ def check(settings, design, cells, check):
         return None
 
     def next_scan(net):
-        """Scan inputs and output ports that a net reaches through buffers and inverters."""
+        """Scan inputs and output ports that a net reaches through buffers, delay cells and inverters."""
         found, ports, todo, seen = [], [], [net], set()
         while todo:
             net = todo.pop()
@@ -313,7 +313,7 @@ def check(settings, design, cells, check):
                 cell = master(inst)
                 if pin == "SCD":
                     found.append(inst)
-                elif re.match(r"sg13g2_(buf|inv)", cell) and (inst, "X") in pin_net:
+                elif re.match(r"sg13g2_(buf|dlygate)", cell) and (inst, "X") in pin_net:
                     todo.append(pin_net[inst, "X"])
                 elif re.match(r"sg13g2_inv", cell) and (inst, "Y") in pin_net:
                     todo.append(pin_net[inst, "Y"])
