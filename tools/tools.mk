@@ -32,3 +32,6 @@ simulate_fails = ! { $(simulation); } && grep -m 1 -F -- '$(5)' $(3) \
 eco_layout = DCAL_BUILD=$(1) DCAL_BASE_DB=$(2) DCAL_SDC="$(3)" DCAL_SETTINGS=$(SETTINGS) \
   laypnr -threads $(THREADS) -no_splash -exit -log $(1)/logs/$(4).log $(5) > /dev/null \
   || { tail -25 $(1)/logs/$(4).log; exit 1; }
+
+# timer(log, script): a timing script of the layout tool's, with no database written
+timer = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null || { tail -25 $(1); exit 1; }
