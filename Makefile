@@ -207,6 +207,21 @@ grt-guard: $(B)/7_cts.odb
 	! $(MAKE) -s -o $(G)/7_cts.odb $(G)/8_grt.odb B=$(G) SETTINGS=$(G)/settings.tcl > $(G)/make.log 2>&1
 	grep -m 1 'global routing leaves overflow' $(G)/logs/8_grt.log
 
+# the ten worst setup paths at the slow corner and hold paths at the fast corner, in each mode of each revision,
+# on the database and parasitics of the last sign-off; RUN names sign-off's folder
+P := build/paths
+RUNS ?= dcal dcal_eco
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(P)
+	for run in $(RUNS); do for mode in func shift; do for corner in slow fast; do \
+	  sdc=constraints/dcal_$$mode.sdc; test $$run.$$mode = dcal_eco.func && sdc=eco/dcal_func.sdc; \
+	  DCAL_SETTINGS=$(SETTINGS) DCAL_RUN=build/signoff/$$run DCAL_CORNER=$$corner DCAL_COUNT=10 DCAL_SDC=$$sdc \
+	    $(call timer,$(P)/$$run.$$mode.$$corner.log,scripts/worst_paths.tcl) || exit 1; \
+	  python3 scripts/worst_paths.py 10 $(P)/$$run.$$mode.$$corner.log > $(P)/$$run.$$mode.$$corner.txt || exit 1; \
+	done; done; done
+	head -n 4 $(P)/*.txt
+
 # the drive bus revision's own checks on its routed netlist and layout: shift through every chain, known
 # outputs after both resets, and the floorplan check against the revision's pin table, which must fail on the base
 .PHONY: eco-checks
