@@ -262,14 +262,19 @@ ring node and registers  ``dcal_ring``,   3,500                3,312
                          ``dcal_regs``
 capture control          ``dcal_ctrl``    1,000 with the rest  1,596
 wrappers and glue        ``dcal``                              820
-total                                     31,000               39,024
+sum of the units                          31,000               39,024
+flat netlist                                                   38,461
 =======================  ===============  ===================  ==============
 
-The synthesized counts come from the hierarchical synthesis of the first
-full RTL, at 8.70 ns with every register kept. The number of taps per branch
-sets the size and may be 2 or 3, but the 16 macros of the plan exist only at
-3 taps, so the block is built with 3. At that setting the block needs about
-39,000 cells, which is the planned size from here on. The overrun lies in the
+The counts by unit come from a synthesis of the frozen RTL that keeps the
+hierarchy for the count alone, at 8.70 ns with every register kept. The
+layout takes the flat netlist, which shares logic across the unit
+boundaries and has 38,461 cells, the figure ``synth_cells`` of every whole
+sign-off since the RTL freeze (first recorded at commit 31af86e in the run
+table). The number of taps per branch sets the size and may be 2 or 3, but
+the 16 macros of the plan exist only at 3 taps, so the block is built with
+3. At that setting the block needs about 38,500 cells, which is the planned
+size from here on. The overrun lies in the
 multipliers: the kit has no full-adder cell, so every adder maps to
 exclusive-OR and AND-OR-invert gates, and the update engine's two
 multipliers alone take about 3,700 cells.
