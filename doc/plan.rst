@@ -386,12 +386,12 @@ observation band                     x 20 to 825, y 20 to 183                   
 canceller channel                    x 20 to 825, y 375 to 897                                              canceller
 ``est0``                             (40, 897)                         R0, pins south
 front end                            x 20 to 825, y 1,089 to 1,726                                          drive port registers (north-west corner), alignment, binning, probe generator
-lane pairs, column A (lanes 0 to 2)  x 924, y 40, 450 and 860          Q macro MX, I macro R0 256.97 above  a 120 um lane channel between them
-lane pairs, column B (lanes 3 to 5)  x 1,726, same rows                same
-update band                          x 924 to 2,429, y 1,254 to 1,532                                       update engine, hit counter
+lane pairs, column A (lanes 0 to 2)  x 964, y 40, 450 and 860          Q macro MX, I macro R0 256.97 above  a 120 um lane channel between them
+lane pairs, column B (lanes 3 to 5)  x 1,766, same rows                same
+update band                          x 924 to 2,469, y 1,254 to 1,532                                       update engine, hit counter
 ``est2``                             (924, 1,532.34)                   R0, pins south
 hit memory                           (1,760, 1,586.71)                 R0, pins south
-east strip                           x 2,429 to 2,599                                                       ring node, registers, crossings
+east strip                           x 2,469 to 2,599                                                       ring node, registers, crossings
 ===================================  ================================  ===================================  =============================================================================
 
 The added height over the first estimate went to the canceller channel, the
@@ -399,11 +399,15 @@ front end and the update band, and the added width to the east strip. The
 top row ends at 1,723.68 um on the site grid, which sets the heights of
 ``est2`` and the hit memory. Macro heights are 136.97 um (two-port) and
 191.34 um (estimate). The residual broadcast runs from the canceller channel
-east through the 99 um gap between x 825 and 924 into the lane channels,
+east through the 139 um gap between x 825 and 964 into the lane channels,
 with a register at each lane's input. Lane read data reaches the update
 engine over a shared 64-bit bus through the 99 um gap between the columns.
 Both gaps also carry the update engine's links to ``est0`` and ``est1``, so
-their placement density is capped at 40% to leave routing room. Metal5 and
+their placement density is capped at 40% to leave routing room. The gap
+beside ``est0`` is the only way on Metal2 to Metal4 between the canceller
+channel and the front end. At 99 um wide, global routing overflowed there by
+up to 3 tracks on 13 gcell edges, so both lane columns stand 40 um further
+east than first planned, which narrows the east strip to 130 um. Metal5 and
 TopMetal1 are free for signals over the macros except where the grid uses
 them.
 
@@ -481,6 +485,17 @@ dlygate4sd3_1) is planned per macro input, with room for 900 to 1,800 delay
 cells in the channels. The multipliers of the canceller and the envelope
 squarers are pipelined in two stages each, so that no path in the RTL needs
 more than about 6 ns at the slow corner before placement.
+
+Hold is repaired three times: after the clock tree and after global routing
+on estimated wires, each with 0.1 ns of margin, and once more on the routed
+design. The last repair reads the extracted wires at each corner as
+sign-off does (the kit's rules at nominal, with 12% more capacitance at the
+slow corner and 12% less at the fast one) and keeps 0.05 ns of margin above
+the 50 ps uncertainty. Detailed routing alone took about 90 ps of the fast
+corner's hold margin on the short paths into ``est0`` and ``est1``, which
+the earlier repairs could not foresee. The block aims at +30 ps of hold at
+the fast corner in sign-off, because hold inside a block reads a few ps
+worse in flat timing at the top than alone.
 
 The block is one level, so no flat timing across a hierarchy is needed.
 
