@@ -5,4 +5,6 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(DCAL_DEF)
 
-save_image -width 640 $::env(DCAL_IMAGE)
+# supply straps hidden, so that the signal routing shows
+save_image -width $::env(DCAL_IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(DCAL_IMAGE)
