@@ -191,10 +191,61 @@ $(E)/final/$(TOP).gds: $(E)/sums/eco_gds.sum | $(E)/logs
 	mv $@.new $@
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
-# then the drive bus revision and its sign-off; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# then the drive bus revision and its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	$(MAKE) eco
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
+	$(MAKE) views
+
+# hand-off views of each revision, from its final database: the signed-off GDS, netlists without and with
+# supplies, the LEF abstract, SPEF and Liberty at sign-off's three corners, and the constraints of each mode
+V := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP)_func.sdc $(TOP)_shift.sdc work/constraints_read.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
+.PHONY: views
+views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES))
+
+# views(revision, final folder, func constraints)
+define views
+$(V)/$(1)/logs $(V)/$(1)/work:
+	mkdir -p $$@
+
+$(V)/$(1)/$(TOP).gds: $(2)/$(TOP).gds | $(V)/$(1)/logs
+	cp $$< $$@
+
+# one extraction as sign-off makes it, by OpenROAD from the DEF, with its capacitance scaled for each corner
+$(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/$(TOP)_$(corner).spef) &: $(2)/$(TOP).def flow/extract.tcl $(SETTINGS) | $(V)/$(1)/logs $(V)/$(1)/work
+	DCAL_SETTINGS=$(SETTINGS) DCAL_DEF=$(2)/$(TOP).def DCAL_VIEWS=$(V)/$(1) \
+	  openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl > $(V)/$(1)/logs/extract.log 2>&1 \
+	  || { tail -25 $(V)/$(1)/logs/extract.log; exit 1; }
+
+$(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP).pg.v $(V)/$(1)/work/$(TOP).whole.lef &: $(2)/$(TOP).odb flow/views.tcl $(FLOW_COMMON) | $(V)/$(1)/logs $(V)/$(1)/work
+	DCAL_VIEW=abstract $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,abstract,flow/views.tcl)
+
+# written in one session with all three corners, so that the register each port delay counts from lies near the
+# mean clock arrival at every corner
+$(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/work/$(TOP)_model.sdc &: $(2)/$(TOP).odb $(3) $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=constraints DCAL_MODE=func $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,$(3),constraints_func,flow/views.tcl)
+
+$(V)/$(1)/$(TOP)_shift.sdc: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=constraints DCAL_MODE=shift $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,constraints/dcal_shift.sdc,constraints_shift,flow/views.tcl)
+
+# each mode's constraints alone in a fresh session of each corner, without a warning
+$(V)/$(1)/work/constraints_read.txt: $(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/$(TOP)_shift.sdc
+	$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(call read_view,$(1),$(2),$(mode),$(corner));))
+	echo "$(TOP)_func.sdc and $(TOP)_shift.sdc read cleanly at $(VIEW_CORNERS)" > $$@
+
+# one session a corner, with only that corner's libraries and parasitics
+$(V)/$(1)/$(TOP)_%.lib: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/work/$(TOP)_model.sdc flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=model DCAL_CORNER=$$* $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,model_$$*,flow/views.tcl)
+
+endef
+
+read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,read_$(3)_$(4),flow/views.tcl)
+$(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
+$(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
+

@@ -16,6 +16,8 @@ set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
+set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]]
 set corners {slow fast}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set top dcal
@@ -135,3 +137,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set layer_map $platform/sg13g2.map
 set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set macro_gds [lmap master $macro_masters { string cat $kit/sg13g2_sram/gds/$master.gds }]
+
+# hand-off views
+# corner, libraries and capacitance scale, as sign-off's extraction and timing name and scale them;
+# one extraction serves all three, with its capacitance unit scaled
+set view_corners {
+  slow_1p08V_125C slow 1.12
+  typ_1p20V_25C   typ  1.0
+  fast_1p32V_m40C fast 0.88
+}
+# cut resistances in ohms, which sign-off's extraction sets in place of the technology LEF's
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
