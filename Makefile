@@ -204,7 +204,7 @@ signoff: layout
 # supplies, the LEF abstract, SPEF and Liberty at sign-off's three corners, and the constraints of each mode
 V := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP)_func.sdc $(TOP)_shift.sdc work/constraints_read.txt \
+VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc work/constraints_read.txt \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
 .PHONY: views
 views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES))
@@ -226,6 +226,16 @@ $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/$(TOP)_$(corner).spef) &: $(2)/$(TOP)
 $(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP).pg.v $(V)/$(1)/work/$(TOP).whole.lef &: $(2)/$(TOP).odb flow/views.tcl $(FLOW_COMMON) | $(V)/$(1)/logs $(V)/$(1)/work
 	DCAL_VIEW=abstract $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,abstract,flow/views.tcl)
 
+# the pins cut out of the obstructions, then the check against the DEF, which must fail on a copy with clk moved
+$(V)/$(1)/$(TOP).lef: $(V)/$(1)/work/$(TOP).whole.lef $(2)/$(TOP).def scripts/cut_obstructions.py scripts/check_lef.py scripts/layout_pins.py
+	python3 scripts/cut_obstructions.py $$< $(TECH_LEF) $$@.new
+	python3 scripts/check_lef.py --lef $$@.new --def $(2)/$(TOP).def --closed $(LEF_CLOSED) --free TopMetal2
+	sed '/^  PIN clk/,/^  END clk/s/^\( *RECT \).*/\1 1.0 1745.28 1.2 1746 ;/' $$@.new > $(V)/$(1)/work/clk_moved.lef
+	! python3 scripts/check_lef.py --lef $(V)/$(1)/work/clk_moved.lef --def $(2)/$(TOP).def --closed $(LEF_CLOSED) \
+	  --free TopMetal2 > $(V)/$(1)/work/clk_moved.txt && grep -m 1 'FAIL pin clk: LEF shapes' $(V)/$(1)/work/clk_moved.txt \
+	  || { echo "the LEF check passed a copy with clk moved"; exit 1; }
+	mv $$@.new $$@
+
 # written in one session with all three corners, so that the register each port delay counts from lies near the
 # mean clock arrival at every corner
 $(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/work/$(TOP)_model.sdc &: $(2)/$(TOP).odb $(3) $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
@@ -245,6 +255,7 @@ $(V)/$(1)/$(TOP)_%.lib: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/work/$
 
 endef
 
+LEF_CLOSED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,read_$(3)_$(4),flow/views.tcl)
 $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
