@@ -194,7 +194,7 @@ $(E)/final/$(TOP).gds: $(E)/sums/eco_gds.sum | $(E)/logs
 # then the drive bus revision and its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
-	$(MAKE) scan-sim xprop-sim check-floorplan
+	$(MAKE) scan-sim xprop-sim check-floorplan pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	$(MAKE) eco
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
@@ -206,8 +206,9 @@ V := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc work/constraints_read.txt \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
-.PHONY: views
+.PHONY: views pin-order
 views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES))
+pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt
 
 # views(revision, final folder, func constraints)
 define views
@@ -253,6 +254,16 @@ $(V)/$(1)/work/constraints_read.txt: $(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/$(TOP)_
 $(V)/$(1)/$(TOP)_%.lib: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/work/$(TOP)_model.sdc flow/views.tcl $(FLOW_COMMON)
 	DCAL_VIEW=model DCAL_CORNER=$$* $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,model_$$*,flow/views.tcl)
 
+# the pin order of the final DEF must equal the committed one, and must differ for a DEF with clk moved
+$(V)/$(1)/pins.txt: $(2)/$(TOP).def doc/pins_$(1).txt scripts/pin_order.py scripts/layout_pins.py | $(V)/$(1)/work
+	python3 scripts/pin_order.py $(2)/$(TOP).def > $$@.new
+	diff doc/pins_$(1).txt $$@.new || { echo "doc/pins_$(1).txt differs from $$@.new"; exit 1; }
+	awk '/^    - clk /{clk=1} clk && /FIXED/{sub(/FIXED \( [0-9]+/, "FIXED ( 1000"); clk=0} {print} /^END PINS/{exit}' \
+	  $(2)/$(TOP).def > $(V)/$(1)/work/clk_moved.def
+	python3 scripts/pin_order.py $(V)/$(1)/work/clk_moved.def > $(V)/$(1)/work/clk_moved.txt
+	! diff doc/pins_$(1).txt $(V)/$(1)/work/clk_moved.txt > $(V)/$(1)/work/clk_moved.diff
+	grep -m 1 '^> clk ' $(V)/$(1)/work/clk_moved.diff
+	mv $$@.new $$@
 endef
 
 LEF_CLOSED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
