@@ -55,3 +55,8 @@ reason = "configuration and memory requests held in the ring domain and taken af
 scheme = "qualified"
 from = ["u_regs.ret_busy", "u_regs.ret_rdata", "u_regs.snap_bits", "u_regs.snap_drops", "u_regs.snap_cap_skips", "u_regs.snap_updates", "u_regs.snap_update_cycles", "u_regs.snap_capture_count"]
 reason = "memory answers and status snapshots held in the main domain and taken after their toggle"
+
+# make pin-order writes the pin order of the final DEF before sign-off runs
+[[rebuilt]]
+committed = "doc/pins_base.txt"
+built = "build/views/base/pins.txt"

@@ -83,3 +83,8 @@ input_ns = [0.0, 4.35]
 name = "prb_*"
 modes = ["func"]
 output_ns = [0.0, 4.35]
+
+# make pin-order writes the pin order of the final DEF before sign-off runs
+[[rebuilt]]
+committed = "doc/pins_eco.txt"
+built = "build/views/eco/pins.txt"
