@@ -271,3 +271,41 @@ read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(
 $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
 
+# each corner's Liberty model timed as a cell of a small top, against the routed block with that corner's
+# parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
+MODEL_TOLERANCE := 0.02
+.PHONY: view-check
+view-check: $(V)/base/check/compare.txt $(V)/eco/check/compare.txt
+
+# interface_slack(revision, corner, block or model, figures, log)
+interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_CORNER=$(2) DCAL_SIDE=$(3) DCAL_OUT=$(4) \
+  sta -no_splash -threads $(THREADS) -exit tests/views/interfaces.tcl > $(5) 2>&1 || { tail -25 $(5); exit 1; }
+
+define view_check
+$(V)/$(1)/check:
+	mkdir -p $$@
+
+$(V)/$(1)/check/block_%.txt: $(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/$(TOP)_func.sdc tests/views/interfaces.tcl | $(V)/$(1)/check
+	$(call interface_slack,$(1),$$*,block,$$@,$$(@:.txt=.log))
+
+$(V)/$(1)/check/model_%.txt: $(V)/$(1)/$(TOP)_%.lib $(V)/$(1)/check/block_%.txt tests/views/dcal_top.v tests/views/interfaces.tcl
+	DCAL_MODEL=$(V)/$(1)/$(TOP)_$$*.lib DCAL_REFERENCE=$(V)/$(1)/check/block_$$*.txt \
+	  $(call interface_slack,$(1),$$*,model,$$@,$$(@:.txt=.log))
+
+$(V)/$(1)/check/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/check/block_$(corner).txt $(V)/$(1)/check/model_$(corner).txt) \
+    $(V)/$(1)/$(TOP)_slow_1p08V_125C.lib tests/views/compare.py
+	python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner) $(V)/$(1)/check/block_$(corner).txt $(V)/$(1)/check/model_$(corner).txt) \
+	  > $$@.new || { cat $$@.new; exit 1; }
+	DCAL_MODEL=$(V)/$(1)/$(TOP)_slow_1p08V_125C.lib DCAL_REFERENCE=$(V)/$(1)/check/block_fast_1p32V_m40C.txt \
+	  $(call interface_slack,$(1),fast_1p32V_m40C,model,$(V)/$(1)/check/slow_as_fast.txt,$(V)/$(1)/check/slow_as_fast.log)
+	! python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) fast_1p32V_m40C $(V)/$(1)/check/block_fast_1p32V_m40C.txt \
+	  $(V)/$(1)/check/slow_as_fast.txt > $(V)/$(1)/check/slow_as_fast.compare \
+	  && grep -m 1 'FAIL drive_in hold at fast_1p32V_m40C: model differs' $(V)/$(1)/check/slow_as_fast.compare \
+	  || { echo "the comparison passed the slow model as the fast one"; exit 1; }
+	mv $$@.new $$@
+	cat $$@
+endef
+
+$(eval $(call view_check,base))
+$(eval $(call view_check,eco))
