@@ -230,13 +230,14 @@ eco-checks: $(E)/final/$(TOP).odb $(B)/final/$(TOP).odb tests/scan/scan_tb.sv te
 	tail -n 1 $(E)/reports/check_floorplan.txt
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
-# then the drive bus revision and its sign-off; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# then the drive bus revision and its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
-	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
+	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	$(MAKE) eco eco-checks
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
+	$(MAKE) views
 
 # pictures of the final layouts: cells coloured by unit for both revisions, and the routed base; each is made in
 # the build folder, and its copy into runs/ adds a note of the script and commit and fails on a missing image
@@ -282,3 +283,113 @@ $(P)/guards.txt: $(B)/sums/unit_picture.sum | $(P)
 	! python3 scripts/png_note.py $(P)/empty.png $(P)/empty_noted.png empty > $(P)/empty.log 2>&1
 	grep -F 'is not a whole PNG image' $(P)/empty.log
 	cat $(P)/cut.log $(P)/empty.log > $@
+
+# hand-off views of each revision, from its final database: the signed-off GDS, netlists without and with
+# supplies, the LEF abstract, SPEF and Liberty at sign-off's three corners, and the constraints of each mode
+V := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc work/constraints_read.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
+.PHONY: views pin-order
+views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES))
+pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt
+
+# views(revision, final folder, func constraints)
+define views
+$(V)/$(1)/logs $(V)/$(1)/work:
+	mkdir -p $$@
+
+$(V)/$(1)/$(TOP).gds: $(2)/$(TOP).gds | $(V)/$(1)/logs
+	cp $$< $$@
+
+# one extraction as sign-off makes it, by OpenROAD from the DEF, with its capacitance scaled for each corner
+$(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/$(TOP)_$(corner).spef) &: $(2)/$(TOP).def flow/extract.tcl $(SETTINGS) | $(V)/$(1)/logs $(V)/$(1)/work
+	DCAL_SETTINGS=$(SETTINGS) DCAL_DEF=$(2)/$(TOP).def DCAL_VIEWS=$(V)/$(1) \
+	  openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl > $(V)/$(1)/logs/extract.log 2>&1 \
+	  || { tail -25 $(V)/$(1)/logs/extract.log; exit 1; }
+
+$(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP).pg.v $(V)/$(1)/work/$(TOP).whole.lef &: $(2)/$(TOP).odb flow/views.tcl $(FLOW_COMMON) | $(V)/$(1)/logs $(V)/$(1)/work
+	DCAL_VIEW=abstract $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,abstract,flow/views.tcl)
+
+# the pins cut out of the obstructions, then the check against the DEF, which must fail on a copy with clk moved
+$(V)/$(1)/$(TOP).lef: $(V)/$(1)/work/$(TOP).whole.lef $(2)/$(TOP).def scripts/cut_obstructions.py scripts/check_lef.py scripts/layout_pins.py
+	python3 scripts/cut_obstructions.py $$< $(TECH_LEF) $$@.new
+	python3 scripts/check_lef.py --lef $$@.new --def $(2)/$(TOP).def --closed $(LEF_CLOSED) --free TopMetal2
+	sed '/^  PIN clk/,/^  END clk/s/^\( *RECT \).*/\1 1.0 1745.28 1.2 1746 ;/' $$@.new > $(V)/$(1)/work/clk_moved.lef
+	! python3 scripts/check_lef.py --lef $(V)/$(1)/work/clk_moved.lef --def $(2)/$(TOP).def --closed $(LEF_CLOSED) \
+	  --free TopMetal2 > $(V)/$(1)/work/clk_moved.txt && grep -m 1 'FAIL pin clk: LEF shapes' $(V)/$(1)/work/clk_moved.txt \
+	  || { echo "the LEF check passed a copy with clk moved"; exit 1; }
+	mv $$@.new $$@
+
+# written in one session with all three corners, so that the register each port delay counts from lies near the
+# mean clock arrival at every corner
+$(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/work/$(TOP)_model.sdc &: $(2)/$(TOP).odb $(3) $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=constraints DCAL_MODE=func $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,$(3),constraints_func,flow/views.tcl)
+
+$(V)/$(1)/$(TOP)_shift.sdc: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=constraints DCAL_MODE=shift $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,constraints/dcal_shift.sdc,constraints_shift,flow/views.tcl)
+
+# each mode's constraints alone in a fresh session of each corner, without a warning
+$(V)/$(1)/work/constraints_read.txt: $(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/$(TOP)_shift.sdc
+	$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(call read_view,$(1),$(2),$(mode),$(corner));))
+	echo "$(TOP)_func.sdc and $(TOP)_shift.sdc read cleanly at $(VIEW_CORNERS)" > $$@
+
+# one session a corner, with only that corner's libraries and parasitics
+$(V)/$(1)/$(TOP)_%.lib: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/work/$(TOP)_model.sdc flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=model DCAL_CORNER=$$* $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,model_$$*,flow/views.tcl)
+
+# the pin order of the final DEF must equal the committed one, and must differ for a DEF with clk moved
+$(V)/$(1)/pins.txt: $(2)/$(TOP).def doc/pins_$(1).txt scripts/pin_order.py scripts/layout_pins.py | $(V)/$(1)/work
+	python3 scripts/pin_order.py $(2)/$(TOP).def > $$@.new
+	diff doc/pins_$(1).txt $$@.new || { echo "doc/pins_$(1).txt differs from $$@.new"; exit 1; }
+	awk '/^    - clk /{clk=1} clk && /FIXED/{sub(/FIXED \( [0-9]+/, "FIXED ( 1000"); clk=0} {print} /^END PINS/{exit}' \
+	  $(2)/$(TOP).def > $(V)/$(1)/work/clk_moved.def
+	python3 scripts/pin_order.py $(V)/$(1)/work/clk_moved.def > $(V)/$(1)/work/clk_moved.txt
+	! diff doc/pins_$(1).txt $(V)/$(1)/work/clk_moved.txt > $(V)/$(1)/work/clk_moved.diff
+	grep -m 1 '^> clk ' $(V)/$(1)/work/clk_moved.diff
+	mv $$@.new $$@
+endef
+
+LEF_CLOSED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,read_$(3)_$(4),flow/views.tcl)
+$(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
+$(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
+
+# each corner's Liberty model timed as a cell of a small top, against the routed block with that corner's
+# parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
+MODEL_TOLERANCE := 0.02
+.PHONY: view-check
+view-check: $(V)/base/check/compare.txt $(V)/eco/check/compare.txt
+
+# interface_slack(revision, corner, block or model, figures, log)
+interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_CORNER=$(2) DCAL_SIDE=$(3) DCAL_OUT=$(4) \
+  sta -no_splash -threads $(THREADS) -exit tests/views/interfaces.tcl > $(5) 2>&1 || { tail -25 $(5); exit 1; }
+
+define view_check
+$(V)/$(1)/check:
+	mkdir -p $$@
+
+$(V)/$(1)/check/block_%.txt: $(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/$(TOP)_func.sdc tests/views/interfaces.tcl | $(V)/$(1)/check
+	$(call interface_slack,$(1),$$*,block,$$@,$$(@:.txt=.log))
+
+$(V)/$(1)/check/model_%.txt: $(V)/$(1)/$(TOP)_%.lib $(V)/$(1)/check/block_%.txt tests/views/dcal_top.v tests/views/interfaces.tcl
+	DCAL_MODEL=$(V)/$(1)/$(TOP)_$$*.lib DCAL_REFERENCE=$(V)/$(1)/check/block_$$*.txt \
+	  $(call interface_slack,$(1),$$*,model,$$@,$$(@:.txt=.log))
+
+$(V)/$(1)/check/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/check/block_$(corner).txt $(V)/$(1)/check/model_$(corner).txt) \
+    $(V)/$(1)/$(TOP)_slow_1p08V_125C.lib tests/views/compare.py
+	python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner) $(V)/$(1)/check/block_$(corner).txt $(V)/$(1)/check/model_$(corner).txt) \
+	  > $$@.new || { cat $$@.new; exit 1; }
+	DCAL_MODEL=$(V)/$(1)/$(TOP)_slow_1p08V_125C.lib DCAL_REFERENCE=$(V)/$(1)/check/block_fast_1p32V_m40C.txt \
+	  $(call interface_slack,$(1),fast_1p32V_m40C,model,$(V)/$(1)/check/slow_as_fast.txt,$(V)/$(1)/check/slow_as_fast.log)
+	! python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) fast_1p32V_m40C $(V)/$(1)/check/block_fast_1p32V_m40C.txt \
+	  $(V)/$(1)/check/slow_as_fast.txt > $(V)/$(1)/check/slow_as_fast.compare \
+	  && grep -m 1 'FAIL drive_in hold at fast_1p32V_m40C: model differs' $(V)/$(1)/check/slow_as_fast.compare \
+	  || { echo "the comparison passed the slow model as the fast one"; exit 1; }
+	mv $$@.new $$@
+	cat $$@
+endef
+
+$(eval $(call view_check,base))
+$(eval $(call view_check,eco))
