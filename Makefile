@@ -198,3 +198,29 @@ signoff: layout
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	$(MAKE) eco
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
+
+# the interface slack note from the last whole sign-off of both revisions and the layout's scan chain report;
+# the generator must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and
+# the drive rows taken out
+.PHONY: slack-note
+slack-note: SLACK := build/slack-note
+slack-note: SLACK_RUNS ?= build/signoff
+slack-note: SLACK_CHAINS ?= $(B)/reports/scan_chains.txt
+slack-note: SLACK_COMMIT ?= $(shell git log -1 --format=%h)
+slack-note: scripts/interface_slack.py
+	rm -rf $(SLACK) && mkdir -p $(SLACK)/copy
+	cd $(SLACK_RUNS)/dcal && cp --parents report.json ir/VDD.log ir/VSS.log timing/*/*/sta.tsv $(CURDIR)/$(SLACK)/copy
+	for name in missing garbled no_drive; do cp -al $(SLACK)/copy $(SLACK)/$$name; done
+	rm $(SLACK)/missing/timing/func/fast_*/sta.tsv
+	sed -i '0,/^slack\t/s/^\(slack\t[^\t]*\t[^\t]*\t[^\t]*\t\)[^\t]*/\1garbled/' $(SLACK)/garbled/timing/shift/typ_*/sta.tsv
+	sed -i '/^slack\t.*\tdrv_[^\t]*$$/d' $(SLACK)/no_drive/timing/func/slow_*/sta.tsv
+	for case in 'missing:sta.tsv: missing' 'garbled:unparsed slack row' 'no_drive:no setup rows for drive in'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if python3 scripts/interface_slack.py --base $(SLACK)/$$name --revision $(SLACK_RUNS)/dcal_eco \
+	    --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/$$name.rst > $(SLACK)/$$name.log 2>&1; then \
+	    echo "$$name: the generator passed a broken copy"; exit 1; fi; \
+	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
+	done
+	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco \
+	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out doc/interface_slack.rst
+	head -1 doc/interface_slack.rst
