@@ -370,12 +370,12 @@ def main():
         limit = read_limit(args.limits)
         runs = [("Base revision", read_run(args.base, args.source)),
                 ("Drive bus revision", read_run(args.revision, args.source))]
+        parts = {"slack": slack_part(runs, args.commit), "clocks": clock_part(runs, args.commit),
+                 "supply": supply_part(runs, args.commit, limit), "hold": hold_part(runs, args.commit)}
         chains = read_chains(args.chains)
         for _, run in runs:
             match_chains(chains, run, args.chains)
-        parts = {"slack": slack_part(runs, args.commit), "clocks": clock_part(runs, args.commit),
-                 "supply": supply_part(runs, args.commit, limit), "hold": hold_part(runs, args.commit),
-                 "scan": scan_part(runs, args.commit, chains)}
+        parts["scan"] = scan_part(runs, args.commit, chains)
     except Failure as failure:
         sys.exit(f"interface_slack: {failure}")
 
