@@ -1,77 +1,238 @@
 Pompano-DCAL integration notes
 ==============================
 
-``dcal`` is a hard block of 2,619 by 1,746 um for the top level of the
-transmit SoC. It is delivered as GDS with its netlist and constraints, built
-by ``make layout`` (base revision). The figures below come from the whole
-sign-off run recorded in ``runs/``.
+``dcal`` is a hard block of 2,619 by 1,746 um in IHP SG13G2 for the top
+level of the transmit SoC. It holds 16 SRAM macros and runs on two
+asynchronous clocks, ``clk`` at 8.70 ns (115 MHz) and ``ring_clk`` at 40 ns
+(25 MHz). Its ports and registers are specified in the Pompano-DCAL
+interface reference.
 
-Placement and supply
---------------------
+The block is delivered in two revisions with the same RTL (frozen at
+be8eca4), macros, clock tree and scan chains. They differ only in the place
+of the drive bus and in two port budgets:
 
-The block's supply pins are the TopMetal1 straps of VDD and VSS, 4 um wide
-at a 60 um pitch, running north to south over the whole block. The top
-connects them from TopMetal2, which the block leaves empty, with vias only.
-Signal routing inside the block uses Metal2 to TopMetal1.
+==================  ===============================  ===================  ===============
+Revision            Drive bus                        Drive in, probe out  Built by
+==================  ===============================  ===================  ===============
+base                west edge, above the probe pins  3.5 ns               ``make layout``
+drive bus revision  north edge, west of x = 800 um   4.35 ns              ``make eco``
+==================  ===============================  ===================  ===============
 
-The block's own static drop is 0.06% on VDD and 0.03% on VSS with ideal
-supplies at its pins. The specification allows 3% per rail in all, so the
-top's grid may take the rest of that share. The workload of the testbench
-draws 50.5 mW at the typical corner, 11.4 mW of it in the macros.
+The drive bus revision is a timing ECO on the routed base. The 67 drive pins
+move with their port buffers, and every other cell, pin and wire stays.
 
-Pins
-----
+The tables whose captions name a sign-off run are written by
+``make slack-note`` from the last whole sign-off of both revisions, with the
+commit whose sources it read. A later whole sign-off renews them when
+``make slack-note`` is run again.
 
-===================  ===================================  ===========================
-Group                Edge                                 Positions (um along the edge)
-===================  ===================================  ===========================
-drive                west                                 1,713 down to 1,326
-probe                west                                 1,295 down to 1,132
-observation          south                                100 to 700
-``clk``, ``rst_n``   north                                1,730 to 1,742
-test and scan        north                                2,244 to 2,550
-ring, ``ring_clk``   east                                 102 to 1,673
-===================  ===================================  ===========================
+Views
+-----
 
-The order of the pins within each group is the order of the pin table in
-the flow's settings. The north edge west of x = 800 um is kept free for the
-drive bus revision, which moves the drive bus there.
+``make views`` builds one set of views for each revision, into
+``build/views/base`` and ``build/views/eco``:
 
-Clocks and resets
------------------
+======================  ==================================================================
+View                    Contents
+======================  ==================================================================
+GDS                     the layout as signed off
+netlist                 the routed Verilog netlist, for timing and simulation at the top
+netlist with supplies   the same with its VDD and VSS connections, for the top's LVS
+LEF                     outline, signal pins on their layers and edges, supply pins on
+                        TopMetal1, obstructions from Metal1 to TopMetal1
+Liberty                 timing models at the slow, typical and fast corners
+SPEF                    parasitics at the same three corners
+SDC                     ``func`` and ``shift``, each standing alone with the revision's
+                        port budgets
+======================  ==================================================================
 
-``clk`` (8.70 ns) enters at the north edge between ``est2`` and the hit
-memory, and its tree has a latency of 1.76 ns at the slow corner from the
-pin to the mean register. ``ring_clk`` (40 ns) enters on the east edge, with
-1.24 ns of latency. Port budgets count from the mean arrival of each tree,
-so the top must balance its clock to the block's pin with these latencies in
-mind. Both resets must be held low for at least eight ``ring_clk`` periods,
-and either may be asserted alone, as the block plan describes.
+The corners are those of sign-off, slow (1.08 V, 125 °C), typical (1.20 V,
+25 °C) and fast (1.32 V, -40 °C). The pins of each revision, with direction,
+edge, layer and position in order along each edge, are listed in
+doc/pins_base.txt and doc/pins_eco.txt.
+
+Pins and keep-outs
+------------------
+
+Signal pins lie on Metal2 on the north and south edges and on Metal3 on the
+east and west edges. In the base revision the groups are placed as follows:
+
+===================================  =====  ===================================
+Group                                Edge   Positions (um along the edge)
+===================================  =====  ===================================
+drive                                west   1,713 down to 1,326
+probe                                west   1,295 down to 1,132
+observation                          south  100 to 700
+``clk``, ``rst_n``                   north  1,730 to 1,742
+test and scan                        north  2,244 to 2,550
+ring, ``ring_clk``, ``ring_rst_n``   east   102 to 1,673
+===================================  =====  ===================================
+
+The drive bus revision moves the drive group to the north edge, west of
+x = 800 um, and keeps every other pin.
+
+====================================  ================================================
+Keep-out                              Rule
+====================================  ================================================
+TopMetal2                             free over the whole block, and left to the top
+TopMetal1                             signal wires and the supply straps of the block
+north edge west of x = 800 um (base)  no pin, kept for the revision's drive bus
+macro halos                           6 um of placement keep-out around each SRAM,
+                                      inside the outline
+====================================  ================================================
+
+The top can therefore route across the block only on TopMetal2. A halo for
+the top's own cells around the block is not derived here.
+
+Supply
+------
+
+The supply pins are the block's TopMetal1 straps of VDD and VSS, 4 um wide,
+running north to south over the whole core. Each net has one strap every
+60 um, and the two nets alternate 30 um apart. The top joins them from its
+own TopMetal2 straps, which cross them, with vias only.
+
+The static drop is limited to 3% of the supply per rail, for the block and
+the top together. Sign-off solves the block's grid with ideal sources over
+the full length of every strap, so its figure holds only the drop inside the
+block. The top's drop from its bumps or pads down to the straps adds to it,
+and may take the rest of the 3%. The figures are for the testbench's
+workload at its mean power, at the typical corner.
+
+.. include:: interface_slack.rst
+   :start-after: .. supply begins
+   :end-before: .. supply ends
+
+Clocks
+------
+
+==============  ===========  =====  ================================================
+Clock           Period       Edge   Tree
+==============  ===========  =====  ================================================
+``clk``         8.70 ns      north  one balanced tree, entering between ``est2`` and
+                                    the hit memory, to the registers and macros
+``ring_clk``    40 ns        east   its own tree in the east strip
+==============  ===========  =====  ================================================
+
+The two clocks are asynchronous. Every crossing between them lies inside the
+block and is synchronized there, so the top needs no relation between them.
+
+.. include:: interface_slack.rst
+   :start-after: .. clocks begins
+   :end-before: .. clocks ends
+
+The port budgets of the delivered constraints count from the clock at a
+reference register whose arrival is nearest the mean of its tree (last
+column), not from the clock pin. The Liberty views start every arc at the
+clock pin, so each holds the insertion delay of its corner. The budgets are met when the
+top's tree reaches the top's registers at the same time as the block's tree
+reaches the block's registers. The top must therefore bring each clock to
+the block's pin earlier than to its own registers by the mean arrival of the
+table, at the corner being timed.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously, and released through a
+two-stage synchronizer on their own clock.
+
+================  ============  ===============================================
+Reset             Domain        Held low for at least
+================  ============  ===============================================
+``rst_n``         ``clk``       eight ``ring_clk`` periods (320 ns, 37 ``clk``
+                                periods)
+``ring_rst_n``    ``ring_clk``  eight ``ring_clk`` periods (320 ns)
+================  ============  ===============================================
+
+The minimum covers the two-stage copy of each reset in the other domain and
+the four-stage toggle synchronizers of the crossings. It is counted in clock
+periods, so both clocks must run while a reset is held. No order between the
+two resets is required. Either may be asserted and released alone, or both
+together, and the testbench's ``resets`` run covers each case at the minimum
+length.
+
+=================  ==============================================================================
+Reset asserted     Effect
+=================  ==============================================================================
+``rst_n`` alone    The main domain resets, and after release an initial sweep writes zero to
+                   every word of the 16 macros (512 ``clk`` cycles), so the estimates are lost.
+                   No sample pair and no memory request is accepted until the sweep ends, and
+                   ``prb_en`` and ``prb_data`` stay 0. The ring node keeps its registers and
+                   answers register reads. A write to a main-domain register is answered with
+                   retry until every register has been resent and ``LOADED`` is set again.
+``ring_rst_n``     The ring registers return to their reset values. The node takes no flit while
+alone              the reset is low and for three ``ring_clk`` cycles after it rises, so flits
+                   arriving then are lost, and ``ring_out_valid`` is 0. The main domain keeps
+                   running and keeps its estimates. It ends the current capture when ``LOADED``
+                   falls, and the resend of the reset values clears every sum, count and
+                   capture count.
+both               Both of the above.
+=================  ==============================================================================
+
+``STATUS`` shows the block ready again with ``LOADED`` = 1 and
+``SWEEPING`` = 0. While ``test_mode`` is 1 both synchronizers are bypassed,
+and the resets act straight from their pins.
 
 Interface timing
 ----------------
 
-======================  ===========  ==================================
-Interface               Budget       Note
-======================  ===========  ==================================
-drive inputs            3.5 ns       input delay of the top, against ``clk``
-observation inputs      4.35 ns      input delay of the top, against ``clk``
-probe outputs           3.5 ns       output delay of the top, against ``clk``
-ring inputs, outputs    16 ns        against ``ring_clk``
-scan (``shift`` mode)   16 ns        both clocks at 40 ns
-======================  ===========  ==================================
+A budget is the largest input or output delay that the top may use, counted
+from the reference register above. The smallest is 0 ns in every mode, so
+hold is checked with the top's path taken as instant. Sign-off applies 5%
+early and late derates, 0.26 ns of setup uncertainty and 50 ps of hold
+uncertainty. The constraints take every input as driven by an sg13g2_buf_4
+and every output as loaded with 20 fF.
 
-Every budget is met at the slow, typical and fast corners with 5% derates,
-and the worst setup slack of the block in ``func`` is +0.893 ns. Each port
-has a buffer next to its pin and a register in the block behind it, except
-the ring inputs, which reach the node's decode logic before their first
-register, so that a flit is forwarded in one cycle.
+In ``func`` the drive inputs and probe outputs have 3.5 ns in the base and
+4.35 ns in the drive bus revision, the observation inputs 4.35 ns, the ring
+16 ns, and ``rst_n`` and the scan ports 3.5 ns. In ``shift`` every port has
+16 ns. The resets assert asynchronously, so in ``func`` only their release
+is timed, at the synchronizer, and their hold check is cut.
+
+Every port has a buffer next to its pin and a register behind it, except the
+ring inputs, which reach the node's decode logic before their first register
+so that a flit is forwarded in one cycle. Sign-off keeps one path per
+endpoint, the worst, so the figure of an input covers only the endpoints
+whose worst path starts at that input. Where a ring input meets a register's
+path in the decode logic, its own path to that endpoint is not shown.
+
+.. include:: interface_slack.rst
+   :start-after: .. slack begins
+   :end-before: .. slack ends
+
+Hold margin for flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold inside a block has read a few ps worse in flat timing across the
+hierarchy than in the block alone. The block's own target for hold at the
+fast corner is therefore +30 ps over the 50 ps hold uncertainty. Where the
+last column below is negative, the block misses that target by the amount
+shown, and flat timing at the top must be checked for hold inside the block.
+
+.. include:: interface_slack.rst
+   :start-after: .. hold begins
+   :end-before: .. hold ends
 
 Test
 ----
 
-Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
-1,022 or 1,023 ``clk`` flops each and chain 7 holds 818 ``ring_clk`` flops.
-In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-40 ns. ``test_mode`` also bypasses the reset synchronizers, so the resets
-act straight from the pins during test.
+Scan uses mux-D scan flops in eight chains, stitched by place after the
+first global placement. No chain mixes clocks, and none ends on the first
+stage of a synchronizer. Each chain's last flop drives its ``scan_out``
+through a buffer. The chains are added in layout, so ``scan_out`` is 0 in
+the RTL.
+
+.. include:: interface_slack.rst
+   :start-after: .. scan begins
+   :end-before: .. scan ends
+
+==========  =======================================  ===============================
+Mode        Settings                                 Clocks
+==========  =======================================  ===============================
+``func``    ``test_mode`` = 0, ``scan_en`` = 0       ``clk`` 8.70 ns, ``ring_clk`` 40 ns
+``shift``   ``test_mode`` = 1, ``scan_en`` = 1       both at 40 ns
+==========  =======================================  ===============================
+
+The top must hold ``test_mode`` and ``scan_en`` at 0 in functional
+operation. ``scan_en`` also opens every clock gate. No mode times capture
+(``test_mode`` = 1, ``scan_en`` = 0), so capture at speed is not signed off.
