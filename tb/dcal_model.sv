@@ -262,6 +262,8 @@ package dcal_model_pkg;
     bit [2:0] walsh;
     bit [15:0] expected_prb;
 
+    longint open_at;
+
     bit capture_active;
     bit [1:0] capture_chain;
     int capture_length;
@@ -322,6 +324,12 @@ package dcal_model_pkg;
       uncertain_pairs = 0;
       ready = 0;
       loaded = 0;
+      open_at = 64'h7FFF_FFFF_FFFF_FFFF;
+    endfunction
+
+    // rst_n has risen, and the ports take samples from cycle at
+    function void main_release(longint at); /* verilator no_inline_task */
+      open_at = at;
     endfunction
 
     // the resend after a reset has arrived; a resend of settings may also clear
@@ -492,7 +500,13 @@ package dcal_model_pkg;
       obs = history[at[4:0]];
       drive = history[5'(at - regs[REG_DELAY][3:0])];
       valid = obs.obs_valid && drive.drv_valid && at >= regs[REG_DELAY][3:0];
-      if (!ready) return;
+
+      // until LOADED is seen the bench presents pairs only where no capture
+      // can start, so every pair that the ports take is dropped
+      if (!ready) begin
+        if (valid && at - regs[REG_DELAY][3:0] >= open_at) count_drop();
+        return;
+      end
       if (capture_active) begin
         if (!valid || drive.drv_chain != capture_chain || !loaded || !run() || hold())
           end_capture();

@@ -132,6 +132,9 @@ package dcal_bench_pkg;
     event resets_changed;
     int probe_expect;
     longint probe_zero_until;
+    longint probe_rise;
+    longint ports_open;
+    real reset_asserted_ns;
     bit window_on;
     port_cycle_t window_log [$];
     dcal_model window_snapshot;
@@ -217,7 +220,9 @@ package dcal_bench_pkg;
       drive_now = seen;
       model.step(seen);
       if (window_on) window_log.push_back(seen);
-      if (checks_on) begin
+      // a falling clk edge in the time step of a main reset assertion may
+      // still see the probes of the cycle before it
+      if (checks_on && $realtime != reset_asserted_ns) begin
         if (prb_data_now != model.expected_prb)
           fail($sformatf("prb_data 0x%04h, model 0x%04h", prb_data_now, model.expected_prb));
         if (probe_expect == 0 && prb_en_now) fail("prb_en is 1 where it must be 0");
@@ -225,6 +230,7 @@ package dcal_bench_pkg;
           fail("prb_en is 1 in reset or in the sweep");
         if (probe_expect == 1 && !prb_en_now) fail("prb_en is 0 where it must be 1");
       end
+      if (prb_en_now && probe_rise < 0) probe_rise = cycle;
       cycle++;
     endfunction
 
@@ -734,15 +740,32 @@ package dcal_bench_pkg;
 
     function void main_reset_assert();
       set_resets(1'b0, ring_rst_n_level);
+      reset_asserted_ns = $realtime;
       model.main_reset();
       probe_expect = 2;
       probe_zero_until = -1;
     endfunction
 
+    // the ports take the sample presented for the 517th clk edge after the
+    // release, and prb_en can rise one cycle later; the check of prb_en allows
+    // it a cycle early, because a release that falls on a clk edge may or may
+    // not count that edge
     function void main_reset_release();
+      if (rst_n_level) return;
       set_resets(1'b1, ring_rst_n_level);
-      probe_zero_until = cycle + 500;
+      ports_open = cycle + 515 + longint'(pins.clk);
+      model.main_release(ports_open);
+      probe_zero_until = ports_open;
+      probe_rise = -1;
     endfunction
+
+    // for a release clear of clk edges, with PROBE_EN set before rst_n
+    task check_probe_rise();
+      checks++;
+      if (probe_rise < 0) fail("prb_en did not rise after rst_n");
+      else if (probe_rise != ports_open + 1)
+        fail($sformatf("prb_en rose %0d cycles after the ports opened, not 1", probe_rise - ports_open));
+    endtask
 
     task main_reset_pulse(real low_ns);
       main_reset_assert();
@@ -819,6 +842,9 @@ package dcal_bench_pkg;
       checks_on = 0;
       probe_expect = 0;
       probe_zero_until = 0;
+      probe_rise = -1;
+      ports_open = -1;
+      reset_asserted_ns = -1.0;
       window_on = 0;
       foreign_pct = 0;
       fill_ring = 0;

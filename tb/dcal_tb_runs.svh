@@ -795,6 +795,7 @@
       reg_expect(REG_UPDATES, 0);
       probe_expect = 2;
       wait_loaded(1);
+      check_probe_rise();
       check_counters();
       check_registers();
       hold_and_drain();
@@ -952,8 +953,8 @@
       check_registers();
     endtask
 
-    // sweep: words written before rst_n read zero after it, and memory requests
-    // during the sweep are refused
+    // sweep: words written before rst_n read zero after it, memory requests
+    // during the sweep are refused, and the ports open at the 517th clk edge
 
     task run_sweep();
       int words [$];
@@ -973,7 +974,16 @@
       for (int m = 0; m <= 12; m++) foreach (words[i]) check_two_port(m, words[i]);
       check_est(2, 511);
 
-      main_reset_pulse(RESET_MIN_NS);
+      // pairs in the four cycles either side of the opening, all dropped
+      // under HOLD with DELAY at 0, and probes on before rst_n
+      set_ctrl(32'h6);
+      main_reset_assert();
+      #(RESET_MIN_NS);
+      @(negedge pins.clk);
+      #1;
+      main_reset_release();
+      push_gap(int'(ports_open - cycle) - 4);
+      repeat (8) plan_q.push_back(pair(0, 0, 0));
       clk_idle(150);
       read_status(value);
       expect_equal("STATUS in the sweep", value & 32'h4F, 32'h48);
@@ -983,6 +993,12 @@
       clk_idle(100);
       probe_expect = 2;
       wait_loaded(1);
+      traffic_done();
+      check_probe_rise();
+      checks++;
+      if (model.drops != 4) fail($sformatf("bench: the model dropped %0d pairs at the opening, not 4", model.drops));
+      #600;
+      reg_expect(REG_DROPS, 4);
       wait_status(32'h0000_0002, 32'h0000_0002);
       for (int m = 0; m <= 12; m++) foreach (words[i]) check_two_port(m, words[i]);
       for (int m = 0; m < 3; m++) begin
