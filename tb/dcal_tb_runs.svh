@@ -262,6 +262,7 @@
       int bin_list [$];
       int counts [$];
       bit [31:0] weight;
+      bit [31:0] status;
       configure(4, 20, 1, 0);
       reg_write(REG_LAMBDA, 16'hF333);
       probes_on();
@@ -282,6 +283,14 @@
       counts = '{500, 3, 7, 1};
       push_counts(2, bin_list, counts, 20);
       traffic_done();
+
+      // LAMBDA written while the update runs counts from the next update
+      clk_idle(100);
+      reg_write(REG_LAMBDA, 16'hE666);
+      #600;
+      read_status(status);
+      checks++;
+      if (!status[STATUS_UPDATING]) fail("bench: the LAMBDA write did not meet the update");
       wait_idle();
       note_update();
       hold_and_drain();
@@ -516,6 +525,16 @@
       check_est(1, 511);
       check_est(0, 0);
 
+      // kept halves survive requests for other words between the two halves
+      mem_write(est_address(0, 30, 0), 32'h1357_9BDF);
+      check_two_port(12, 5);
+      est_high_expect(1, 511);
+      mem_write(est_address(0, 30, 1), 32'h2468_ACE0);
+      check_est(0, 30);
+      check_two_port(3, 200);
+      est_high_expect(2, 300);
+      est_high_expect(0, 30);
+
       // errors
       for (int op = 4; op < 8; op++) reg_expect_error(3'(op), REG_ID, 0);
       foreach (unlisted[i]) reg_expect_error(OP_REG_READ, unlisted[i], 0);
@@ -603,12 +622,14 @@
       ring_wait(second, 40);
       reg_expect(REG_RING_LOST, {16'd0, ring_model.ring_lost});
 
-      // whole-word reads across an update
+      // whole-word reads across an update, with other reads after the low half
       reg_write(REG_DELAY, 3);
       reg_write(REG_CAPTURES, 1);
       wait_status(32'h0000_0012, 32'h0000_0002);
       model.unblock();
       mem_expect(est_address(0, 2, 0), model.est[0][2][31:0]);
+      check_two_port(12, 5);
+      est_high_expect(1, 2);
       release_hold();
       push_pairs(0, 600, 24, 2, 2);
       traffic_done();
