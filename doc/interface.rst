@@ -36,6 +36,7 @@ Port                 Dir    Bits   Clock         Meaning
 Every input is captured, and every output driven, by a register at its pin.
 While ``rst_n`` is low, and until the initial sweep has ended, the drive and
 observation ports accept nothing, ``prb_en`` is 0 and ``prb_data`` is 0.
+The cycles are given under Release of the main reset.
 While ``ring_rst_n`` is low, and in the first three ``ring_clk`` cycles
 after it rises, the ring node takes no flit (an incoming flit is lost), and
 ``ring_out_valid`` is 0. Both resets must stay low for at least
@@ -218,3 +219,88 @@ update due while ``HOLD`` = 1                     waits until ``HOLD`` = 0
 ``rst_n`` alone                                   main domain reset and swept; ring node keeps its registers and serves register requests
 ``ring_rst_n`` alone                              ring registers reset; main domain keeps running, ends the current capture when ``LOADED`` falls, and keeps its estimates
 ================================================  =====================================================================
+
+Release of the main reset
+-------------------------
+
+After ``rst_n`` rises, the main domain starts at fixed counts of ``clk``
+edges. Edge 1 is the first rising edge of ``clk`` after the release. A
+release inside the setup or hold window of an edge can start the count one
+edge later. The reset synchronizer lets the domain out of reset after edge 2,
+the initial sweep takes the next 512 cycles, and three more pass before the
+ports open:
+
+====  =====================================================
+Edge  Event
+====  =====================================================
+2     the main domain leaves reset
+517   the drive and observation ports take their first sample
+517   the earliest rise of ``prb_en``
+====  =====================================================
+
+A sample is taken when the block keeps it for pairing. A valid pair whose
+drive sample and observation were both presented for edge 517 or later is
+counted, in ``DROPS`` or in a capture. A sample presented for an earlier edge
+is ignored and counted nowhere. The ports open at edge 517 whatever
+``ring_clk`` does.
+
+The rest depends on the resend of the registers, which crosses from
+``ring_clk``. The resend starts at the third rising edge of ``ring_clk``
+after edge 2 and sends ``CTRL`` first, which reaches the main domain five
+``clk`` edges later. ``DELAY`` to ``SEED`` and the marker follow in address
+order, six or seven ``ring_clk`` periods apart. At the nominal clocks
+``CTRL`` arrives near edge 16, the settings writes (``DELAY``,
+``BIN_SHIFT``, ``RHO_MAIN`` and ``RHO_PEAK``) near edges 44, 76, 200 and 228,
+and the marker, which sets ``LOADED``, near edge 292.
+
+* ``prb_en`` rises at edge 517 when ``PROBE_EN`` = 1 has reached the main
+  domain by edge 516, and otherwise at the edge after the one at which it
+  arrives.
+* The settings writes of the resend start a drain and a clear. When all four
+  reach the main domain by edge 257, the drain starts at edge 259 and the
+  clear ends at edge 531, so the observation presented for edge 529 is the
+  first that can start a capture, given ``LOADED`` = 1, ``RUN`` = 1 and
+  ``HOLD`` = 0 by then. A settings write that arrives later starts the drain
+  later, or a second drain and clear.
+
+Clock gating
+------------
+
+Each group below has a clock gate of its own, which passes the clock in the
+cycles listed and holds it still in all others. ``scan_en`` = 1 opens every
+gate.
+
+=====================================  ============  =============================================================
+Group                                  Clock         Clock runs
+=====================================  ============  =============================================================
+delay line                             ``clk``       while a drive sample taken at the port is in its 16 stages
+canceller                              ``clk``       while a pair of a capture is in its pipeline
+each correlator lane                   ``clk``       while a pair, a read or a write of the lane is in flight
+update engine pipeline                 ``clk``       while an update runs
+update engine start values             ``clk``       in the cycle in which an update starts
+update engine bin operands (5 groups)  ``clk``       each in one of the 16 cycles of a bin, while an update runs
+update engine reciprocal               ``clk``       in nine of the 16 cycles of a bin, while an update runs
+estimate read data, one per macro      ``clk``       when a read of the engine or firmware returns from the macro
+request fields, one per class          ``ring_clk``  when the node takes a request of the class
+kept low half                          ``ring_clk``  when a low-half write is kept
+kept high half                         ``ring_clk``  when a low-half read of an estimate word is served
+configuration transfer data            ``ring_clk``  when a firmware write of a main-domain register or a resend step starts
+register read data                     ``ring_clk``  when a register request is taken
+status copy                            ``ring_clk``  when a status snapshot arrives, and while the main domain is in reset
+memory request data, ring side         ``ring_clk``  when a memory request is sent to the main domain
+memory answer, ring side               ``ring_clk``  when the answer to a memory request arrives and the main domain is out of reset
+memory request data, main side         ``clk``       when a memory request arrives from the ring domain
+memory answer, main side               ``clk``       when a memory request is done and the ring domain is out of reset
+status snapshot                        ``clk``       when the ring domain has taken the last snapshot and is out of reset
+=====================================  ============  =============================================================
+
+No port shows a gated clock as such. A stand-still is seen at the ports only
+where a group keeps a value while its clock stands still and that value is
+used later: the request fields until the response is placed, the
+configuration data and read data of a register transfer, the busy answer of
+a memory request in the main domain, the kept halves, which outlast any
+number of requests for other words, and the start values and bin operands of
+the update engine. In the other groups a running clock would load only
+values that are not used, values equal to those held, or, for the status
+copy and snapshot, newer values within the 0.5 us of the copy, so their
+gating is seen in power alone.
