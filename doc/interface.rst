@@ -245,10 +245,11 @@ is ignored and counted nowhere. The ports open at edge 517 whatever
 ``ring_clk`` does.
 
 The rest depends on the resend of the registers, which crosses from
-``ring_clk``. The resend starts at the third rising edge of ``ring_clk``
-after edge 2 and sends ``CTRL`` first, which reaches the main domain five
-``clk`` edges later. ``DELAY`` to ``SEED`` and the marker follow in address
-order, six or seven ``ring_clk`` periods apart. At the nominal clocks
+``ring_clk``. With the ring domain out of reset, the resend starts at the
+third rising edge of ``ring_clk`` after edge 2 and sends ``CTRL`` first,
+which reaches the main domain five ``clk`` edges later. ``DELAY`` to
+``SEED`` and the marker follow in address order, six or seven ``ring_clk``
+periods apart. At the nominal clocks
 ``CTRL`` arrives near edge 16, the settings writes (``DELAY``,
 ``BIN_SHIFT``, ``RHO_MAIN`` and ``RHO_PEAK``) near edges 44, 76, 200 and 228,
 and the marker, which sets ``LOADED``, near edge 292.
