@@ -199,8 +199,8 @@ grt-guard: $(B)/7_cts.odb
 	! $(MAKE) -s -o $(G)/7_cts.odb $(G)/8_grt.odb B=$(G) SETTINGS=$(G)/settings.tcl > $(G)/make.log 2>&1
 	grep -m 1 'global routing leaves overflow' $(G)/logs/8_grt.log
 
-# the ten worst setup paths at the slow corner and hold paths at the fast corner, in each mode of each revision,
-# on the database and parasitics of the last sign-off; RUN names sign-off's folder
+# sign-off's ten worst setup ends at the slow corner and hold ends at the fast corner, in each mode of each
+# revision, with the cells of their paths timed again on sign-off's database and parasitics
 WP := build/paths
 RUNS ?= dcal dcal_eco
 .PHONY: worst-paths
@@ -208,9 +208,11 @@ worst-paths:
 	mkdir -p $(WP)
 	for run in $(RUNS); do for mode in func shift; do for corner in slow fast; do \
 	  sdc=constraints/dcal_$$mode.sdc; test $$run.$$mode = dcal_eco.func && sdc=eco/dcal_func.sdc; \
-	  DCAL_SETTINGS=$(SETTINGS) DCAL_RUN=build/signoff/$$run DCAL_CORNER=$$corner DCAL_COUNT=10 DCAL_SDC=$$sdc \
-	    $(call timer,$(WP)/$$run.$$mode.$$corner.log,scripts/worst_paths.tcl) || exit 1; \
-	  python3 scripts/worst_paths.py 10 $(WP)/$$run.$$mode.$$corner.log > $(WP)/$$run.$$mode.$$corner.txt || exit 1; \
+	  kind=max; test $$corner = fast && kind=min; name=$(WP)/$$run.$$mode.$$corner; \
+	  python3 scripts/worst_paths.py ends build/signoff/$$run/timing/$$mode/$${corner}_*/sta.tsv $$kind 10 > $$name.ends || exit 1; \
+	  DCAL_SETTINGS=$(SETTINGS) DCAL_RUN=build/signoff/$$run DCAL_CORNER=$$corner DCAL_ENDS=$$name.ends DCAL_SDC=$$sdc \
+	    $(call timer,$$name.log,scripts/worst_paths.tcl) || exit 1; \
+	  python3 scripts/worst_paths.py table $$name.log > $$name.txt || exit 1; \
 	done; done; done
 	head -n 4 $(WP)/*.txt
 
