@@ -47,7 +47,13 @@ SDC                     ``func`` and ``shift``, each standing alone with the rev
 ======================  ==================================================================
 
 The corners are those of sign-off, slow (1.08 V, 125 °C), typical (1.20 V,
-25 °C) and fast (1.32 V, -40 °C). The pins of each revision, with direction,
+25 °C) and fast (1.32 V, -40 °C). Each Liberty model was written in a
+session of its own corner, from constraints without a driving cell on the
+clock ports. Its arcs carry no derate, so the top must apply the block's 5%
+early and late derates to them. The models time the resets as plain inputs,
+without the exceptions that bound them in the block, and no model is written
+for ``shift``. ``make view-check`` compares each model with the block
+interface by interface (runs, first hand-off views). The pins of each revision, with direction,
 edge, layer and position in order along each edge, are listed in
 doc/pins_base.txt and doc/pins_eco.txt.
 
