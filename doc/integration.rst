@@ -53,7 +53,7 @@ clock ports. Its arcs carry no derate, so the top must apply the block's 5%
 early and late derates to them. The models time the resets as plain inputs,
 without the exceptions that bound them in the block, and no model is written
 for ``shift``. ``make view-check`` compares each model with the block
-interface by interface (runs, first hand-off views). The pins of each revision, with direction,
+interface by interface (run record "First hand-off views"). The pins of each revision, with direction,
 edge, layer and position in order along each edge, are listed in
 doc/pins_base.txt and doc/pins_eco.txt.
 
