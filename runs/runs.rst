@@ -8,18 +8,21 @@ global router's excess over its adjusted capacity in tracks, DRC is the
 router's violation count unless the kit's deck is named, and area is
 standard-cell area.
 
-============================================  =======  =======================  =======  =======  ============  ================  ============  ========================
-Run                                           Commit   Stage reached            WNS      TNS      Hold          Overflow          DRC           Area (mm²)
-============================================  =======  =======================  =======  =======  ============  ================  ============  ========================
-first placement                               8aecca1  global placement         +0.342   0        not repaired  not run           not run       0.84, utilization 59.3%
-first global routing                          8ac9b24  detailed routing         +0.957   0        +0.031        2,913, then 25    0             0.924
-first slack sign-off                          b5349c7  sign-off slack           -11.026  -11.026  +0.010        25                0             0.924
-first whole sign-off of the routed design     8663014  sign-off, no testbench   +0.893   0        +0.010        25                0 (kit deck)  0.924, utilization 59.0%
-first whole sign-off with the testbench       3135d79  sign-off, PASS           +0.893   0        +0.010        25                0 (kit deck)  0.924, utilization 59.0%
-second whole sign-off with the testbench      31af86e  sign-off, PASS           +0.893   0        +0.010        25                0 (kit deck)  0.924, utilization 59.0%
-first drive bus revision                      a03f6a7  ECO sign-off, PASS       +0.893   0        +0.010        incremental only  0 (kit deck)  0.924, 67 cells moved
-global routing without overflow               95c0c42  global routing           +0.998   0        +0.098        0, 0, 0           not run       0.919
-hold and setup margin                         e611ab0  routed repair, slack     +0.908   0        +0.097        0                 0             0.922
-third whole sign-off: the closed base layout  4730ad6  sign-off, FAIL (record)  +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
+============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
+Run                                           Commit   Stage reached             WNS      TNS      Hold          Overflow          DRC           Area (mm²)
+============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
+first placement                               8aecca1  global placement          +0.342   0        not repaired  not run           not run       0.84, utilization 59.3%
+first global routing                          8ac9b24  detailed routing          +0.957   0        +0.031        2,913, then 25    0             0.924
+first slack sign-off                          b5349c7  sign-off slack            -11.026  -11.026  +0.010        25                0             0.924
+first whole sign-off of the routed design     8663014  sign-off, no testbench    +0.893   0        +0.010        25                0 (kit deck)  0.924, utilization 59.0%
+first whole sign-off with the testbench       3135d79  sign-off, PASS            +0.893   0        +0.010        25                0 (kit deck)  0.924, utilization 59.0%
+second whole sign-off with the testbench      31af86e  sign-off, PASS            +0.893   0        +0.010        25                0 (kit deck)  0.924, utilization 59.0%
+first drive bus revision                      a03f6a7  ECO sign-off, PASS        +0.893   0        +0.010        incremental only  0 (kit deck)  0.924, 67 cells moved
+global routing without overflow               95c0c42  global routing            +0.998   0        +0.098        0, 0, 0           not run       0.919
+hold and setup margin                         e611ab0  routed repair, slack      +0.908   0        +0.097        0                 0             0.922
+third whole sign-off: the closed base layout  4730ad6  sign-off, FAIL (record)   +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
 first hand-off views                          27de77c  views of both revisions
-============================================  =======  =======================  =======  =======  ============  ================  ============  ========================
+mutant survivors of the testbench             f7f4e01  bench, coverage, mutants
+hand-off views of release 1.0                 fd005e2  views, model check FAIL
+release 1.0                                   fd005e2  release sign-off, PASS    +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
+============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
