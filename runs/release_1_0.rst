@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit fd005e2. Its recorded figures were renewed first by
+Release 1.0 is commit 5d0eb7e, which adds the records and notes of this
+page's first run to fd005e2. The recorded figures were renewed first by
 ``--record`` runs of their own on the same layout, because sign-off refuses
 to record in a release run:
 
@@ -68,3 +69,26 @@ DRC, LVS (kit decks)            clean                clean
 ==============================  ===================  ===================
 
 Not run: the kit's DRC density rules and the stricter antenna deck.
+
+Second run, with the lock
+-------------------------
+
+The first clone lay outside the project's parent folder, so its lock check
+was not applicable. ``make signoff SIGNOFF_FLAGS=--release`` was run again
+from a clean clone of 5d0eb7e beside the locked limits, after the
+``view-check`` row had entered ``signoff/pending``. It took 25 minutes, and
+every figure of both reports equals the first run's:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dcal: 31 passed; not applicable: frozen, levels, faults
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 207 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dcal-eco: 32 passed; not applicable: levels, faults
+
+CI from a clean clone of 5d0eb7e with an empty home folder: 5 passed,
+0 failed, in 3 minutes 26 s.

@@ -15,16 +15,15 @@ on the routed base that moves the drive bus to the north edge.
 
 ## Release 1.0
 
-Release 1.0 is commit fd005e2. From a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions, ran the
-project's own checks, gave SIGNOFF PASS with the release bars for `dcal`
-(the base revision) and `dcal-eco` (the drive bus revision), and built the
-hand-off views (record "Release 1.0" in `runs/`). That clone lay outside
-the project's parent folder, so its lock check had nothing to compare
-(N/A); `signoff run ... --only lock` in the working checkout, on the same
-limits, passes for both. The one open item is the project's own check of
-the timing models, listed in `signoff/pending` (`view-check`, see Status),
-which was found after the release run.
+Release 1.0 is commit `5d0eb7e`. From a clean checkout of it, beside the
+locked limits, `make signoff SIGNOFF_FLAGS=--release` rebuilt both
+revisions, ran the project's own checks, gave SIGNOFF PASS with the release
+bars for `dcal` (the base revision, 31 checks) and `dcal-eco` (the drive
+bus revision, 32 checks), and built the hand-off views, in 25 minutes
+(record "Release 1.0" in `runs/`). A first release run of `fd005e2`, whose
+design files are the same, had passed too, with the lock not compared. The
+one open item is the project's own check of the timing models, listed in
+`signoff/pending` (`view-check`, see Status).
 
 | Deliverable | Where |
 |---|---|
@@ -36,8 +35,9 @@ which was found after the release run.
 ## Targets and results
 
 RTL frozen at `be8eca4`. Every figure comes from the release run of commit
-`fd005e2`, in which both revisions gave SIGNOFF PASS with `--release`, and
-the interface figures from `doc/interface_slack.rst`, written from that run.
+`5d0eb7e`, whose figures equal those of the first release run of `fd005e2`,
+and the interface figures from `doc/interface_slack.rst`, written from the
+first.
 
 | Target | Specification | Base revision | Drive bus revision |
 |---|---|---|---|
