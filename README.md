@@ -120,7 +120,7 @@ and floorplan checks on the drive bus revision's routed netlist and layout
 against its own pin table. `make pin-order` holds the committed pin orders to
 the final layouts, `make views` checks each LEF against its DEF, and
 `make view-check` times each Liberty model against the block
-(`runs/views_first.rst`).
+(`runs/views_first.rst`, `runs/views_second.rst`).
 
 Known weaknesses: the ring input pins go through the node's decode logic
 before their first register, because a register at the pin would add a cycle
