@@ -11,40 +11,52 @@ Before
 ------
 
 Sign-off's ten worst hold ends at the fast corner were the same in ``func``
-and ``shift``, all on the update engine's links to the estimate macros:
+and ``shift``, all on the update engine's links to the estimate macros. The
+cells come from ``make worst-paths`` on the same DEF, rebuilt at ae95f7f
+byte for byte, and on sign-off's saved SPEF of that run; the second figure is
+that timer's reading:
 
 .. code-block:: text
 
-   +0.010  u_update.est_wdata[113]$_DFF_P_/Q -> u_est1.u_macro/A_DIN[49]
-   +0.013  u_update.est_addr[3]$_DFF_P_/Q -> u_est0.u_macro/A_ADDR[3]
-   +0.028  u_update.est_wdata[120]$_DFF_P_/Q -> u_est1.u_macro/A_DIN[56]
-   +0.037  u_update.est_addr[8]$_DFF_P_/Q -> u_est0.u_macro/A_ADDR[8]
-   +0.045  u_update.est_addr[1]$_DFF_P_/Q -> u_est0.u_macro/A_ADDR[1]
-   +0.048  u_update.est_addr[19]$_DFF_P_/Q -> u_est2.u_macro/A_ADDR[1]
-   +0.075  u_update.est_wdata[125]$_DFF_P_/Q -> u_est1.u_macro/A_DIN[61]
-   +0.081  u_update.est_addr[2]$_DFF_P_/Q -> u_est0.u_macro/A_ADDR[2]
-   +0.085  u_update.est_wdata[114]$_DFF_P_/Q -> u_est1.u_macro/A_DIN[50]
-   +0.086  u_update.est_addr[18]$_DFF_P_/Q -> u_est2.u_macro/A_ADDR[0]
+   +0.010 (-0.001 here)  u_update.est_wdata[113]$_DFF_P_ -> u_est1.u_macro
+           through rebuffer10574 (sg13g2_dlygate4sd1_1), hold18196 (sg13g2_buf_1)
+   +0.013 (-0.005 here)  u_update.est_addr[3]$_DFF_P_ -> u_est0.u_macro
+           through rebuffer6050 (sg13g2_buf_2), rebuffer6051 (sg13g2_buf_1)
+   +0.028 (+0.017 here)  u_update.est_wdata[120]$_DFF_P_ -> u_est1.u_macro
+           through rebuffer6085 (sg13g2_buf_1), hold18183 (sg13g2_dlygate4sd2_1)
+   +0.037 (+0.018 here)  u_update.est_addr[8]$_DFF_P_ -> u_est0.u_macro
+           through rebuffer6060 (sg13g2_buf_2), rebuffer6061 (sg13g2_buf_1)
+   +0.045 (+0.027 here)  u_update.est_addr[1]$_DFF_P_ -> u_est0.u_macro
+           through rebuffer6039 (sg13g2_buf_2), rebuffer6040 (sg13g2_buf_1)
+   +0.048 (+0.042 here)  u_update.est_addr[19]$_DFF_P_ -> u_est2.u_macro
+           through rebuffer6038 (sg13g2_buf_1), hold18273 (sg13g2_buf_1)
+   +0.075 (+0.064 here)  u_update.est_wdata[125]$_DFF_P_ -> u_est1.u_macro
+           through rebuffer10297 (sg13g2_buf_2), hold18188 (sg13g2_dlygate4sd2_1)
+   +0.081 (+0.062 here)  u_update.est_addr[2]$_DFF_P_ -> u_est0.u_macro
+           through rebuffer6048 (sg13g2_buf_2), rebuffer6049 (sg13g2_dlygate4sd2_1)
+   +0.085 (+0.074 here)  u_update.est_wdata[114]$_DFF_P_ -> u_est1.u_macro
+           through rebuffer10296 (sg13g2_buf_1), hold18195 (sg13g2_buf_1)
+   +0.086 (+0.080 here)  u_update.est_addr[18]$_DFF_P_ -> u_est2.u_macro
+           through rebuffer6037 (sg13g2_dlygate4sd1_1), hold18204 (sg13g2_buf_1)
 
-The two worst paths in sign-off's report run through a delay cell and a
-buffer (``rebuffer10574`` sg13g2_dlygate4sd1_1, ``hold18196`` sg13g2_buf_1)
-and through two buffers on a 144 fF wire from the update band down to
-``est0`` (``rebuffer6050`` sg13g2_buf_2, ``rebuffer6051`` sg13g2_buf_1).
+Each path is a register in the update band driving a buffer on a long wire
+to its macro (down the gap beside ``est0`` for ``est0`` and ``est1``), and
+one delay cell or buffer at the macro.
 
 Why the flow's figure differed
 ------------------------------
 
 The same routed database read, at the fast corner:
 
-==========================================================================  =========
-Reading                                                                     Hold
-==========================================================================  =========
-flow, after the repair at global route, on global-route wires                +0.100 ns
-flow, after detailed routing, platform rules, nominal capacitance           +0.031 ns
-the same with the kit's rules, as sign-off extracts                          +0.027 ns
-the same with sign-off's corner capacitance (fast -12%), both corners loaded -0.005 ns
-sign-off, one corner a session                                              +0.010 ns
-==========================================================================  =========
+============================================================================  =========
+Reading                                                                       Hold
+============================================================================  =========
+flow, after the repair at global route, on global-route wires                 +0.100 ns
+flow, after detailed routing, platform rules, nominal capacitance             +0.031 ns
+the same with the kit's rules, as sign-off extracts                           +0.027 ns
+the same with sign-off's corner capacitance (fast -12%), both corners loaded  -0.005 ns
+sign-off, one corner a session                                                +0.010 ns
+============================================================================  =========
 
 Three causes, in order of size. The flow repaired hold last on global-route
 estimates, and detailed routing took about 70 ps from the shortest paths
