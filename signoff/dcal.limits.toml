@@ -21,9 +21,10 @@ modes = ["func"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
+# scan shift and scan capture (test_mode high, scan_en low) run both clocks from the tester at 25 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -40,7 +41,7 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
