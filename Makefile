@@ -241,6 +241,21 @@ signoff: layout
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	$(MAKE) views
 
+# the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
+# a release, on the final layout of each revision side by side; the run fails if its report says they were left out
+DX := build/signoff
+.PHONY: drc-extra
+drc-extra: layout eco
+	signoff run signoff/dcal.toml --only drc --out $(DX)/dcal_drc_extra > $(DX)/dcal_drc_extra.log 2>&1 & base=$$!; \
+	signoff run signoff/dcal_eco.toml --only drc --out $(DX)/dcal_eco_drc_extra > $(DX)/dcal_eco_drc_extra.log 2>&1; eco=$$?; \
+	wait $$base && test $$eco = 0 || { tail -n 15 $(DX)/dcal_drc_extra.log $(DX)/dcal_eco_drc_extra.log; exit 1; }
+	for run in dcal_drc_extra dcal_eco_drc_extra; do \
+	  grep -q 'SIGNOFF PARTIAL' $(DX)/$$run.log && ! grep -q 'extra rules were not run' $(DX)/$$run.log \
+	    && python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); sys.exit(r["checks"]["drc"]["status"] != "pass" or any("extra rules" in n for n in r["checks"]["drc"]["notes"]))' $(DX)/$$run/report.json \
+	    || { echo "$$run: the extra rules did not run and pass"; exit 1; }; \
+	  grep -h 'drc\b' $(DX)/$$run.log; \
+	done
+
 # pictures of the final layouts: cells coloured by unit for both revisions, and the routed base; each is made in
 # the build folder, and its copy into runs/ adds a note of the script and commit and fails on a missing image
 P := build/pictures
