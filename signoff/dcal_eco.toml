@@ -15,6 +15,10 @@ sdc = ["eco/dcal_func.sdc"]
 name = "shift"
 sdc = ["constraints/dcal_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/dcal_capture.sdc"]
+
 [frozen]
 start = "build/flow/final/dcal.def"
 keep = ["logic", "pins", "outline", "clock_tree", "placement"]
@@ -46,6 +50,20 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through the reset synchronizer of their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_main_reset_sync.stage"]
+modes = ["shift", "capture"]
+reason = "with test_mode high rst_n clears the main domain straight from its pin, and reaches the ring domain only through the two-stage copy there"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_regs.u_ring_reset_sync.stage"]
+modes = ["shift", "capture"]
+reason = "with test_mode high ring_rst_n clears the ring domain straight from its pin, and reaches the main domain only through the two-stage copy there"
 
 [[crossing]]
 scheme = "reset"
