@@ -206,8 +206,8 @@ RUNS ?= dcal dcal_eco
 .PHONY: worst-paths
 worst-paths:
 	mkdir -p $(WP)
-	for run in $(RUNS); do for mode in func shift; do for corner in slow fast; do \
-	  sdc=constraints/dcal_$$mode.sdc; test $$run.$$mode = dcal_eco.func && sdc=eco/dcal_func.sdc; \
+	for run in $(RUNS); do for mode in func shift capture; do for corner in slow fast; do \
+	  sdc=constraints/dcal_$$mode.sdc; case $$run.$$mode in *eco*.func) sdc=eco/dcal_func.sdc;; esac; \
 	  kind=max; test $$corner = fast && kind=min; name=$(WP)/$$run.$$mode.$$corner; \
 	  python3 scripts/worst_paths.py ends build/signoff/$$run/timing/$$mode/$${corner}_*/sta.tsv $$kind 10 > $$name.ends || exit 1; \
 	  DCAL_SETTINGS=$(SETTINGS) DCAL_RUN=build/signoff/$$run DCAL_CORNER=$$corner DCAL_ENDS=$$name.ends DCAL_SDC=$$sdc \
