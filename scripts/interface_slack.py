@@ -7,7 +7,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "typ", "fast")
 HOLD_TARGET_NS = 0.030
 
