@@ -177,7 +177,9 @@ both               Both of the above.
 
 ``STATUS`` shows the block ready again with ``LOADED`` = 1 and
 ``SWEEPING`` = 0. While ``test_mode`` is 1 both synchronizers are bypassed,
-and the resets act straight from their pins.
+and the resets act straight from their pins. Each reset then reaches the
+other domain only through that domain's two-stage copy, as in functional
+operation.
 
 Interface timing
 ----------------
@@ -191,9 +193,12 @@ and every output as loaded with 20 fF.
 
 In ``func`` the drive inputs and probe outputs have 3.5 ns in the base and
 4.35 ns in the drive bus revision, the observation inputs 4.35 ns, the ring
-16 ns, and ``rst_n`` and the scan ports 3.5 ns. In ``shift`` every port has
-16 ns. The resets assert asynchronously, so in ``func`` only their release
-is timed, at the synchronizer, and their hold check is cut.
+16 ns, and ``rst_n`` and the scan ports 3.5 ns. In ``shift`` and
+``capture`` every port has 16 ns. The resets assert asynchronously, so in
+``func`` only their release is timed, at the synchronizer, and their hold
+check is cut. In the test modes the tester moves each reset on the edges of
+its own clock, and the bypass takes it to every flop it clears, so recovery
+and removal are timed from the pin at those flops.
 
 Every port has a buffer next to its pin and a register behind it, except the
 ring inputs, which reach the node's decode logic before their first register
@@ -232,13 +237,17 @@ the RTL.
    :start-after: .. scan begins
    :end-before: .. scan ends
 
-==========  =======================================  ===============================
-Mode        Settings                                 Clocks
-==========  =======================================  ===============================
-``func``    ``test_mode`` = 0, ``scan_en`` = 0       ``clk`` 8.70 ns, ``ring_clk`` 40 ns
-``shift``   ``test_mode`` = 1, ``scan_en`` = 1       both at 40 ns
-==========  =======================================  ===============================
+===========  =======================================  ===================================
+Mode         Settings                                 Clocks
+===========  =======================================  ===================================
+``func``     ``test_mode`` = 0, ``scan_en`` = 0       ``clk`` 8.70 ns, ``ring_clk`` 40 ns
+``shift``    ``test_mode`` = 1, ``scan_en`` = 1       both at 40 ns
+``capture``  ``test_mode`` = 1, ``scan_en`` = 0       both at 40 ns
+===========  =======================================  ===================================
 
 The top must hold ``test_mode`` and ``scan_en`` at 0 in functional
-operation. ``scan_en`` also opens every clock gate. No mode times capture
-(``test_mode`` = 1, ``scan_en`` = 0), so capture at speed is not signed off.
+operation. ``scan_en`` also opens every clock gate. In ``capture`` every
+flop loads its functional input, each clock gate follows its own enable,
+and the resets act from their pins. The block is signed off in all three
+modes. Capture is timed only at the tester's 40 ns, so capture at the
+functional clock is not covered.

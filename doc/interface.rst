@@ -27,8 +27,8 @@ Port                 Dir    Bits   Clock         Meaning
 ``ring_in_data``     in     64     ``ring_clk``  incoming flit
 ``ring_out_valid``   out    1      ``ring_clk``  ``ring_out_data`` holds a flit
 ``ring_out_data``    out    64     ``ring_clk``  outgoing flit
-``test_mode``        in     1                    0 in functional operation
-``scan_en``          in     1                    0 in functional operation
+``test_mode``        in     1                    1 in scan shift and capture, where it bypasses both reset synchronizers
+``scan_en``          in     1                    1 in scan shift, 0 in capture and in operation
 ``scan_in``          in     8      either        scan chain inputs
 ``scan_out``         out    8      either        scan chain outputs, 0 in the RTL
 ===================  =====  =====  ============  ==================================================
@@ -269,7 +269,8 @@ Clock gating
 
 Each group below has a clock gate of its own, which passes the clock in the
 cycles listed and holds it still in all others. ``scan_en`` = 1 opens every
-gate.
+gate. In scan capture (``scan_en`` = 0) each gate follows its enable as in
+functional operation.
 
 =====================================  ============  =============================================================
 Group                                  Clock         Clock runs

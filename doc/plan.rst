@@ -33,12 +33,13 @@ Name            Value        Use
 Both resets are asserted asynchronously and released through a reset
 synchronizer on their own clock. ``test_mode`` bypasses both synchronizers.
 
-==========  =======================================  ===========================
-Mode        Settings                                 Clocks
-==========  =======================================  ===========================
-``func``    ``test_mode`` = 0, ``scan_en`` = 0       ``clk`` 8.70 ns, ``ring_clk`` 40 ns
-``shift``   ``test_mode`` = 1, ``scan_en`` = 1       both at 40 ns
-==========  =======================================  ===========================
+===========  =======================================  ===================================
+Mode         Settings                                 Clocks
+===========  =======================================  ===================================
+``func``     ``test_mode`` = 0, ``scan_en`` = 0       ``clk`` 8.70 ns, ``ring_clk`` 40 ns
+``shift``    ``test_mode`` = 1, ``scan_en`` = 1       both at 40 ns
+``capture``  ``test_mode`` = 1, ``scan_en`` = 0       both at 40 ns
+===========  =======================================  ===================================
 
 Each reset alone leaves the other domain running. Every handshake crossing
 has flops on both sides, and either reset clears both sides. The domain that
