@@ -45,6 +45,7 @@ first.
 | hold, 50 ps uncertainty, every mode and corner | ≥ 0 (block aim +30 ps at the fast corner) | +0.097 ns fast, +0.152 typical, +0.205 slow | +0.097 ns fast, +0.152 typical, +0.205 slow |
 | ring clock | 40 ns | met in both modes | met in both modes |
 | scan shift | 40 ns, both clocks | setup slack +16.13 ns slow, hold +0.097 ns fast | setup slack +16.13 ns slow, hold +0.097 ns fast |
+| scan capture | 40 ns, both clocks | setup slack +16.13 ns slow, hold +0.097 ns fast (sign-off of `a2a5c12`) | setup slack +16.13 ns slow, hold +0.097 ns fast (sign-off of `a2a5c12`) |
 | port budgets | drive in and probe out 3.5 ns (revision 4.35 ns), observation in 4.35 ns, ring 16 ns | setup slack (slow) drive in +3.605, observation in +2.464, probe out +2.639, ring in +16.13 ns; hold (fast) +0.138 ns or more; port skew 0.098 ns | drive in +2.327 ns and probe out +1.789 ns of setup at 4.35 ns (slow), hold +0.154 and +0.173 ns (fast), port skew 0.098 ns |
 | starting utilization | 56% | 56.2% after scan insertion, 57.0% placed, 58.9% routed | same cells, 67 moved |
 | outline, fixed at RTL freeze | 3:2 rectangle | 2,619 by 1,746 um, 4,572,774 um² (limit 4,573,000) | same |
@@ -64,9 +65,9 @@ Power at the workload is 49.2 mW (typical corner), of which the macros take
 
 Closed: the specification and interface reference (with the main reset's
 release to the clock edge and the clock gates' running cycles), the reference
-model and self-checking testbench, the full RTL, constraints for `func` and
-`shift`, synthesis, floorplan, power grid, scan (eight chains), placement,
-clock tree, global routing without overflow, detailed routing, a repair stage
+model and self-checking testbench, the full RTL, constraints for `func`,
+`shift` and `capture`, synthesis, floorplan, power grid, scan (eight
+chains), placement, clock tree, global routing without overflow, detailed routing, a repair stage
 on the routed design, GDS, the drive bus revision, and the hand-off views of
 both revisions (`make views`). Both revisions are signed off: SIGNOFF PASS with the release bars from a
 clean checkout, and the project's own checks pass on both (scan shift
@@ -79,9 +80,9 @@ better than the block (the check allows 20 ps), because a check arc carries
 no derate of the long path from the pin to a chain's first flop; the block's
 own slack there is +0.768 ns at the slow corner (`signoff/pending`,
 `runs/views_second.rst`). Two mutants survive without a difference at the
-ports (see Verification). Scan capture is not timed, flat timing at the top
-and the top's share of IR drop are the top's, and the stricter antenna deck
-and the DRC density rules were not run.
+ports (see Verification). Flat timing at the top and the top's share of IR
+drop are the top's, and the stricter antenna deck and the DRC density rules
+were not run.
 
 ## Verification
 
@@ -125,9 +126,9 @@ the final layouts, `make views` checks each LEF against its DEF, and
 Known weaknesses: the ring input pins go through the node's decode logic
 before their first register, because a register at the pin would add a cycle
 to the one-cycle forwarding; the path meets its 16 ns budget. Scan capture
-(`test_mode` = 1, `scan_en` = 0) is timed in no mode; only shift is signed
-off. The Liberty models time the resets as plain inputs and carry no derate,
-so the top must apply the block's 5% derates.
+(`test_mode` = 1, `scan_en` = 0) is timed only at the tester's 40 ns, and no
+hand-off view is written for it. The Liberty models time the resets as plain
+inputs and carry no derate, so the top must apply the block's 5% derates.
 
 ## Layout of the repository
 
@@ -136,7 +137,7 @@ so the top must apply the block's 5% derates.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | scan shift and known-output benches, view checks, tests of the floorplan check and of the flow's stops |
-| `constraints/` | SDC by mode (`func`, `shift`) and the crossings both read |
+| `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the crossings all three read |
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, routed repair, final and view scripts, and the settings by stage |
 | `eco/` | the drive bus revision: ECO script, its constraints and pin table |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
