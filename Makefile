@@ -53,7 +53,7 @@ $(eval $(call content,floorplan,$(B)/synth/$(TOP).v flow/floorplan.tcl flow/macr
 $(eval $(call content,scan,$(B)/2_floorplan.odb flow/scan_insert.tcl $(FLOW_COMMON)))
 $(eval $(call content,gplace,$(B)/3_scan.odb flow/place.tcl $(FLOW_COMMON)))
 $(eval $(call content,stitch,$(B)/4_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
-$(eval $(call content,place,$(B)/5_stitch.odb flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call content,place,$(B)/5_stitch.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON)))
 
 $(B)/synth/$(TOP).v: $(B)/sums/synth.sum | $(B)/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL: add rtl/*.sv or design.json, or use RTL=standin"; exit 1; }

@@ -35,6 +35,7 @@ read_stage 5_stitch
 set_dont_use $dont_use
 check_constraints $build/reports/place_check_setup.txt
 global_placement -incremental -timing_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 # legal sites, so that the keep-outs hold and check_placement can judge macros and cells; the legalizer
 # takes a density cap for a hard blockage, so the caps go first and their regions are measured below
@@ -46,6 +47,15 @@ if {[catch {check_placement -verbose -report_file_name $build/reports/place_chec
   stop "placement is not legal: $message"
 }
 
+# spares keep their sites, so that no later legalization moves them
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+
 # placed timing at the slow corner, with ideal clocks
 estimate_parasitics -placement
 set report $build/reports/place.txt
@@ -54,6 +64,7 @@ puts $file [format "setup WNS %.3f ns" [sta::worst_slack -max]]
 puts $file [format "setup TNS %.3f ns" [sta::total_negative_slack -max]]
 puts $file [format "setup failing ends %d" [sta::endpoint_violation_count max]]
 puts $file [format "utilization over the core %.1f%%" [utilization]]
+puts $file "spare cells $spares, ties included"
 puts $file [format "canceller channel density %.1f%%" [region_density $canceller_channel]]
 foreach cap $density_caps {
   lassign $cap name box percent

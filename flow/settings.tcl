@@ -112,6 +112,28 @@ set density_caps {
 }
 set canceller_channel {20 375 825 897}
 
+# spare cells
+# groups on a grid of this pitch in um keep every cell within reach of a group; the two kinds of group
+# alternate like the squares of a chessboard
+set spare_pitch 200
+set spare_reach 150
+set spare_reach_allowance 10
+# the largest fix that every unit must find among the groups within reach of its cells: gates, then flops
+set spare_fix_gates 20
+set spare_fix_flops 4
+set spare_kinds {
+  {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_mux2_1 sg13g2_dfrbp_1}
+  {sg13g2_buf_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_nor3_1 sg13g2_xor2_1 sg13g2_dfrbp_1}
+}
+# every input is tied low, the flops' clocks and resets too, so that no spare switches and the clock
+# trees carry none; the kit allows a fanout of 8
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+# a group is laid out in rows of this width in um, and its centre keeps this gap in um above and below every
+# macro's keep-out, which leaves the pin edges to the registers that capture the macros' outputs
+set spare_row_width 20
+set spare_macro_gap 30
+
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger
 set cts_cluster_size 8
