@@ -231,6 +231,26 @@ eco-checks: $(E)/final/$(TOP).odb $(B)/final/$(TOP).odb tests/scan/scan_tb.sv te
 	grep -h '^chain .* on \|^checked' $(DFT)/scan_eco.log $(DFT)/xprop_eco.log
 	tail -n 1 $(E)/reports/check_floorplan.txt
 
+# the spare map of each revision, written into doc/ once every check holds, and the spares of both final layouts
+# held to the placed design; then a copy of the base layout without the group in the channel of lane 1, whose
+# cells are then out of reach, which must fail
+SPARE_MAP := build/spare-map
+SPARE_REMOVED := spare_g22_
+.PHONY: spare-map
+spare-map: $(B)/final/$(TOP).def $(E)/final/$(TOP).def $(B)/6_place.odb scripts/spare_map.py $(SETTINGS)
+	mkdir -p $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(B)/final/$(TOP).def --placed $(B)/6_place.def --settings $(SETTINGS) \
+	  --revision base --out doc/spares_base.txt
+	python3 scripts/spare_map.py --def $(E)/final/$(TOP).def --placed $(B)/6_place.def --settings $(SETTINGS) \
+	  --revision "drive bus" --out doc/spares_eco.txt
+	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; if (/^END COMPONENTS/) inside = 0; if (inside && /^    - $(SPARE_REMOVED)/) removed++; next } \
+	  /^COMPONENTS / { inside = 1; $$2 -= removed } /^END COMPONENTS/ { inside = 0 } inside && /^    - $(SPARE_REMOVED)/ { next } { print }' \
+	  $(B)/final/$(TOP).def $(B)/final/$(TOP).def > $(SPARE_MAP)/group_removed.def
+	! python3 scripts/spare_map.py --def $(SPARE_MAP)/group_removed.def --settings $(SETTINGS) --revision base \
+	  --out $(SPARE_MAP)/group_removed.txt > $(SPARE_MAP)/group_removed.log 2>&1
+	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed.log
+	head -2 doc/spares_base.txt doc/spares_eco.txt
+
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
 # then the drive bus revision and its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
