@@ -177,15 +177,17 @@ def check(settings, design, cells, check):
     core = [float(v) for v in tcl_list(settings["core_area"])]
     check(design["die"] == die, f"die {design['die']} is {die}")
 
-    # utilization over the core
+    # utilization over the core; the spare cells are a reserve for later fixes, so they count apart like fill
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    area = sum(math.prod(cells[c[0]]["size"]) for c in comps.values()
-               if c[0] in cells and not re.match(r"sg13g2_(fill|decap)", c[0]))
+    area = sum(math.prod(cells[c[0]]["size"]) for n, c in comps.items()
+               if c[0] in cells and not re.match(r"sg13g2_(fill|decap)", c[0]) and not n.startswith("spare_g"))
+    spares = sum(math.prod(cells[c[0]]["size"]) for n, c in comps.items() if c[0] in cells and n.startswith("spare_g"))
     utilization = 100.0 * area / core_area
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     check(abs(utilization - target) <= tolerance,
-          f"utilization over the core {utilization:.1f}% within {tolerance:g} of {target:g}%")
+          f"utilization over the core {utilization:.1f}% within {tolerance:g} of {target:g}%, "
+          f"and {100.0 * spares / core_area:.2f}% more of spare cells")
 
     # macros: place, orientation, keep-out, supply straps
     halo = float(settings["macro_halo"])
