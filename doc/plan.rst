@@ -499,6 +499,117 @@ worse in flat timing at the top than alone.
 
 The block is one level, so no flat timing across a hierarchy is needed.
 
+Spare cells
+-----------
+
+A metal-only change may use only cells that are already placed, and wires.
+The base layout therefore carries groups of spare cells, so that a fix of up
+to about 20 gates and 4 flops in any unit can be made in the metal layers.
+
+Mix
+~~~
+
+The mix follows the fixes that this block is likely to need. Control fixes
+in the capture control, the register banks and the ring node need 2- and
+3-input gates of both polarities and inverters. A changed select or enable
+needs a multiplexer, a comparison, parity or count bit needs an exclusive-OR,
+and a fix whose wires are long needs a buffer. The netlist's most frequent
+gates, the AND-OR-invert and OR-AND-invert cells of the adders, are made from
+two or three of these. The flop is sg13g2_dfrbp_1, with an asynchronous
+reset like the block's own registers and without scan, because the spares
+are added after the chains are stitched and stay off them.
+
+Two kinds of group alternate over the grid like the squares of a
+chessboard, each with five gates and a flop:
+
+======  ======================================================================
+Kind    Cells (sg13g2\_)
+======  ======================================================================
+A       inv_1, nand2_1, nor2_1, nand3_1, mux2_1, dfrbp_1
+B       buf_1, and2_1, or2_1, nor3_1, xor2_1, dfrbp_1
+======  ======================================================================
+
+Every input is tied low by tie cells of the group's own (sg13g2_tielo), the
+flops' clock and reset pins included, so that no spare switches, every
+spare flop is held in reset, and the clock trees carry no spare. Kind A has
+14 inputs and kind B 13, so the kit's fanout limit of 8 gives each group two
+tie cells. Outputs are left open. A fix that uses a spare flop connects its
+clock pin to a nearby leaf net of the tree that drives fewer than 8 sinks.
+Spare flops on the clock tree were tried, and they cost 1.5 mW more at the
+workload than tied ones, through a larger tree (run record "Spare cells").
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+Every standard cell must lie within 150 um of a group's centre (the reach).
+On a square grid of pitch ``p`` the farthest point lies in the middle of a
+square, ``p / √2`` from its four corners, so a pitch of 200 um gives 141 um
+and leaves 9 um for legalization, which moves a group's cells by a few um.
+The grid is centred on the core, 13 centres by 9. A centre on a macro or its
+keep-out moves to the nearest free point of a row, and one that then lies
+within half a pitch of an earlier centre is dropped. Centres keep 30 um
+above and below every macro's keep-out, because the registers that capture
+the macros' outputs sit along the pin edges, and 10 um (half a group's
+width) from the ends of rows and the sides of keep-outs. The flow then aims
+at 140 um, and every cell that the grid leaves farther away gets a group of
+its own at the nearest free point.
+
+===========================  =============================================
+Figure                       Value
+===========================  =============================================
+groups                       93 (91 from the grid, 2 for cells out of reach)
+kinds                        45 of A, 48 of B
+spare cells                  558, 1.06% of the 52,822 placed cells
+tie cells                    186
+area with the ties           10,700 um², 0.24% of the core
+farthest standard cell       140.6 um from a group
+===========================  =============================================
+
+A unit reaches every group within 150 um of any of its cells. The gates and
+flops within reach of each unit in the base layout are:
+
+=========================  =====  =====
+Unit                       Gates  Flops
+=========================  =====  =====
+probe generator            30     6
+alignment and binning      170    34
+traffic canceller          165    33
+correlator lanes, fewest   35     7
+hit counter                50     10
+update engine              220    44
+ring node                  75     15
+registers                  120    24
+capture control            140    28
+=========================  =====  =====
+
+The probe generator, the smallest unit, reaches six groups, so every unit
+can take a fix of 20 gates and 4 flops.
+
+Flow
+~~~~
+
+The groups are made in the final placement pass, after global placement and
+before legalization, which finds their sites among the placed cells. Every
+spare and tie cell is then fixed in place, so that no later legalization
+moves it (after the clock tree, in the repairs of global routing and of the
+routed design, in the drive bus revision). The gates, the ties and the tie
+nets are dont_touch, so that no repair sizes, removes, merges or buffers
+them. The flops are left free, since the tree builder stops on a register
+that it may not touch. They have no timing path, and nothing in the flow
+sizes or removes them.
+
+``make spare-map`` writes the spare map of each revision (group, cell,
+master and position), ``doc/spares_base.txt`` and ``doc/spares_eco.txt``,
+from the final layouts. It fails if a group does not hold one kind with its
+inputs on its own ties and its outputs open, if a standard cell other than
+fill lies beyond the reach, if a unit reaches fewer than 20 spare gates or 4
+spare flops, or if a spare of the placed design has changed its master or
+place. It then must fail on a copy of the base layout without one group.
+The floorplan check counts the spares apart from the design's cells, as it
+counts fill, so that utilization stays the design's own. The drive bus
+revision keeps every spare where the base has it, which its frozen
+placement check confirms.
+
 RTL freeze
 ----------
 
