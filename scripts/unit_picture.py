@@ -28,6 +28,7 @@ UNITS = [
 
 # name, fill, frame, dither pattern (0 solid, 1 hollow); later entries are drawn over earlier ones
 STYLES = [("other", 0x6E6E6E, 0x6E6E6E, 0)] + [(unit, colour, colour, 0) for unit, _, colour in UNITS] + [
+    ("spares", 0x000000, 0xFFFFFF, 0),
     ("macro", 0x262A33, 0xE8E8E8, 0),
     ("die", 0x000000, 0x9A9A9A, 1),
     ("pins", 0xFFFFFF, 0xFFFFFF, 0),
@@ -39,6 +40,9 @@ TEXT_FONT = 2
 # repair buffers are drawn grey, but still carry a unit to their neighbours
 REPAIR = re.compile(r"^(rebuffer|hold|fanout|load_slew|max_cap|input|output|split|wire|ANTENNA)_?\d")
 CLOCK = re.compile(r"^(clkbuf|clkload|delaybuf|clone)")
+# spare groups are drawn as squares of at least this size in um, or they would not show
+SPARE = re.compile(r"^spare_(g\d+)_")
+SPARE_MARK = 30
 FILL = re.compile(r"^sg13g2_(fill|decap)")
 SKIPPED_PINS = {"CLK", "GCLK", "GATE", "SCD", "SCE", "RESET_B", "SET_B"}
 FANOUT_LIMIT = 32
@@ -182,7 +186,7 @@ def main():
     if len(macros) != 16:
         fail(f"{len(macros)} macros, 16 expected")
     cells = {name for name, (master, *_) in components.items()
-             if name not in macros and not FILL.match(master) and not CLOCK.match(name)}
+             if name not in macros and not FILL.match(master) and not CLOCK.match(name) and not SPARE.match(name)}
     units = assign_units(cells, nets)
 
     def um(value):
@@ -193,8 +197,9 @@ def main():
     top = layout.create_cell("dcal")
     layers = {name: layout.layer(index + 1, 0) for index, (name, *_) in enumerate(STYLES)}
 
-    # cells and macros
+    # cells and macros; spares only widen their group's square
     drawn = collections.Counter()
+    groups = {}
     for name, (master, x, y, orient) in components.items():
         if FILL.match(master):
             continue
@@ -202,6 +207,10 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + width, y + height)
+        spare = SPARE.match(name)
+        if spare:
+            groups[spare[1]] = groups.get(spare[1], box) + box
+            continue
         if name in macros:
             top.shapes(layers["macro"]).insert(box)
             add_text(top.shapes(layers["text"]), macro_label(name), box.center().x, box.center().y,
@@ -214,6 +223,11 @@ def main():
         print(f"{style:8} {drawn[style]:6d}")
         if not drawn[style]:
             fail(f"no cells drawn for {style}")
+
+    for box in groups.values():
+        centre, half = box.center(), max(box.width(), box.height(), um(SPARE_MARK)) // 2
+        top.shapes(layers["spares"]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    print(f"spares   {len(groups):6d} groups")
 
     die_box = db.Box(*die)
     top.shapes(layers["die"]).insert(die_box)
@@ -233,7 +247,7 @@ def main():
         fail("no signal pins")
 
     # legend in two rows below the die, then the title
-    entries = [unit for unit, *_ in UNITS] + ["other", "pins"]
+    entries = [unit for unit, *_ in UNITS] + ["other", "pins"] + (["spares"] if groups else [])
     column = die_box.width() // 6
     swatch = um(56)
     for index, entry in enumerate(entries):
