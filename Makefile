@@ -252,12 +252,12 @@ spare-map: $(B)/final/$(TOP).def $(E)/final/$(TOP).def $(B)/6_place.odb scripts/
 	head -2 doc/spares_base.txt doc/spares_eco.txt
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
-# then the drive bus revision and its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# then the drive bus revision, its checks and the spare maps, its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
-	$(MAKE) eco eco-checks
+	$(MAKE) eco eco-checks spare-map
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	$(MAKE) views
 

@@ -117,7 +117,9 @@ the synthesized netlist, `make check-floorplan` holds the placed design to
 the floorplan and scan plan, `make grt-guard` sees global routing stop on an
 overflowing layout, and `make eco-checks` runs the scan shift, known-output
 and floorplan checks on the drive bus revision's routed netlist and layout
-against its own pin table. `make pin-order` holds the committed pin orders to
+against its own pin table. `make spare-map` writes the spare cell map of both revisions
+(`doc/spares_base.txt`, `doc/spares_eco.txt`) once every cell lies within
+150 um of a spare group and every spare is as placed, `make pin-order` holds the committed pin orders to
 the final layouts, `make views` checks each LEF against its DEF, and
 `make view-check` times each Liberty model against the block
 (`runs/views_first.rst`, `runs/views_second.rst`).
@@ -141,7 +143,7 @@ so the top must apply the block's 5% derates.
 | `eco/` | the drive bus revision: ECO script, its constraints and pin table |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
-| `doc/` | block plan, interface reference, integration notes with the interface slack note, design review, pin orders |
+| `doc/` | block plan, interface reference, integration notes with the interface slack note, design review, pin orders, spare maps |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
 | `scripts/` | floorplan and LEF checks, GDS merge, pictures, pin order, worst paths, slack note, CI steps |
 
