@@ -26,4 +26,5 @@ mutant survivors of the testbench             f7f4e01  bench, coverage, mutants
 hand-off views of release 1.0                 fd005e2  views, model check FAIL
 release 1.0                                   fd005e2  release sign-off, PASS    +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
 release 1.0                                   5d0eb7e  release sign-off, PASS    +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
+spare cells                                   c3afd9f  sign-off, FAIL            +0.913   0        +0.097        0                 0 (kit deck)  0.939, utilization 59.3%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
