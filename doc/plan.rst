@@ -594,9 +594,10 @@ spare and tie cell is then fixed in place, so that no later legalization
 moves it (after the clock tree, in the repairs of global routing and of the
 routed design, in the drive bus revision). The gates, the ties and the tie
 nets are dont_touch, so that no repair sizes, removes, merges or buffers
-them. The flops are left free, since the tree builder stops on a register
-that it may not touch. They have no timing path, and nothing in the flow
-sizes or removes them.
+them. The flops are left without dont_touch, as a spare flop on the clock tree
+must be, since the tree builder stops on a register of its tree that it may
+not touch. Tied, they have no timing path, and nothing in the flow sizes or
+removes them, which the spare map checks.
 
 ``make spare-map`` writes the spare map of each revision (group, cell,
 master and position), ``doc/spares_base.txt`` and ``doc/spares_eco.txt``,

@@ -181,8 +181,8 @@ foreach centre $centres {
 }
 global_connect
 
-# the gates and ties are never sized or removed; the flops are left free, since the tree builder stops on a
-# register of its tree that it may not touch, and nothing in the flow sizes or removes them
+# the gates and ties are never sized or removed; the flops are left free, as they must be once clocked from
+# the tree, whose builder stops on a register that it may not touch
 set_dont_touch [lmap inst $spare_cells { $inst getName }]
 set_dont_touch [lmap net $spare_nets { $net getName }]
 puts "spare groups: $group, [expr {$group - $grid_groups}] of them for cells out of reach of the grid, spare cells: [expr {[llength $spare_cells] + [llength $spare_flops]}] with ties, flops: [llength $spare_flops]"
