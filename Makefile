@@ -231,7 +231,8 @@ eco-checks: $(E)/final/$(TOP).odb $(B)/final/$(TOP).odb tests/scan/scan_tb.sv te
 	grep -h '^chain .* on \|^checked' $(DFT)/scan_eco.log $(DFT)/xprop_eco.log
 	tail -n 1 $(E)/reports/check_floorplan.txt
 
-# the spare map of each revision, written into doc/ once every check holds, and the spares of both final layouts
+# the spare map of each revision, written into the build folder once every check holds, which sign-off holds to the
+# committed copy in doc/, and the spares of both final layouts
 # held to the placed design; then a copy of the base layout without the group in the channel of lane 1, whose
 # cells are then out of reach, which must fail
 SPARE_MAP := build/spare-map
@@ -240,24 +241,24 @@ SPARE_REMOVED := spare_g22_
 spare-map: $(B)/final/$(TOP).def $(E)/final/$(TOP).def $(B)/6_place.odb scripts/spare_map.py $(SETTINGS)
 	mkdir -p $(SPARE_MAP)
 	python3 scripts/spare_map.py --def $(B)/final/$(TOP).def --placed $(B)/6_place.def --settings $(SETTINGS) \
-	  --revision base --out doc/spares_base.txt
+	  --revision base --out $(SPARE_MAP)/spares_base.txt
 	python3 scripts/spare_map.py --def $(E)/final/$(TOP).def --placed $(B)/6_place.def --settings $(SETTINGS) \
-	  --revision "drive bus" --out doc/spares_eco.txt
+	  --revision "drive bus" --out $(SPARE_MAP)/spares_eco.txt
 	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; if (/^END COMPONENTS/) inside = 0; if (inside && /^    - $(SPARE_REMOVED)/) removed++; next } \
 	  /^COMPONENTS / { inside = 1; $$2 -= removed } /^END COMPONENTS/ { inside = 0 } inside && /^    - $(SPARE_REMOVED)/ { next } { print }' \
 	  $(B)/final/$(TOP).def $(B)/final/$(TOP).def > $(SPARE_MAP)/group_removed.def
 	! python3 scripts/spare_map.py --def $(SPARE_MAP)/group_removed.def --settings $(SETTINGS) --revision base \
 	  --out $(SPARE_MAP)/group_removed.txt > $(SPARE_MAP)/group_removed.log 2>&1
 	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed.log
-	head -2 doc/spares_base.txt doc/spares_eco.txt
+	head -2 $(SPARE_MAP)/spares_base.txt $(SPARE_MAP)/spares_eco.txt
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
 # then the drive bus revision, its checks and the spare maps, its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard pin-order
-	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	$(MAKE) eco eco-checks spare-map
+	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	$(MAKE) views
 

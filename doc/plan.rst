@@ -601,8 +601,8 @@ not touch. Tied, they have no timing path, and nothing in the flow sizes or
 removes them, which the spare map checks.
 
 ``make spare-map`` writes the spare map of each revision (group, cell,
-master and position), ``doc/spares_base.txt`` and ``doc/spares_eco.txt``,
-from the final layouts. It fails if a group does not hold one kind with its
+master and position) from the final layouts, and sign-off holds it to the
+committed copies, ``doc/spares_base.txt`` and ``doc/spares_eco.txt``. It fails if a group does not hold one kind with its
 inputs on its own ties and its outputs open, if a standard cell other than
 fill lies beyond the reach, if a unit reaches fewer than 20 spare gates or 4
 spare flops, or if a spare of the placed design has changed its master or

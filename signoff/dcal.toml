@@ -78,3 +78,8 @@ reason = "memory answers and status snapshots held in the main domain and taken 
 [[rebuilt]]
 committed = "doc/pins_base.txt"
 built = "build/views/base/pins.txt"
+
+# make spare-map writes the spare map of the final DEF before sign-off runs
+[[rebuilt]]
+committed = "doc/spares_base.txt"
+built = "build/spare-map/spares_base.txt"

@@ -95,3 +95,8 @@ output_ns = [0.0, 4.35]
 [[rebuilt]]
 committed = "doc/pins_eco.txt"
 built = "build/views/eco/pins.txt"
+
+# make spare-map writes the spare map of the final DEF before sign-off runs
+[[rebuilt]]
+committed = "doc/spares_eco.txt"
+built = "build/spare-map/spares_eco.txt"

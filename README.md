@@ -118,9 +118,10 @@ the synthesized netlist, `make check-floorplan` holds the placed design to
 the floorplan and scan plan, `make grt-guard` sees global routing stop on an
 overflowing layout, and `make eco-checks` runs the scan shift, known-output
 and floorplan checks on the drive bus revision's routed netlist and layout
-against its own pin table. `make spare-map` writes the spare cell map of both revisions
-(`doc/spares_base.txt`, `doc/spares_eco.txt`) once every cell lies within
-150 um of a spare group and every spare is as placed, `make pin-order` holds the committed pin orders to
+against its own pin table. `make spare-map` writes the spare cell map of both revisions once every
+cell lies within 150 um of a spare group and every spare is as placed, and
+sign-off holds it to `doc/spares_base.txt` and `doc/spares_eco.txt`;
+`make pin-order` holds the committed pin orders to
 the final layouts, `make views` checks each LEF against its DEF, and
 `make view-check` times each Liberty model against the block
 (`runs/views_first.rst`, `runs/views_second.rst`).
