@@ -30,11 +30,12 @@ proc clock_port {net} {
 # scan flops by clock, at the centre of their places
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  set master [$inst getMaster]
+  if {[$master getName] ni $scan_masters} continue
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {$clock eq ""} { stop "[$inst getName] has no clock from a port" }
   lassign [$inst getLocation] x y
-  dict lappend flops $clock [list $inst $x $y]
+  dict lappend flops $clock [list $inst [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
 
 # a serpentine through bands of the die orders the flops by location, then each clock's order is cut into its chains
@@ -57,29 +58,54 @@ proc is_first_stage {inst} {
   return 0
 }
 
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { stop "port $name is missing" }
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the free flop nearest a pin by wire length, and for a tail not a synchronizer's first stage
+proc nearest_flop {entries pin {tail 0}} {
+  lassign [pin_centre $pin] pin_x pin_y
+  set best ""
+  foreach entry $entries {
+    lassign $entry inst x y
+    if {[dict exists $::taken $inst] || ($tail && [is_first_stage $inst])} continue
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $length < $shortest} {
+      set best $inst
+      set shortest $length
+    }
+  }
+  if {$best eq ""} { stop "no free flop for $pin" }
+  dict set ::taken $best $pin
+  lappend ::ends [format "%s %s %.1f" $pin [$best getName] [expr {$shortest / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  return $best
+}
+
+# each chain starts and ends at the flops nearest its own pins, which keeps the port paths short enough for the
+# timing models to follow; the long jumps to and from the chain's band run flop to flop inside the block
 set chains {}
+set taken {}
+set ends {}
 foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 1 }]] {
   set numbers [lmap chain $scan_chains { expr {[lindex $chain 1] eq $clock ? [lindex $chain 0] : [continue]} }]
   if {![dict exists $flops $clock]} { stop "no scan flop on $clock" }
-  set order [serpentine [dict get $flops $clock]]
+  set entries [dict get $flops $clock]
+  foreach number $numbers {
+    dict set heads $number [nearest_flop $entries "scan_in\[$number\]"]
+    dict set tails $number [nearest_flop $entries "scan_out\[$number\]" 1]
+  }
+  set order [serpentine [lmap entry $entries { expr {[dict exists $taken [lindex $entry 0]] ? [continue] : $entry} }]]
   set count [llength $numbers]
   set total [llength $order]
   set start 0
   foreach number $numbers {
     set position [lsearch -exact $numbers $number]
     set length [expr {$total / $count + ($position < $total % $count)}]
-    set chain [lrange $order $start [expr {$start + $length - 1}]]
+    set chain [list [dict get $heads $number] {*}[lrange $order $start [expr {$start + $length - 1}]] [dict get $tails $number]]
     incr start $length
-    # a chain must not end on a synchronizer's first stage: swap it with the nearest earlier flop that is none
-    set last [expr {[llength $chain] - 1}]
-    for {set other [expr {$last - 1}]} {[is_first_stage [lindex $chain $last]] && $other >= 0} {incr other -1} {
-      if {![is_first_stage [lindex $chain $other]]} {
-        set swap [lindex $chain $other]
-        lset chain $other [lindex $chain $last]
-        lset chain $last $swap
-      }
-    }
-    if {[is_first_stage [lindex $chain $last]]} { stop "chain $number can only end on a synchronizer's first stage" }
     dict set chains $number [list $clock $chain]
   }
 }
@@ -126,6 +152,10 @@ foreach number [lsort -integer [dict keys $chains]] {
   [$cell findITerm X] connect $out
   puts $report "$number $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 }
+close $report
+set report [open $build/reports/scan_ends.txt w]
+puts $report "pin flop distance_um"
+puts $report [join $ends \n]
 close $report
 set stages [llength [lmap inst [$block getInsts] { expr {[is_first_stage $inst] ? 1 : [continue]} }]]
 puts "synchronizer first stages: $stages"
