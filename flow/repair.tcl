@@ -33,7 +33,7 @@ proc changed_cells {} {
 # limits, setup and hold at both corners on the extracted wires; only the new and resized cells are legalized
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 set changed [dict create]
 foreach inst [changed_cells] { dict set changed $inst 1 }

@@ -138,6 +138,9 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 # hold repair on the extracted routing; the margin is kept for flat timing at the top
 set routed_hold_margin 0.05
+# setup repair on the extracted routing reaches into the paths that the placement leaves worst, since any change
+# upstream moves them by up to 0.15 ns; this timer reads setup up to 0.18 ns below sign-off
+set routed_setup_margin 0.8
 
 # finishing
 # decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells
