@@ -29,22 +29,13 @@ proc clock_port {net} {
 
 # scan flops by clock, at the centre of their places
 set flops {}
-set centres {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ni $scan_masters} continue
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {$clock eq ""} { stop "[$inst getName] has no clock from a port" }
   lassign [$inst getLocation] x y
-  set centre [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
-  dict set centres $inst $centre
-  dict lappend flops $clock [list $inst {*}$centre]
-}
-
-proc distance {from to} {
-  lassign [dict get $::centres $from] x0 y0
-  lassign [dict get $::centres $to] x1 y1
-  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+  dict lappend flops $clock [list $inst [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
 
 # a serpentine through bands of the die orders the flops by location, then each clock's order is cut into its chains
@@ -94,8 +85,7 @@ proc nearest_flop {entries pin {tail 0}} {
 }
 
 # each chain starts and ends at the flops nearest its own pins, which keeps the port paths short enough for the
-# timing models to follow; the jumps to and from the chain's band run flop to flop inside the block, and the band
-# is walked in the direction that shortens them
+# timing models to follow; the long jumps to and from the chain's band run flop to flop inside the block
 set chains {}
 set taken {}
 set ends {}
@@ -114,14 +104,9 @@ foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 1 }]] {
   foreach number $numbers {
     set position [lsearch -exact $numbers $number]
     set length [expr {$total / $count + ($position < $total % $count)}]
-    set piece [lrange $order $start [expr {$start + $length - 1}]]
+    set chain [list [dict get $heads $number] {*}[lrange $order $start [expr {$start + $length - 1}]] [dict get $tails $number]]
     incr start $length
-    set head [dict get $heads $number]
-    set tail [dict get $tails $number]
-    set forward [expr {[distance $head [lindex $piece 0]] + [distance [lindex $piece end] $tail]}]
-    set backward [expr {[distance $head [lindex $piece end]] + [distance [lindex $piece 0] $tail]}]
-    if {$backward < $forward} { set piece [lreverse $piece] }
-    dict set chains $number [list $clock [list $head {*}$piece $tail]]
+    dict set chains $number [list $clock $chain]
   }
 }
 
