@@ -290,8 +290,10 @@ $(P)/guards.txt: $(B)/sums/unit_picture.sum | $(P)
 # supplies, the LEF abstract, SPEF and Liberty at sign-off's three corners, and the constraints of each mode
 V := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc work/constraints_read.txt \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef work/constraints_read.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))
 .PHONY: views pin-order
 views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES))
 pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt
@@ -323,22 +325,12 @@ $(V)/$(1)/$(TOP).lef: $(V)/$(1)/work/$(TOP).whole.lef $(2)/$(TOP).def scripts/cu
 	  || { echo "the LEF check passed a copy with clk moved"; exit 1; }
 	mv $$@.new $$@
 
-# written in one session with all three corners, so that the register each port delay counts from lies near the
-# mean clock arrival at every corner
-$(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/work/$(TOP)_model.sdc &: $(2)/$(TOP).odb $(3) $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
-	DCAL_VIEW=constraints DCAL_MODE=func $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,$(3),constraints_func,flow/views.tcl)
-
-$(V)/$(1)/$(TOP)_shift.sdc: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
-	DCAL_VIEW=constraints DCAL_MODE=shift $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,constraints/dcal_shift.sdc,constraints_shift,flow/views.tcl)
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(1),$(2),$(if $(filter func,$(mode)),$(3),constraints/dcal_$(mode).sdc),$(mode))))
 
 # each mode's constraints alone in a fresh session of each corner, without a warning
-$(V)/$(1)/work/constraints_read.txt: $(V)/$(1)/$(TOP)_func.sdc $(V)/$(1)/$(TOP)_shift.sdc
-	$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(call read_view,$(1),$(2),$(mode),$(corner));))
-	echo "$(TOP)_func.sdc and $(TOP)_shift.sdc read cleanly at $(VIEW_CORNERS)" > $$@
-
-# one session a corner, with only that corner's libraries and parasitics
-$(V)/$(1)/$(TOP)_%.lib: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/work/$(TOP)_model.sdc flow/views.tcl $(FLOW_COMMON)
-	DCAL_VIEW=model DCAL_CORNER=$$* $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,model_$$*,flow/views.tcl)
+$(V)/$(1)/work/constraints_read.txt: $(foreach mode,$(VIEW_MODES),$(V)/$(1)/$(TOP)_$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call read_view,$(1),$(2),$(mode),$(corner));))
+	echo "$(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) read cleanly at $(VIEW_CORNERS)" > $$@
 
 # the pin order of the final DEF must equal the committed one, and must differ for a DEF with clk moved
 $(V)/$(1)/pins.txt: $(2)/$(TOP).def doc/pins_$(1).txt scripts/pin_order.py scripts/layout_pins.py | $(V)/$(1)/work
@@ -352,49 +344,60 @@ $(V)/$(1)/pins.txt: $(2)/$(TOP).def doc/pins_$(1).txt scripts/pin_order.py scrip
 	mv $$@.new $$@
 endef
 
+# mode_views(revision, final folder, constraints, mode): the mode's constraints, written in one session with all
+# three corners so that the register each port delay counts from lies near the mean clock arrival at every
+# corner, and its timing models, one session a corner with only that corner's libraries and parasitics
+define mode_views
+$(V)/$(1)/$(TOP)_$(4).sdc $(V)/$(1)/work/$(TOP)_$(4)_model.sdc &: $(2)/$(TOP).odb $(3) $(V)/$(1)/$(TOP)_slow_1p08V_125C.spef flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=constraints DCAL_MODE=$(4) $$(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,$(3),constraints_$(4),flow/views.tcl)
+
+$(V)/$(1)/$(TOP)_$(4)_%.lib: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/work/$(TOP)_$(4)_model.sdc flow/views.tcl $(FLOW_COMMON)
+	DCAL_VIEW=model DCAL_MODE=$(4) DCAL_CORNER=$$* $$(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,model_$(4)_$$*,flow/views.tcl)
+endef
+
 LEF_CLOSED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,read_$(3)_$(4),flow/views.tcl)
 $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
 
-# each corner's Liberty model timed as a cell of a small top, against the routed block with that corner's
-# parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
+# each mode's Liberty model at each corner timed as a cell of a small top, against the routed block with that
+# corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
 MODEL_TOLERANCE := 0.02
 .PHONY: view-check
-view-check: $(V)/base/check/compare.txt $(V)/eco/check/compare.txt
+view-check: $(foreach revision,base eco,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
 
-# interface_slack(revision, corner, block or model, figures, log)
-interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_CORNER=$(2) DCAL_SIDE=$(3) DCAL_OUT=$(4) \
-  sta -no_splash -threads $(THREADS) -exit tests/views/interfaces.tcl > $(5) 2>&1 || { tail -25 $(5); exit 1; }
+# interface_slack(revision, mode, corner, block or model, figures, log)
+interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_MODE=$(2) DCAL_CORNER=$(3) DCAL_SIDE=$(4) DCAL_OUT=$(5) \
+  sta -no_splash -threads $(THREADS) -exit tests/views/interfaces.tcl > $(6) 2>&1 || { tail -25 $(6); exit 1; }
 
+# view_check(revision, mode)
 define view_check
-$(V)/$(1)/check:
+$(V)/$(1)/check/$(2):
 	mkdir -p $$@
 
-$(V)/$(1)/check/block_%.txt: $(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/$(TOP)_func.sdc tests/views/interfaces.tcl | $(V)/$(1)/check
-	$(call interface_slack,$(1),$$*,block,$$@,$$(@:.txt=.log))
+$(V)/$(1)/check/$(2)/block_%.txt: $(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/$(TOP)_$(2).sdc tests/views/interfaces.tcl | $(V)/$(1)/check/$(2)
+	$(call interface_slack,$(1),$(2),$$*,block,$$@,$$(@:.txt=.log))
 
-$(V)/$(1)/check/model_%.txt: $(V)/$(1)/$(TOP)_%.lib $(V)/$(1)/check/block_%.txt tests/views/dcal_top.v tests/views/interfaces.tcl
-	DCAL_MODEL=$(V)/$(1)/$(TOP)_$$*.lib DCAL_REFERENCE=$(V)/$(1)/check/block_$$*.txt \
-	  $(call interface_slack,$(1),$$*,model,$$@,$$(@:.txt=.log))
+$(V)/$(1)/check/$(2)/model_%.txt: $(V)/$(1)/$(TOP)_$(2)_%.lib $(V)/$(1)/check/$(2)/block_%.txt tests/views/dcal_top.v tests/views/interfaces.tcl
+	DCAL_MODEL=$(V)/$(1)/$(TOP)_$(2)_$$*.lib DCAL_REFERENCE=$(V)/$(1)/check/$(2)/block_$$*.txt \
+	  $(call interface_slack,$(1),$(2),$$*,model,$$@,$$(@:.txt=.log))
 
-$(V)/$(1)/check/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/check/block_$(corner).txt $(V)/$(1)/check/model_$(corner).txt) \
-    $(V)/$(1)/$(TOP)_slow_1p08V_125C.lib tests/views/compare.py
-	python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) \
-	  $(foreach corner,$(VIEW_CORNERS),$(corner) $(V)/$(1)/check/block_$(corner).txt $(V)/$(1)/check/model_$(corner).txt) \
+$(V)/$(1)/check/$(2)/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/check/$(2)/block_$(corner).txt $(V)/$(1)/check/$(2)/model_$(corner).txt) \
+    $(V)/$(1)/$(TOP)_$(2)_slow_1p08V_125C.lib tests/views/compare.py
+	python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) --mode $(2) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner) $(V)/$(1)/check/$(2)/block_$(corner).txt $(V)/$(1)/check/$(2)/model_$(corner).txt) \
 	  > $$@.new || { cat $$@.new; exit 1; }
-	DCAL_MODEL=$(V)/$(1)/$(TOP)_slow_1p08V_125C.lib DCAL_REFERENCE=$(V)/$(1)/check/block_fast_1p32V_m40C.txt \
-	  $(call interface_slack,$(1),fast_1p32V_m40C,model,$(V)/$(1)/check/slow_as_fast.txt,$(V)/$(1)/check/slow_as_fast.log)
-	! python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) fast_1p32V_m40C $(V)/$(1)/check/block_fast_1p32V_m40C.txt \
-	  $(V)/$(1)/check/slow_as_fast.txt > $(V)/$(1)/check/slow_as_fast.compare \
-	  && grep -m 1 'FAIL drive_in hold at fast_1p32V_m40C: model differs' $(V)/$(1)/check/slow_as_fast.compare \
-	  || { echo "the comparison passed the slow model as the fast one"; exit 1; }
+	DCAL_MODEL=$(V)/$(1)/$(TOP)_$(2)_slow_1p08V_125C.lib DCAL_REFERENCE=$(V)/$(1)/check/$(2)/block_fast_1p32V_m40C.txt \
+	  $(call interface_slack,$(1),$(2),fast_1p32V_m40C,model,$(V)/$(1)/check/$(2)/slow_as_fast.txt,$(V)/$(1)/check/$(2)/slow_as_fast.log)
+	! python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) --mode $(2) fast_1p32V_m40C \
+	  $(V)/$(1)/check/$(2)/block_fast_1p32V_m40C.txt $(V)/$(1)/check/$(2)/slow_as_fast.txt > $(V)/$(1)/check/$(2)/slow_as_fast.compare \
+	  && grep -m 1 -E '^FAIL [a-z_]+ (setup|hold) at fast_1p32V_m40C in $(2): model differs' $(V)/$(1)/check/$(2)/slow_as_fast.compare \
+	  || { echo "the comparison passed the slow $(2) model as the fast one"; exit 1; }
 	mv $$@.new $$@
 	cat $$@
 endef
 
-$(eval $(call view_check,base))
-$(eval $(call view_check,eco))
+$(foreach revision,base eco,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
 # the interface slack note from the last whole sign-off of both revisions and the layout's scan chain report;
 # the generator must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and

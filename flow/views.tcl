@@ -75,19 +75,18 @@ switch $view {
 
     # the timing models leave the driving cells to the top, which times its own drivers into the pins;
     # on a clock port the cell would count into every arc of the model
-    if {$mode eq "func"} {
-      regsub -all -line {^set_driving_cell .*\n} $text {} text
-      write_text $work/${top}_model.sdc $text
-    }
+    regsub -all -line {^set_driving_cell .*\n} $text {} text
+    write_text $work/${top}_${mode}_model.sdc $text
   }
 
   model {
+    set mode $::env(DCAL_MODE)
     set corner $::env(DCAL_CORNER)
     read_libraries [corner_role $corner]
     read_db $::env(DCAL_BASE_DB)
     read_spef $views/${top}_$corner.spef
-    read_clean $work/${top}_model.sdc
-    write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+    read_clean $work/${top}_${mode}_model.sdc
+    write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $views/${top}_${mode}_$corner.lib
   }
 
   check {

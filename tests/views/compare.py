@@ -33,13 +33,14 @@ def show(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference in ns")
+    parser.add_argument("--mode", required=True, help="constraint mode that both sides were timed in")
     parser.add_argument("runs", nargs="+", help="corner block.txt model.txt, repeated")
     args = parser.parse_args()
     if len(args.runs) % 3:
         sys.exit("FAIL give corner, block figures and model figures in threes")
 
     failures = []
-    print(f"{'interface':<16} {'check':<6} {'corner':<16} {'block':>8} {'model':>8} {'model - block':>14}")
+    print(f"{'interface':<16} {'check':<6} {'mode':<6} {'corner':<16} {'block':>8} {'model':>8} {'model - block':>14}")
     for at in range(0, len(args.runs), 3):
         corner, block_file, model_file = args.runs[at:at + 3]
         try:
@@ -52,18 +53,18 @@ def main():
             ours, theirs = block.get(key, "missing"), model.get(key, "missing")
             both = isinstance(ours, float) and isinstance(theirs, float)
             difference = f"{theirs - ours:+.3f}" if both else "-"
-            print(f"{interface:<16} {check:<6} {corner:<16} {show(ours):>8} {show(theirs):>8} {difference:>14}")
+            print(f"{interface:<16} {check:<6} {args.mode:<6} {corner:<16} {show(ours):>8} {show(theirs):>8} {difference:>14}")
             if interface in UNJUDGED:
                 continue
             if not both and ours != theirs:
-                failures.append(f"{interface} {check} at {corner}: block {show(ours)}, model {show(theirs)}")
+                failures.append(f"{interface} {check} at {corner} in {args.mode}: block {show(ours)}, model {show(theirs)}")
             elif both and abs(theirs - ours) > args.tolerance:
-                failures.append(f"{interface} {check} at {corner}: model differs from block by {theirs - ours:+.3f} ns")
+                failures.append(f"{interface} {check} at {corner} in {args.mode}: model differs from block by {theirs - ours:+.3f} ns")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"every interface but {', '.join(sorted(UNJUDGED))} within {args.tolerance} ns of the block")
+    print(f"every interface but {', '.join(sorted(UNJUDGED))} within {args.tolerance} ns of the block in {args.mode}")
 
 
 if __name__ == "__main__":

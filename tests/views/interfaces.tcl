@@ -1,5 +1,6 @@
 source $::env(DCAL_SETTINGS)
 set views $::env(DCAL_VIEWS)
+set mode $::env(DCAL_MODE)
 set corner $::env(DCAL_CORNER)
 set side $::env(DCAL_SIDE)
 set out [open $::env(DCAL_OUT) w]
@@ -26,10 +27,10 @@ if {$side eq "block"} {
   read_verilog $views/$top.v
   link_design $top
   read_spef $views/${top}_$corner.spef
-  clean { read_sdc $views/${top}_func.sdc }
+  clean { read_sdc $views/${top}_$mode.sdc }
 
   # early and late clock arrival at the register that each clock's port delays count from
-  set text [read [set file [open $views/${top}_func.sdc]]][close $file]
+  set text [read [set file [open $views/${top}_$mode.sdc]]][close $file]
   foreach {match clock pin} [regexp -all -inline {clocks \{(\w+)\}\] -max -add_delay -reference_pin \[get_pins \{([^\}]*)\}} $text] {
     if {[info exists reference($clock)]} continue
     set reference($clock) $pin
@@ -60,7 +61,7 @@ if {$side eq "model"} {
   # commands on the block's own cells and pins are left out: the model has none
   set command ""
   set left_out 0
-  foreach line [split [read [set file [open $views/${top}_func.sdc]]][close $file] \n] {
+  foreach line [split [read [set file [open $views/${top}_$mode.sdc]]][close $file] \n] {
     append command $line \n
     if {[string index $line end] eq "\\" || ![info complete $command]} continue
     if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} \
