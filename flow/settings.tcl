@@ -136,11 +136,11 @@ set antenna_margin 10
 # nominal and the fast corner with 12% less
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
-# hold repair on the extracted routing; the margin is kept for flat timing at the top
-set routed_hold_margin 0.05
-# setup repair on the extracted routing reaches into the paths that the placement leaves worst, since any change
-# upstream moves them by up to 0.15 ns; this timer reads setup up to 0.18 ns below sign-off
-set routed_setup_margin 0.8
+# hold and setup repair on the extracted routing, whose timer reads setup up to 0.18 ns below sign-off.
+# the margins keep hold for flat timing at the top, and keep setup where a change upstream, such as new scan
+# chains, moves the worst paths by 0.15 ns
+set routed_hold_margin 0.09
+set routed_setup_margin 1.0
 
 # finishing
 # decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells
