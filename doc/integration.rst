@@ -40,22 +40,34 @@ netlist                 the routed Verilog netlist, for timing and simulation at
 netlist with supplies   the same with its VDD and VSS connections, for the top's LVS
 LEF                     outline, signal pins on their layers and edges, supply pins on
                         TopMetal1, obstructions from Metal1 to TopMetal1
-Liberty                 timing models at the slow, typical and fast corners
+Liberty                 timing models of ``func`` and ``shift`` at the slow, typical and
+                        fast corners
 SPEF                    parasitics at the same three corners
 SDC                     ``func`` and ``shift``, each standing alone with the revision's
                         port budgets
 ======================  ==================================================================
 
 The corners are those of sign-off, slow (1.08 V, 125 °C), typical (1.20 V,
-25 °C) and fast (1.32 V, -40 °C). Each Liberty model was written in a
-session of its own corner, from constraints without a driving cell on the
-clock ports. Its arcs carry no derate, so the top must apply the block's 5%
-early and late derates to them. The models time the resets as plain inputs,
-without the exceptions that bound them in the block, and no model is written
-for ``shift``. ``make view-check`` compares each model with the block
-interface by interface (run record "First hand-off views"). The pins of each revision, with direction,
-edge, layer and position in order along each edge, are listed in
-doc/pins_base.txt and doc/pins_eco.txt.
+25 °C) and fast (1.32 V, -40 °C). A Liberty model is written for each mode
+at each corner, named ``dcal_<mode>_<corner>.lib``, in a session of its own
+corner and from the mode's constraints without driving cells, since the top
+times its own drivers into the pins. The models time the resets as plain
+inputs, without the exceptions that bound them in the block.
+
+The setup and hold check arcs of the models hold the block's 5% early and
+late derates of cells and wires. The delay arcs, from a clock or an input
+to an output, hold none. The top must therefore apply the derates of the
+delivered constraints (``set_timing_derate`` on cell and net delays), which
+take in the delay arcs, and must not derate the models' check arcs again
+with ``-cell_check``. ``make view-check`` times each model as a cell of a
+small top under the mode's constraints and compares it with the block
+interface by interface. Every interface but the resets agrees within 7 ps
+at every corner, in both modes and both revisions (run records "First
+hand-off views" and "Timing models of both modes").
+
+The pins of each revision, with direction, edge, layer and position in
+order along each edge, are listed in doc/pins_base.txt and
+doc/pins_eco.txt.
 
 Pins and keep-outs
 ------------------
@@ -224,9 +236,28 @@ Test
 
 Scan uses mux-D scan flops in eight chains, stitched by place after the
 first global placement. No chain mixes clocks, and none ends on the first
-stage of a synchronizer. Each chain's last flop drives its ``scan_out``
-through a buffer. The chains are added in layout, so ``scan_out`` is 0 in
-the RTL.
+stage of a synchronizer. Each chain starts at the flop of its clock nearest
+its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin, so
+that no long wire lies between a scan port and its register. Between them
+the chain runs through a band of the die. Each chain's last flop drives
+its ``scan_out`` through a buffer. The chains are added in layout, so
+``scan_out`` is 0 in the RTL.
+
+=====  ============================  ================  =============================  ===============
+Chain  First flop                    From ``scan_in``  Last flop                      To ``scan_out``
+=====  ============================  ================  =============================  ===============
+0      ``u_ctrl.stat_cap_skips[1]``  178 um            ``u_ctrl.stat_cap_skips[30]``  295 um
+1      ``u_ctrl.stat_cap_skips[0]``  183 um            ``u_ctrl.stat_cap_skips[13]``  323 um
+2      ``u_ctrl.stat_cap_skips[2]``  173 um            ``u_ctrl.stat_cap_skips[15]``  262 um
+3      ``u_ctrl.stat_cap_skips[3]``  194 um            ``u_ctrl.stat_cap_skips[14]``  280 um
+4      ``u_ctrl.stat_updates[15]``   132 um            ``u_ctrl.stat_cap_skips[31]``  243 um
+5      ``u_ctrl.stat_updates[13]``   122 um            ``u_ctrl.stat_cap_skips[29]``  215 um
+6      ``u_ctrl.stat_updates[14]``   156 um            ``u_ctrl.stat_updates[31]``    273 um
+7      ``u_regs.st_updates[12]``     187 um            ``u_regs.st_cap_skips[14]``    217 um
+=====  ============================  ================  =============================  ===============
+
+The distances are wire lengths (x plus y) from the pin to the flop in the
+placed base revision. The drive bus revision moves none of these flops.
 
 .. include:: interface_slack.rst
    :start-after: .. scan begins

@@ -455,7 +455,10 @@ Scan and clock gating
 Full scan uses mux-D scan flops swapped in after the floorplan, and eight
 chains stitched by location after the first global placement. Chains 0 to 6
 hold ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes
-clocks, and no chain ends on a synchronizer's first stage. Clock gates
+clocks, and no chain ends on a synchronizer's first stage. Each chain
+starts and ends at the free flops nearest its own scan pins, because a long
+wire on a port net is timed in the Liberty models from an ideal input and
+reads there up to 25 ps better than in the block. Clock gates
 (sg13g2_slgcp_1 behind the clock gate wrapper) take ``scan_en`` on their test
 enable. The gated groups are the delay line, each lane, the canceller, the
 update engine and the register banks.
@@ -490,10 +493,13 @@ Hold is repaired three times: after the clock tree and after global routing
 on estimated wires, each with 0.1 ns of margin, and once more on the routed
 design. The last repair reads the extracted wires at each corner as
 sign-off does (the kit's rules at nominal, with 12% more capacitance at the
-slow corner and 12% less at the fast one) and keeps 0.05 ns of margin above
+slow corner and 12% less at the fast one) and keeps 0.09 ns of margin above
 the 50 ps uncertainty. Detailed routing alone took about 90 ps of the fast
 corner's hold margin on the short paths into ``est0`` and ``est1``, which
-the earlier repairs could not foresee. The block aims at +30 ps of hold at
+the earlier repairs could not foresee. The same repair takes setup up to
+1.0 ns of margin as its timer reads it, which is up to 0.18 ns below
+sign-off, because a change upstream (new scan chains were one) moves the
+worst placed paths by up to 0.15 ns. The block aims at +30 ps of hold at
 the fast corner in sign-off, because hold inside a block reads a few ps
 worse in flat timing at the top than alone.
 
