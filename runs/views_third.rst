@@ -204,16 +204,35 @@ layout: ``make scan-sim`` (all eight chains, and the two broken copies
 failed), ``make check-floorplan``, ``make grt-guard``, ``make pin-order``,
 ``make eco-checks`` and ``make views`` with its LEF check.
 
+Whole sign-off
+--------------
+
+A whole sign-off of the base revision (``signoff run signoff/dcal.toml``)
+on the final layout passed 28 checks, DRC and LVS among them, and failed
+two:
+
+.. code-block:: text
+
+   FAIL  sdc          20 of 21 items passed, 292 s
+           fail unmatched: 1 tighter limits bind nothing (optional = true where only some variants have it): [[timing.port]] capture matches no mode
+   FAIL  record       16 of 17 items passed, 0 s
+           fail wire_length_um: 3.7337e+06, recorded as 3.6569e+06 (within 7.31e+04)
+   SIGNOFF FAIL dcal (not signed off): 28 passed; failed: sdc, record; not applicable: lock, frozen, levels, faults
+
+The ``sdc`` failure comes from the locked limits, which bind a ``capture``
+mode whose constraints are not yet in the repository. The wire length grew
+by 2.1%, over the record's 2%. Power read 49.76 mW against the recorded
+49.2 mW.
+
 What was not checked
 --------------------
 
-The whole sign-off (DRC, LVS, antennas, equivalence, the bench and the
-rest) was not run on the new layout, so neither revision is signed off
-again, and the recorded figures (``runs/signoff.csv``) and the interface
-slack note were not renewed. The record check will fail on the new slack
-figures until a record run renews them. ``make xprop-sim`` was not run
-again, since synthesis did not change. No model of
-``capture`` was written, since its constraints are not yet in the
-repository. The explanation of the 25 ps rests on one path, that of
-``scan_in[4]``, and was not tried on a block with a long port wire
-elsewhere.
+The drive bus revision had no whole sign-off, only its slack and electrical
+checks, and neither revision is signed off again. The recorded figures
+(``runs/signoff.csv``) and the interface slack note were not renewed, so the
+record check fails on the wire length until a record run renews it. Where
+the 77 mm of added wire lies was not traced. ``make xprop-sim`` was not run
+again, since synthesis did not change. No model of ``capture`` was written,
+since its constraints are not yet in the repository. The explanation of the
+25 ps rests on one path, that of ``scan_in[4]``, and was not tried on a
+block with a long port wire elsewhere.

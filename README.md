@@ -81,9 +81,11 @@ margin, and a timing model of `shift` is written beside that of `func`
 with the block within 7 ps at every interface but the resets, in both modes
 and revisions. On that layout sign-off's slack checks read setup +0.956 ns
 at the slow corner and hold +0.113 ns at the fast corner in both
-revisions. The whole sign-off, the recorded figures and the interface slack
-note have not been run again, so the tables here still give release 1.0's
-figures.
+revisions. A whole sign-off of the base revision failed only on the record,
+whose wire length grew by 2.1%, and on the locked limits' `capture` mode,
+which has no constraints yet. Neither revision is signed off again, and the
+recorded figures and the interface slack note have not been renewed, so the
+tables here still give release 1.0's figures.
 
 Open: two mutants survive without a difference at the ports (see
 Verification). Scan capture is not timed, flat timing at the top
