@@ -65,7 +65,7 @@ proc pin_centre {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the free flop nearest a pin by wire length, and for a tail not a synchronizer's first stage
+# the free flop nearest a pin by wire length, where a tail may not be a synchronizer's first stage
 proc nearest_flop {entries pin {tail 0}} {
   lassign [pin_centre $pin] pin_x pin_y
   set best ""
@@ -84,8 +84,9 @@ proc nearest_flop {entries pin {tail 0}} {
   return $best
 }
 
-# each chain starts and ends at the flops nearest its own pins, which keeps the port paths short enough for the
-# timing models to follow; the long jumps to and from the chain's band run flop to flop inside the block
+# each chain starts and ends at the flops nearest its own pins, because a long wire on a port net reads better
+# in the timing models than in the block. the long jumps to and from the chain's band run flop to flop inside
+# the block, which times them
 set chains {}
 set taken {}
 set ends {}
