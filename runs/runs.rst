@@ -26,5 +26,5 @@ mutant survivors of the testbench             f7f4e01  bench, coverage, mutants
 hand-off views of release 1.0                 fd005e2  views, model check FAIL
 release 1.0                                   fd005e2  release sign-off, PASS    +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
 release 1.0                                   5d0eb7e  release sign-off, PASS    +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
-timing models of both modes                   6cbb28c  sign-off, FAIL (record)   +0.956   0        +0.113        0                 0 (kit deck)  0.928, utilization 59.1%
+timing models of both modes                   e6fa02f  sign-off, FAIL (record)   +0.956   0        +0.113        0                 0 (kit deck)  0.928, utilization 59.1%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================

@@ -79,7 +79,7 @@ Results
 -------
 
 All figures below are from ``make layout``, ``make eco``, ``make views``
-and ``make view-check`` at commit 6cbb28c, and from sign-off runs on its layout.
+and ``make view-check`` at commit e6fa02f, and from sign-off runs on its layout.
 
 Each chain now starts and ends next to its pins. Wire lengths (x plus y)
 from the pin to the flop in the placed base revision, before (rebuilt at
