@@ -326,7 +326,7 @@ $(P)/guards.txt: $(B)/sums/unit_picture.sum | $(P)
 # supplies, the LEF abstract, SPEF and Liberty at sign-off's three corners, and the constraints of each mode
 V := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
 VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef work/constraints_read.txt \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))

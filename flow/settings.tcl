@@ -159,9 +159,10 @@ set antenna_margin 10
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 # hold and setup repair on the extracted routing, whose timer reads setup up to 0.18 ns below sign-off.
-# the margins keep hold for flat timing at the top, and keep setup where a change upstream, such as new scan
-# chains, moves the worst paths by 0.15 ns
-set routed_hold_margin 0.09
+# the hold margin is kept for flat timing at the top; at 0.09 ns it took 1,525 more buffers and put the
+# routed revision over its utilization. the setup margin holds setup where a change upstream, such as new
+# scan chains, moves the worst paths by 0.15 ns, for a few dozen resized cells
+set routed_hold_margin 0.05
 set routed_setup_margin 1.0
 
 # finishing
