@@ -1,31 +1,31 @@
 name,figure,value
 dcal,bench_sample_rate_pct,100
 dcal,bench_update_cycles,1048
-dcal,cell_area_um2,921683
+dcal,cell_area_um2,941469
 dcal,core_area_um2,4.38613e+06
 dcal,die_area_um2,4.57277e+06
 dcal,excepted_endpoints,2466
 dcal,exceptions,20
-dcal,hold_slack_ns,0.096773
+dcal,hold_slack_ns,0.086591
 dcal,max_delays_ns,48.7
 dcal,period_ns,8.7
-dcal,power_mw,49.2407
-dcal,setup_slack_ns,0.907809
+dcal,power_mw,50.5763
+dcal,setup_slack_ns,0.923754
 dcal,synth_cells,38461
 dcal,timed_endpoints,53631
-dcal,wire_length_um,3.65686e+06
+dcal,wire_length_um,3.74457e+06
 dcal-eco,bench_sample_rate_pct,100
 dcal-eco,bench_update_cycles,1048
-dcal-eco,cell_area_um2,921683
+dcal-eco,cell_area_um2,941469
 dcal-eco,core_area_um2,4.38613e+06
 dcal-eco,die_area_um2,4.57277e+06
 dcal-eco,excepted_endpoints,2466
 dcal-eco,exceptions,20
-dcal-eco,hold_slack_ns,0.096773
+dcal-eco,hold_slack_ns,0.086591
 dcal-eco,max_delays_ns,48.7
 dcal-eco,period_ns,8.7
-dcal-eco,power_mw,49.324
-dcal-eco,setup_slack_ns,0.907809
+dcal-eco,power_mw,50.6575
+dcal-eco,setup_slack_ns,0.923754
 dcal-eco,synth_cells,38461
 dcal-eco,timed_endpoints,53631
-dcal-eco,wire_length_um,3.67776e+06
+dcal-eco,wire_length_um,3.76529e+06
