@@ -494,8 +494,9 @@ Hold is repaired three times: after the clock tree and after global routing
 on estimated wires, each with 0.1 ns of margin, and once more on the routed
 design. The last repair reads the extracted wires at each corner as
 sign-off does (the kit's rules at nominal, with 12% more capacitance at the
-slow corner and 12% less at the fast one) and keeps 0.09 ns of margin above
-the 50 ps uncertainty. Detailed routing alone took about 90 ps of the fast
+slow corner and 12% less at the fast one) and keeps 0.05 ns of margin above
+the 50 ps uncertainty. A margin of 0.09 ns took 1,525 more hold buffers and
+put the routed design over the utilization that the floorplan check allows. Detailed routing alone took about 90 ps of the fast
 corner's hold margin on the short paths into ``est0`` and ``est1``, which
 the earlier repairs could not foresee. The same repair takes setup up to
 1.0 ns of margin as its timer reads it, which is up to 0.18 ns below
