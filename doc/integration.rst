@@ -40,11 +40,11 @@ netlist                 the routed Verilog netlist, for timing and simulation at
 netlist with supplies   the same with its VDD and VSS connections, for the top's LVS
 LEF                     outline, signal pins on their layers and edges, supply pins on
                         TopMetal1, obstructions from Metal1 to TopMetal1
-Liberty                 timing models of ``func`` and ``shift`` at the slow, typical and
-                        fast corners
+Liberty                 timing models of ``func``, ``shift`` and ``capture`` at the slow,
+                        typical and fast corners
 SPEF                    parasitics at the same three corners
-SDC                     ``func`` and ``shift``, each standing alone with the revision's
-                        port budgets
+SDC                     ``func``, ``shift`` and ``capture``, each standing alone with the
+                        revision's port budgets
 ======================  ==================================================================
 
 The corners are those of sign-off, slow (1.08 V, 125 °C), typical (1.20 V,
@@ -52,7 +52,9 @@ The corners are those of sign-off, slow (1.08 V, 125 °C), typical (1.20 V,
 at each corner, named ``dcal_<mode>_<corner>.lib``, in a session of its own
 corner and from the mode's constraints without driving cells, since the top
 times its own drivers into the pins. The models time the resets as plain
-inputs, without the exceptions that bound them in the block.
+inputs, without the exceptions that bound them in the block, so the top must
+apply those exceptions (the maximum delays from ``rst_n`` and ``ring_rst_n``
+of the ``func`` constraints) to the block's reset pins itself.
 
 The setup and hold check arcs of the models hold the block's 5% early and
 late derates of cells and wires. The delay arcs, from a clock or an input
@@ -61,9 +63,15 @@ delivered constraints (``set_timing_derate`` on cell and net delays), which
 take in the delay arcs, and must not derate the models' check arcs again
 with ``-cell_check``. ``make view-check`` times each model as a cell of a
 small top under the mode's constraints and compares it with the block
-interface by interface. Every interface but the resets agrees within 7 ps
-at every corner, in both modes and both revisions (run records "First
-hand-off views" and "Timing models of both modes").
+interface by interface, leaving out on both sides the paths under a maximum
+delay, which a model cannot hold. On the layout of release 1.1 every model
+agrees with the block within 18 ps, and reads better than it by at most
+13 ps, at every interface, corner and mode of both revisions, with one
+exception. In ``func`` every reset path of the block is under a maximum
+delay, so there the resets are not compared, and the models' recovery arcs
+from ``rst_n`` and ``ring_rst_n`` stand without the bound that the top must
+apply (run records "First hand-off views", "Timing models of both modes"
+and "Release 1.1").
 
 The pins of each revision, with direction, edge, layer and position in
 order along each edge, are listed in doc/pins_base.txt and

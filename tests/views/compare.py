@@ -3,14 +3,15 @@
 
 Arguments come in threes: corner, the block's figures and the model's figures,
 as tests/views/interfaces.tcl writes them.  Every interface must have a figure on
-both sides or on neither, within the tolerance.  The resets are listed but not
-judged, because the model leaves out the exceptions that bound them in the block.
-Exits 1 on any failure.
+both sides or on neither, within the tolerance.  Paths under a maximum delay
+are left out on both sides, since a model holds no exception.  In func every
+reset path of the block is under one, so there the resets are listed but not
+judged.  Exits 1 on any failure.
 """
 import argparse
 import sys
 
-UNJUDGED = {"resets"}
+UNJUDGED = {"func": {"resets"}}
 
 
 def read_figures(path):
@@ -39,6 +40,7 @@ def main():
     if len(args.runs) % 3:
         sys.exit("FAIL give corner, block figures and model figures in threes")
 
+    unjudged = UNJUDGED.get(args.mode, set())
     failures = []
     print(f"{'interface':<16} {'check':<6} {'mode':<6} {'corner':<16} {'block':>8} {'model':>8} {'model - block':>14}")
     for at in range(0, len(args.runs), 3):
@@ -54,7 +56,7 @@ def main():
             both = isinstance(ours, float) and isinstance(theirs, float)
             difference = f"{theirs - ours:+.3f}" if both else "-"
             print(f"{interface:<16} {check:<6} {args.mode:<6} {corner:<16} {show(ours):>8} {show(theirs):>8} {difference:>14}")
-            if interface in UNJUDGED:
+            if interface in unjudged:
                 continue
             if not both and ours != theirs:
                 failures.append(f"{interface} {check} at {corner} in {args.mode}: block {show(ours)}, model {show(theirs)}")
@@ -64,7 +66,8 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"every interface but {', '.join(sorted(UNJUDGED))} within {args.tolerance} ns of the block in {args.mode}")
+    but = f" but {', '.join(sorted(unjudged))}" if unjudged else ""
+    print(f"every interface{but} within {args.tolerance} ns of the block in {args.mode}")
 
 
 if __name__ == "__main__":

@@ -95,6 +95,8 @@ foreach {interface direction ports} $interfaces {
   foreach {check delay} {setup max hold min} {
     set worst none
     foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay $delay -group_path_count 1] {
+      # a path under set_max_delay has no counterpart in the model, which holds no exception
+      if {[$path is_path_delay]} continue
       set slack [get_property $path slack]
       if {$worst eq "none" || $slack < $worst} { set worst $slack }
     }
