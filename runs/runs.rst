@@ -29,4 +29,6 @@ release 1.0                                   5d0eb7e  release sign-off, PASS   
 scan capture mode                             a2a5c12  release sign-off, PASS    +0.908   0        +0.097        0                 0 (kit deck)  0.922, utilization 58.9%
 spare cells                                   c3afd9f  sign-off, FAIL            +0.913   0        +0.097        0                 0 (kit deck)  0.939, utilization 59.3%
 timing models of both modes                   e6fa02f  sign-off, FAIL (record)   +0.956   0        +0.113        0                 0 (kit deck)  0.928, utilization 59.1%
+release 1.1, record runs                      ca4813c  sign-off, PASS            +0.924   0        +0.087        0                 0 (kit deck)  0.941, utilization 59.4%
+release 1.1                                   8aa602e  release sign-off, PASS    +0.924   0        +0.087        0                 0 (kit deck)  0.941, utilization 59.4%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
