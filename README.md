@@ -195,7 +195,7 @@ about two minutes, and `make eco` the drive bus revision from it in
 runs the project's own checks, the whole sign-off of both revisions and then
 the hand-off views. With `SIGNOFF_FLAGS=--release`, which applies the
 release bars, it took 22 minutes for release 1.1. Without them sign-off's
-DRC also runs the kit's extra rules, which took about 32 minutes a revision;
-`make drc-extra` runs only that check on both revisions side by side. The
+DRC also runs the kit's extra rules and takes longer; `make drc-extra` runs
+only that check on both revisions side by side (26 minutes for release 1.1). The
 figures of `runs/signoff.csv` are renewed in a run of their own with
 `signoff run ... --record`.
