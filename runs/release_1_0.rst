@@ -48,7 +48,7 @@ it in the working checkout:
    PASS  lock         1 of 1 items passed, 0 s      (dcal-eco)
 
 ``make eco-equivalence`` in the same clone proved the revision's routed
-netlist equal to the RTL (eqcheck: EQUIVALENT). ``make worst-paths`` and
+netlist equal to the RTL (verdict EQUIVALENT). ``make worst-paths`` and
 ``make view-check`` ran there afterwards; the view check failed on the
 ``scan_in`` hold arcs (record "Hand-off views of release 1.0"), which is
 the one open item.
