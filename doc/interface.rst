@@ -306,3 +306,41 @@ the update engine. In the other groups a running clock would load only
 values that are not used, values equal to those held, or, for the status
 copy and snapshot, newer values within the 0.5 us of the copy, so their
 gating is seen in power alone.
+
+Metal revision 1
+----------------
+
+Metal revision 1 is the drive bus revision changed in its metal and via
+layers alone, and has the same ports, pins and timing at the ports.
+Everything in this reference holds for it, except three points:
+
+====================  ===========================  ==================================================
+Item                  Base and drive bus revision  Metal revision 1
+====================  ===========================  ==================================================
+``ID``                0xDCA10100                   0xDCA10101, the low byte giving the metal revision
+scrambler load        ``S`` = ``SEED``             ``S`` = ``SEED`` with bit 0 forced to 1
+``RING_LOST`` bit 16  0                            ``ERROR_SEEN``
+====================  ===========================  ==================================================
+
+``SEED`` reads back as written in every revision. With the forced bit, the
+state that the probe generator loads while ``prb_en`` is 0 is never zero,
+so the chips are scrambled for every seed. Seeds that differ only in bit 0
+give the same chips.
+
+``ERROR_SEEN`` is kept in the ring domain and reset by ``ring_rst_n``. It is
+set in every ``ring_clk`` cycle in which the node places a response with
+status error, of either request class, so that the response is on
+``ring_out`` in the next cycle. A register read of ``RING_LOST`` that is
+answered ok clears it. For such a read whose request is on ``ring_in`` in
+cycle ``t``:
+
+* The read data give ``ERROR_SEEN`` as it stands after every error
+  response that is on ``ring_out`` up to cycle ``t + 1``.
+* The bit is cleared at the end of cycle ``t + 1``, unless an error
+  response is placed in that cycle (on ``ring_out`` in cycle ``t + 2``), in
+  which case it stays set. No error response is therefore missed by a
+  sequence of reads.
+* A read of ``RING_LOST`` that is answered with error (a write, or a request
+  with op 4 or 5) does not clear the bit, and sets it.
+
+Bits 31:17 of ``RING_LOST`` read 0.

@@ -13,10 +13,12 @@ firmware reads over the register ring. The chip has one instance of the
 block.
 
 The block is one level, ``dcal``, in IHP SG13G2 at 115 MHz, with 16 SRAM
-macros and about 31,000 standard cells. It is built twice: the base revision
-with the pins below, and the drive bus revision, a timing ECO on the routed
-base database. The ports, registers and ring protocol are specified in the
-Pompano-DCAL interface reference.
+macros and about 31,000 standard cells. It is built three times: the base
+revision with the pins below, the drive bus revision, a timing ECO on the
+routed base database, and metal revision 1, a functional change made on the
+spare cells of the drive bus revision in its metal and via layers. The
+ports, registers and ring protocol are specified in the Pompano-DCAL
+interface reference.
 
 Clocks, resets and modes
 ------------------------
@@ -650,6 +652,52 @@ tree, macros and every other pin stay unchanged, and at most 600 standard
 cells are added or moved. It is a script on the routed base database, with
 its own sign-off configuration, which includes the same limits and adds a
 frozen table and named port entries for the tighter delays.
+
+Metal revision 1
+----------------
+
+Metal revision 1 makes three changes, given in the interface reference
+under Metal revision 1, on the final layout of the drive bus revision, the
+revision that the top integrates. Every base layer stays as it is.
+
+=========================  ====================================================================  =================================================================
+Change                     Reason                                                                Cells
+=========================  ====================================================================  =================================================================
+scrambler loads ``SEED``   with ``SEED`` = 0 the PRBS-23 state loads 0 and stays there, so the   one spare inverter on a tie gives a constant 1 for the state's
+with bit 0 forced to 1     chips are bare Walsh codes of length 8, which repeat every 8          bit-0 load
+                           cycles and correlate with periodic traffic
+``ERROR_SEEN`` in          firmware that does not check every response can see that one was     one spare flop on ``ring_clk`` and gates for the set, the clear
+``RING_LOST`` bit 16       refused, and see the next one without a ring reset, which would      and bit 16 of the read data
+                           resend ``CTRL`` = 0 and stop the block
+``ID`` reads 0xDCA10101    the low byte gives the metal revision                                 gates for bit 0 of the read value at index 0
+=========================  ====================================================================  =================================================================
+
+A zero detect on the scrambler state would also keep it from sticking, and
+would leave the seed's bit 0 free. It needs a 23-input NOR and a gate on
+the load, about 12 gates of the spare mix, while the probe generator reaches
+30 spare gates in all, and the forced bit needs one.
+
+The read value at index 0 is shared by register reads and by the resend of
+the registers after a reset, whose last step, the marker, carries index 0.
+The change to ``ID`` therefore also sets bit 0 of the held configuration
+value in the marker step. The main domain ignores the marker's data, so
+nothing else changes.
+
+The spare flop of ``ERROR_SEEN`` has its clock on a leaf net of the ring
+clock tree that reaches ``ring_clk`` through buffers alone, since a leaf
+behind a clock gate does not run in the cycle in which an error response is
+placed. Its reset joins the ring domain's reset net. It is on no scan chain:
+its own fault sites are not tested by scan, and its output is seen by scan
+capture only through bit 16 of the register read data.
+
+The change is made as an ECO, as the drive bus revision was. RTL, model,
+testbench and scripts of release 1.1 stay as they are, so that the base and
+drive bus revisions are rebuilt exactly. The change to RTL, model and
+testbench is a patch that make applies to a copy. The ECO stage reads the
+drive bus revision's final database, adds the patch logic on spares within
+reach of the changed registers, and routes only the changed nets on Metal2
+to Metal4, with every other net held, so that Metal5 and TopMetal1 do not
+change. No cell is added, removed, resized or moved.
 
 Sign-off figures
 ----------------
