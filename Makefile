@@ -187,6 +187,18 @@ $(E)/final/$(TOP).gds: $(E)/sums/eco_gds.sum | $(E)/logs
 	  > $(E)/logs/gds.log 2>&1 || { tail -25 $(E)/logs/gds.log; exit 1; }
 	mv $@.new $@
 
+# metal revision 1: a copy of the RTL and testbench with the change applied, which its design description names
+M := build/metal
+METAL_PATCHES := eco/metal1_rtl.patch eco/metal1_bench.patch
+.PHONY: metal-src
+metal-src: $(M)/src/applied.txt
+
+$(M)/src/applied.txt: $(METAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
+	rm -rf $(M)/src && mkdir -p $(M)/src
+	cp -r rtl tb $(M)/src/
+	for patch in $(METAL_PATCHES); do patch -d $(M)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(M)/src && sha256sum rtl/* tb/* > applied.txt
+
 # global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
 # again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
 G := $(B)/guards/grt
