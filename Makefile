@@ -8,6 +8,7 @@ RTL ?= real
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2
@@ -280,7 +281,7 @@ drc-extra: layout eco
 # pictures of the final layouts: cells coloured by unit for both revisions, and the routed base; each is made in
 # the build folder, and its copy into runs/ adds a note of the script and commit and fails on a missing image
 P := build/pictures
-PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+PICTURE_LEFS := $(CELL_LEFS)
 PICTURE_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs/*.png' 2>/dev/null || echo -dirty)
 PYTHON_EXE ?= python3
 .PHONY: picture
@@ -351,14 +352,20 @@ $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/$(TOP)_$(corner).spef) &: $(2)/$(TOP)
 $(V)/$(1)/$(TOP).v $(V)/$(1)/$(TOP).pg.v $(V)/$(1)/work/$(TOP).whole.lef &: $(2)/$(TOP).odb flow/views.tcl $(FLOW_COMMON) | $(V)/$(1)/logs $(V)/$(1)/work
 	DCAL_VIEW=abstract $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,abstract,flow/views.tcl)
 
-# the pins cut out of the obstructions, then the check against the DEF, which must fail on a copy with clk moved
-$(V)/$(1)/$(TOP).lef: $(V)/$(1)/work/$(TOP).whole.lef $(2)/$(TOP).def scripts/cut_obstructions.py scripts/check_lef.py scripts/layout_pins.py
+# the pins cut out of the obstructions, then the check against the DEF and the cell LEFs, which must fail on a copy
+# with clk moved and on a copy without the antenna areas
+$(V)/$(1)/$(TOP).lef: $(V)/$(1)/work/$(TOP).whole.lef $(2)/$(TOP).def $(TECH_LEF) $(CELL_LEFS) scripts/cut_obstructions.py scripts/check_lef.py scripts/layout_pins.py
 	python3 scripts/cut_obstructions.py $$< $(TECH_LEF) $$@.new
-	python3 scripts/check_lef.py --lef $$@.new --def $(2)/$(TOP).def --closed $(LEF_CLOSED) --free TopMetal2
+	python3 scripts/check_lef.py --lef $$@.new --def $(2)/$(TOP).def $(LEF_CHECK)
 	sed '/^  PIN clk/,/^  END clk/s/^\( *RECT \).*/\1 1.0 1745.28 1.2 1746 ;/' $$@.new > $(V)/$(1)/work/clk_moved.lef
-	! python3 scripts/check_lef.py --lef $(V)/$(1)/work/clk_moved.lef --def $(2)/$(TOP).def --closed $(LEF_CLOSED) \
-	  --free TopMetal2 > $(V)/$(1)/work/clk_moved.txt && grep -m 1 'FAIL pin clk: LEF shapes' $(V)/$(1)/work/clk_moved.txt \
+	! python3 scripts/check_lef.py --lef $(V)/$(1)/work/clk_moved.lef --def $(2)/$(TOP).def $(LEF_CHECK) \
+	  > $(V)/$(1)/work/clk_moved.txt && grep -m 1 'FAIL pin clk: LEF shapes' $(V)/$(1)/work/clk_moved.txt \
 	  || { echo "the LEF check passed a copy with clk moved"; exit 1; }
+	sed '/ANTENNA\(GATE\|DIFF\)AREA/d' $$@.new > $(V)/$(1)/work/no_antenna.lef
+	! python3 scripts/check_lef.py --lef $(V)/$(1)/work/no_antenna.lef --def $(2)/$(TOP).def $(LEF_CHECK) \
+	  > $(V)/$(1)/work/no_antenna.txt && grep -m 1 'FAIL pin clk: no ANTENNAGATEAREA' $(V)/$(1)/work/no_antenna.txt \
+	  && grep -m 1 'FAIL pin prb_data\[0\]: no ANTENNADIFFAREA' $(V)/$(1)/work/no_antenna.txt \
+	  || { echo "the LEF check passed a copy without antenna areas"; exit 1; }
 	mv $$@.new $$@
 
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(1),$(2),$(if $(filter func,$(mode)),$(3),constraints/dcal_$(mode).sdc),$(mode))))
@@ -392,6 +399,7 @@ $(V)/$(1)/$(TOP)_$(4)_%.lib: $(2)/$(TOP).odb $(V)/$(1)/$(TOP)_%.spef $(V)/$(1)/w
 endef
 
 LEF_CLOSED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+LEF_CHECK := --tech-lef $(TECH_LEF) --cells $(CELL_LEFS) --closed $(LEF_CLOSED) --free TopMetal2
 read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,read_$(3)_$(4),flow/views.tcl)
 $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))

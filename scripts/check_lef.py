@@ -4,16 +4,91 @@
 The LEF must have the DEF's die size and exactly its pins, each with the same
 direction, use and shapes (layer and position), every signal pin on the same
 edge of the die.  Obstructions must close each of the named layers, leave every
-pin shape clear, and nothing may lie on the free layers.  Exits 1 on any failure.
+pin shape clear, and nothing may lie on the free layers.  Every input must carry
+ANTENNAGATEAREA and every output ANTENNADIFFAREA, and each such area must be the
+sum that the cell LEFs give for the cell pins on the pin's net in the DEF, on the
+highest layer of that net's wires.  A cell pin without an antenna area in the
+cell LEFs fails.  Exits 1 on any failure.
 """
 import argparse
 import sys
 
-from layout_pins import LayoutError, edge, read_def_pins, read_lef_macro
+from layout_pins import LayoutError, edge, read_def_pins, read_def_port_nets, read_lef_macro
+
+AREA_TOLERANCE = 0.0005
+REQUIRED = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}
 
 
 def overlaps(first, second):
     return first[0] == second[0] and first[1] < second[3] and second[1] < first[3] and first[2] < second[4] and second[2] < first[4]
+
+
+def routing_layers(tech_lef):
+    layers, layer = [], None
+    for line in open(tech_lef):
+        words = line.replace(";", " ").split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif words == ["TYPE", "ROUTING"] and layer and layer not in layers:
+            layers.append(layer)
+        elif words[:1] == ["END"] and words[1:] == [layer]:
+            layer = None
+    return layers
+
+
+def read_cell_antennas(paths):
+    """{cell: {pin: {kind: area}}} of the cell and macro LEFs."""
+    cells, cell, pin, pin_name = {}, None, None, None
+    for path in paths:
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                cell, pin = cells.setdefault(words[1], {}), None
+            elif words[:1] == ["PIN"] and cell is not None:
+                pin, pin_name = cell.setdefault(words[1], {}), words[1]
+            elif words[:1] in (["ANTENNAGATEAREA"], ["ANTENNADIFFAREA"]) and pin is not None:
+                # the kit repeats a pin's area on each layer it is seen from, so the largest is the pin's own
+                pin[words[0]] = max(pin.get(words[0], 0.0), float(words[1]))
+            elif words[:1] == ["END"] and words[1:] == [pin_name]:
+                pin = pin_name = None
+    return cells
+
+
+def check_antennas(args, def_pins, lef_pins):
+    layers = routing_layers(args.tech_lef)
+    cells = read_cell_antennas(args.cells)
+    signals = {name: pin for name, pin in def_pins.items() if pin["use"] == "SIGNAL" and name in lef_pins}
+    nets = read_def_port_nets(args.def_file, {pin.get("net", name) for name, pin in signals.items()})
+
+    failures = []
+    for name, pin in sorted(signals.items()):
+        net = nets[pin.get("net", name)]
+        expected = {"ANTENNAGATEAREA": 0.0, "ANTENNADIFFAREA": 0.0}
+        for instance, master, terminal in net["cells"]:
+            areas = cells.get(master, {}).get(terminal)
+            if not areas:
+                failures.append(f"pin {name}: {instance} ({master} {terminal}) has no antenna area in the cell LEFs")
+            for kind, area in (areas or {}).items():
+                expected[kind] += area
+
+        used = net["layers"] | {shape[0] for shape in pin["shapes"]}
+        if not used <= set(layers):
+            failures.append(f"pin {name}: its net uses {sorted(used - set(layers))}, not routing layers")
+            continue
+        top = max(used, key=layers.index)
+        for kind, area in expected.items():
+            entries = [entry for entry in lef_pins[name]["antenna"] if entry[0] == kind]
+            if not entries:
+                if kind == REQUIRED.get(pin["direction"]) or area > 0:
+                    failures.append(f"pin {name}: no {kind}, the cells on its net give {area:.4f} um2")
+            elif len(entries) > 1:
+                failures.append(f"pin {name}: {len(entries)} {kind} entries, not one")
+            else:
+                _, value, layer = entries[0]
+                if layer != top or value <= 0 or not abs(value - area) <= AREA_TOLERANCE:
+                    failures.append(f"pin {name}: {kind} {value:g} on {layer or 'no layer'}, the cells on its net give "
+                                    f"{area:.4f} um2 and its wires reach {top}")
+    return failures, len(signals)
 
 
 def check(args):
@@ -51,14 +126,18 @@ def check(args):
         covered = [shape for shape in pin["shapes"] if any(overlaps(shape, block) for block in obstructions)]
         if covered:
             failures.append(f"pin {name}: {len(covered)} shapes lie under an obstruction")
+    antenna_failures, signals = check_antennas(args, def_pins, lef_pins)
+    failures += antenna_failures
     supply = sum(len(pin["shapes"]) for pin in def_pins.values() if pin["use"] != "SIGNAL")
-    return failures, f"size, {len(def_pins)} pins ({supply} supply shapes) and obstructions match"
+    return failures, f"size, {len(def_pins)} pins ({supply} supply shapes), obstructions and the antenna areas of {signals} signal pins match"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cells", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--closed", nargs="+", default=[], help="layers that obstructions must close")
     parser.add_argument("--free", nargs="+", default=[], help="layers that must hold nothing")
     args = parser.parse_args()

@@ -52,8 +52,37 @@ def read_def_pins(path):
     return tuple(int(v) for v in die.groups()), int(units.group(1)), pins
 
 
+def read_def_port_nets(path, names):
+    """{net: {cells: [(instance, master, pin)], layers: {layer of its wires}}} of the named nets of a DEF."""
+    text = open(path).read()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not (components and section):
+        raise LayoutError(f"{path}: no COMPONENTS or NETS section")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components.group(1), re.M))
+
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1), re.M | re.S):
+        name, body = match.groups()
+        if name not in names:
+            continue
+        cells = []
+        for instance, terminal in re.findall(r"\( (\S+) (\S+) \)", body.split("+", 1)[0]):
+            if instance == "PIN":
+                continue
+            if instance not in masters:
+                raise LayoutError(f"{path}: net {name} reaches {instance}, which is not a component")
+            cells.append((instance, masters[instance], terminal))
+        layers = set(re.findall(r"(?:\+ (?:ROUTED|FIXED|COVER)|\bNEW) (\S+)", body))
+        nets[name] = {"cells": cells, "layers": layers}
+    missing = sorted(set(names) - set(nets))
+    if missing:
+        raise LayoutError(f"{path}: no net {' '.join(missing[:5])}")
+    return nets
+
+
 def read_lef_macro(path):
-    """Database units per um, size, {pin: {direction, use, shapes}} and obstruction shapes of a one-macro LEF."""
+    """Database units per um, size, {pin: {direction, use, shapes, antenna}} and obstruction shapes of a one-macro LEF."""
     units, size, pins, obstructions = None, None, {}, []
     pin = layer = None
     in_obs = False
@@ -67,9 +96,13 @@ def read_lef_macro(path):
         elif key == "SIZE":
             size = (round(float(words[1]) * units), round(float(words[3]) * units))
         elif key == "PIN":
-            pin = pins.setdefault(words[1], {"direction": "INOUT", "use": "SIGNAL", "shapes": []})
+            pin = pins.setdefault(words[1], {"direction": "INOUT", "use": "SIGNAL", "shapes": [], "antenna": []})
         elif key in ("DIRECTION", "USE") and pin is not None:
             pin[key.lower()] = words[1]
+        elif key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin is not None:
+            if len(words) not in (2, 4) or words[2:3] not in ([], ["LAYER"]):
+                raise LayoutError(f"{path}:{number}: cannot read '{line.strip()}'")
+            pin["antenna"].append((key, float(words[1]), words[3] if len(words) == 4 else None))
         elif key == "OBS":
             in_obs = True
         elif key == "LAYER":
