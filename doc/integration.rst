@@ -38,8 +38,9 @@ View                    Contents
 GDS                     the layout as signed off
 netlist                 the routed Verilog netlist, for timing and simulation at the top
 netlist with supplies   the same with its VDD and VSS connections, for the top's LVS
-LEF                     outline, signal pins on their layers and edges, supply pins on
-                        TopMetal1, obstructions from Metal1 to TopMetal1
+LEF                     outline, signal pins on their layers and edges with their antenna
+                        areas, supply pins on TopMetal1, obstructions from Metal1 to
+                        TopMetal1
 Liberty                 timing models of ``func``, ``shift`` and ``capture`` at the slow,
                         typical and fast corners
 SPEF                    parasitics at the same three corners
@@ -76,6 +77,53 @@ and "Release 1.1").
 The pins of each revision, with direction, edge, layer and position in
 order along each edge, are listed in doc/pins_base.txt and
 doc/pins_eco.txt.
+
+Antenna areas
+~~~~~~~~~~~~~
+
+Every signal pin of the LEF carries the antenna areas of the cells that its
+net reaches inside the block, as the layout tool writes them into the
+abstract. An input carries the gate area of those cells (``ANTENNAGATEAREA``)
+and an output the diffusion area of the cell that drives it
+(``ANTENNADIFFAREA``). Each area is given on the highest layer of the block's
+wire from the pin to the cells, because the cells join the pin only once that
+layer is made. For most pins this is the pin's own layer. ``clk`` reaches the
+root buffer of its tree over TopMetal1, and carries on that layer both the
+buffer's gate area and the diffusion of an antenna diode placed on its net.
+
+=======================  =================================  ===============================
+Pins, in both revisions  Cells on the net                   Area (um²)
+=======================  =================================  ===============================
+100 inputs               ``sg13g2_dlygate4sd3_1`` or        gate 0.1092
+                         ``sg13g2_dlygate4sd2_1``
+71 inputs                ``sg13g2_buf_1``                   gate 0.1807
+2 inputs                 ``sg13g2_buf_2``                   gate 0.2132
+``ring_clk``             ``sg13g2_buf_8``                   gate 0.7254
+``clk``                  ``sg13g2_buf_8``,                  gate 0.7254, diffusion 2.0154
+                         ``sg13g2_antennanp``
+90 outputs               ``sg13g2_buf_1``                   diffusion 0.7086
+=======================  =================================  ===============================
+
+Each pin also carries the block's metal and cut areas on every layer of that
+wire (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``,
+``ANTENNAPARTIALCUTAREA``), and each input the block's largest cumulative
+ratios (``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
+``ANTENNAMAXCUTCAR``) under ``ANTENNAMODEL OXIDE1``. ``make views`` holds
+every gate and diffusion area to the sum of the kit LEF's values for the cell
+pins on the pin's net in the final DEF, and its layer to the highest layer of
+that net's wires. It fails if one of those cell pins has no value in the kit
+LEF.
+
+Inside the block every net, the port nets included, passed the router's
+antenna check and sign-off's antenna check with nothing joined to the pins.
+The kit's stricter antenna deck was not run. The charge that the top's wires
+gather still reaches the block's gates through the pins. The top's router
+must therefore check each wire that it draws up to an input against the gate
+area given, together with the block's partial areas, and where that wire is
+too long it must place a diode near the pin or change layer close to it. No
+input but ``clk`` has a diode inside the block. The output buffers discharge
+the wires that the top draws from the outputs, from the layer given, and the
+gates that those wires reach at the top are the top's to check.
 
 Pins and keep-outs
 ------------------
