@@ -84,7 +84,57 @@ def read_def(path):
     return comps, nets
 
 
-def check_layout(settings, cells, comps, nets, problems):
+def read_used(path):
+    """Master, pins and service of each used spare from the ECO's tab-separated list."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"list of used spares: {error}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 5 or not all(fields):
+            fail(f"{path} line {number} does not hold cell, master, pin, net and service: {line[:80]}")
+        cell, master, pin, net, serves = fields
+        entry = used.setdefault(cell, {"master": master, "pins": {}, "serves": []})
+        if entry["master"] != master:
+            fail(f"{path} line {number} gives {cell} the master {master}, an earlier line {entry['master']}")
+        if pin in entry["pins"]:
+            fail(f"{path} line {number} lists {cell} {pin} a second time")
+        entry["pins"][pin] = net
+        if serves not in entry["serves"]:
+            entry["serves"].append(serves)
+    if not used:
+        fail(f"{path} names no used spare")
+    return used
+
+
+def check_used(used, tie, cells, comps, nets, pins_of, problems):
+    for name, entry in sorted(used.items()):
+        if name not in comps or not SPARE.match(name) or comps[name][0] == tie:
+            problems.append(f"{name} in the list of used spares is no spare gate or flop of the layout")
+            continue
+        master = comps[name][0]
+        if master != entry["master"]:
+            problems.append(f"{name} is {master} in the layout, not {entry['master']} as listed")
+            continue
+        signal_pins = cells[master]["pins"]
+        for pin in sorted(set(entry["pins"]) - set(signal_pins)):
+            problems.append(f"{name} {master} has no signal pin {pin}, which the list names")
+        for pin in sorted(set(signal_pins) - set(entry["pins"])):
+            problems.append(f"{name} {pin} is missing from the list of used spares")
+        for pin, listed in sorted(entry["pins"].items()):
+            if pin not in signal_pins:
+                continue
+            net = pins_of[name].get(pin)
+            open_pin = not net or len(nets[net]) < 2
+            if (listed == "-" and not open_pin) or (listed != "-" and net != listed):
+                problems.append(f"{name} {pin} is on net {net or '-'}, not on {listed} as listed")
+
+
+def check_layout(settings, cells, comps, nets, problems, used=None):
     reach = float(settings["spare_reach"])
     kinds = [sorted(kind.split()) for kind in re.findall(r"\{([^{}]*)\}", settings["spare_kinds"])]
     tie, fanout = settings["spare_tie"], int(settings["spare_tie_fanout"])
@@ -105,6 +155,12 @@ def check_layout(settings, cells, comps, nets, problems):
         for inst, pin in conns:
             pins_of[inst][pin] = net
 
+    # a used spare leaves the rules of the tie-off and may empty a tie's net; an unlisted one keeps them
+    if used is not None:
+        check_used(used, tie, cells, comps, nets, pins_of, problems)
+    unlisted = "" if used is None else ", and the list of used spares does not name it"
+    used_groups = {SPARE.match(n)[1] for n in used or {} if SPARE.match(n)}
+
     def centre(name):
         master, x, y, _ = comps[name]
         width, height = cells[master]["size"]
@@ -118,26 +174,32 @@ def check_layout(settings, cells, comps, nets, problems):
         if sorted(comps[n][0] for n in spares) not in kinds:
             problems.append(f"group {group} holds {sorted(comps[n][0] for n in spares)}, which is no kind of the settings")
         for name in spares:
+            if used is not None and name in used:
+                continue
             master = comps[name][0]
             for pin, direction in cells[master]["pins"].items():
                 net = pins_of[name].get(pin)
                 if direction == "OUTPUT":
                     if net and len(nets[net]) > 1:
-                        problems.append(f"{name} {pin} drives net {net}, not left open")
+                        problems.append(f"{name} {pin} drives net {net}, not left open{unlisted}")
                 else:
                     drivers = [i for i, _ in nets.get(net, []) if i in ties]
                     if len(drivers) != 1:
-                        problems.append(f"{name} {pin} is not tied by a tie cell of group {group}")
+                        problems.append(f"{name} {pin} is not tied by a tie cell of group {group}{unlisted}")
         for name in ties:
             loads = [c for c in nets.get(pins_of[name].get("L_LO") or pins_of[name].get("L_HI"), []) if c[0] != name]
-            if not loads or len(loads) > fanout:
+            if (not loads and group not in used_groups) or len(loads) > fanout:
                 problems.append(f"{name} drives {len(loads)} inputs, not 1 to {fanout}")
         points = [centre(n) for n in names]
         centres[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     # distance from every standard cell to the nearest group, and the spares within reach of each unit
-    gates = {g: sum(comps[n][0] != tie and "CLK" not in cells[comps[n][0]]["pins"] for n in names) for g, names in groups.items()}
-    flops = {g: sum("CLK" in cells[comps[n][0]]["pins"] for n in names) for g, names in groups.items()}
+    def count(kind, free):
+        return {g: sum(comps[n][0] != tie and ("CLK" in cells[comps[n][0]]["pins"]) == (kind == "flops")
+                       and not (free and n in (used or {})) for n in names) for g, names in groups.items()}
+
+    gates, flops = count("gates", False), count("flops", False)
+    free_gates, free_flops = count("gates", True), count("flops", True)
     unit_groups = collections.defaultdict(set)
     worst = (0.0, None, None)
     counted = 0
@@ -157,7 +219,8 @@ def check_layout(settings, cells, comps, nets, problems):
             unit_groups[unit[1]].update(g for g, d in distances.items() if d <= reach)
     units = {}
     for unit, near in sorted(unit_groups.items()):
-        units[unit] = (sum(gates[g] for g in near), sum(flops[g] for g in near))
+        units[unit] = (sum(gates[g] for g in near), sum(flops[g] for g in near),
+                       sum(free_gates[g] for g in near), sum(free_flops[g] for g in near))
         if units[unit][0] < int(settings["spare_fix_gates"]) or units[unit][1] < int(settings["spare_fix_flops"]):
             problems.append(f"unit {unit} reaches {units[unit][0]} spare gates and {units[unit][1]} flops, "
                             f"fewer than {settings['spare_fix_gates']} and {settings['spare_fix_flops']}")
@@ -169,6 +232,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--placed", help="placed DEF whose spares the layout must keep")
+    parser.add_argument("--used", help="the ECO's list of the spares it connects, with each signal pin's net")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -176,8 +240,9 @@ def main():
     settings = read_settings(args.settings)
     cells = read_lef(settings["cell_lef"])
     comps, nets = read_def(args.def_file)
+    used = read_used(args.used) if args.used else None
     problems = []
-    groups, centres, worst, counted, units = check_layout(settings, cells, comps, nets, problems)
+    groups, centres, worst, counted, units = check_layout(settings, cells, comps, nets, problems, used)
 
     if args.placed:
         placed, _ = read_def(args.placed)
@@ -198,19 +263,41 @@ def main():
     if len(problems) > 40:
         print(f"FAIL and {len(problems) - 40} more")
     print(summary)
-    for unit, (gate_count, flop_count) in units.items():
-        print(f"unit {unit:10} reaches {gate_count:4d} spare gates and {flop_count:3d} flops within {settings['spare_reach']} um")
+    reach_lines = []
+    for unit, (gate_count, flop_count, free_gate_count, free_flop_count) in units.items():
+        if used is None:
+            print(f"unit {unit:10} reaches {gate_count:4d} spare gates and {flop_count:3d} flops within {settings['spare_reach']} um")
+        else:
+            reach_lines.append(f"unit {unit:10} reaches {free_gate_count:4d} free spare gates and {free_flop_count:3d} free flops "
+                               f"within {settings['spare_reach']} um, of {gate_count} and {flop_count} placed")
+            print(reach_lines[-1])
+    if used is not None:
+        listed = [n for n in used if n in comps and SPARE.match(n) and comps[n][0] != settings["spare_tie"]]
+        used_flops = sum("CLK" in cells[comps[n][0]]["pins"] for n in listed)
+        gates_used = len(listed) - used_flops
+        used_line = (f"{gates_used} spare {'gate' if gates_used == 1 else 'gates'} and {used_flops} spare "
+                     f"{'flop' if used_flops == 1 else 'flops'} used, each marked with what it serves")
+        print(used_line)
     if problems:
         sys.exit(1)
 
+    revision = args.revision if "revision" in args.revision.split() else f"the {args.revision} revision"
     with open(args.out, "w") as out:
-        out.write(f"# generated by scripts/spare_map.py from the final DEF of the {args.revision} revision; do not edit\n")
+        out.write(f"# generated by scripts/spare_map.py from the final DEF of {revision}; do not edit\n")
         out.write(f"# {summary}\n")
-        out.write(f"# {'group':<5} {'cell':<20} {'master':<16} {'x (um)':>9} {'y (um)':>9}\n")
+        if used is not None:
+            out.write(f"# {used_line}\n")
+            for line in reach_lines:
+                out.write(f"# {line}\n")
+        columns = f"# {'group':<5} {'cell':<20} {'master':<16} {'x (um)':>9} {'y (um)':>9}"
+        out.write(columns + ("  serves\n" if used is not None else "\n"))
         for group in sorted(groups):
             for name in sorted(groups[group]):
                 master, x, y, _ = comps[name]
-                out.write(f"{group:<7} {name:<20} {master:<16} {x:9.2f} {y:9.2f}\n")
+                row = f"{group:<7} {name:<20} {master:<16} {x:9.2f} {y:9.2f}"
+                if used is not None and name in used:
+                    row += "  " + "; ".join(used[name]["serves"])
+                out.write(row + "\n")
 
 
 if __name__ == "__main__":
