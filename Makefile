@@ -252,6 +252,23 @@ spare-map: $(B)/final/$(TOP).def $(E)/final/$(TOP).def $(B)/6_place.odb scripts/
 	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed.log
 	head -2 $(SPARE_MAP)/spares_base.txt $(SPARE_MAP)/spares_eco.txt
 
+# metal revision 1: the spares that the ECO connects are held to its list, every other spare stays tied; the map
+# must then fail on a copy of the list without the first spare it names
+M := build/metal
+SPARES_USED := $(M)/reports/spares_used.txt
+.PHONY: spare-map-m1
+spare-map-m1: $(M)/final/$(TOP).def $(SPARES_USED) $(B)/6_place.odb scripts/spare_map.py $(SETTINGS)
+	mkdir -p $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(M)/final/$(TOP).def --placed $(B)/6_place.def --settings $(SETTINGS) \
+	  --used $(SPARES_USED) --revision "metal revision 1" --out $(SPARE_MAP)/spares_m1.txt
+	cell=$$(awk -F '\t' '!/^#/ && NF { print $$1; exit }' $(SPARES_USED)) && test -n "$$cell" && \
+	  awk -F '\t' -v cell="$$cell" '$$1 != cell' $(SPARES_USED) > $(SPARE_MAP)/spare_unlisted.txt && \
+	  ! python3 scripts/spare_map.py --def $(M)/final/$(TOP).def --placed $(B)/6_place.def --settings $(SETTINGS) \
+	    --used $(SPARE_MAP)/spare_unlisted.txt --revision "metal revision 1" --out $(SPARE_MAP)/spare_unlisted_map.txt \
+	    > $(SPARE_MAP)/spare_unlisted.log 2>&1 && \
+	  grep -m 1 "^FAIL $$cell .*, and the list of used spares does not name it" $(SPARE_MAP)/spare_unlisted.log
+	grep -h '^# [0-9]' $(SPARE_MAP)/spares_m1.txt
+
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
 # then the drive bus revision, its checks and the spare maps, its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
