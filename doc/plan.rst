@@ -619,6 +619,20 @@ counts fill, so that utilization stays the design's own. The drive bus
 revision keeps every spare where the base has it, which its frozen
 placement check confirms.
 
+Metal revision 1 connects spares by wires alone, and its ECO script writes
+the list of the spares it uses, one line for each signal pin with its net and
+what the spare now serves. ``make spare-map-m1`` holds each listed spare to
+that list (master, place and the net of every pin) and every other spare to
+the rules above. It fails on a spare that drives a net or has an input off
+its group's ties without being listed, on a listed cell that is no spare and
+on a listed pin that is on another net. A tie of a group with a used spare may
+be left without loads. The map marks each used spare with what it serves and
+counts only free spares in each unit's reach, while the minimum of 20 gates
+and 4 flops, a property of the placement, is still checked on all of them.
+The target then must fail on a copy of the list without the first spare it
+names. ``tests/cases/spare_m1.py`` makes such a change by hand on the drive
+bus layout, with its list, to try the check without the ECO.
+
 RTL freeze
 ----------
 
