@@ -200,6 +200,57 @@ $(M)/src/applied.txt: $(METAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
 	for patch in $(METAL_PATCHES); do patch -d $(M)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(M)/src && sha256sum rtl/* tb/* > applied.txt
 
+# metal revision 1: the patched RTL synthesized as the reference, then an ECO on the drive bus revision's final
+# database that puts the change on spares, routes the changed nets in a scratch session and splices their wiring in
+METAL_RTL := $(addprefix $(M)/src/,$(RTL_FILES))
+.PHONY: metal
+metal: $(M)/final/$(TOP).gds $(M)/synth/$(TOP).v
+
+$(M)/sums $(M)/logs $(M)/final $(M)/synth:
+	mkdir -p $@
+
+$(M)/synth/$(TOP).v: RTL_FILES := $(METAL_RTL)
+$(M)/synth/$(TOP).v: $(M)/src/applied.txt tools/synth.tcl $(SDC_FILES) | $(M)/synth
+	$(call synth_netlist,$(M)/synth,netlist)
+
+$(M)/sums/metal.sum: FORCE $(E)/final/$(TOP).odb $(B)/synth/$(TOP).v eco/metal1.tcl eco/metal1_cones.tcl eco/metal1_route.tcl \
+    eco/metal1_final.tcl scripts/splice_nets.py $(ECO_SDC) $(FLOW_COMMON) | $(M)/sums
+	@{ sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(M)/final/$(TOP).odb: $(M)/sums/metal.sum | $(M)/logs $(M)/final
+	rm -rf $(M)/work $(M)/reports
+	DCAL_REGISTERS=$(B)/synth/synth_registers.tsv $(call eco_layout,$(M),$(E)/final/$(TOP).odb,,metal1,eco/metal1.tcl)
+	$(call eco_layout,$(M),,,metal1_route,eco/metal1_route.tcl)
+	python3 scripts/splice_nets.py --patched $(M)/work/patched.def --scratch $(M)/work/scratch.def \
+	  --changed $(M)/reports/changed_nets.txt --branches $(M)/work/branches.txt --out $(M)/work/spliced.def
+	$(call eco_layout,$(M),,$(ECO_SDC),metal1_final,eco/metal1_final.tcl)
+	grep -h 'metal revision 1:\|router violations\|antenna violations' $(M)/logs/metal1*.log
+
+$(M)/final/$(TOP).def $(M)/reports/spares_used.txt: $(M)/final/$(TOP).odb ;
+
+$(M)/sums/metal_gds.sum: FORCE $(M)/final/$(TOP).def scripts/merge_gds.py $(SETTINGS) | $(M)/sums
+	@{ sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(M)/final/$(TOP).gds: $(M)/sums/metal_gds.sum | $(M)/logs
+	klayout -b -r scripts/merge_gds.py -rd settings_file=$(SETTINGS) -rd def_file=$(M)/final/$(TOP).def -rd gds_file=$@.new \
+	  > $(M)/logs/gds.log 2>&1 || { tail -25 $(M)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+# metal revision 1's own checks on its routed netlist and layout, as for the drive bus revision
+.PHONY: metal-checks
+metal-checks: $(M)/final/$(TOP).odb tests/scan/scan_tb.sv tests/xprop/xprop_tb.sv scripts/check_floorplan.py eco/settings.tcl | $(DFT)
+	cp $(B)/reports/scan_chains.txt $(DFT)/scan_chains.txt
+	cp $(M)/final/$(TOP).v $(DFT)/metal.v
+	$(call simulate,scan_tb,$(DFT)/metal.v tests/scan/scan_tb.sv,$(DFT)/scan_metal.log,+chains=$(DFT)/scan_chains.txt)
+	$(call simulate,xprop_tb,$(DFT)/metal.v tests/xprop/xprop_tb.sv,$(DFT)/xprop_metal.log)
+	mkdir -p $(M)/reports
+	python3 scripts/check_floorplan.py --def $(M)/final/$(TOP).def --settings eco/settings.tcl > $(M)/reports/check_floorplan.txt \
+	  || { grep -v '^pass' $(M)/reports/check_floorplan.txt; exit 1; }
+	grep -h '^chain .* on \|^checked' $(DFT)/scan_metal.log $(DFT)/xprop_metal.log
+	tail -n 1 $(M)/reports/check_floorplan.txt
+
 # global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
 # again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
 G := $(B)/guards/grt
@@ -267,7 +318,6 @@ spare-map: $(B)/final/$(TOP).def $(E)/final/$(TOP).def $(B)/6_place.odb scripts/
 
 # metal revision 1: the spares that the ECO connects are held to its list, every other spare stays tied; the map
 # must then fail on a copy of the list without the first spare it names
-M := build/metal
 SPARES_USED := $(M)/reports/spares_used.txt
 .PHONY: spare-map-m1
 spare-map-m1: $(M)/final/$(TOP).def $(SPARES_USED) $(B)/6_place.odb scripts/spare_map.py $(SETTINGS)
