@@ -206,12 +206,20 @@ METAL_RTL := $(addprefix $(M)/src/,$(RTL_FILES))
 .PHONY: metal
 metal: $(M)/final/$(TOP).gds $(M)/synth/$(TOP).v
 
-$(M)/sums $(M)/logs $(M)/final $(M)/synth:
+$(M)/sums $(M)/logs $(M)/final $(M)/synth $(M)/resynth:
 	mkdir -p $@
 
-$(M)/synth/$(TOP).v: RTL_FILES := $(METAL_RTL)
-$(M)/synth/$(TOP).v: $(M)/src/applied.txt tools/synth.tcl $(SDC_FILES) | $(M)/synth
-	$(call synth_netlist,$(M)/synth,netlist)
+$(M)/resynth/$(TOP).v: RTL_FILES := $(METAL_RTL)
+$(M)/resynth/$(TOP).v: $(M)/src/applied.txt tools/synth.tcl $(SDC_FILES) | $(M)/resynth
+	$(call synth_netlist,$(M)/resynth,netlist)
+
+# the reference that sign-off compares the layout with: the resynthesized netlist, its register of ERROR_SEEN
+# named after the spare flop that holds it, since registers are paired by name
+$(M)/synth/$(TOP).v: $(M)/resynth/$(TOP).v $(M)/reports/spares_used.txt | $(M)/synth
+	flop=$$(awk -F '\t' '$$2 ~ /dfrbp/ && $$5 == "ERROR_SEEN" { print $$1; exit }' $(M)/reports/spares_used.txt) && test -n "$$flop" && \
+	  grep -c '^ *sg13g2_[a-z0-9_]* \\u_regs\.error_seen\$$_DFFE_PP0P_  *($$' $< | grep -qx 1 && \
+	  sed 's/^\( *sg13g2_[a-z0-9_]* \)\\u_regs\.error_seen\$$_DFFE_PP0P_  *($$/\1'"$$flop"' (/' $< > $@.new
+	mv $@.new $@
 
 $(M)/sums/metal.sum: FORCE $(E)/final/$(TOP).odb $(B)/synth/$(TOP).v eco/metal1.tcl eco/metal1_cones.tcl eco/metal1_route.tcl \
     eco/metal1_final.tcl scripts/splice_nets.py $(ECO_SDC) $(FLOW_COMMON) | $(M)/sums
@@ -411,8 +419,11 @@ VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef work/constraints_read.t
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))
 .PHONY: views pin-order
-views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES))
-pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt
+views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES)) $(addprefix $(V)/m1/,$(VIEW_FILES))
+pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt $(V)/m1/pins.txt
+
+# metal revision 1 keeps the drive bus revision's pins, so its pin order is held to the same committed file
+PINS_COMMITTED_m1 := doc/pins_eco.txt
 
 # views(revision, final folder, func constraints)
 define views
@@ -455,13 +466,13 @@ $(V)/$(1)/work/constraints_read.txt: $(foreach mode,$(VIEW_MODES),$(V)/$(1)/$(TO
 	echo "$(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) read cleanly at $(VIEW_CORNERS)" > $$@
 
 # the pin order of the final DEF must equal the committed one, and must differ for a DEF with clk moved
-$(V)/$(1)/pins.txt: $(2)/$(TOP).def doc/pins_$(1).txt scripts/pin_order.py scripts/layout_pins.py | $(V)/$(1)/work
+$(V)/$(1)/pins.txt: $(2)/$(TOP).def $(or $(PINS_COMMITTED_$(1)),doc/pins_$(1).txt) scripts/pin_order.py scripts/layout_pins.py | $(V)/$(1)/work
 	python3 scripts/pin_order.py $(2)/$(TOP).def > $$@.new
-	diff doc/pins_$(1).txt $$@.new || { echo "doc/pins_$(1).txt differs from $$@.new"; exit 1; }
+	diff $(or $(PINS_COMMITTED_$(1)),doc/pins_$(1).txt) $$@.new || { echo "$(or $(PINS_COMMITTED_$(1)),doc/pins_$(1).txt) differs from $$@.new"; exit 1; }
 	awk '/^    - clk /{clk=1} clk && /FIXED/{sub(/FIXED \( [0-9]+/, "FIXED ( 1000"); clk=0} {print} /^END PINS/{exit}' \
 	  $(2)/$(TOP).def > $(V)/$(1)/work/clk_moved.def
 	python3 scripts/pin_order.py $(V)/$(1)/work/clk_moved.def > $(V)/$(1)/work/clk_moved.txt
-	! diff doc/pins_$(1).txt $(V)/$(1)/work/clk_moved.txt > $(V)/$(1)/work/clk_moved.diff
+	! diff $(or $(PINS_COMMITTED_$(1)),doc/pins_$(1).txt) $(V)/$(1)/work/clk_moved.txt > $(V)/$(1)/work/clk_moved.diff
 	grep -m 1 '^> clk ' $(V)/$(1)/work/clk_moved.diff
 	mv $$@.new $$@
 endef
@@ -482,12 +493,13 @@ LEF_CHECK := --tech-lef $(TECH_LEF) --cells $(CELL_LEFS) --closed $(LEF_CLOSED) 
 read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(V)/$(1),$(2)/$(TOP).odb,,read_$(3)_$(4),flow/views.tcl)
 $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
+$(eval $(call views,m1,$(M)/final,$(ECO_SDC)))
 
 # each mode's Liberty model at each corner timed as a cell of a small top, against the routed block with that
 # corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
 MODEL_TOLERANCE := 0.02
 .PHONY: view-check
-view-check: $(foreach revision,base eco,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
+view-check: $(foreach revision,base eco m1,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
 
 # interface_slack(revision, mode, corner, block or model, figures, log)
 interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_MODE=$(2) DCAL_CORNER=$(3) DCAL_SIDE=$(4) DCAL_OUT=$(5) \
@@ -520,7 +532,7 @@ $(V)/$(1)/check/$(2)/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/che
 	cat $$@
 endef
 
-$(foreach revision,base eco,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
+$(foreach revision,base eco m1,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
 # the interface slack note from the last whole sign-off of both revisions and the layout's scan chain report;
 # the generator must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and

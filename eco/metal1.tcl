@@ -319,18 +319,21 @@ while {$pending ne ""} {
 if {$leaves eq ""} { stop "no ungated leaf of ring_clk has room for another sink" }
 set leaf [lindex [lsort -real -index 0 $leaves] 0 1]
 
-# its reset: the reset net of the nearest ring-domain register with room for another load
+# its reset: the ring domain's reset, as ring_lost[0] has it, taken from the copy of that net through buffers
+# that lies nearest and has room for another load
+lassign [register {u_regs.ring_lost[0]}] reference
+set root [[$reference findITerm RESET_B] getNet]
+while {[set driver [$root getFirstOutput]] ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+  set root [[[$driver getInst] findITerm A] getNet]
+}
 set resets {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_ring\.|^u_regs\.(ring_lost|copy_)} [$inst getName]]} continue
-  set pin [$inst findITerm RESET_B]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-  set net [$pin getNet]
-  if {[signal_loads $net] >= $max_loads} continue
-  lassign [centre $inst] x y
+foreach candidate [copies $root 0] {
+  lassign $candidate net polarity
+  if {$polarity != 0 || [signal_loads $net] >= $max_loads || [held_wiring $net]} continue
+  lassign [driver_place $net] x y
   lappend resets [list [expr {hypot($x - $flop_x, $y - $flop_y)}] $net]
 }
-if {$resets eq ""} { stop "no reset net of the ring domain has room for another load" }
+if {$resets eq ""} { stop "no copy of the ring domain's reset has room for another load" }
 set reset [lindex [lsort -real -index 0 $resets] 0 1]
 
 # the pin of the scrambler's load that carries SEED[0]: an input of the cell on the state's D pin, on a copy of
