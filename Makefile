@@ -341,13 +341,15 @@ spare-map-m1: $(M)/final/$(TOP).def $(SPARES_USED) $(B)/6_place.odb scripts/spar
 	grep -h '^# [0-9]' $(SPARE_MAP)/spares_m1.txt
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
-# then the drive bus revision, its checks and the spare maps, its sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# then the drive bus revision and metal revision 1, their checks and spare maps, their sign-off, and the hand-off
+# views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
-	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard pin-order
-	$(MAKE) eco eco-checks spare-map
+	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
+	$(MAKE) eco eco-checks metal metal-checks spare-map spare-map-m1 pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
+	signoff run signoff/dcal_m1.toml --out build/signoff/dcal_m1 $(SIGNOFF_FLAGS)
 	$(MAKE) views
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside

@@ -4,7 +4,9 @@ Pompano-DCAL design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 review of the plan added cases A1 to A4. Every finding below was fixed in the
-plan before the RTL was written. The last column names the testbench run
+plan before the RTL was written. A reading of the plan of metal revision 1
+against the RTL, spare map and configurations of release 1.1 added cases E1
+to E5, which were fixed in that plan before the change was made. The last column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. The testbench runs
 are listed in the verification section of the README.
 
@@ -151,3 +153,47 @@ are listed in the verification section of the README.
      - W is one binary32 value, its upper half in ``est0`` and its lower half
        in ``est1``, both read in parallel.
      - run ``ewls``: λ = 1 - 2^-13 with steady hits, weights word by word
+   * - E1
+     - The incremental route of the routed database also moves neighbours
+       and clock trunks, and the base routes signals up to TopMetal1, so
+       wires on the held Metal5 and TopMetal1 change.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF, with
+       every other net held as special wiring, on Metal2 to Metal4, and
+       their wiring is spliced into the patched DEF. A changed net with
+       wiring on Metal5 or TopMetal1 keeps it and gets a branch.
+     - sign-off frozen check of ``dcal-m1`` with Metal5 and TopMetal1 held;
+       ``nets_rerouted`` against the list of changed nets
+   * - E2
+     - A spare flop on a leaf below a ring clock gate (the register read
+       data gate runs only when a register request is taken) does not clock
+       in the cycle in which an error response is placed, so a write to
+       ``ID`` never sets ``ERROR_SEEN``.
+     - serious
+     - The flop's clock joins a leaf that reaches ``ring_clk`` through
+       buffers alone, found by query in the ECO script.
+     - ERRORS_TESTS_PLACEHOLDER
+   * - E3
+     - The read value at index 0 is shared by register reads and by the
+       resend, whose marker step is index 0, so the held configuration value
+       changes too; a patch of the read data alone fails equivalence there.
+     - serious
+     - The patch changes the shared value at index 0, in the read data and
+       in the held configuration value.
+     - sign-off equivalence of ``dcal-m1`` with the resynthesized RTL
+   * - E4
+     - The spare map check fails on every used spare, which drives a net or
+       has an input off its group's ties.
+     - minor
+     - The ECO stage writes the list of used spares with their pins and
+       nets, and the map holds those spares to it and every other spare to
+       the rules of release 1.1.
+     - ``make spare-map-m1``, which must fail on a list without one used
+       spare
+   * - E5
+     - ``ERROR_SEEN`` could be cleared only by a ring reset, which resends
+       ``CTRL`` = 0 and stops the block.
+     - minor
+     - A register read of ``RING_LOST`` answered ok clears the bit, and an
+       error placed in the same cycle sets it.
+     - CLEAR_TESTS_PLACEHOLDER
