@@ -33,7 +33,12 @@ STYLES = [("other", 0x6E6E6E, 0x6E6E6E, 0)] + [(unit, colour, colour, 0) for uni
     ("die", 0x000000, 0x9A9A9A, 1),
     ("pins", 0xFFFFFF, 0xFFFFFF, 0),
     ("text", 0xF0F0F0, 0xF0F0F0, 0),
+    ("halo", 0x000000, 0x000000, 0),
+    ("changed nets", 0xFFFFFF, 0xFFFFFF, 0),
+    ("used spares", 0xFF2020, 0xFFFFFF, 0),
 ]
+# frame widths in pixels; the changed nets are drawn over a wider black line so that they show on any unit
+LINE_WIDTHS = {"halo": 5, "changed nets": 2}
 # a stroke font of KLayout's, which scales with the text size
 TEXT_FONT = 2
 
@@ -102,11 +107,96 @@ def read_def(path):
     declared, body = section(text, "NETS")
     statements = body.split(";")[:-1]
     check_count("nets", len(statements), declared)
-    nets = []
+    nets = {}
     for statement in statements:
         head = statement.split("+", 1)[0]
-        nets.append([(inst, pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head) if inst != "PIN"])
+        nets[head.split()[1]] = (statement, [(inst, pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)
+                                             if inst != "PIN"])
     return scale, die, components, pins, nets
+
+
+def read_nets(path):
+    declared, body = section(open(path).read(), "NETS")
+    statements = body.split(";")[:-1]
+    check_count("nets", len(statements), declared)
+    return {statement.split("+", 1)[0].split()[1]: statement for statement in statements}
+
+
+def wiring(statement):
+    start = statement.find("+ ROUTED")
+    if start < 0:
+        return []
+    routing = re.split(r"\+ (?!ROUTED|FIXED|COVER)", statement[start:])[0]
+    return [" ".join(part.split()) for part in re.split(r"\+ (?:ROUTED|FIXED|COVER)|\bNEW\b", routing) if part.strip()]
+
+
+# a via or a patch has a single point
+def segment_points(segment):
+    segment = re.sub(r"(RECT|VIRTUAL) \([^)]*\)", "", segment)
+    points = []
+    for x, y in re.findall(r"\( (\S+) (\S+)(?: -?\d+)? \)", segment):
+        previous = points[-1] if points else (None, None)
+        points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+    if None in (value for point in points for value in point):
+        fail(f"unreadable wire segment: {segment}")
+    return points
+
+
+def read_used(path, components):
+    used = set()
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) < 2:
+            fail(f"unreadable line in {path}: {line.rstrip()}")
+        cell, master = fields[:2]
+        if cell not in components or not SPARE.match(cell):
+            fail(f"used spare {cell} is not a spare cell of the DEF")
+        if components[cell][0] != master:
+            fail(f"used spare {cell} is a {components[cell][0]}, not a {master}")
+        used.add(cell)
+    if not used:
+        fail(f"no used spares in {path}")
+    return used
+
+
+def changed_wiring(path, nets, before_path):
+    rows = []
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) < 2 or fields[1] not in ("whole", "branch") or (fields[1] == "branch") != (len(fields) == 3):
+            fail(f"unreadable line in {path}: {line.rstrip()}")
+        if fields[0] not in nets:
+            fail(f"changed net {fields[0]} is not in the DEF")
+        rows.append(fields)
+    if not rows:
+        fail(f"no changed nets in {path}")
+    branches = [fields for fields in rows if fields[1] == "branch"]
+    if branches and not before_path:
+        fail("branch nets need --before, the DEF that the change was made on")
+    before = read_nets(before_path) if branches else {}
+
+    segments = {}
+    for name, kind, *pins in rows:
+        statement, connections = nets[name]
+        segments[name] = wiring(statement)
+        if kind == "whole":
+            continue
+        for pin in pins[0].split(","):
+            if tuple(pin.split()) not in connections:
+                fail(f"new pin {pin} is not on net {name}")
+        if name not in before:
+            fail(f"branch net {name} is not in {before_path}")
+        # a branch net keeps its earlier wiring, so only the segments that the earlier DEF lacks are drawn
+        earlier = wiring(before[name])
+        segments[name] = [segment for segment in segments[name] if segment not in earlier]
+        if not segments[name]:
+            fail(f"branch net {name} has no wiring that {before_path} lacks")
+    print(f"changed  {len(rows):6d} nets, {len(branches)} of them branches, "
+          f"{sum(not found for found in segments.values())} without wiring, "
+          f"{sum(len(found) for found in segments.values())} wire segments and vias")
+    return segments
 
 
 def named_unit(name):
@@ -124,7 +214,7 @@ def assign_units(cells, nets):
     named = len(units)
 
     neighbours = collections.defaultdict(set)
-    for net in nets:
+    for _, net in nets.values():
         members = [inst for inst, pin in net if inst in cells and pin not in SKIPPED_PINS]
         if 1 < len(members) <= FANOUT_LIMIT:
             for inst in members:
@@ -175,6 +265,9 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="list of used spares, marked at their places")
+    parser.add_argument("--changed", help="list of changed nets, whose wiring is drawn")
+    parser.add_argument("--before", help="DEF that the change was made on, for the branches of changed nets")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -182,6 +275,8 @@ def main():
     missing = sorted({master for master, *_ in components.values() if master not in sizes})
     if missing:
         fail(f"no LEF size for {', '.join(missing[:5])}")
+    used = read_used(args.used, components) if args.used else set()
+    changed = changed_wiring(args.changed, nets, args.before) if args.changed else {}
     macros = {name for name, (master, *_) in components.items() if master.startswith("RM_IHPSG13")}
     if len(macros) != 16:
         fail(f"{len(macros)} macros, 16 expected")
@@ -210,6 +305,10 @@ def main():
         spare = SPARE.match(name)
         if spare:
             groups[spare[1]] = groups.get(spare[1], box) + box
+            if name in used:
+                centre, half = box.center(), um(SPARE_MARK) // 2
+                top.shapes(layers["used spares"]).insert(
+                    db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
             continue
         if name in macros:
             top.shapes(layers["macro"]).insert(box)
@@ -228,6 +327,16 @@ def main():
         centre, half = box.center(), max(box.width(), box.height(), um(SPARE_MARK)) // 2
         top.shapes(layers["spares"]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
     print(f"spares   {len(groups):6d} groups")
+    if used:
+        print(f"used     {len(used):6d} spares")
+
+    for segments in changed.values():
+        for segment in segments:
+            points = segment_points(segment)
+            if len(points) > 1:
+                path = db.Path([db.Point(x, y) for x, y in points], 0)
+                top.shapes(layers["halo"]).insert(path)
+                top.shapes(layers["changed nets"]).insert(path)
 
     die_box = db.Box(*die)
     top.shapes(layers["die"]).insert(die_box)
@@ -246,16 +355,28 @@ def main():
     if not pins:
         fail("no signal pins")
 
-    # legend in two rows below the die, then the title
+    # legend in rows of six columns below the die, a long name taking two, then the title
     entries = [unit for unit, *_ in UNITS] + ["other", "pins"] + (["spares"] if groups else [])
+    entries += (["used spares"] if used else []) + (["changed nets"] if changed else [])
     column = die_box.width() // 6
     swatch = um(56)
-    for index, entry in enumerate(entries):
-        x = die_box.left + (index % 6) * column
-        y = die_box.bottom - um(135) - (index // 6) * um(105)
-        top.shapes(layers[entry]).insert(db.Box(x, y - swatch // 2, x + swatch, y + swatch // 2))
+    row, place = 0, 0
+    for entry in entries:
+        span = 1 if len(entry) <= 7 else 2
+        if place + span > 6:
+            row, place = row + 1, 0
+        x = die_box.left + place * column
+        y = die_box.bottom - um(135) - row * um(105)
+        if entry == "changed nets":
+            line = db.Path([db.Point(x, y), db.Point(x + swatch, y)], 0)
+            top.shapes(layers["halo"]).insert(line)
+            top.shapes(layers[entry]).insert(line)
+        else:
+            top.shapes(layers[entry]).insert(db.Box(x, y - swatch // 2, x + swatch, y + swatch // 2))
         add_text(top.shapes(layers["text"]), entry, x + swatch + um(30), y, um(50))
-    add_text(top.shapes(layers["text"]), args.title, die_box.left, die_box.bottom - um(345), um(46))
+        place += span
+    rows = row + 1
+    add_text(top.shapes(layers["text"]), args.title, die_box.left, die_box.bottom - um(135 + rows * 105), um(46))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -270,9 +391,11 @@ def main():
         node.fill_color = fill
         node.frame_color = frame
         node.dither_pattern = dither
+        if name in LINE_WIDTHS:
+            node.width = LINE_WIDTHS[name]
         view.insert_layer(view.end_layers(), node)
 
-    area = db.DBox(die_box.left / scale - 60, die_box.bottom / scale - 410,
+    area = db.DBox(die_box.left / scale - 60, die_box.bottom / scale - 200 - rows * 105,
                    die_box.right / scale + 60, die_box.top / scale + 60)
     height = round(args.width * area.height() / area.width())
     view.save_image_with_options(args.out, args.width, height, 0, 3, 0, area, False)
