@@ -556,9 +556,9 @@ endef
 
 $(foreach revision,base eco m1,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
-# the interface slack note from the last whole sign-off of both revisions and the layout's scan chain report;
+# the interface slack note from the last whole sign-off of all three revisions and the layout's scan chain report;
 # the generator must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and
-# the drive rows taken out
+# the drive rows taken out, and on a copy of metal revision 1's run with one drive input budget changed
 .PHONY: slack-note
 slack-note: SLACK := build/slack-note
 slack-note: SLACK_RUNS ?= build/signoff
@@ -567,17 +567,24 @@ slack-note: SLACK_COMMIT ?= $(shell git log -1 --format=%h)
 slack-note: scripts/interface_slack.py
 	rm -rf $(SLACK) && mkdir -p $(SLACK)/copy
 	cd $(SLACK_RUNS)/dcal && cp --parents report.json ir/VDD.log ir/VSS.log timing/*/*/sta.tsv $(CURDIR)/$(SLACK)/copy
+	mkdir $(SLACK)/metal_budget
+	cd $(SLACK_RUNS)/dcal_m1 && cp --parents report.json ir/VDD.log ir/VSS.log timing/*/*/sta.tsv $(CURDIR)/$(SLACK)/metal_budget
 	for name in missing garbled no_drive; do cp -al $(SLACK)/copy $(SLACK)/$$name; done
 	rm $(SLACK)/missing/timing/func/fast_*/sta.tsv
 	sed -i '0,/^slack\t/s/^\(slack\t[^\t]*\t[^\t]*\t[^\t]*\t\)[^\t]*/\1garbled/' $(SLACK)/garbled/timing/shift/typ_*/sta.tsv
 	sed -i '/^slack\t.*\tdrv_[^\t]*$$/d' $(SLACK)/no_drive/timing/func/slow_*/sta.tsv
+	sed -i '0,/^sdc\tset_input_delay\t.*\t-max\t.*ports:drv_/s/^\(sdc\tset_input_delay\t\)[^\t]*\(\t.*\t-max\t.*ports:drv_\)/\14.400000\2/' \
+	  $(SLACK)/metal_budget/timing/func/slow_*/sta.tsv
 	for case in 'missing:sta.tsv: missing' 'garbled:unparsed slack row' 'no_drive:no setup rows for drive in'; do \
 	  name=$${case%%:*}; message=$${case#*:}; \
-	  if python3 scripts/interface_slack.py --base $(SLACK)/$$name --revision $(SLACK_RUNS)/dcal_eco \
+	  if python3 scripts/interface_slack.py --base $(SLACK)/$$name --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
 	    --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/$$name.rst > $(SLACK)/$$name.log 2>&1; then \
 	    echo "$$name: the generator passed a broken copy"; exit 1; fi; \
 	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
 	done
-	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco \
+	! python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK)/metal_budget \
+	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/metal_budget.rst > $(SLACK)/metal_budget.log 2>&1
+	grep -F "delays differ from dcal-eco's" $(SLACK)/metal_budget.log
+	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
 	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out doc/interface_slack.rst
 	head -1 doc/interface_slack.rst

@@ -27,6 +27,8 @@ CHECKS = {"setup": "max", "recovery": "max", "output setup": "max",
           "hold": "min", "removal": "min", "output hold": "min"}
 PLAIN_CHECKS = {"setup", "hold", "output setup", "output hold"}
 SIDE_NAMES = {"max": "setup", "min": "hold"}
+# a spare flop that a metal fix puts on a clock is on no scan chain
+SPARE = re.compile(r"spare_g\d+_")
 
 
 class Failure(Exception):
@@ -42,6 +44,7 @@ class Timing:
         self.max_delays = {}
         self.false_paths = {}
         self.sinks = {}
+        self.sink_pins = {}
         self.references = {}
         self.worst = {}
 
@@ -104,6 +107,7 @@ def read_timing(path):
                     timing.clocks.append(fields[1])
                 elif kind == "sink":
                     timing.sinks.setdefault(fields[1], []).append(float(fields[3]))
+                    timing.sink_pins.setdefault(fields[1], []).append(fields[2])
                 elif kind == "reference":
                     timing.references[fields[1]] = (fields[2], float(fields[3]))
                 elif kind == "worst":
@@ -198,8 +202,9 @@ def match_chains(chains, run, path):
         where = f"{path} against {run['name']} {mode} {corner}"
         for clock in timing.clocks:
             flops = sum(chain[2] for chain in chains if chain[1] == clock)
-            if flops != len(timing.sinks.get(clock, ())):
-                raise Failure(f"{where}: {flops} flops on {clock} chains, {len(timing.sinks.get(clock, ()))} registers")
+            registers = [pin for pin in timing.sink_pins.get(clock, ()) if not SPARE.match(pin)]
+            if flops != len(registers):
+                raise Failure(f"{where}: {flops} flops on {clock} chains, {len(registers)} registers besides spares")
         ends = {(row[5], row[4].rsplit("/", 1)[0]) for row in timing.slacks}
         ends |= {(row[4], row[5].rsplit("/", 1)[0]) for row in timing.slacks if row[2]}
         for chain, clock, flops, first, last in chains:
@@ -223,6 +228,19 @@ def check_coverage(timing, where):
             continue
         if not any(re.fullmatch(pattern, name) for _, _, pattern, _ in INTERFACES):
             raise Failure(f"{where}: port {name} belongs to no interface")
+
+
+# metal revision 1 must keep the drive bus revision's ports and every port constraint in each mode and corner
+def match_budgets(metal, revision):
+    for (mode, corner), timing in metal["timing"].items():
+        earlier = revision["timing"][mode, corner]
+        where = f"{metal['name']} {mode} {corner}"
+        for part in ("ports", "delays", "max_delays", "false_paths"):
+            ours, theirs = getattr(timing, part), getattr(earlier, part)
+            changed = sorted((key for key in ours.keys() | theirs.keys() if ours.get(key) != theirs.get(key)), key=str)
+            if changed:
+                raise Failure(f"{where}: {part.replace('_', ' ')} differ from {revision['name']}'s, "
+                              f"first at {changed[0]}")
 
 
 def no_path_reason(timing, ports, side):
@@ -292,14 +310,21 @@ def table(caption, header, rows):
     return "\n".join([f".. table:: {caption}", "", *("   " + item for item in body), ""])
 
 
+def listed(items):
+    return " and ".join(items) if len(items) < 3 else f"{', '.join(items[:-1])} and {items[-1]}"
+
+
 def origin(runs, commit):
-    names = " and ".join(f"``{run['name']}`` (verdict {run['verdict']})" for _, run in runs)
+    names = listed([f"``{run['name']}`` (verdict {run['verdict']})" for _, run in runs])
     return f"sign-off {'runs' if len(runs) > 1 else 'run'} {names} on the sources of commit {commit}"
 
 
 def slack_part(runs, commit):
     parts = []
     for title, run in runs:
+        if title == "Metal revision 1":
+            parts.append("Metal revision 1 has the drive bus revision's pins and budgets. Its ports, port delays and "
+                         "port exceptions are the same as that revision's in every mode and corner.\n")
         rows = [interface_row(run, mode, *interface) for interface in INTERFACES for mode in MODES]
         header = ["Interface", "Mode", "Clock", "Budget", *(f"Setup, {corner}" for corner in CORNERS),
                   *(f"Hold, {corner}" for corner in CORNERS), "Note"]
@@ -356,9 +381,10 @@ def scan_part(runs, commit, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the interface slack and sign-off figures of both revisions.")
+    parser = argparse.ArgumentParser(description="Write the interface slack and sign-off figures of all revisions.")
     parser.add_argument("--base", type=Path, required=True, help="sign-off folder of the base revision")
     parser.add_argument("--revision", type=Path, required=True, help="sign-off folder of the drive bus revision")
+    parser.add_argument("--metal", type=Path, required=True, help="sign-off folder of metal revision 1")
     parser.add_argument("--commit", required=True, help="commit whose sources the sign-off read")
     parser.add_argument("--chains", type=Path, required=True, help="scan chain report of the signed-off layout")
     parser.add_argument("--limits", type=Path, default=Path("signoff/dcal.limits.toml"))
@@ -369,7 +395,9 @@ def main():
     try:
         limit = read_limit(args.limits)
         runs = [("Base revision", read_run(args.base, args.source)),
-                ("Drive bus revision", read_run(args.revision, args.source))]
+                ("Drive bus revision", read_run(args.revision, args.source)),
+                ("Metal revision 1", read_run(args.metal, args.source))]
+        match_budgets(runs[2][1], runs[1][1])
         parts = {"slack": slack_part(runs, args.commit), "clocks": clock_part(runs, args.commit),
                  "supply": supply_part(runs, args.commit, limit), "hold": hold_part(runs, args.commit)}
         chains = read_chains(args.chains)
@@ -379,7 +407,7 @@ def main():
     except Failure as failure:
         sys.exit(f"interface_slack: {failure}")
 
-    names = " and ".join(run["name"] for _, run in runs)
+    names = listed([run["name"] for _, run in runs])
     text = [f".. Generated by scripts/interface_slack.py (make slack-note) from the sign-off runs {names}. "
             "Do not edit.", ""]
     # the integration notes take each part by its markers
