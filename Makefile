@@ -460,3 +460,24 @@ slack-note: scripts/interface_slack.py
 	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco \
 	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out doc/interface_slack.rst
 	head -1 doc/interface_slack.rst
+
+# the layouts of two revisions compared layer by layer on the flattened top cell, a report and not a check; the
+# comparison must first fail on a missing layout, a cut-off copy and a layout without the top cell
+MASKS_A ?= build/eco/final/$(TOP).gds
+MASKS_B ?= build/metal/final/$(TOP).gds
+MASKS_OUT ?= build/masks/masks_m1.txt
+MASKS_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: masks
+masks: GUARDS := $(dir $(MASKS_OUT))guards
+masks: compare = $(PYTHON_EXE) scripts/compare_masks.py $(1) $(2) --top $(TOP) --layers $(MASKS_LAYERS) --threads $(THREADS) --out $(3)
+masks:
+	rm -rf $(GUARDS) && mkdir -p $(GUARDS)
+	head -c 1000000 $(MASKS_A) > $(GUARDS)/cut.gds
+	$(PYTHON_EXE) -c 'import klayout.db as db; l = db.Layout(); l.create_cell("other").shapes(l.layer(8, 0)).insert(db.Box(0, 0, 1000, 1000)); l.write("$(GUARDS)/other.gds")'
+	for case in 'missing:$(GUARDS)/none.gds:no such file' 'cut:$(GUARDS)/cut.gds:cannot read it' 'other:$(GUARDS)/other.gds:no cell $(TOP)'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; layout=$${rest%%:*}; message=$${rest#*:}; \
+	  if $(call compare,$(MASKS_A),$$layout,$(GUARDS)/$$name.txt) > $(GUARDS)/$$name.log 2>&1; then \
+	    echo "$$name: the comparison passed a broken layout"; exit 1; fi; \
+	  grep -F -- "$$message" $(GUARDS)/$$name.log || { echo "$$name: expected '$$message'"; cat $(GUARDS)/$$name.log; exit 1; }; \
+	done
+	$(call compare,$(MASKS_A),$(MASKS_B),$(MASKS_OUT))
