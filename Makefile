@@ -481,3 +481,34 @@ masks:
 	  grep -F -- "$$message" $(GUARDS)/$$name.log || { echo "$$name: expected '$$message'"; cat $(GUARDS)/$$name.log; exit 1; }; \
 	done
 	$(call compare,$(MASKS_A),$(MASKS_B),$(MASKS_OUT))
+
+# the kit's antenna deck made stricter, so that a diode counts only from the metal that joins it, run on one layout
+# as a report: markers do not fail it, a failed run or an unreadable report does; first the stricter deck must find
+# all 14 markers of the probe layout, where the kit's finds 7, and the run must fail on a report it cannot write
+ANTENNA_GDS ?= build/metal/final/$(TOP).gds
+ANTENNA_OUT ?= build/antenna-strict
+ANTENNA_DECKS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict: PROBE := $(ANTENNA_OUT)/probe
+# antenna(deck, layout, top cell, report, log): the deck finds a relative report path from the layout's folder, and
+# still exits 0 when it cannot write the report, so its log is searched and the report must exist
+antenna-strict: antenna = rm -f $(4); klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) \
+  -rd threads=1 > $(5) 2>&1 && ! grep -q '^ERROR' $(5) && test -s $(4) || { tail -n 5 $(5); echo "$(4): the antenna run failed"; false; }
+antenna-strict:
+	rm -rf $(ANTENNA_OUT) && mkdir -p $(PROBE)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	$(PYTHON_EXE) scripts/antenna_probe.py $(PROBE)/probe.gds
+	$(call antenna,$(ANTENNA_OUT)/strict.drc,$(PROBE)/probe.gds,probe,$(PROBE)/strict.lyrdb,$(PROBE)/strict.log)
+	python3 scripts/antenna_summary.py $(PROBE)/strict.lyrdb --expect 14 > $(PROBE)/strict.txt
+	$(call antenna,$(ANTENNA_DECKS)/antenna.drc,$(PROBE)/probe.gds,probe,$(PROBE)/kit.lyrdb,$(PROBE)/kit.log)
+	! python3 scripts/antenna_summary.py $(PROBE)/kit.lyrdb --expect 14 > $(PROBE)/kit.txt 2>&1
+	grep -F 'expected 14 markers, found 7' $(PROBE)/kit.txt
+	! ( $(call antenna,$(ANTENNA_OUT)/strict.drc,$(PROBE)/probe.gds,probe,$(PROBE)/none/report.lyrdb,$(PROBE)/unwritten.log) ) > $(PROBE)/unwritten.txt 2>&1
+	grep -F 'ReportDatabase::save' $(PROBE)/unwritten.log && grep -F 'the antenna run failed' $(PROBE)/unwritten.txt
+	head -c 2000 $(PROBE)/strict.lyrdb > $(PROBE)/cut.lyrdb
+	! python3 scripts/antenna_summary.py $(PROBE)/cut.lyrdb > $(PROBE)/cut.txt 2>&1
+	grep -F 'cannot read the report' $(PROBE)/cut.txt
+	$(call antenna,$(ANTENNA_OUT)/strict.drc,$(ANTENNA_GDS),$(TOP),$(ANTENNA_OUT)/antenna.lyrdb,$(ANTENNA_OUT)/antenna.log)
+	python3 scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb --limit 200 --stand 220 > $(ANTENNA_OUT)/summary.txt
+	cat $(ANTENNA_OUT)/summary.txt
