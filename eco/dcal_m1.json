@@ -41,7 +41,9 @@
       "+test=access +seed=7",
       "+test=ring +seed=8",
       "+test=resets +seed=9",
-      "+test=sweep +seed=10"
+      "+test=sweep +seed=10",
+      "+test=errors +seed=11",
+      "+test=seeds +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
