@@ -172,7 +172,9 @@ are listed in the verification section of the README.
      - serious
      - The flop's clock joins a leaf that reaches ``ring_clk`` through
        buffers alone, found by query in the ECO script.
-     - ERRORS_TESTS_PLACEHOLDER
+     - run ``errors``: an error answer in each request class with no other
+       request in flight, on the RTL and in sign-off's gate simulation of
+       the final netlist
    * - E3
      - The read value at index 0 is shared by register reads and by the
        resend, whose marker step is index 0, so the held configuration value
@@ -196,4 +198,6 @@ are listed in the verification section of the README.
      - minor
      - A register read of ``RING_LOST`` answered ok clears the bit, and an
        error placed in the same cycle sets it.
-     - CLEAR_TESTS_PLACEHOLDER
+     - run ``errors``: an error, a clearing read, a second error, and
+       memory-class errors placed in the cycle before and the cycle after a
+       read of ``RING_LOST`` is taken

@@ -7,30 +7,39 @@ asynchronous clocks, ``clk`` at 8.70 ns (115 MHz) and ``ring_clk`` at 40 ns
 (25 MHz). Its ports and registers are specified in the Pompano-DCAL
 interface reference.
 
-The block is delivered in two revisions with the same RTL (frozen at
-be8eca4), macros, clock tree and scan chains. They differ only in the place
-of the drive bus and in two port budgets:
+The block is delivered in three revisions with the same macros, clock tree
+and scan chains. The base and drive bus revisions have the RTL frozen at
+be8eca4 and differ only in the place of the drive bus and in two port
+budgets. Metal revision 1 is the drive bus revision with the functional
+change given in the interface reference under Metal revision 1, made on
+spare cells in the metal and via layers alone:
 
-==================  ===============================  ===================  ===============
-Revision            Drive bus                        Drive in, probe out  Built by
-==================  ===============================  ===================  ===============
-base                west edge, above the probe pins  3.5 ns               ``make layout``
-drive bus revision  north edge, west of x = 800 um   4.35 ns              ``make eco``
-==================  ===============================  ===================  ===============
+==================  ===============================  ===================  ================  ==================
+Revision            Drive bus                        Drive in, probe out  ``ID``            Built by
+==================  ===============================  ===================  ================  ==================
+base                west edge, above the probe pins  3.5 ns               0xDCA10100        ``make layout``
+drive bus revision  north edge, west of x = 800 um   4.35 ns              0xDCA10100        ``make eco``
+metal revision 1    north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make metal``
+==================  ===============================  ===================  ================  ==================
 
-The drive bus revision is a timing ECO on the routed base. The 67 drive pins
-move with their port buffers, and every other cell, pin and wire stays.
+The top should take metal revision 1. It has the drive bus revision's pins,
+outline, base layers, clock tree and port budgets, so a top floorplanned
+and timed with the drive bus revision takes it without change; the masks
+that differ are listed in the README. The drive bus revision is a timing
+ECO on the routed base. The 67 drive pins move with their port buffers, and
+every other cell, pin and wire stays. Metal revision 1 uses 34 spare gates
+and one spare flop of the drive bus revision and moves no cell.
 
 The tables whose captions name a sign-off run are written by
-``make slack-note`` from the last whole sign-off of both revisions, with the
-commit whose sources it read. A later whole sign-off renews them when
-``make slack-note`` is run again.
+``make slack-note`` from the last whole sign-off of the three revisions,
+with the commit whose sources it read. A later whole sign-off renews them
+when ``make slack-note`` is run again.
 
 Views
 -----
 
 ``make views`` builds one set of views for each revision, into
-``build/views/base`` and ``build/views/eco``:
+``build/views/base``, ``build/views/eco`` and ``build/views/m1``:
 
 ======================  ==================================================================
 View                    Contents

@@ -22,6 +22,7 @@ step() {
 }
 
 step function signoff run signoff/dcal.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step function_m1 sh -c 'make metal-src && signoff run signoff/dcal_m1.toml --only lock,design,bench,coverage,mutants --out build/ci/function_m1'
 step place make place
 step equivalence make equivalence
 step early make early
