@@ -27,6 +27,16 @@ proc register {name} {
   return [list $inst $inverted]
 }
 
+proc mean {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -154,13 +164,36 @@ foreach {register seed gate} $forced {
   dict lappend fixed_points $gate [centre $inst]
 }
 
-# spares by kind, every one still on its ties
+# spares by kind, every one still on its ties, in the groups within reach of the changed units: a group's
+# centre within the spare reach of one of their cells
+set group_points [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(g\d+)_} [$inst getName] -> group]} { dict lappend group_points $group [centre $inst] }
+}
+set unit_points {}
+foreach inst [$block getInsts] {
+  foreach unit $changed_units {
+    if {[string match $unit.* [$inst getName]]} { lappend unit_points [centre $inst] }
+  }
+}
+set reach [expr {$spare_reach * $dbu}]
+set in_reach [dict create]
+dict for {group points} $group_points {
+  lassign [mean $points] gx gy
+  foreach point $unit_points {
+    if {hypot([lindex $point 0] - $gx, [lindex $point 1] - $gy) <= $reach} {
+      dict set in_reach $group 1
+      break
+    }
+  }
+}
 set free [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] && $kind ne "tie"} {
+  if {[regexp {^spare_(g\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind] && $kind ne "tie" && [dict exists $in_reach $group]} {
     dict lappend free $kind $inst
   }
 }
+puts "spare groups within reach of [join $changed_units {, }]: [dict size $in_reach]"
 
 proc neighbours {name} {
   set found {}
@@ -176,15 +209,6 @@ proc neighbours {name} {
   return $found
 }
 
-proc mean {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
 
 set all_fixed {}
 dict for {name points} $fixed_points { lappend all_fixed {*}$points }

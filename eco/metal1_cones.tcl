@@ -46,6 +46,9 @@ set cones {
   held_0           nand2   {held_0_n marker_n}
 }
 
+# the units whose registers change, whose spares are those within reach of their cells
+set changed_units {u_ring u_regs u_probe}
+
 # the new next states, each on the D pin of its register
 set next_states {
   u_regs.reg_rdata[16]      rdata_16
