@@ -31,4 +31,5 @@ spare cells                                   c3afd9f  sign-off, FAIL           
 timing models of both modes                   e6fa02f  sign-off, FAIL (record)   +0.956   0        +0.113        0                 0 (kit deck)  0.928, utilization 59.1%
 release 1.1, record runs                      ca4813c  sign-off, PASS            +0.924   0        +0.087        0                 0 (kit deck)  0.941, utilization 59.4%
 release 1.1                                   8aa602e  release sign-off, PASS    +0.924   0        +0.087        0                 0 (kit deck)  0.941, utilization 59.4%
+metal revision 1, record run                  15f5d38  sign-off, PASS (record)   +0.924   0        +0.087        changed nets, 0   0 (kit deck)  0.941, 35 spares used
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================

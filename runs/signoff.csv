@@ -29,3 +29,18 @@ dcal-eco,setup_slack_ns,0.923754
 dcal-eco,synth_cells,38461
 dcal-eco,timed_endpoints,53631
 dcal-eco,wire_length_um,3.76529e+06
+dcal-m1,bench_sample_rate_pct,100
+dcal-m1,bench_update_cycles,1048
+dcal-m1,cell_area_um2,941469
+dcal-m1,core_area_um2,4.38613e+06
+dcal-m1,die_area_um2,4.57277e+06
+dcal-m1,excepted_endpoints,2466
+dcal-m1,exceptions,20
+dcal-m1,hold_slack_ns,0.086591
+dcal-m1,max_delays_ns,48.7
+dcal-m1,period_ns,8.7
+dcal-m1,power_mw,50.6699
+dcal-m1,setup_slack_ns,0.923754
+dcal-m1,synth_cells,38478
+dcal-m1,timed_endpoints,53637
+dcal-m1,wire_length_um,3.79103e+06
