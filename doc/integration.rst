@@ -125,7 +125,9 @@ LEF.
 
 Inside the block every net, the port nets included, passed the router's
 antenna check and sign-off's antenna check with nothing joined to the pins.
-The kit's stricter antenna deck was not run. The charge that the top's wires
+The stricter copy of the kit's antenna deck (``make antenna-strict``) found no
+marker on the GDS of the drive bus revision and of metal revision 1, and was
+not run on the base revision. The charge that the top's wires
 gather still reaches the block's gates through the pins. The top's router
 must therefore check each wire that it draws up to an input against the gate
 area given, together with the block's partial areas, and where that wire is

@@ -711,7 +711,10 @@ testbench is a patch that make applies to a copy. The ECO stage reads the
 drive bus revision's final database, adds the patch logic on spares within
 reach of the changed registers, and routes only the changed nets on Metal2
 to Metal4, with every other net held, so that Metal5 and TopMetal1 do not
-change. No cell is added, removed, resized or moved.
+change. No cell is added, removed, resized or moved. The spares come from
+the groups within the spare reach of the ring node, the registers and the
+probe generator, the units whose registers change. Of their 29 groups the
+change uses 14: 34 gates and one flop (run record "Metal revision 1").
 
 Sign-off figures
 ----------------
