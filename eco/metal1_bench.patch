@@ -266,14 +266,15 @@
            end
          endcase
          if ($urandom_range(3, 0) == 0) ring_idle(int'($urandom_range(6, 1)));
-@@ -1033,3 +1033,205 @@
+@@ -1033,3 +1033,216 @@
        check_counters();
        check_registers();
      endtask
 +
 +    // errors: ERROR_SEEN after an error answer of each class with nothing else
-+    // in flight, the clearing read, a second error, reads beside an error of
-+    // the memory class, refused requests to RING_LOST, ring_rst_n, and ID
++    // in flight, the clearing read, reads of other registers, a second error,
++    // reads beside an error of the memory class, refused requests to
++    // RING_LOST, ring_rst_n, and ID
 +
 +    int error_delay;
 +
@@ -361,6 +362,16 @@
 +      lost_expect("after the error", 1);
 +      lost_expect("next read", 0);
 +      $display("errors: a memory error is placed %0d cycles after its request", error_delay);
++
++      // only a read of RING_LOST clears the bit
++      start_case("other reads");
++      error_alone("write of STATUS", OP_REG_WRITE, REG_STATUS, 0);
++      reg_expect(REG_SEED, ring_model.regs[REG_SEED]);
++      reg_expect(REG_UPDATE_CYCLES, 0);
++      reg_expect(REG_CAPTURE_COUNT, 0);
++      reg_expect(REG_SCRATCH, 0);
++      lost_expect("after reads of SEED, UPDATE_CYCLES, CAPTURE_COUNT and SCRATCH", 1);
++      lost_expect("next read", 0);
 +
 +      // error, read, second error, and a read in the cycle before a third
 +      // error is placed: the read reports the second and the bit stays set
