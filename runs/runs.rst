@@ -32,4 +32,5 @@ timing models of both modes                   e6fa02f  sign-off, FAIL (record)  
 release 1.1, record runs                      ca4813c  sign-off, PASS            +0.924   0        +0.087        0                 0 (kit deck)  0.941, utilization 59.4%
 release 1.1                                   8aa602e  release sign-off, PASS    +0.924   0        +0.087        0                 0 (kit deck)  0.941, utilization 59.4%
 metal revision 1, record run                  15f5d38  sign-off, PASS (record)   +0.924   0        +0.087        changed nets, 0   0 (kit deck)  0.941, 35 spares used
+release 1.2                                   1aab74d  release sign-off, PASS    +0.924   0        +0.087        changed nets, 0   0 (kit deck)  0.941, 35 spares used
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
