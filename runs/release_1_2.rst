@@ -24,9 +24,11 @@ minutes.
    PASS  record       17 of 17 items passed, 0 s     (each of the three)
 
 The base and drive bus revisions came out with release 1.1's recorded
-figures, and metal revision 1 with those of its record run (record "Metal
-revision 1"): its spare map equals ``doc/spares_m1.txt`` and its pin order
-``doc/pins_eco.txt``.
+figures, and their final DEFs equal byte for byte (sha256) those built in
+the working checkout from commit 3073750, whose flow is release 1.1's.
+Metal revision 1 came out with the figures of its record run (record "Metal
+revision 1"), the same final DEF as there, its spare map equal to
+``doc/spares_m1.txt`` and its pin order to ``doc/pins_eco.txt``.
 
 =============================  ============  ==================  ================
 Figure                         Base          Drive bus revision  Metal revision 1
