@@ -2,7 +2,10 @@
 if {![info exists ::dcal_scan_free]} { set ::dcal_scan_free 0 }
 
 # clk
-create_clock -name clk -period 8.70 [get_ports clk]
+# the 130 MHz grade sets DCAL_CLK_PERIOD to 7.69; every other build runs at 115 MHz
+set clk_period 8.70
+if {[info exists ::env(DCAL_CLK_PERIOD)]} { set clk_period $::env(DCAL_CLK_PERIOD) }
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # ring_clk
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -79,7 +82,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 set core_reset_sync [get_cells {u_rst_core.stage[*]*}]
 set ring_reset_sync [get_cells {u_rst_ring.stage[*]*}]
 # rst_n asserts asynchronously and is released through the core reset synchronizer
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 # ring_rst_n asserts asynchronously and is released through the ring reset synchronizer
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
