@@ -31,6 +31,11 @@ read_constraints
 estimate_parasitics -placement
 report_stage cts_built
 
+# a settings file may name a step on the built tree, ahead of repair
+if {[info exists post_tree_script]} {
+  source $post_tree_script
+}
+
 # limits, then setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -56,6 +56,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# the grade drives and sizes its nets at placement, so that its first timing judges each stage's logic and not
+# fanout left unbuffered until the clock tree
+if {[info exists place_repair] && $place_repair} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+}
+
 # placed timing at the slow corner, with ideal clocks
 estimate_parasitics -placement
 set report $build/reports/place.txt

@@ -63,6 +63,23 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/repair_drc.rpt -verbose 1
 set violations [router_violations $build/reports/repair_drc_check.rpt]
 puts "router violations after the repair: $violations"
+
+# a violation left by the router's patches goes with new wires for the nets that the checker names
+if {$violations > 0} {
+  set text [read [set file [open $build/reports/repair_drc_check.rpt]]][close $file]
+  set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+    if {$net eq "NULL"} { stop "the checker names $name, which the design lacks" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "nets routed again for the checker: [llength $nets]"
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/repair_drc_again.rpt -verbose 1
+  set violations [router_violations $build/reports/repair_drc_check.rpt]
+  puts "router violations after routing them again: $violations"
+}
 if {$violations > 0} { stop "the router's checker finds $violations violations after the repair, see $build/reports/repair_drc_check.rpt" }
 set antennas [check_antennas -report_file $build/reports/repair_antennas.txt]
 puts "antenna violations after the repair: $antennas"
