@@ -42,14 +42,14 @@ clean:
 $(B)/sums $(B)/logs $(B)/reports $(B)/synth:
 	mkdir -p $@
 
-# content(stage, files, words): a sum that changes only when the files or words do, so a stage reruns only then
+# content(stage, files, words): a sum that changes only when the files, the words or the clock period do, so a stage reruns only then
 define content
 $(B)/sums/$(1).sum: FORCE $(2) | $(B)/sums
-	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2) && echo '$(3) $(DCAL_CLK_PERIOD)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE)))
+$(eval $(call content,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES) $(FUNC_SDC) $(SLOW_LIBS) $(SYNTH_DONT_USE)))
 $(eval $(call content,floorplan,$(B)/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content,scan,$(B)/2_floorplan.odb flow/scan_insert.tcl $(FLOW_COMMON)))
 $(eval $(call content,gplace,$(B)/3_scan.odb flow/place.tcl $(FLOW_COMMON)))
@@ -245,6 +245,21 @@ $(M)/final/$(TOP).gds: $(M)/sums/metal_gds.sum | $(M)/logs
 	klayout -b -r scripts/merge_gds.py -rd settings_file=$(SETTINGS) -rd def_file=$(M)/final/$(TOP).def -rd gds_file=$@.new \
 	  > $(M)/logs/gds.log 2>&1 || { tail -25 $(M)/logs/gds.log; exit 1; }
 	mv $@.new $@
+
+# the 130 MHz grade: metal revision 1's RTL laid out afresh with clk at 7.69 ns, by the same stages with the grade's
+# settings and the drive bus revision's constraints (synthesis reads the base constraints at the same period, since it
+# cannot source one file from another folder), in a build folder of its own; grade-STAGE runs a stage there
+GB := build/g130
+GRADE_PERIOD := 7.69
+GRADE = $(MAKE) B=$(GB) SETTINGS=grade/settings.tcl FLOW_SDC=$(ECO_SDC) RTL_FILES="$(METAL_RTL)" \
+  DCAL_CLK_PERIOD=$(GRADE_PERIOD)
+ifdef DCAL_CLK_PERIOD
+export DCAL_CLK_PERIOD
+endif
+.PHONY: grade grade-%
+grade: grade-layout
+grade-%: $(M)/src/applied.txt
+	$(GRADE) $*
 
 # metal revision 1's own checks on its routed netlist and layout, as for the drive bus revision
 .PHONY: metal-checks
