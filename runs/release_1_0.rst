@@ -19,7 +19,7 @@ sign-offs with the release bars, and the hand-off views, in 25 minutes:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files were held then, so nothing was compared)
    PASS  rebuilt      1 of 1 items passed, 0 s
    PASS  coverage     3 of 3 items passed, 114 s
    PASS  equiv        6 of 6 items passed, 114 s
