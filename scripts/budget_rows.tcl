@@ -10,10 +10,12 @@ read_db $::env(DCAL_DB)
 set ::clock_tree_built $::env(DCAL_PROPAGATED)
 foreach sdc $::env(DCAL_SDC) { read_sdc $sdc }
 source $rc_script
-if {$::env(DCAL_PARASITICS) eq "routing"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+# placement or global routing estimates, or the extracted parasitics of the slow corner
+switch -glob -- $::env(DCAL_PARASITICS) {
+  placement { estimate_parasitics -placement }
+  routing { estimate_parasitics -global_routing }
+  *.spef { read_spef $::env(DCAL_PARASITICS) }
+  default { puts "ERROR: DCAL_PARASITICS is placement, routing or a SPEF file"; exit 1 }
 }
 
 # flip-flops and latches by name, macros left out
