@@ -390,7 +390,7 @@ PICTURE_LEFS := $(CELL_LEFS)
 PICTURE_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs/*.png' 2>/dev/null || echo -dirty)
 PYTHON_EXE ?= python3
 .PHONY: picture
-picture: runs/layout.png runs/layout_routed.png runs/layout_eco.png runs/layout_m1.png $(P)/guards.txt $(P)/guards_m1.txt
+picture: runs/layout.png runs/layout_routed.png runs/layout_eco.png runs/layout_m1.png runs/layout_g130.png $(P)/guards.txt $(P)/guards_m1.txt
 
 $(P):
 	mkdir -p $@
@@ -398,6 +398,7 @@ $(P):
 $(eval $(call content,picture,$(B)/final/$(TOP).def flow/picture.tcl scripts/png_note.py $(SETTINGS)))
 $(eval $(call content,unit_picture,$(B)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
 $(eval $(call content,unit_picture_eco,$(E)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
+$(eval $(call content,unit_picture_g130,$(GB)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
 $(eval $(call content,unit_picture_m1,$(M)/final/$(TOP).def $(SPARES_USED) $(M)/reports/changed_nets.txt \
   $(E)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
 
@@ -418,6 +419,9 @@ M1_MARKS := --used $(SPARES_USED) --changed $(M)/reports/changed_nets.txt --befo
 
 runs/layout_m1.png: $(B)/sums/unit_picture_m1.sum | $(P)
 	$(call unit_picture,$(M)/final/$(TOP).def,metal revision 1,$@,$(M1_MARKS))
+
+runs/layout_g130.png: $(B)/sums/unit_picture_g130.sum | $(P)
+	$(call unit_picture,$(GB)/final/$(TOP).def,130 MHz grade,$@)
 
 runs/layout_routed.png: $(B)/sums/picture.sum | $(P)
 	rm -f $(P)/layout_routed.png
