@@ -44,3 +44,18 @@ dcal-m1,setup_slack_ns,0.923754
 dcal-m1,synth_cells,38478
 dcal-m1,timed_endpoints,53637
 dcal-m1,wire_length_um,3.79103e+06
+dcal130,bench_sample_rate_pct,100
+dcal130,bench_update_cycles,1048
+dcal130,cell_area_um2,939066
+dcal130,core_area_um2,4.38613e+06
+dcal130,die_area_um2,4.57277e+06
+dcal130,excepted_endpoints,2460
+dcal130,exceptions,20
+dcal130,hold_slack_ns,0.087071
+dcal130,max_delays_ns,47.69
+dcal130,period_ns,7.69
+dcal130,power_mw,53.3278
+dcal130,setup_slack_ns,0.279321
+dcal130,synth_cells,38847
+dcal130,timed_endpoints,53631
+dcal130,wire_length_um,3.78484e+06
