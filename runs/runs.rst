@@ -33,4 +33,8 @@ release 1.1, record runs                      ca4813c  sign-off, PASS           
 release 1.1                                   8aa602e  release sign-off, PASS    +0.924   0        +0.087        0                 0 (kit deck)  0.941, utilization 59.4%
 metal revision 1, record run                  15f5d38  sign-off, PASS (record)   +0.924   0        +0.087        changed nets, 0   0 (kit deck)  0.941, 35 spares used
 release 1.2                                   1aab74d  release sign-off, PASS    +0.924   0        +0.087        changed nets, 0   0 (kit deck)  0.941, 35 spares used
+130 MHz grade, first placement                e30c8cc  global placement          +0.178   0        not repaired  not run           not run       0.87, utilization 57.8%
+130 MHz grade, useful skew                    e30c8cc  clock tree, repair        +0.232   0        +0.100        not run           not run       0.93
+130 MHz grade, closure                        e30c8cc  sign-off, FAIL (record)   +0.279   0        +0.087        0                 0 (kit deck)  0.939, utilization 59.3%
+130 MHz grade, record run                     e30c8cc  record run, PARTIAL       +0.279   0        +0.087        0                 not run       0.939, utilization 59.3%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
