@@ -17,8 +17,9 @@ macros and about 31,000 standard cells. It is built three times: the base
 revision with the pins below, the drive bus revision, a timing ECO on the
 routed base database, and metal revision 1, a functional change made on the
 spare cells of the drive bus revision in its metal and via layers. The
-ports, registers and ring protocol are specified in the Pompano-DCAL
-interface reference.
+130 MHz grade, ``dcal130``, lays out metal revision 1's function afresh with
+``clk`` at 7.69 ns. The ports, registers and ring protocol are specified in
+the Pompano-DCAL interface reference.
 
 Clocks, resets and modes
 ------------------------
@@ -680,8 +681,8 @@ Change                     Reason                                               
 scrambler loads ``SEED``   with ``SEED`` = 0 the PRBS-23 state loads 0 and stays there, so the   one spare inverter on a tie gives a constant 1 for the state's
 with bit 0 forced to 1     chips are bare Walsh codes of length 8, which repeat every 8          bit-0 load
                            cycles and correlate with periodic traffic
-``ERROR_SEEN`` in          firmware that does not check every response can see that one was     one spare flop on ``ring_clk`` and gates for the set, the clear
-``RING_LOST`` bit 16       refused, and see the next one without a ring reset, which would      and bit 16 of the read data
+``ERROR_SEEN`` in          firmware that does not check every response can see that one was      one spare flop on ``ring_clk`` and gates for the set, the clear
+``RING_LOST`` bit 16       refused, and see the next one without a ring reset, which would       and bit 16 of the read data
                            resend ``CTRL`` = 0 and stop the block
 ``ID`` reads 0xDCA10101    the low byte gives the metal revision                                 gates for bit 0 of the read value at index 0
 =========================  ====================================================================  =================================================================
@@ -715,6 +716,178 @@ change. No cell is added, removed, resized or moved. The spares come from
 the groups within the spare reach of the ring node, the registers and the
 probe generator, the units whose registers change. Of their 29 groups the
 change uses 14: 34 gates and one flop (run record "Metal revision 1").
+
+130 MHz grade
+-------------
+
+The 130 MHz grade, ``dcal130``, is made for a top that runs its transmit
+datapath, and with it ``clk``, at 130 MHz. It has the function of metal
+revision 1 (that revision's patched RTL) and its outline, pins, pin shapes
+and pin order, so that it drops into the top's floorplan in metal revision
+1's place. ``clk`` has a period of 7.69 ns. Every other target is the drive
+bus revision's, among them the 40 ns ring and scan clocks, the port budgets
+of 4.35 ns, the outline of 2,619 by 1,746 um and the update bound of 1,500
+cycles.
+
+The grade is a new layout from synthesis, with base layers of its own and
+release 1.1's spare plan (Spare cells), every spare free. Its flow is the
+drive bus revision's, with the same pin table and constraints, and adds net
+repair at placement and the useful skew below. The locked
+limits of the grade hold only the die area, which another rectangle of the
+same area would also meet, so sign-off's frozen check holds the ports, pins,
+pin order and outline to metal revision 1's final layout. The pin order is
+``doc/pins_eco.txt``, 265 pins with 64-bit ring flits.
+
+``ID`` reads 0xDCA10101, as in metal revision 1, because ``ID`` names the
+function and not the mask set. A later metal change of either part takes a
+low byte that no other mask set has used. The resets keep their minimum
+length of eight ``ring_clk`` periods (320 ns, 42 periods of the grade's
+``clk``). The testbench is release 1.2's unchanged, and it judges the grade
+on its RTL and on its final netlist.
+
+Budgets
+~~~~~~~
+
+A period shorter by 1.01 ns takes 1.01 ns from every setup slack of release
+1.2 before anything else changes. The budgets below follow from release
+1.2's figures and from the macro timing under Timing budgets. The measured
+columns give the worst setup slack of each row in ns at the slow corner, with
+5% derates, 0.26 ns of uncertainty and the scan flops in place, from the
+grade's flow at commit e30c8cc. First placement has ideal clocks, with nets
+driven and sized by placement. The final layout is timed with sign-off's
+slow-corner parasitics by the flow's own timer, which reads up to 0.18 ns
+below sign-off.
+
+========================================  ===================================================  ===============  ============
+Path                                      Budget at 7.69 ns                                    First placement  Final layout
+========================================  ===================================================  ===============  ============
+``est`` read to ``u_cancel``              7.69 - 0.26 - 6.92 = 0.51 ns for setup and wire      +0.193           +0.233
+``est`` read to ``u_update``              0.51 ns for setup and wire                           +0.178           +0.383
+firmware read data                        +0.924 - 1.01 = -0.09 ns                             +1.526           +0.708
+``acc`` read to capture register          7.43 - 5.67 = 1.76 ns for setup and wire             +1.495           +1.384
+flop to ``est`` input                     7.43 - 0.85 = 6.58 ns, bound by hold                 +5.107           +4.488
+flop to ``acc`` input                     6.58 ns, bound by hold                               +5.943           +5.360
+drive pin to port register                7.69 - 4.35 - 0.26 = 3.08 ns, slack +2.283 - 1.01    +2.348           +1.332
+probe register to pin                     3.08 ns, slack +1.714 - 1.01                         +2.459           +2.108
+observation pin to register               3.08 ns, slack +2.575 - 1.01                         +2.002           +1.275
+canceller stages (``u_cancel``)           7.43 ns, about 0.4 ns of it scan flop setup          +0.211           +0.421
+alignment and squarers (``u_align``)      7.43 ns                                              +0.230           +0.403
+accumulate loop (``u_lane``)              7.43 ns                                              +0.354           +0.419
+update engine (``u_update``)              7.43 ns                                              +0.276           +0.433
+hit counter, control, registers, probe    7.43 ns                                              +0.759           +0.583
+========================================  ===================================================  ===============  ============
+
+The ``est`` rows count every register that a macro output reaches, 256 in
+the canceller and the update engine together. The register rows give the
+worst path from any flop into the unit's flops, and the last row the worst of
+the four units. The ring budgets stay at 23.7 ns.
+
+A stage that misses 7.69 ns at first placement, with ideal clocks, the scan
+flops' setup and no skew, is cut in the RTL before any skew is planned. None
+missed, so the RTL is metal revision 1's unchanged (run record "130 MHz
+grade, first placement"). A scratch run of the same stages without net
+repair at placement missed on one path only, ``u_cancel`` ``gm_q[0]`` to
+``m2_lo[24]`` in the canceller's 8 x 17 multiply, at -0.180 ns. It spent
+1.2 ns in the first two inverters of the fanout of ``gm_q[0]``, which no
+repair had buffered yet.
+
+Release 1.2's worst path, the firmware read data from ``u_ctrl.read_wait[0]``
+to ``u_ctrl.mem_rdata[9]``, ran through the select decode, a chain of nine
+buffers that synthesis built for the select's fanout to 64 multiplexer bits,
+and a nand3_1 driving a long wire (1.42 ns). It would miss 7.69 ns by about
+0.09 ns. With nets driven and sized at placement the select reaches the bits
+through two buffers, in 0.9 ns instead of about 2.5 ns, while the long-wire
+stage remains (1.38 ns). Since the RTL is unchanged, the capture cycle is
+exactly metal revision 1's. Sign-off's RTL and equivalence checks compare
+the grade's netlist with metal revision 1's RTL and with the grade's
+synthesis.
+
+Useful skew
+~~~~~~~~~~~
+
+At 8.70 ns the ``est`` read left 1.52 ns for setup and wire, at 7.69 ns only
+0.51 ns, and its capture registers already sit within 100 um of the pins
+with no logic in the path. The grade therefore clocks the three estimate
+macros earlier. Once the clock tree is built and before it is repaired, the
+clock pin of each macro is moved from its leaf net to the tree net one level
+nearer the root, through buffers alone, so that the macro reads about
+0.3 ns earlier. The time is taken from the paths from the flops into the
+macros' inputs. These are bound by hold at the slow corner and keep about
+5 ns of setup slack.
+
+A clock later by 0.3 to 0.5 ns at the capture registers would take 0.32
+to 0.53 ns, derated, from the paths that leave them. One is the canceller's
+``gm_sum`` into its 8 x 17 multiply, and the canceller's stages keep
++0.211 ns at first placement. The other is scan shift, where every delayed
+flop takes its scan input from an undelayed neighbour, and release 1.2's
+hold of +0.087 ns at the fast corner would turn negative.
+
+Skew is taken only where a timing run at 7.69 ns leaves each receiving end
+1.05 times the skew plus 0.1 ns, that is, the macros' inputs in setup and
+the capture registers in hold. The target is 0.4 ns. Hold is repaired after
+the move at both corners, and sign-off times it in every mode. On the built
+tree of commit e30c8cc, with placement parasitics and before repair, the
+receiving ends allowed 1.951 ns, and the largest skew taken, 0.297 ns,
+needed 0.412 ns (run record "130 MHz grade, useful skew"):
+
+============  =======================  =====================  ==================  ==========
+Macro         Leaf net                 Tree net               Clock arrival (ns)  Earlier by
+============  =======================  =====================  ==================  ==========
+``u_est0``    ``clknet_leaf_115_clk``  ``clknet_7_4_0_clk``   1.951 to 1.678      0.274 ns
+``u_est1``    ``clknet_leaf_105_clk``  ``clknet_7_3_0_clk``   1.950 to 1.662      0.288 ns
+``u_est2``    ``clknet_leaf_266_clk``  ``clknet_7_10_0_clk``  1.978 to 1.681      0.297 ns
+============  =======================  =====================  ==================  ==========
+
+The mean clock arrival at the 256 capture registers is 1.964 ns.
+
+===================================  ===========  ==========
+Worst slack at the macros (ns)       Before skew  After skew
+===================================  ===========  ==========
+setup into the macros                +4.970       +4.841
+setup out of them (``est`` read)     -0.003       +0.232
+hold into the macros                 -0.878       -0.623
+hold out of them                     +2.149       +2.084
+===================================  ===========  ==========
+
+The hold into the macros is the planned shortfall that hold repair fills
+with delay cells, as in every revision.
+
+Sign-off, power and update
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of ``dcal130`` at commit e30c8cc ran every check without the
+release bars. It passed 31 checks, among them the frozen check, the
+testbench on the RTL, gate simulation of the synthesized and final netlists,
+equivalence, DRC (without density) and LVS. Its verdict is FAIL because the
+record check finds no row for the grade among the recorded sign-off figures,
+and no recording run has been made yet.
+
+================================  ==============================  =============================
+Figure                            Metal revision 1, release 1.2   130 MHz grade, e30c8cc
+================================  ==============================  =============================
+``clk`` period                    8.70 ns                         7.69 ns
+setup, slow corner                +0.924 ns                       +0.279 ns
+hold and removal, fast corner     +0.087 ns                       +0.087 ns
+hold, slow corner                 +0.215 ns                       +0.226 ns
+setup in shift and capture, slow  +16.33 ns                       +15.86 ns
+firmware read data, slow corner   +0.924 ns                       +0.853 ns
+power at the workload, typical    50.7 mW                         53.3 mW
+static IR drop                    0.043%                          0.049%
+synthesized cells                 38,478                          38,847
+placed cells                      52,930                          53,206
+update of one chain               1,048 cycles                    1,048 cycles
+================================  ==============================  =============================
+
+The grade's worst setup path runs from ``u_est0`` ``A_DOUT[41]`` to
+``u_cancel.gm_q[9]``. Its +0.087 ns at the fast corner is the removal of
+``rst_n`` at the main reset synchronizer in shift and capture, and its worst
+hold, +0.095 ns, runs from ``u_lane2.wr_en_i`` to the ``B_MEN`` pin of the
+lane's accumulator macro.
+
+Power grows with the clock. Scaled from metal revision 1's 50.67 mW at
+115 MHz it would be about 57 mW at 130 MHz, and sign-off of ``dcal130``
+reads 53.3 mW. One chain's update still takes 1,048 cycles, which is 8.1 us
+at 7.69 ns.
 
 Sign-off figures
 ----------------
