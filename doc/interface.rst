@@ -344,3 +344,40 @@ cycle ``t``:
   with op 4 or 5) does not clear the bit, and sets it.
 
 Bits 31:17 of ``RING_LOST`` read 0.
+
+130 MHz grade
+-------------
+
+The 130 MHz grade, ``dcal130``, is metal revision 1 laid out afresh for a
+faster main clock. It has metal revision 1's ports, pins and pin order, with
+flits of 64 bits on ``ring_in_data[63:0]`` and ``ring_out_data[63:0]``.
+Everything in this reference holds for it as for metal revision 1, except
+the period of ``clk``:
+
+=====================  ======================  ======================
+Item                   Metal revision 1        130 MHz grade
+=====================  ======================  ======================
+``clk`` period         8.70 ns                 7.69 ns
+``ID``                 0xDCA10101              0xDCA10101
+update of one chain    1,048 cycles, 9.1 us    1,048 cycles, 8.1 us
+=====================  ======================  ======================
+
+The update lengths are the testbench's figures in release 1.2 and in
+sign-off of ``dcal130`` at commit e30c8cc. ``ID`` names the function and not
+the mask set, so the grade reads metal revision 1's value. A later metal
+change of either part takes a low byte that no other mask set has used.
+
+The port budgets are the drive bus revision's, 4.35 ns of input delay at the
+drive and observation ports and of output delay at the probe port, and
+16 ns at the ring ports. Every latency counted in ``clk`` cycles is
+unchanged, because the RTL is metal revision 1's unchanged. This includes
+the edges under Release of the main reset that the main domain counts
+alone, such as edge 517 at which the ports open.
+
+The resend of the registers is timed by ``ring_clk``, so its steps come
+8.70 / 7.69 = 1.13 times as many ``clk`` edges apart. The seven edges of the
+reset synchronizer and the crossing do not scale. At the grade's clocks the
+marker arrives near edge 329 rather than 292, and the last settings write
+near edge 257 rather than 228, at the bound given there. That write can
+therefore arrive later than edge 257, and the first capture then comes later
+than edge 529 by the same number of edges.
