@@ -6,7 +6,10 @@ requirements and the plan, each working concrete cases through it. A second
 review of the plan added cases A1 to A4. Every finding below was fixed in the
 plan before the RTL was written. A reading of the plan of metal revision 1
 against the RTL, spare map and configurations of release 1.1 added cases E1
-to E5, which were fixed in that plan before the change was made. The last column names the testbench run
+to E5, which were fixed in that plan before the change was made. One reading of
+the 130 MHz grade's plan and its locked limits against release 1.2's figures
+and RTL found cases G1 to G5, whose fixes are in the grade's plan, flow and
+sign-off configuration. The last column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. The testbench runs
 are listed in the verification section of the README.
 
@@ -201,3 +204,59 @@ are listed in the verification section of the README.
      - run ``errors``: an error, a clearing read, a second error, and
        memory-class errors placed in the cycle before and the cycle after a
        read of ``RING_LOST`` is taken
+   * - G1
+     - The useful skew was planned as a clock later by 0.3 to 0.5 ns at the
+       ``est`` capture registers, a stage with no known slack. It takes 0.32
+       to 0.53 ns, derated, from the canceller's ``gm_sum`` into its 8 x 17
+       multiply, known only to be +0.04 ns or more at 7.69 ns. In shift each
+       delayed flop takes its scan input from an undelayed neighbour, and
+       the released hold of +0.087 ns would read -0.03 to -0.12 ns at the
+       fast corner. The budget left out the capture registers in
+       ``u_update``, and a placement gate of 6.9 ns per stage, with 0.4 ns
+       of scan setup and 0.5 ns of skew, misses 7.43 ns by 0.37 ns.
+     - serious
+     - The estimate macros are clocked earlier at their own clock pins.
+       Skew is taken only where a timing run at 7.69 ns leaves each
+       receiving end 1.05 times the skew plus 0.1 ns, and hold is repaired
+       after it at both corners and checked in shift. Every stage must meet
+       7.69 ns at first placement with the scan flops' setup and before any
+       skew. The ``u_update`` capture registers are in the budget.
+     - the grade's first placement and clock tree runs, with the worst
+       paths on each side of the skewed pins before and after (run records
+       "130 MHz grade, first placement" and "130 MHz grade, useful skew");
+       sign-off of ``dcal130`` in ``func``, ``shift`` and ``capture``
+   * - G2
+     - Budget rows used stale figures. The firmware read row took release
+       1.0's +0.908 ns, where release 1.2 has +0.924 ns, which gives
+       -0.09 ns at 7.69 ns. The ``est`` read row took a clock to output of
+       6.56 ns against the base table's 6.59 ns and left 0.54 ns instead of
+       0.51 ns, and the ``acc`` read row claimed +2.7 ns at 8.70 ns.
+     - minor
+     - Every row is derived from release 1.2's figures and the base table.
+     - the grade's first placement run, which records the worst slack of
+       each row
+   * - G3
+     - The ring flits were listed as 32 bits. A pin list made from such a
+       table has 201 pins, not 265.
+     - minor
+     - Flits are 64 bits (``ring_in_data[63:0]``, ``ring_out_data[63:0]``).
+     - the grade's pin order, held equal to metal revision 1's pin table
+       (``doc/pins_eco.txt``); sign-off's frozen pin order of ``dcal130``
+   * - G4
+     - The locked limits hold only the die area, so an outline of 2,700 by
+       1,693 um passes them and does not fit metal revision 1's place.
+     - minor
+     - Ports, pins, pin order and outline are frozen to metal revision 1's
+       final layout in the grade's sign-off configuration.
+     - sign-off's frozen check of ``dcal130``
+   * - G5
+     - The reset length was given as four ``ring_clk`` periods, where eight
+       (320 ns) are needed and tested. The grade read metal revision 1's
+       ``ID`` while the low byte was said to give the metal revision, so a
+       later metal change of either part had no rule for its value.
+     - minor
+     - Eight periods. ``ID`` names the function, and a later metal change of
+       either part takes a low byte that no other mask set has used.
+     - runs ``resets`` and ``errors`` of the locked testbench on the grade's
+       RTL and final netlist (sign-off's bench and gate simulation of
+       ``dcal130``)
