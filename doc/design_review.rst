@@ -218,7 +218,7 @@ are listed in the verification section of the README.
      - The estimate macros are clocked earlier at their own clock pins.
        Skew is taken only where a timing run at 7.69 ns leaves each
        receiving end 1.05 times the skew plus 0.1 ns, and hold is repaired
-       after it at both corners and checked in shift. Every stage must meet
+       after it at both corners, shift paths included. Every stage must meet
        7.69 ns at first placement with the scan flops' setup and before any
        skew. The ``u_update`` capture registers are in the budget.
      - the grade's first placement and clock tree runs, with the worst

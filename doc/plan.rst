@@ -825,7 +825,9 @@ hold of +0.087 ns at the fast corner would turn negative.
 Skew is taken only where a timing run at 7.69 ns leaves each receiving end
 1.05 times the skew plus 0.1 ns, that is, the macros' inputs in setup and
 the capture registers in hold. The target is 0.4 ns. Hold is repaired after
-the move at both corners, and sign-off times it in every mode. On the built
+the move at both corners. The flow's constraints leave ``scan_en`` and
+``test_mode`` free, so the shift paths are repaired with the functional
+ones, and sign-off times hold in every mode. On the built
 tree of commit e30c8cc, with placement parasitics and before repair, the
 receiving ends allowed 1.951 ns, and the largest skew taken, 0.297 ns,
 needed 0.412 ns (run record "130 MHz grade, useful skew"):
@@ -858,9 +860,10 @@ Sign-off, power and update
 Sign-off of ``dcal130`` at commit e30c8cc ran every check without the
 release bars. It passed 31 checks, among them the frozen check, the
 testbench on the RTL, gate simulation of the synthesized and final netlists,
-equivalence, DRC (without density) and LVS. Its verdict is FAIL because the
-record check finds no row for the grade among the recorded sign-off figures,
-and no recording run has been made yet.
+equivalence, DRC (without density) and LVS. Its verdict was FAIL only because the
+record check found no row for the grade among the recorded sign-off
+figures. A recording run of the same layout then wrote them (run record
+"130 MHz grade, closure").
 
 ================================  ==============================  =============================
 Figure                            Metal revision 1, release 1.2   130 MHz grade, e30c8cc
@@ -884,10 +887,12 @@ The grade's worst setup path runs from ``u_est0`` ``A_DOUT[41]`` to
 hold, +0.095 ns, runs from ``u_lane2.wr_en_i`` to the ``B_MEN`` pin of the
 lane's accumulator macro.
 
-Power grows with the clock. Scaled from metal revision 1's 50.67 mW at
-115 MHz it would be about 57 mW at 130 MHz, and sign-off of ``dcal130``
-reads 53.3 mW. One chain's update still takes 1,048 cycles, which is 8.1 us
-at 7.69 ns.
+Scaled with the clock from metal revision 1's 50.67 mW, power would be
+about 57 mW at 130 MHz. Sign-off of ``dcal130`` reads 53.3 mW, because the
+workload run is only 6% shorter (517 against 552 us): its register traffic
+runs on ``ring_clk``, which stays at 40 ns, and the energy of the run is
+about the same (27.6 against 28.0 uJ). One chain's update still takes 1,048
+cycles, which is 8.1 us at 7.69 ns.
 
 Sign-off figures
 ----------------
