@@ -274,6 +274,38 @@ metal-checks: $(M)/final/$(TOP).odb tests/scan/scan_tb.sv tests/xprop/xprop_tb.s
 	grep -h '^chain .* on \|^checked' $(DFT)/scan_metal.log $(DFT)/xprop_metal.log
 	tail -n 1 $(M)/reports/check_floorplan.txt
 
+# the grade's own checks, in a folder of its own since its chains differ from the base's: shift through every chain
+# of its stitched and final netlist, then through the stitched copies with chain 2 cut and chain 3 crossed, which
+# must fail; known outputs on its synthesized and final netlist, then on its RTL with the probe scrambler never
+# loaded, which must fail; the floorplan check on its placed and final DEF, then on the base layout, which must fail
+GD := $(DFT)/g130
+.PHONY: grade-checks
+grade-checks: $(GB)/5_stitch.odb $(GB)/final/$(TOP).odb $(M)/src/applied.txt tests/scan/scan_tb.sv tests/xprop/xprop_tb.sv \
+    scripts/check_floorplan.py grade/settings.tcl
+	rm -rf $(GD) && mkdir -p $(GD)/bad
+	cp $(GB)/reports/scan_chains.txt $(GD)/scan_chains.txt
+	cp $(GB)/5_stitch.v $(GD)/stitch.v
+	cp $(GB)/final/$(TOP).v $(GD)/final.v
+	cp $(GB)/synth/$(TOP).v $(GD)/synth.v
+	$(call simulate,scan_tb,$(GD)/stitch.v tests/scan/scan_tb.sv,$(GD)/scan_stitch.log,+chains=$(GD)/scan_chains.txt)
+	$(call simulate,scan_tb,$(GD)/final.v tests/scan/scan_tb.sv,$(GD)/scan_final.log,+chains=$(GD)/scan_chains.txt)
+	sed 's/\.SCD(scan_in\[2\])/.SCD()/' $(GD)/stitch.v > $(GD)/scan_cut.v
+	$(call simulate_fails,scan_tb,$(GD)/scan_cut.v tests/scan/scan_tb.sv,$(GD)/scan_cut.log,+chains=$(GD)/scan_chains.txt,FAIL chain 2: scan_out is x)
+	sed 's/\.SCD(scan_in\[3\])/.SCD(scan_in[4])/' $(GD)/stitch.v > $(GD)/scan_crossed.v
+	$(call simulate_fails,scan_tb,$(GD)/scan_crossed.v tests/scan/scan_tb.sv,$(GD)/scan_crossed.log,+chains=$(GD)/scan_chains.txt,FAIL chain 3: scan_out differs)
+	$(call simulate,xprop_tb,$(GD)/synth.v tests/xprop/xprop_tb.sv,$(GD)/xprop_synth.log)
+	$(call simulate,xprop_tb,$(GD)/final.v tests/xprop/xprop_tb.sv,$(GD)/xprop_final.log)
+	sed "s/state <= {seed\[22:1\], 1'b1};/state <= state;/" $(M)/src/rtl/dcal_probe.sv > $(GD)/bad/dcal_probe.sv
+	$(call simulate_fails,xprop_tb,$(patsubst $(M)/src/rtl/dcal_probe.sv,$(GD)/bad/dcal_probe.sv,$(METAL_RTL)) tests/xprop/xprop_tb.sv,$(GD)/xprop_bad.log,,prb_data is)
+	python3 scripts/check_floorplan.py --def $(GB)/6_place.def --settings grade/settings.tcl > $(GD)/check_floorplan_place.txt \
+	  || { grep -v '^pass' $(GD)/check_floorplan_place.txt; exit 1; }
+	python3 scripts/check_floorplan.py --def $(GB)/final/$(TOP).def --settings grade/settings.tcl > $(GD)/check_floorplan_final.txt \
+	  || { grep -v '^pass' $(GD)/check_floorplan_final.txt; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(B)/final/$(TOP).def --settings grade/settings.tcl > $(GD)/check_floorplan_base.txt
+	grep -m 1 'FAIL  pin drv_valid on the north edge' $(GD)/check_floorplan_base.txt
+	grep -h '^chain .* on \|^checked' $(GD)/scan_stitch.log $(GD)/scan_final.log $(GD)/xprop_synth.log $(GD)/xprop_final.log
+	tail -n 1 $(GD)/check_floorplan_place.txt $(GD)/check_floorplan_final.txt
+
 # global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
 # again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
 G := $(B)/guards/grt
