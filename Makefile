@@ -387,6 +387,21 @@ spare-map-m1: $(M)/final/$(TOP).def $(SPARES_USED) $(B)/6_place.odb scripts/spar
 	  grep -m 1 "^FAIL $$cell .*, and the list of used spares does not name it" $(SPARE_MAP)/spare_unlisted.log
 	grep -h '^# [0-9]' $(SPARE_MAP)/spares_m1.txt
 
+# the 130 MHz grade: its spares held to its own placed design; then a copy of its layout without the group in the
+# channel of lane 1, which must fail
+.PHONY: spare-map-g130
+spare-map-g130: $(GB)/final/$(TOP).def $(GB)/6_place.odb scripts/spare_map.py grade/settings.tcl
+	mkdir -p $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(GB)/final/$(TOP).def --placed $(GB)/6_place.def --settings grade/settings.tcl \
+	  --revision "130 MHz grade" --out $(SPARE_MAP)/spares_g130.txt
+	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; if (/^END COMPONENTS/) inside = 0; if (inside && /^    - $(SPARE_REMOVED)/) removed++; next } \
+	  /^COMPONENTS / { inside = 1; $$2 -= removed } /^END COMPONENTS/ { inside = 0 } inside && /^    - $(SPARE_REMOVED)/ { next } { print }' \
+	  $(GB)/final/$(TOP).def $(GB)/final/$(TOP).def > $(SPARE_MAP)/group_removed_g130.def
+	! python3 scripts/spare_map.py --def $(SPARE_MAP)/group_removed_g130.def --settings grade/settings.tcl --revision "130 MHz grade" \
+	  --out $(SPARE_MAP)/group_removed_g130.txt > $(SPARE_MAP)/group_removed_g130.log 2>&1
+	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed_g130.log
+	head -2 $(SPARE_MAP)/spares_g130.txt
+
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
 # then the drive bus revision and metal revision 1, their checks and spare maps, their sign-off, and the hand-off
 # views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
