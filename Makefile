@@ -505,11 +505,14 @@ VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef work/constraints_read.t
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))
 .PHONY: views pin-order
-views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES)) $(addprefix $(V)/m1/,$(VIEW_FILES))
-pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt $(V)/m1/pins.txt
+views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES)) $(addprefix $(V)/m1/,$(VIEW_FILES)) \
+  $(addprefix $(V)/g130/,$(VIEW_FILES) work/period.txt)
+pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt $(V)/m1/pins.txt $(V)/g130/pins.txt
 
-# metal revision 1 keeps the drive bus revision's pins, so its pin order is held to the same committed file
+# metal revision 1 and the 130 MHz grade keep the drive bus revision's pins, so their pin order is held to the same
+# committed file
 PINS_COMMITTED_m1 := doc/pins_eco.txt
+PINS_COMMITTED_g130 := doc/pins_eco.txt
 
 # views(revision, final folder, func constraints)
 define views
@@ -580,12 +583,24 @@ read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(
 $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
 $(eval $(call views,m1,$(M)/final,$(ECO_SDC)))
+$(eval $(call views,g130,$(GB)/final,$(ECO_SDC)))
+
+# the grade's func constraints take their clk period from the environment, which no other revision's views get;
+# its written view must then give clk that period, and a copy with the base period must fail
+$(V)/g130/$(TOP)_func.sdc $(V)/g130/work/$(TOP)_func_model.sdc: export DCAL_CLK_PERIOD = $(GRADE_PERIOD)
+$(V)/g130/work/period.txt: $(V)/g130/$(TOP)_func.sdc
+	grep -x 'create_clock -name clk -period $(GRADE_PERIOD)00 \[get_ports {clk}\]' $< > $@.new \
+	  || { echo "$<: clk is not at $(GRADE_PERIOD) ns"; exit 1; }
+	sed 's/^\(create_clock -name clk -period \)[0-9.]*/\18.7000/' $< > $(V)/g130/work/base_period.sdc
+	! grep -x 'create_clock -name clk -period $(GRADE_PERIOD)00 \[get_ports {clk}\]' $(V)/g130/work/base_period.sdc
+	mv $@.new $@
+	cat $@
 
 # each mode's Liberty model at each corner timed as a cell of a small top, against the routed block with that
 # corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
 MODEL_TOLERANCE := 0.02
 .PHONY: view-check
-view-check: $(foreach revision,base eco m1,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
+view-check: $(foreach revision,base eco m1 g130,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
 
 # interface_slack(revision, mode, corner, block or model, figures, log)
 interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_MODE=$(2) DCAL_CORNER=$(3) DCAL_SIDE=$(4) DCAL_OUT=$(5) \
@@ -618,7 +633,7 @@ $(V)/$(1)/check/$(2)/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/che
 	cat $$@
 endef
 
-$(foreach revision,base eco m1,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
+$(foreach revision,base eco m1 g130,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
 # the interface slack note from the last whole sign-off of all three revisions and the layout's scan chain report;
 # the generator must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and
