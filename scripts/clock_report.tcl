@@ -1,0 +1,112 @@
+# clock insertion delay and skew of a routed database at one corner, with the estimate macros' clock pins kept apart;
+# the report is written only at the end, so a session that stops on the way leaves no report
+source [file join [file dirname [info script]] .. flow common.tcl]
+set corner $::env(DCAL_CORNER)
+set report $::env(DCAL_OUT)
+file delete -force $report
+
+read_kit $corner
+read_db $::env(DCAL_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+foreach sdc $::env(DCAL_SDC) { read_sdc $sdc }
+
+# the master that drives each clocked pin, by the pin's name as the timer gives it, without the database's escapes
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+    set driver port
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+    }
+    dict set drivers [string map {\\\[ \[ \\\] \]} [$iterm getName]] $driver
+  }
+}
+
+proc is_macro {pin} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  [[ord::get_db] findMaster $master] isBlock
+}
+
+# estimate macros by their master
+set macros {}
+foreach inst [$block getInsts] {
+  if {[string match $est_master [[$inst getMaster] getName]]} { lappend macros [$inst getName] }
+}
+if {[llength $macros] != 3} { stop "expected three estimate macros ($est_master), found [llength $macros]" }
+
+# register clock pins of each clock, macros left out; each must hang on a tree buffer
+set clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]
+set sinks [dict create]
+foreach clock $clocks {
+  set pins {}
+  set bare 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+    if {[is_macro $pin]} continue
+    set name [get_full_name $pin]
+    if {![dict exists $drivers $name]} { stop "$name is not a clocked pin of the database" }
+    if {![string match $clock_buffer_pattern [dict get $drivers $name]]} { incr bare }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} { stop "$clock reaches no register" }
+  if {$bare > 0} { stop "$clock has no clock tree: $bare of [llength $pins] register clock pins hang on no tree buffer ($clock_buffer_pattern)" }
+  dict set sinks $clock $pins
+}
+
+read_spef $::env(DCAL_SPEF)
+
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc spread {pins} {
+  set values [lmap pin $pins { arrival $pin }]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+set lines {}
+lappend lines [format "# %s at the %s corner, parasitics %s" $::env(DCAL_DB) $corner $::env(DCAL_SPEF)]
+lappend lines [format "utilization over the core %.1f%%" [utilization]]
+lappend lines ""
+lappend lines "register clock pins: latest rising arrival in ns, macros left out"
+lappend lines [format "%-10s %9s %9s %9s %9s %9s" clock registers earliest mean latest skew]
+foreach clock $clocks {
+  lassign [spread [dict get $sinks $clock]] earliest mean latest
+  lappend lines [format "%-10s %9d %9.3f %9.3f %9.3f %9.3f" $clock [llength [dict get $sinks $clock]] \
+    $earliest $mean $latest [expr {$latest - $earliest}]]
+}
+
+# each macro against the registers that its read data reaches
+lappend lines ""
+lappend lines "estimate macros: clock arrival against the registers that their outputs reach, in ns"
+lappend lines [format "%-22s %9s %9s %9s %9s" pin arrival registers mean earlier]
+foreach macro $macros {
+  set clock_pin ""
+  foreach pin [get_pins $macro/*] {
+    if {[get_property $pin is_register_clock]} { set clock_pin $pin }
+  }
+  if {$clock_pin eq ""} { stop "$macro has no clock pin on a clock" }
+  set capture {}
+  foreach pin [get_fanout -from [get_pins $macro/A_DOUT*] -flat -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_macro $pin] || ![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+    set register_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$register_pin eq ""} { stop "register [get_full_name $cell], reached from $macro, has no CLK pin" }
+    lappend capture [get_full_name $register_pin]
+  }
+  set capture [lsort -unique $capture]
+  if {[llength $capture] == 0} { stop "the outputs of $macro reach no register" }
+  lassign [spread [get_pins $capture]] earliest mean latest
+  set macro_arrival [arrival $clock_pin]
+  lappend lines [format "%-22s %9.3f %9d %9.3f %9.3f" [get_full_name $clock_pin] $macro_arrival [llength $capture] \
+    $mean [expr {$mean - $macro_arrival}]]
+}
+lappend lines "end of the $corner corner"
+
+set file [open $report w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
