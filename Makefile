@@ -306,28 +306,6 @@ grade-checks: $(GB)/5_stitch.odb $(GB)/final/$(TOP).odb $(M)/src/applied.txt tes
 	grep -h '^chain .* on \|^checked' $(GD)/scan_stitch.log $(GD)/scan_final.log $(GD)/xprop_synth.log $(GD)/xprop_final.log
 	tail -n 1 $(GD)/check_floorplan_place.txt $(GD)/check_floorplan_final.txt
 
-# the grade's clock insertion delay and skew per clock at the slow and fast corner, on its final database and
-# extracted wires, with the estimate macros' clock pins reported apart; a Tcl error may still end the layout tool's
-# session with status 0, so each corner's report must exist and end with its last line. First the placed database,
-# which has no clock tree, must leave no report
-CK := $(GB)/clocks
-.PHONY: grade-clocks
-grade-clocks: export DCAL_CLK_PERIOD = $(GRADE_PERIOD)
-grade-clocks: clock_report = DCAL_BUILD=$(GB) DCAL_SETTINGS=grade/settings.tcl DCAL_SDC=$(ECO_SDC) DCAL_DB=$(1) DCAL_CORNER=$(2) \
-  DCAL_SPEF=$(GB)/reports/routed_$(2).spef DCAL_OUT=$(CK)/$(3).txt $(call timer,$(CK)/$(3).log,scripts/clock_report.tcl)
-grade-clocks: $(GB)/final/$(TOP).odb scripts/clock_report.tcl grade/settings.tcl $(ECO_SDC)
-	rm -rf $(CK) $(GB)/reports/clocks.txt && mkdir -p $(CK)
-	( $(call clock_report,$(GB)/6_place.odb,slow,no_tree) ) > $(CK)/no_tree.out 2>&1; \
-	  test ! -e $(CK)/no_tree.txt && grep -m 1 'ERROR: clk has no clock tree' $(CK)/no_tree.log \
-	  || { echo "the clock report passed a database without a clock tree"; exit 1; }
-	for corner in slow fast; do \
-	  $(call clock_report,$(GB)/final/$(TOP).odb,$$corner,$$corner) || exit 1; \
-	  tail -n 1 $(CK)/$$corner.txt | grep -qx "end of the $$corner corner" || { echo "$(CK)/$$corner.txt is missing or cut short"; exit 1; }; \
-	done
-	cat $(CK)/slow.txt $(CK)/fast.txt > $(GB)/reports/clocks.txt.new
-	mv $(GB)/reports/clocks.txt.new $(GB)/reports/clocks.txt
-	cat $(GB)/reports/clocks.txt
-
 # global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
 # again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
 G := $(B)/guards/grt
@@ -617,6 +595,29 @@ $(V)/g130/work/period.txt: $(V)/g130/$(TOP)_func.sdc
 	! grep -x 'create_clock -name clk -period $(GRADE_PERIOD)00 \[get_ports {clk}\]' $(V)/g130/work/base_period.sdc
 	mv $@.new $@
 	cat $@
+
+# the grade's clock insertion delay and skew per clock at the slow and fast corner, on its final database and its
+# views' parasitics, with the estimate macros' clock pins reported apart; a Tcl error may still end the layout tool's
+# session with status 0, so each corner's report must exist and end with its last line. First the placed database,
+# which has no clock tree, must leave no report
+CK := $(GB)/clocks
+.PHONY: grade-clocks
+grade-clocks: export DCAL_CLK_PERIOD = $(GRADE_PERIOD)
+grade-clocks: clock_report = DCAL_BUILD=$(GB) DCAL_SETTINGS=grade/settings.tcl DCAL_SDC=$(ECO_SDC) DCAL_DB=$(1) DCAL_CORNER=$(2) \
+  DCAL_VIEWS=$(V)/g130 DCAL_OUT=$(CK)/$(3).txt $(call timer,$(CK)/$(3).log,scripts/clock_report.tcl)
+grade-clocks: $(GB)/final/$(TOP).odb $(foreach corner,$(VIEW_CORNERS),$(V)/g130/$(TOP)_$(corner).spef) scripts/clock_report.tcl \
+    grade/settings.tcl $(ECO_SDC)
+	rm -rf $(CK) $(GB)/reports/clocks.txt && mkdir -p $(CK)
+	( $(call clock_report,$(GB)/6_place.odb,slow,no_tree) ) > $(CK)/no_tree.out 2>&1; \
+	  test ! -e $(CK)/no_tree.txt && grep -m 1 'ERROR: clk has no clock tree' $(CK)/no_tree.log \
+	  || { echo "the clock report passed a database without a clock tree"; exit 1; }
+	for corner in slow fast; do \
+	  $(call clock_report,$(GB)/final/$(TOP).odb,$$corner,$$corner) || exit 1; \
+	  tail -n 1 $(CK)/$$corner.txt | grep -qx "end of the $$corner corner" || { echo "$(CK)/$$corner.txt is missing or cut short"; exit 1; }; \
+	done
+	cat $(CK)/slow.txt $(CK)/fast.txt > $(GB)/reports/clocks.txt.new
+	mv $(GB)/reports/clocks.txt.new $(GB)/reports/clocks.txt
+	cat $(GB)/reports/clocks.txt
 
 # each mode's Liberty model at each corner timed as a cell of a small top, against the routed block with that
 # corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail

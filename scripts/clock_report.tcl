@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set corner $::env(DCAL_CORNER)
 set report $::env(DCAL_OUT)
 file delete -force $report
+set spef ""
+foreach {name role scale} $view_corners {
+  if {$role eq $corner} { set spef $::env(DCAL_VIEWS)/${top}_$name.spef }
+}
+if {$spef eq ""} { stop "no view corner for $corner" }
 
 read_kit $corner
 read_db $::env(DCAL_DB)
@@ -54,7 +59,10 @@ foreach clock $clocks {
   dict set sinks $clock $pins
 }
 
-read_spef $::env(DCAL_SPEF)
+# the views' parasitics, which equal sign-off's; the derates of the constraints are taken off, so that the
+# figures are the tree's own delays
+read_spef $spef
+unset_timing_derate
 
 proc arrival {pin} {
   get_property $pin arrival_max_rise
@@ -68,7 +76,7 @@ proc spread {pins} {
 }
 
 set lines {}
-lappend lines [format "# %s at the %s corner, parasitics %s" $::env(DCAL_DB) $corner $::env(DCAL_SPEF)]
+lappend lines [format "# %s at the %s corner, parasitics %s, no derates" $::env(DCAL_DB) $corner $spef]
 lappend lines [format "utilization over the core %.1f%%" [utilization]]
 lappend lines ""
 lappend lines "register clock pins: latest rising arrival in ns, macros left out"
