@@ -658,13 +658,16 @@ endef
 
 $(foreach revision,base eco m1 g130,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
-# the interface slack note from the last whole sign-off of all three revisions and the layout's scan chain report;
-# the generator must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and
-# the drive rows taken out, and on a copy of metal revision 1's run with one drive input budget changed
+# the interface slack note from the last whole sign-off of the three revisions and the 130 MHz grade, and the scan
+# chain reports of the base layout and the grade's; the generator must first fail on copies of the base run with one
+# sta.tsv missing, one slack row garbled and the drive rows taken out, on a copy of metal revision 1's run with one
+# drive input budget changed, on copies of the grade's run with one drive input budget and with the release bound
+# of rst_n changed, and on the grade's run held to the base chain report
 .PHONY: slack-note
 slack-note: SLACK := build/slack-note
 slack-note: SLACK_RUNS ?= build/signoff
 slack-note: SLACK_CHAINS ?= $(B)/reports/scan_chains.txt
+slack-note: SLACK_GRADE_CHAINS ?= $(GB)/reports/scan_chains.txt
 slack-note: SLACK_COMMIT ?= $(shell git log -1 --format=%h)
 slack-note: scripts/interface_slack.py
 	rm -rf $(SLACK) && mkdir -p $(SLACK)/copy
@@ -687,8 +690,24 @@ slack-note: scripts/interface_slack.py
 	! python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK)/metal_budget \
 	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/metal_budget.rst > $(SLACK)/metal_budget.log 2>&1
 	grep -F "delays differ from dcal-eco's" $(SLACK)/metal_budget.log
+	mkdir $(SLACK)/grade_budget
+	cd $(SLACK_RUNS)/dcal130 && cp --parents report.json ir/VDD.log ir/VSS.log timing/*/*/sta.tsv $(CURDIR)/$(SLACK)/grade_budget
+	cp -r $(SLACK)/grade_budget $(SLACK)/grade_reset
+	sed -i '0,/^sdc\tset_input_delay\t.*\t-max\t.*ports:drv_/s/^\(sdc\tset_input_delay\t\)[^\t]*\(\t.*\t-max\t.*ports:drv_\)/\14.400000\2/' \
+	  $(SLACK)/grade_budget/timing/func/slow_*/sta.tsv
+	sed -i 's/^\(sdc\tset_max_delay\t.*\t-from\tports:rst_n\t.*\t\)[^\t]*$$/\18.000000/' $(SLACK)/grade_reset/timing/func/slow_*/sta.tsv
+	for case in "grade_budget:$(SLACK)/grade_budget:$(SLACK_GRADE_CHAINS):func slow: delays differ from dcal-m1's" \
+	    "grade_reset:$(SLACK)/grade_reset:$(SLACK_GRADE_CHAINS):max delays differ from dcal-m1's" \
+	    "grade_chains:$(SLACK_RUNS)/dcal130:$(SLACK_CHAINS):against dcal130"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; rest=$${rest#*:}; chains=$${rest%%:*}; message=$${rest#*:}; \
+	  if python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
+	    --grade $$run --grade-chains $$chains --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/$$name.rst \
+	    > $(SLACK)/$$name.log 2>&1; then echo "$$name: the generator passed a broken copy"; exit 1; fi; \
+	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
+	done
 	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
-	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out doc/interface_slack.rst
+	  --grade $(SLACK_RUNS)/dcal130 --grade-chains $(SLACK_GRADE_CHAINS) --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) \
+	  --out doc/interface_slack.rst
 	head -1 doc/interface_slack.rst
 
 # the layouts of two revisions compared layer by layer on the flattened top cell, a report and not a check; the

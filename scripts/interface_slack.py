@@ -26,6 +26,7 @@ INTERFACES = (
 CHECKS = {"setup": "max", "recovery": "max", "output setup": "max",
           "hold": "min", "removal": "min", "output hold": "min"}
 PLAIN_CHECKS = {"setup", "hold", "output setup", "output hold"}
+GRADE = "130 MHz grade"
 SIDE_NAMES = {"max": "setup", "min": "hold"}
 # a spare flop that a metal fix puts on a clock is on no scan chain
 SPARE = re.compile(r"spare_g\d+_")
@@ -38,6 +39,7 @@ class Failure(Exception):
 class Timing:
     def __init__(self):
         self.clocks = []
+        self.periods = {}
         self.ports = {}
         self.slacks = []
         self.delays = {}
@@ -103,7 +105,7 @@ def read_timing(path):
                 elif kind == "sdc":
                     read_sdc_row(timing, fields)
                 elif kind == "clock":
-                    float(fields[2])
+                    timing.periods[fields[1]] = float(fields[2])
                     timing.clocks.append(fields[1])
                 elif kind == "sink":
                     timing.sinks.setdefault(fields[1], []).append(float(fields[3]))
@@ -230,13 +232,22 @@ def check_coverage(timing, where):
             raise Failure(f"{where}: port {name} belongs to no interface")
 
 
-# metal revision 1 must keep the drive bus revision's ports and every port constraint in each mode and corner
-def match_budgets(metal, revision):
+# with per_period, a maximum delay of one clk period counts as the period, whatever the period of the run
+def budget(timing, part, per_period):
+    values = getattr(timing, part)
+    if part != "max_delays" or not per_period:
+        return values
+    return {port: "clk" if value == timing.periods.get("clk") else value for port, value in values.items()}
+
+
+# metal revision 1 must keep the drive bus revision's ports and every port constraint in each mode and corner,
+# and the grade metal revision 1's, but for bounds of one clk period
+def match_budgets(metal, revision, per_period=False):
     for (mode, corner), timing in metal["timing"].items():
         earlier = revision["timing"][mode, corner]
         where = f"{metal['name']} {mode} {corner}"
         for part in ("ports", "delays", "max_delays", "false_paths"):
-            ours, theirs = getattr(timing, part), getattr(earlier, part)
+            ours, theirs = budget(timing, part, per_period), budget(earlier, part, per_period)
             changed = sorted((key for key in ours.keys() | theirs.keys() if ours.get(key) != theirs.get(key)), key=str)
             if changed:
                 raise Failure(f"{where}: {part.replace('_', ' ')} differ from {revision['name']}'s, "
@@ -319,12 +330,31 @@ def origin(runs, commit):
     return f"sign-off {'runs' if len(runs) > 1 else 'run'} {names} on the sources of commit {commit}"
 
 
+# the maximum delays that differ from the earlier run's, which match_budgets allows only for one clk period
+def period_bounds(run, earlier):
+    found = set()
+    for (mode, corner), timing in run["timing"].items():
+        before = earlier["timing"][mode, corner].max_delays
+        found |= {(port, mode) for port, value in timing.max_delays.items() if value != before.get(port)}
+    return sorted(found)
+
+
 def slack_part(runs, commit):
     parts = []
+    titles = dict(runs)
     for title, run in runs:
         if title == "Metal revision 1":
             parts.append("Metal revision 1 has the drive bus revision's pins and budgets. Its ports, port delays and "
                          "port exceptions are the same as that revision's in every mode and corner.\n")
+        if title == GRADE:
+            bounds = period_bounds(run, titles["Metal revision 1"])
+            period = describe(run["timing"]["func", "slow"].periods["clk"])
+            text = (f"The {GRADE} has metal revision 1's pins and budgets, with clk at {period} ns. Its ports, port "
+                    "delays and port exceptions are the same as that revision's in every mode and corner")
+            if bounds:
+                text += (f", but for the maximum delay {listed([f'from {port} in {mode}' for port, mode in bounds])}, "
+                         "which is one clk period in both")
+            parts.append(text + ".\n")
         rows = [interface_row(run, mode, *interface) for interface in INTERFACES for mode in MODES]
         header = ["Interface", "Mode", "Clock", "Budget", *(f"Setup, {corner}" for corner in CORNERS),
                   *(f"Hold, {corner}" for corner in CORNERS), "Note"]
@@ -373,11 +403,16 @@ def hold_part(runs, commit):
     return table(f"Worst hold slack of the block in ns, from the {origin(runs, commit)}", header, rows)
 
 
-def scan_part(runs, commit, chains):
-    rows = [[chain, clock, flops, f"scan_in[{chain}]", f"scan_out[{chain}]"] for chain, clock, flops, _, _ in chains]
+def scan_part(runs, commit, chains, grade=None):
     header = ["Chain", "Clock", "Flops", "Input", "Output"]
-    caption = f"Scan chains of the layout's chain report, whose ends match the scan paths of the {origin(runs, commit)}"
-    return table(caption, header, rows)
+    parts = []
+    for label, (matched, report) in (("the layout's", (runs, chains)), (f"the {GRADE}'s", grade or (None, None))):
+        if report is None:
+            continue
+        rows = [[chain, clock, flops, f"scan_in[{chain}]", f"scan_out[{chain}]"] for chain, clock, flops, _, _ in report]
+        caption = f"Scan chains of {label} chain report, whose ends match the scan paths of the {origin(matched, commit)}"
+        parts.append(table(caption, header, rows))
+    return "\n".join(parts)
 
 
 def main():
@@ -385,12 +420,16 @@ def main():
     parser.add_argument("--base", type=Path, required=True, help="sign-off folder of the base revision")
     parser.add_argument("--revision", type=Path, required=True, help="sign-off folder of the drive bus revision")
     parser.add_argument("--metal", type=Path, required=True, help="sign-off folder of metal revision 1")
+    parser.add_argument("--grade", type=Path, help="sign-off folder of the 130 MHz grade")
+    parser.add_argument("--grade-chains", type=Path, help="scan chain report of the grade's layout")
     parser.add_argument("--commit", required=True, help="commit whose sources the sign-off read")
     parser.add_argument("--chains", type=Path, required=True, help="scan chain report of the signed-off layout")
     parser.add_argument("--limits", type=Path, default=Path("signoff/dcal.limits.toml"))
     parser.add_argument("--source", type=Path, default=Path("."), help="checkout that holds the sign-off inputs")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
+    if bool(args.grade) != bool(args.grade_chains):
+        parser.error("--grade and --grade-chains go together")
 
     try:
         limit = read_limit(args.limits)
@@ -398,12 +437,21 @@ def main():
                 ("Drive bus revision", read_run(args.revision, args.source)),
                 ("Metal revision 1", read_run(args.metal, args.source))]
         match_budgets(runs[2][1], runs[1][1])
+        if args.grade:
+            runs.append((GRADE, read_run(args.grade, args.source)))
+            match_budgets(runs[3][1], runs[2][1], per_period=True)
         parts = {"slack": slack_part(runs, args.commit), "clocks": clock_part(runs, args.commit),
                  "supply": supply_part(runs, args.commit, limit), "hold": hold_part(runs, args.commit)}
         chains = read_chains(args.chains)
-        for _, run in runs:
+        released = [(title, run) for title, run in runs if title != GRADE]
+        for _, run in released:
             match_chains(chains, run, args.chains)
-        parts["scan"] = scan_part(runs, args.commit, chains)
+        grade = None
+        if args.grade:
+            grade_chains = read_chains(args.grade_chains)
+            match_chains(grade_chains, runs[3][1], args.grade_chains)
+            grade = (runs[3:], grade_chains)
+        parts["scan"] = scan_part(released, args.commit, chains, grade)
     except Failure as failure:
         sys.exit(f"interface_slack: {failure}")
 
