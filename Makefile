@@ -306,6 +306,17 @@ grade-checks: $(GB)/5_stitch.odb $(GB)/final/$(TOP).odb $(M)/src/applied.txt tes
 	grep -h '^chain .* on \|^checked' $(GD)/scan_stitch.log $(GD)/scan_final.log $(GD)/xprop_synth.log $(GD)/xprop_final.log
 	tail -n 1 $(GD)/check_floorplan_place.txt $(GD)/check_floorplan_final.txt
 
+# the grade's floorplan check on its placed design, then on the base's, which must fail on the drive pins
+.PHONY: grade-check-floorplan
+grade-check-floorplan: $(GB)/6_place.odb $(B)/6_place.odb scripts/check_floorplan.py grade/settings.tcl
+	mkdir -p $(GB)/reports
+	python3 scripts/check_floorplan.py --def $(GB)/6_place.def --settings grade/settings.tcl > $(GB)/reports/check_floorplan.txt.new \
+	  || { grep -v '^pass' $(GB)/reports/check_floorplan.txt.new; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(B)/6_place.def --settings grade/settings.tcl > $(GB)/reports/check_floorplan_base.txt
+	grep -m 1 'FAIL  pin drv_valid on the north edge' $(GB)/reports/check_floorplan_base.txt
+	mv $(GB)/reports/check_floorplan.txt.new $(GB)/reports/check_floorplan.txt
+	tail -n 1 $(GB)/reports/check_floorplan.txt
+
 # global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
 # again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
 G := $(B)/guards/grt

@@ -27,6 +27,11 @@ step place make place
 step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
+step lock_g130 sh -c 'make metal-src && signoff run signoff/dcal130.toml --only lock,design --out build/ci/lock_g130'
+step place_g130 make grade-place
+step equivalence_g130 make grade-equivalence
+step early_g130 signoff run signoff/dcal130.toml --early build/g130/6_place.def
+step floorplan_g130 make grade-check-floorplan
 
 if [ "$failed" -gt 0 ]; then
   echo "failed:$failures"
