@@ -414,15 +414,19 @@ spare-map-g130: $(GB)/final/$(TOP).def $(GB)/6_place.odb scripts/spare_map.py gr
 	head -2 $(SPARE_MAP)/spares_g130.txt
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
-# then the drive bus revision and metal revision 1, their checks and spare maps, their sign-off, and the hand-off
-# views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# then the drive bus revision and metal revision 1, their checks and spare maps, the 130 MHz grade with its checks
+# and spare map, the pin order of all four, their sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
-	$(MAKE) eco eco-checks metal metal-checks spare-map spare-map-m1 pin-order
+	$(MAKE) eco eco-checks metal metal-checks spare-map spare-map-m1
+	$(MAKE) grade
+	$(MAKE) grade-checks spare-map-g130 pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_m1.toml --out build/signoff/dcal_m1 $(SIGNOFF_FLAGS)
+	signoff run signoff/dcal130.toml --out build/signoff/dcal130 $(SIGNOFF_FLAGS)
 	$(MAKE) views
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
