@@ -274,6 +274,49 @@ metal-checks: $(M)/final/$(TOP).odb tests/scan/scan_tb.sv tests/xprop/xprop_tb.s
 	grep -h '^chain .* on \|^checked' $(DFT)/scan_metal.log $(DFT)/xprop_metal.log
 	tail -n 1 $(M)/reports/check_floorplan.txt
 
+# the grade's own checks, in a folder of its own since its chains differ from the base's: shift through every chain
+# of its stitched and final netlist, then through the stitched copies with chain 2 cut and chain 3 crossed, which
+# must fail; known outputs on its synthesized and final netlist, then on its RTL with the probe scrambler never
+# loaded, which must fail; the floorplan check on its placed and final DEF, then on the base layout, which must fail
+GD := $(DFT)/g130
+.PHONY: grade-checks
+grade-checks: $(GB)/5_stitch.odb $(GB)/final/$(TOP).odb $(M)/src/applied.txt tests/scan/scan_tb.sv tests/xprop/xprop_tb.sv \
+    scripts/check_floorplan.py grade/settings.tcl
+	rm -rf $(GD) && mkdir -p $(GD)/bad
+	cp $(GB)/reports/scan_chains.txt $(GD)/scan_chains.txt
+	cp $(GB)/5_stitch.v $(GD)/stitch.v
+	cp $(GB)/final/$(TOP).v $(GD)/final.v
+	cp $(GB)/synth/$(TOP).v $(GD)/synth.v
+	$(call simulate,scan_tb,$(GD)/stitch.v tests/scan/scan_tb.sv,$(GD)/scan_stitch.log,+chains=$(GD)/scan_chains.txt)
+	$(call simulate,scan_tb,$(GD)/final.v tests/scan/scan_tb.sv,$(GD)/scan_final.log,+chains=$(GD)/scan_chains.txt)
+	sed 's/\.SCD(scan_in\[2\])/.SCD()/' $(GD)/stitch.v > $(GD)/scan_cut.v
+	$(call simulate_fails,scan_tb,$(GD)/scan_cut.v tests/scan/scan_tb.sv,$(GD)/scan_cut.log,+chains=$(GD)/scan_chains.txt,FAIL chain 2: scan_out is x)
+	sed 's/\.SCD(scan_in\[3\])/.SCD(scan_in[4])/' $(GD)/stitch.v > $(GD)/scan_crossed.v
+	$(call simulate_fails,scan_tb,$(GD)/scan_crossed.v tests/scan/scan_tb.sv,$(GD)/scan_crossed.log,+chains=$(GD)/scan_chains.txt,FAIL chain 3: scan_out differs)
+	$(call simulate,xprop_tb,$(GD)/synth.v tests/xprop/xprop_tb.sv,$(GD)/xprop_synth.log)
+	$(call simulate,xprop_tb,$(GD)/final.v tests/xprop/xprop_tb.sv,$(GD)/xprop_final.log)
+	sed "s/state <= {seed\[22:1\], 1'b1};/state <= state;/" $(M)/src/rtl/dcal_probe.sv > $(GD)/bad/dcal_probe.sv
+	$(call simulate_fails,xprop_tb,$(patsubst $(M)/src/rtl/dcal_probe.sv,$(GD)/bad/dcal_probe.sv,$(METAL_RTL)) tests/xprop/xprop_tb.sv,$(GD)/xprop_bad.log,,prb_data is)
+	python3 scripts/check_floorplan.py --def $(GB)/6_place.def --settings grade/settings.tcl > $(GD)/check_floorplan_place.txt \
+	  || { grep -v '^pass' $(GD)/check_floorplan_place.txt; exit 1; }
+	python3 scripts/check_floorplan.py --def $(GB)/final/$(TOP).def --settings grade/settings.tcl > $(GD)/check_floorplan_final.txt \
+	  || { grep -v '^pass' $(GD)/check_floorplan_final.txt; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(B)/final/$(TOP).def --settings grade/settings.tcl > $(GD)/check_floorplan_base.txt
+	grep -m 1 'FAIL  pin drv_valid on the north edge' $(GD)/check_floorplan_base.txt
+	grep -h '^chain .* on \|^checked' $(GD)/scan_stitch.log $(GD)/scan_final.log $(GD)/xprop_synth.log $(GD)/xprop_final.log
+	tail -n 1 $(GD)/check_floorplan_place.txt $(GD)/check_floorplan_final.txt
+
+# the grade's floorplan check on its placed design, then on the base's, which must fail on the drive pins
+.PHONY: grade-check-floorplan
+grade-check-floorplan: $(GB)/6_place.odb $(B)/6_place.odb scripts/check_floorplan.py grade/settings.tcl
+	mkdir -p $(GB)/reports
+	python3 scripts/check_floorplan.py --def $(GB)/6_place.def --settings grade/settings.tcl > $(GB)/reports/check_floorplan.txt.new \
+	  || { grep -v '^pass' $(GB)/reports/check_floorplan.txt.new; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(B)/6_place.def --settings grade/settings.tcl > $(GB)/reports/check_floorplan_base.txt
+	grep -m 1 'FAIL  pin drv_valid on the north edge' $(GB)/reports/check_floorplan_base.txt
+	mv $(GB)/reports/check_floorplan.txt.new $(GB)/reports/check_floorplan.txt
+	tail -n 1 $(GB)/reports/check_floorplan.txt
+
 # global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
 # again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
 G := $(B)/guards/grt
@@ -355,16 +398,35 @@ spare-map-m1: $(M)/final/$(TOP).def $(SPARES_USED) $(B)/6_place.odb scripts/spar
 	  grep -m 1 "^FAIL $$cell .*, and the list of used spares does not name it" $(SPARE_MAP)/spare_unlisted.log
 	grep -h '^# [0-9]' $(SPARE_MAP)/spares_m1.txt
 
+# the 130 MHz grade: its spares held to its own placed design; then a copy of its layout without the group in the
+# channel of lane 1, which must fail
+.PHONY: spare-map-g130
+spare-map-g130: $(GB)/final/$(TOP).def $(GB)/6_place.odb scripts/spare_map.py grade/settings.tcl
+	mkdir -p $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(GB)/final/$(TOP).def --placed $(GB)/6_place.def --settings grade/settings.tcl \
+	  --revision "130 MHz grade" --out $(SPARE_MAP)/spares_g130.txt
+	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; if (/^END COMPONENTS/) inside = 0; if (inside && /^    - $(SPARE_REMOVED)/) removed++; next } \
+	  /^COMPONENTS / { inside = 1; $$2 -= removed } /^END COMPONENTS/ { inside = 0 } inside && /^    - $(SPARE_REMOVED)/ { next } { print }' \
+	  $(GB)/final/$(TOP).def $(GB)/final/$(TOP).def > $(SPARE_MAP)/group_removed_g130.def
+	! python3 scripts/spare_map.py --def $(SPARE_MAP)/group_removed_g130.def --settings grade/settings.tcl --revision "130 MHz grade" \
+	  --out $(SPARE_MAP)/group_removed_g130.txt > $(SPARE_MAP)/group_removed_g130.log 2>&1
+	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed_g130.log
+	head -2 $(SPARE_MAP)/spares_g130.txt
+
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
-# then the drive bus revision and metal revision 1, their checks and spare maps, their sign-off, and the hand-off
-# views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# then the drive bus revision and metal revision 1, their checks and spare maps, the 130 MHz grade with its checks
+# and spare map, the pin order of all four, their sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
-	$(MAKE) eco eco-checks metal metal-checks spare-map spare-map-m1 pin-order
+	$(MAKE) eco eco-checks metal metal-checks spare-map spare-map-m1
+	$(MAKE) grade
+	$(MAKE) grade-checks spare-map-g130 pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_m1.toml --out build/signoff/dcal_m1 $(SIGNOFF_FLAGS)
+	signoff run signoff/dcal130.toml --out build/signoff/dcal130 $(SIGNOFF_FLAGS)
 	$(MAKE) views
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
@@ -462,11 +524,14 @@ VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef work/constraints_read.t
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))
 .PHONY: views pin-order
-views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES)) $(addprefix $(V)/m1/,$(VIEW_FILES))
-pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt $(V)/m1/pins.txt
+views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES)) $(addprefix $(V)/m1/,$(VIEW_FILES)) \
+  $(addprefix $(V)/g130/,$(VIEW_FILES) work/period.txt)
+pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt $(V)/m1/pins.txt $(V)/g130/pins.txt
 
-# metal revision 1 keeps the drive bus revision's pins, so its pin order is held to the same committed file
+# metal revision 1 and the 130 MHz grade keep the drive bus revision's pins, so their pin order is held to the same
+# committed file
 PINS_COMMITTED_m1 := doc/pins_eco.txt
+PINS_COMMITTED_g130 := doc/pins_eco.txt
 
 # views(revision, final folder, func constraints)
 define views
@@ -537,12 +602,47 @@ read_view = DCAL_VIEW=check DCAL_MODE=$(3) DCAL_CORNER=$(4) $(call eco_layout,$(
 $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
 $(eval $(call views,m1,$(M)/final,$(ECO_SDC)))
+$(eval $(call views,g130,$(GB)/final,$(ECO_SDC)))
+
+# the grade's func constraints take their clk period from the environment, which no other revision's views get;
+# its written view must then give clk that period, and a copy with the base period must fail
+$(V)/g130/$(TOP)_func.sdc $(V)/g130/work/$(TOP)_func_model.sdc: export DCAL_CLK_PERIOD = $(GRADE_PERIOD)
+$(V)/g130/work/period.txt: $(V)/g130/$(TOP)_func.sdc
+	grep -x 'create_clock -name clk -period $(GRADE_PERIOD)00 \[get_ports {clk}\]' $< > $@.new \
+	  || { echo "$<: clk is not at $(GRADE_PERIOD) ns"; exit 1; }
+	sed 's/^\(create_clock -name clk -period \)[0-9.]*/\18.7000/' $< > $(V)/g130/work/base_period.sdc
+	! grep -x 'create_clock -name clk -period $(GRADE_PERIOD)00 \[get_ports {clk}\]' $(V)/g130/work/base_period.sdc
+	mv $@.new $@
+	cat $@
+
+# the grade's clock insertion delay and skew per clock at the slow and fast corner, on its final database and its
+# views' parasitics, with the estimate macros' clock pins reported apart; a Tcl error may still end the layout tool's
+# session with status 0, so each corner's report must exist and end with its last line. First the placed database,
+# which has no clock tree, must leave no report
+CK := $(GB)/clocks
+.PHONY: grade-clocks
+grade-clocks: export DCAL_CLK_PERIOD = $(GRADE_PERIOD)
+grade-clocks: clock_report = DCAL_BUILD=$(GB) DCAL_SETTINGS=grade/settings.tcl DCAL_SDC=$(ECO_SDC) DCAL_DB=$(1) DCAL_CORNER=$(2) \
+  DCAL_VIEWS=$(V)/g130 DCAL_OUT=$(CK)/$(3).txt $(call timer,$(CK)/$(3).log,scripts/clock_report.tcl)
+grade-clocks: $(GB)/final/$(TOP).odb $(foreach corner,$(VIEW_CORNERS),$(V)/g130/$(TOP)_$(corner).spef) scripts/clock_report.tcl \
+    grade/settings.tcl $(ECO_SDC)
+	rm -rf $(CK) $(GB)/reports/clocks.txt && mkdir -p $(CK)
+	( $(call clock_report,$(GB)/6_place.odb,slow,no_tree) ) > $(CK)/no_tree.out 2>&1; \
+	  test ! -e $(CK)/no_tree.txt && grep -m 1 'ERROR: clk has no clock tree' $(CK)/no_tree.log \
+	  || { echo "the clock report passed a database without a clock tree"; exit 1; }
+	for corner in slow fast; do \
+	  $(call clock_report,$(GB)/final/$(TOP).odb,$$corner,$$corner) || exit 1; \
+	  tail -n 1 $(CK)/$$corner.txt | grep -qx "end of the $$corner corner" || { echo "$(CK)/$$corner.txt is missing or cut short"; exit 1; }; \
+	done
+	cat $(CK)/slow.txt $(CK)/fast.txt > $(GB)/reports/clocks.txt.new
+	mv $(GB)/reports/clocks.txt.new $(GB)/reports/clocks.txt
+	cat $(GB)/reports/clocks.txt
 
 # each mode's Liberty model at each corner timed as a cell of a small top, against the routed block with that
 # corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
 MODEL_TOLERANCE := 0.02
 .PHONY: view-check
-view-check: $(foreach revision,base eco m1,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
+view-check: $(foreach revision,base eco m1 g130,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
 
 # interface_slack(revision, mode, corner, block or model, figures, log)
 interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_MODE=$(2) DCAL_CORNER=$(3) DCAL_SIDE=$(4) DCAL_OUT=$(5) \
@@ -575,15 +675,18 @@ $(V)/$(1)/check/$(2)/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/che
 	cat $$@
 endef
 
-$(foreach revision,base eco m1,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
+$(foreach revision,base eco m1 g130,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
-# the interface slack note from the last whole sign-off of all three revisions and the layout's scan chain report;
-# the generator must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and
-# the drive rows taken out, and on a copy of metal revision 1's run with one drive input budget changed
+# the interface slack note from the last whole sign-off of the three revisions and the 130 MHz grade, and the scan
+# chain reports of the base layout and the grade's; the generator must first fail on copies of the base run with one
+# sta.tsv missing, one slack row garbled and the drive rows taken out, on a copy of metal revision 1's run with one
+# drive input budget changed, on copies of the grade's run with one drive input budget and with the release bound
+# of rst_n changed, and on the grade's run held to the base chain report
 .PHONY: slack-note
 slack-note: SLACK := build/slack-note
 slack-note: SLACK_RUNS ?= build/signoff
 slack-note: SLACK_CHAINS ?= $(B)/reports/scan_chains.txt
+slack-note: SLACK_GRADE_CHAINS ?= $(GB)/reports/scan_chains.txt
 slack-note: SLACK_COMMIT ?= $(shell git log -1 --format=%h)
 slack-note: scripts/interface_slack.py
 	rm -rf $(SLACK) && mkdir -p $(SLACK)/copy
@@ -606,8 +709,24 @@ slack-note: scripts/interface_slack.py
 	! python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK)/metal_budget \
 	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/metal_budget.rst > $(SLACK)/metal_budget.log 2>&1
 	grep -F "delays differ from dcal-eco's" $(SLACK)/metal_budget.log
+	mkdir $(SLACK)/grade_budget
+	cd $(SLACK_RUNS)/dcal130 && cp --parents report.json ir/VDD.log ir/VSS.log timing/*/*/sta.tsv $(CURDIR)/$(SLACK)/grade_budget
+	cp -r $(SLACK)/grade_budget $(SLACK)/grade_reset
+	sed -i '0,/^sdc\tset_input_delay\t.*\t-max\t.*ports:drv_/s/^\(sdc\tset_input_delay\t\)[^\t]*\(\t.*\t-max\t.*ports:drv_\)/\14.400000\2/' \
+	  $(SLACK)/grade_budget/timing/func/slow_*/sta.tsv
+	sed -i 's/^\(sdc\tset_max_delay\t.*\t-from\tports:rst_n\t.*\t\)[^\t]*$$/\18.000000/' $(SLACK)/grade_reset/timing/func/slow_*/sta.tsv
+	for case in "grade_budget:$(SLACK)/grade_budget:$(SLACK_GRADE_CHAINS):func slow: delays differ from dcal-m1's" \
+	    "grade_reset:$(SLACK)/grade_reset:$(SLACK_GRADE_CHAINS):max delays differ from dcal-m1's" \
+	    "grade_chains:$(SLACK_RUNS)/dcal130:$(SLACK_CHAINS):against dcal130"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; rest=$${rest#*:}; chains=$${rest%%:*}; message=$${rest#*:}; \
+	  if python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
+	    --grade $$run --grade-chains $$chains --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/$$name.rst \
+	    > $(SLACK)/$$name.log 2>&1; then echo "$$name: the generator passed a broken copy"; exit 1; fi; \
+	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
+	done
 	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
-	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out doc/interface_slack.rst
+	  --grade $(SLACK_RUNS)/dcal130 --grade-chains $(SLACK_GRADE_CHAINS) --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) \
+	  --out doc/interface_slack.rst
 	head -1 doc/interface_slack.rst
 
 # the layouts of two revisions compared layer by layer on the flattened top cell, a report and not a check; the
