@@ -428,6 +428,7 @@ signoff: layout
 	signoff run signoff/dcal_m1.toml --out build/signoff/dcal_m1 $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal130.toml --out build/signoff/dcal130 $(SIGNOFF_FLAGS)
 	$(MAKE) views
+	$(MAKE) grade-clocks grade-budget
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
 # a release, on the final layout of each revision side by side; the run fails if its report says they were left out
@@ -637,6 +638,33 @@ grade-clocks: $(GB)/final/$(TOP).odb $(foreach corner,$(VIEW_CORNERS),$(V)/g130/
 	cat $(CK)/slow.txt $(CK)/fast.txt > $(GB)/reports/clocks.txt.new
 	mv $(GB)/reports/clocks.txt.new $(GB)/reports/clocks.txt
 	cat $(GB)/reports/clocks.txt
+
+# the worst setup slack of each budget row of the plan at the slow corner: at placement with ideal clocks, after the
+# tree with the useful skew, and on the final layout with the views' slow-corner parasitics; a report, which must
+# first fail on a placed database whose estimate macros are missing
+BR := $(GB)/budget
+.PHONY: grade-budget
+grade-budget: export DCAL_CLK_PERIOD = $(GRADE_PERIOD)
+grade-budget: budget_rows = rm -f $(BR)/$(4).txt; DCAL_SETTINGS=grade/settings.tcl DCAL_DB=$(1) DCAL_PROPAGATED=$(2) DCAL_SDC=$(ECO_SDC) \
+  DCAL_PARASITICS=$(3) DCAL_OUT=$(BR)/$(4).txt $(call timer,$(BR)/$(4).log,scripts/budget_rows.tcl)
+grade-budget: $(GB)/6_place.odb $(GB)/7_cts.odb $(GB)/final/$(TOP).odb $(V)/g130/$(TOP)_slow_1p08V_125C.spef scripts/budget_rows.tcl
+	rm -rf $(BR) && mkdir -p $(BR)
+	cp $(GB)/6_place.odb $(BR)/no_macros.odb
+	DCAL_BUILD=$(BR) DCAL_SETTINGS=grade/settings.tcl $(call timer,$(BR)/no_macros_cut.log,tests/budget/drop_est_macros.tcl)
+	( $(call budget_rows,$(BR)/no_macros.odb,0,placement,no_macros) ) > $(BR)/no_macros.out 2>&1; \
+	  test ! -e $(BR)/no_macros.txt && grep -m 1 'ERROR: budget row est read to u_cancel matches nothing' $(BR)/no_macros.log \
+	  || { echo "the budget report passed a database without its estimate macros"; exit 1; }
+	$(call budget_rows,$(GB)/6_place.odb,0,placement,place)
+	$(call budget_rows,$(GB)/7_cts.odb,1,placement,cts)
+	$(call budget_rows,$(GB)/final/$(TOP).odb,1,$(V)/g130/$(TOP)_slow_1p08V_125C.spef,final)
+	for stage in place cts final; do \
+	  test $$(grep -c . $(BR)/$$stage.txt 2>/dev/null || echo 0) -eq 19 || { echo "$(BR)/$$stage.txt is missing or cut short"; exit 1; }; \
+	done
+	cut -f 2 $(BR)/cts.txt > $(BR)/cts.column
+	cut -f 2 $(BR)/final.txt > $(BR)/final.column
+	paste $(BR)/place.txt $(BR)/cts.column $(BR)/final.column \
+	  | sed '1s/.*/# row\tplaced (ns)\tstart\tend\tafter the tree (ns)\tfinal (ns)/' > $(GB)/reports/budget.txt
+	cat $(GB)/reports/budget.txt
 
 # each mode's Liberty model at each corner timed as a cell of a small top, against the routed block with that
 # corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail

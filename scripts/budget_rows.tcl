@@ -46,8 +46,8 @@ foreach unit {u_align u_cancel u_lane u_hits u_update u_ctrl u_regs u_ring u_pro
   lappend rows [list "$unit register to register" [registers *] $unit_registers]
 }
 
-set file [open $::env(DCAL_OUT) w]
-puts $file "# row\tslack (ns)\tstart\tend"
+# the report is written only once every row is timed
+set lines [list "# row\tslack (ns)\tstart\tend"]
 foreach row $rows {
   lassign $row name from to
   if {[llength $from] == 0 || [llength $to] == 0} {
@@ -62,6 +62,8 @@ foreach row $rows {
   set worst [lindex $ends 0]
   set start [get_full_name [get_property $worst startpoint]]
   set end [get_full_name [get_property $worst endpoint]]
-  puts $file [format "%s\t%.3f\t%s\t%s" $name [get_property $worst slack] $start $end]
+  lappend lines [format "%s\t%.3f\t%s\t%s" $name [get_property $worst slack] $start $end]
 }
+set file [open $::env(DCAL_OUT) w]
+puts $file [join $lines \n]
 close $file
