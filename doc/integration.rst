@@ -8,7 +8,7 @@ asynchronous clocks, ``clk`` at 8.70 ns (115 MHz) and ``ring_clk`` at 40 ns
 interface reference.
 
 The block is delivered in three revisions with the same macros, clock tree
-and scan chains. The base and drive bus revisions have the RTL frozen at
+and scan chains, and in the 130 MHz grade, a layout of its own. The base and drive bus revisions have the RTL frozen at
 be8eca4 and differ only in the place of the drive bus and in two port
 budgets. Metal revision 1 is the drive bus revision with the functional
 change given in the interface reference under Metal revision 1, made on
@@ -20,6 +20,7 @@ Revision            Drive bus                        Drive in, probe out  ``ID``
 base                west edge, above the probe pins  3.5 ns               0xDCA10100        ``make layout``
 drive bus revision  north edge, west of x = 800 um   4.35 ns              0xDCA10100        ``make eco``
 metal revision 1    north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make metal``
+130 MHz grade       north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make grade``
 ==================  ===============================  ===================  ================  ==================
 
 The top should take metal revision 1. It has the drive bus revision's pins,
@@ -30,16 +31,28 @@ ECO on the routed base. The 67 drive pins move with their port buffers, and
 every other cell, pin and wire stays. Metal revision 1 uses 34 spare gates
 and one spare flop of the drive bus revision and moves no cell.
 
+A top that runs ``clk`` at 7.69 ns (130 MHz) takes the 130 MHz grade in
+metal revision 1's place. The grade has metal revision 1's function, outline,
+ports, pin shapes, pin order and port budgets, so the top's floorplan and
+routing to the block stay as they are. Its macros sit where the base
+floorplan puts them, but its cells, clock tree, scan chains and every layer
+are its own, so the top times it from its own views and runs its own LVS
+against its own netlist. Its three estimate macros are clocked 0.27 to
+0.30 ns before their capture registers on purpose (plan, section 130 MHz
+grade), and the clock tree's skew figures for ``clk`` include that.
+
 The tables whose captions name a sign-off run are written by
-``make slack-note`` from the last whole sign-off of the three revisions,
+``make slack-note`` from the last whole sign-off of the three revisions
+and the grade,
 with the commit whose sources it read. A later whole sign-off renews them
 when ``make slack-note`` is run again.
 
 Views
 -----
 
-``make views`` builds one set of views for each revision, into
-``build/views/base``, ``build/views/eco`` and ``build/views/m1``:
+``make views`` builds one set of views for each revision and the grade, into
+``build/views/base``, ``build/views/eco``, ``build/views/m1`` and
+``build/views/g130``:
 
 ======================  ==================================================================
 View                    Contents
@@ -199,6 +212,8 @@ Clock           Period       Edge   Tree
 ``ring_clk``    40 ns        east   its own tree in the east strip
 ==============  ===========  =====  ================================================
 
+In the 130 MHz grade ``clk`` has a period of 7.69 ns.
+
 The two clocks are asynchronous. Every crossing between them lies inside the
 block and is synchronized there, so the top needs no relation between them.
 
@@ -271,7 +286,7 @@ uncertainty. The constraints take every input as driven by an sg13g2_buf_4
 and every output as loaded with 20 fF.
 
 In ``func`` the drive inputs and probe outputs have 3.5 ns in the base and
-4.35 ns in the drive bus revision, the observation inputs 4.35 ns, the ring
+4.35 ns in the drive bus revision, metal revision 1 and the grade, the observation inputs 4.35 ns, the ring
 16 ns, and ``rst_n`` and the scan ports 3.5 ns. In ``shift`` and
 ``capture`` every port has 16 ns. The resets assert asynchronously, so in
 ``func`` only their release is timed, at the synchronizer, and their hold
