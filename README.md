@@ -8,114 +8,137 @@ probes of the observed chain, and keeps exponentially weighted least-squares
 estimates of every branch's complex gain per envelope bin, which firmware
 reads over the register ring. The block is one level, `dcal`, in IHP SG13G2
 at 115 MHz, with 16 SRAM macros and 38,461 synthesized cells. It is delivered
-in three revisions: the base revision; the drive bus revision, a timing ECO
-on the routed base that moves the drive bus to the north edge; and metal
-revision 1, a functional change made on the drive bus revision's spare cells
-in the metal and via layers alone. The top should take metal revision 1.
+in four builds: the base revision; the drive bus revision, a timing ECO on
+the routed base that moves the drive bus to the north edge; metal revision 1,
+a functional change made on the drive bus revision's spare cells in the metal
+and via layers alone; and the 130 MHz grade `dcal130`, metal revision 1's
+function laid out afresh with the main clock at 7.69 ns, with metal revision
+1's outline, pins and pin order. A top that runs its transmit datapath at
+115 MHz takes metal revision 1, and one that runs it at 130 MHz takes the
+grade, in the same place.
 
-![layout of metal revision 1, with its used spares and changed nets](runs/layout_m1.png)
+![layout of the 130 MHz grade, cells coloured by unit](runs/layout_g130.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `1aab74d`. From a clean checkout of it, beside the
+Release 1.3 is commit `df37312`. From a clean checkout of it, beside the
 locked limits and with an empty home folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt all three revisions, ran the project's own
+SIGNOFF_FLAGS=--release` rebuilt all four builds, ran the project's own
 checks, gave SIGNOFF PASS with the release bars for `dcal` (the base
-revision), `dcal-eco` (the drive bus revision) and `dcal-m1` (metal revision
-1) in the modes `func`, `shift` and `capture`, and built the hand-off views,
-in 36 minutes (record "Release 1.2" in `runs/`). The base and drive
-bus revisions are rebuilt exactly as in release 1.1 and pass their recorded
-figures unchanged. Later commits change documents only.
+revision), `dcal-eco` (the drive bus revision), `dcal-m1` (metal revision
+1) and `dcal130` (the 130 MHz grade) in the modes `func`, `shift` and
+`capture`, and built the hand-off views of all four, in 54 minutes
+(record "Release 1.3" in `runs/`). The first three are rebuilt exactly as
+in release 1.2, their final DEFs byte for byte, and pass their recorded
+figures unchanged. The testbench is the locked one of release 1.2, unchanged.
+`make view-check` then ran in the same clone: every timing model of all four
+builds agrees with its block within 0.02 ns in every mode and corner (the
+resets in `func` aside). Later commits change documents and records only.
 
-Since release 1.1 (`8aa602e`), metal revision 1 (record "Metal revision 1",
-`runs/metal1_eco.rst`):
+Since release 1.2 (`1aab74d`), the 130 MHz grade (records "130 MHz grade,
+first placement", "130 MHz grade, useful skew" and "130 MHz grade,
+closure"):
 
-- changes three things, specified in the interface reference under Metal
-  revision 1: the probe scrambler loads `SEED` with bit 0 forced to 1, so it
-  never stays at zero; `RING_LOST` bit 16 is `ERROR_SEEN`, set when the node
-  places an error response and cleared by a read of `RING_LOST`; `ID` reads
-  0xDCA10101;
-- is made by `make metal` on the drive bus revision's final database: 34
-  spare gates and one spare flop in 14 groups, 95 nets rerouted on Metal2 to
-  Metal4, no cell added, removed, resized or moved, and base layers, pins,
-  outline, clock tree (but the spare flop's clock) and Metal5 and TopMetal1
-  frozen, as sign-off's frozen check confirms;
-- changes six masks: Metal2, Via1, Via2, Metal3, Via3 and Metal4
-  (`make masks`);
-- keeps the RTL, model and testbench of release 1.1 as they were: its change
-  is a patch in `eco/` applied to a copy, and the new tests were seen to fail
-  on the unpatched RTL first (`runs/metal1_tests.rst`).
+- has metal revision 1's RTL, unchanged, and its outline, ports, pin shapes
+  and pin order, which sign-off's frozen check holds to metal revision 1's
+  final layout, so it drops into the same place in the top; `ID` reads
+  0xDCA10101 as there;
+- is built by `make grade` from synthesis with `clk` at 7.69 ns, by the same
+  stages with the grade's settings (`grade/settings.tcl`) in `build/g130`,
+  with its own base layers and every spare free;
+- drives and sizes its nets at placement, where every stage met 7.69 ns
+  with the scan flops' setup and before any skew, so no stage was cut in
+  the RTL;
+- clocks the three estimate macros earlier, by moving each clock pin one
+  level up the tree in a scripted step after the tree
+  (`grade/useful_skew.tcl`), which takes the time from the hold-bound paths
+  into the macros and checks that each receiving end keeps 1.05 times the
+  skew plus 0.1 ns: 0.27 to 0.30 ns on the built tree, and 0.31 to 0.38 ns
+  on the final layout at the slow corner (`make grade-clocks`);
+- closes with +0.279 ns of setup at 7.69 ns and +0.087 ns of hold, and
+  draws 53.3 mW at the workload.
 
-Beside it, the abstract LEF of every revision is checked to carry the
-antenna areas of its signal pins (`doc/integration.rst`), and the stricter
-antenna deck found no marker on metal revision 1's GDS.
+`constraints/dcal_func.sdc` now takes the main clock's period from
+`DCAL_CLK_PERIOD` (8.70 ns when unset), which the grade's builds and its
+sign-off configuration set to 7.69 ns.
 
 | Deliverable | Where |
 |---|---|
-| GDS, netlists with and without supplies, LEF, SPEF at three corners, Liberty of each mode at three corners, SDC by mode | `make views` builds them into `build/views/base/`, `build/views/eco/` and `build/views/m1/` |
-| pin order of each revision | `doc/pins_base.txt`, `doc/pins_eco.txt`, which metal revision 1 keeps (generated by `scripts/pin_order.py`) |
-| spare cell map of each revision | `doc/spares_base.txt`, `doc/spares_eco.txt`, `doc/spares_m1.txt` (generated by `scripts/spare_map.py`) |
+| GDS, netlists with and without supplies, LEF, SPEF at three corners, Liberty of each mode at three corners, SDC by mode | `make views` builds them into `build/views/base/`, `build/views/eco/`, `build/views/m1/` and `build/views/g130/` |
+| pin order of each build | `doc/pins_base.txt`, and `doc/pins_eco.txt`, which metal revision 1 and the grade keep (generated by `scripts/pin_order.py`) |
+| spare cell map of each build | `doc/spares_base.txt`, `doc/spares_eco.txt`, `doc/spares_m1.txt`, `doc/spares_g130.txt` (generated by `scripts/spare_map.py`) |
 | ECO scripts | drive bus revision: `eco/drive_bus.tcl`, `eco/dcal_func.sdc`, `eco/settings.tcl`; metal revision 1: `eco/metal1*.tcl`, `eco/metal1_rtl.patch`, `eco/metal1_bench.patch` |
+| the grade's settings and useful skew step | `grade/settings.tcl`, `grade/useful_skew.tcl`, `grade/dcal130.json` |
 | interface slack note and integration notes | `doc/interface_slack.rst` (generated by `make slack-note`), `doc/integration.rst` |
 
-Every unit still reaches at least 25 free spare gates and 5 free flops within
-150 um; the registers 101 and 24, the ring node 51 and 14, the probe
-generator 27 and 6 (`doc/spares_m1.txt` lists every unit).
+Metal revision 1 leaves every unit at least 25 free spare gates and 5 free
+flops within 150 um; the registers 101 and 24, the ring node 51 and 14, the
+probe generator 27 and 6 (`doc/spares_m1.txt` lists every unit). In the
+grade every spare is free (`doc/spares_g130.txt`).
 
 ## Targets and results
 
-RTL frozen at `be8eca4`; metal revision 1 changes it by `eco/metal1_rtl.patch`.
-Every figure comes from the release run of commit `1aab74d`, and the
-interface figures from `doc/interface_slack.rst`, written from that run.
+RTL frozen at `be8eca4`; metal revision 1 and the grade change it by
+`eco/metal1_rtl.patch`. Every figure comes from the release run of commit
+`df37312`, and the interface figures from `doc/interface_slack.rst`, written
+from that run.
 
-| Target | Specification | Base revision | Drive bus revision | Metal revision 1 |
-|---|---|---|---|---|
-| main clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +0.924 ns (typical +3.191, fast +3.527) | setup slack +0.924 ns (typical +2.682, fast +3.226) | setup slack +0.924 ns (typical +2.682, fast +3.226) |
-| hold, 50 ps uncertainty, every mode and corner | ≥ 0 (block aim +30 ps at the fast corner) | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow |
-| ring clock | 40 ns | met in every mode | met in every mode | met in every mode, the new paths with +20.0 ns or more of setup and +0.388 ns or more of hold |
-| scan shift and capture | 40 ns, both clocks | setup slack +16.92 ns slow, hold +0.087 ns fast, capture reset recovery +17.67 ns, removal +0.181 ns | same | setup slack +16.33 ns slow, hold +0.087 ns fast |
-| port budgets | drive in and probe out 3.5 ns (revisions 4.35 ns), observation in 4.35 ns, ring 16 ns | setup slack (slow) drive in +3.433, observation in +2.575, probe out +2.564, ring in +16.92 ns; hold (fast) +0.142 ns or more; port skew 0.086 ns | drive in +2.283 ns and probe out +1.714 ns of setup at 4.35 ns (slow), hold +0.208 and +0.190 ns (fast), port skew 0.086 ns | drive in +2.283, probe out +1.714, observation in +2.575, ring in +16.33 ns (slow); hold +0.142 ns or more (fast); port skew 0.086 ns |
-| starting utilization | 56% | 56.2% after scan insertion, 56.8% placed, 58.9% routed, and 0.25% of spare cells | same cells, 67 moved | same cells in the same places |
-| outline, fixed at RTL freeze | 3:2 rectangle | 2,619 by 1,746 um, 4,572,774 um² (limit 4,573,000) | same | same |
-| layers | Metal1 to TopMetal1, TopMetal2 free | no wire on TopMetal2 | same | same; Metal5 and TopMetal1 unchanged |
-| static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% |
-| throughput | one pair per cycle | `sample_rate_pct` 100 | same RTL | `sample_rate_pct` 100 |
-| update of one chain | ≤ 1,500 cycles | 1,048 cycles | same RTL | 1,048 cycles |
-| DRC, LVS, antennas | clean, no waiver | clean, and the kit's extra rules clean | clean, and the kit's extra rules clean | clean, the kit's extra rules clean (record run), and no marker of the stricter antenna deck |
-| global routing | no overflow before detailed routing | 0 tracks | incremental, 0 | changed nets only, in a scratch session, 0 violations |
-| size | about 31,000 cells (estimate) | 38,461 synthesized, 52,930 placed with scan, tree, repair and 768 spare and tie cells | same | 38,478 synthesized from the patched RTL; 52,930 placed, 35 of the spares in use |
-| ECO limits | RTL, clock tree, macros and other pins unchanged, at most 600 cells added or moved | | 0 cells added or resized, the 67 drive port buffers moved with their pins, clock tree, macros, spares and every other pin unchanged (frozen check passed), routed netlist proved equal to the RTL (`make eco-equivalence`) | metal and via layers only: 0 cells added, removed, resized or moved, base layers, pins, outline, clock tree but the spare flop's clock, Metal5 and TopMetal1 unchanged, 95 nets rerouted (frozen check passed); equal to the resynthesized patched RTL and to the patched RTL (sign-off) |
+| Target | Specification | Base revision | Drive bus revision | Metal revision 1 | 130 MHz grade |
+|---|---|---|---|---|---|
+| main clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns (grade 7.69 ns) | setup slack +0.924 ns (typical +3.191, fast +3.527) | setup slack +0.924 ns (typical +2.682, fast +3.226) | setup slack +0.924 ns (typical +2.682, fast +3.226) | setup slack +0.279 ns at 7.69 ns (typical +2.040, fast +2.416) |
+| hold, 50 ps uncertainty, every mode and corner | ≥ 0 (block aim +30 ps at the fast corner) | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast (a removal in `shift`; hold alone +0.095), +0.143 typical, +0.226 slow |
+| ring clock | 40 ns | met in every mode | met in every mode | met in every mode, the new paths with +20.0 ns or more of setup and +0.388 ns or more of hold | met in every mode |
+| scan shift and capture | 40 ns, both clocks | setup slack +16.92 ns slow, hold +0.087 ns fast, capture reset recovery +17.67 ns, removal +0.181 ns | same | setup slack +16.33 ns slow, hold +0.087 ns fast | setup slack +15.86 ns slow, hold +0.087 ns fast |
+| port budgets | drive in and probe out 3.5 ns (revisions and grade 4.35 ns), observation in 4.35 ns, ring 16 ns | setup slack (slow) drive in +3.433, observation in +2.575, probe out +2.564, ring in +16.92 ns; hold (fast) +0.142 ns or more; port skew 0.086 ns | drive in +2.283 ns and probe out +1.714 ns of setup at 4.35 ns (slow), hold +0.208 and +0.190 ns (fast), port skew 0.086 ns | drive in +2.283, probe out +1.714, observation in +2.575, ring in +16.33 ns (slow); hold +0.142 ns or more (fast); port skew 0.086 ns | drive in +1.355, probe out +2.311, observation in +1.299, ring in +15.86 ns at 7.69 ns (slow); hold +0.136 ns or more (fast); port skew 0.092 ns |
+| useful skew | only with 1.05 times the skew plus 0.1 ns left at each receiving end | none | none | none | the three estimate macros 0.27 to 0.30 ns earlier on the built tree, where the receiving ends kept +4.841 and +2.084 ns against the 0.412 ns needed; 0.31 to 0.38 ns on the final layout (slow); `clk` skew elsewhere 0.286 ns slow, 0.145 ns fast |
+| starting utilization | 56% | 56.2% after scan insertion, 56.8% placed, 58.9% routed, and 0.25% of spare cells | same cells, 67 moved | same cells in the same places | 57.8% placed, 59.3% routed |
+| outline, fixed at RTL freeze | 3:2 rectangle | 2,619 by 1,746 um, 4,572,774 um² (limit 4,573,000) | same | same | same, with ports, pins and pin order frozen to metal revision 1's |
+| layers | Metal1 to TopMetal1, TopMetal2 free | no wire on TopMetal2 | same | same; Metal5 and TopMetal1 unchanged | no wire on TopMetal2 |
+| static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% |
+| throughput | one pair per cycle | `sample_rate_pct` 100 | same RTL | `sample_rate_pct` 100 | `sample_rate_pct` 100 |
+| update of one chain | ≤ 1,500 cycles | 1,048 cycles | same RTL | 1,048 cycles | 1,048 cycles (8.1 us) |
+| DRC, LVS, antennas | clean, no waiver | clean, and the kit's extra rules clean | clean, and the kit's extra rules clean | clean, the kit's extra rules clean (record run), and no marker of the stricter antenna deck | clean, and the kit's extra rules clean (closure run) |
+| global routing | no overflow before detailed routing | 0 tracks | incremental, 0 | changed nets only, in a scratch session, 0 violations | 0 tracks |
+| size | about 31,000 cells (estimate) | 38,461 synthesized, 52,930 placed with scan, tree, repair and 768 spare and tie cells | same | 38,478 synthesized from the patched RTL; 52,930 placed, 35 of the spares in use | 38,847 synthesized at 7.69 ns; 53,206 placed with 736 spare and tie cells |
+| ECO limits | RTL, clock tree, macros and other pins unchanged, at most 600 cells added or moved | | 0 cells added or resized, the 67 drive port buffers moved with their pins, clock tree, macros, spares and every other pin unchanged (frozen check passed), routed netlist proved equal to the RTL (`make eco-equivalence`) | metal and via layers only: 0 cells added, removed, resized or moved, base layers, pins, outline, clock tree but the spare flop's clock, Metal5 and TopMetal1 unchanged, 95 nets rerouted (frozen check passed); equal to the resynthesized patched RTL and to the patched RTL (sign-off) | a new layout, not an ECO; equal to its synthesis and to metal revision 1's RTL (sign-off) |
 
-Power at the workload is 50.6 mW in the base revision and 50.7 mW in the
-drive bus revision and metal revision 1 (typical corner), of which the
-macros take 11.4 mW and the clock 9.7 mW.
+Power at the workload is 50.6 mW in the base revision, 50.7 mW in the drive
+bus revision and metal revision 1, and 53.3 mW in the grade (typical
+corner), of which the macros take 11.4 mW (grade 11.2) and the clock 9.7 mW
+(grade 10.0). The grade's workload run is only 6% shorter than metal
+revision 1's, since its register traffic runs on the 40 ns `ring_clk`, so
+its power rises by 5% and not by the clock's 13%.
 
 ## Status
 
 Closed: the specification and interface reference (with the main reset's
-release to the clock edge, the clock gates' running cycles and metal
-revision 1), the reference model and self-checking testbench, the full RTL,
-constraints for `func`, `shift` and `capture`, synthesis, floorplan, power
-grid, scan (eight chains, each starting and ending at its pins), placement
-with spare cells, clock tree, global routing without overflow, detailed
-routing, a repair stage on the routed design, GDS, the drive bus revision,
-metal revision 1 on the spare cells, and the hand-off views of all three
-revisions (`make views`). All three revisions are signed off: SIGNOFF PASS
-with the release bars from a clean checkout, and the project's own checks
-pass on each (scan shift through every chain, known outputs after reset,
-floorplan check, pin order, spare map, LEF check with antenna areas, timing
-models). `signoff/pending` is empty.
+release to the clock edge, the clock gates' running cycles, metal revision 1
+and the 130 MHz grade), the reference model and self-checking testbench, the
+full RTL, constraints for `func`, `shift` and `capture`, synthesis,
+floorplan, power grid, scan (eight chains, each starting and ending at its
+pins), placement with spare cells, clock tree, global routing without
+overflow, detailed routing, a repair stage on the routed design, GDS, the
+drive bus revision, metal revision 1 on the spare cells, the 130 MHz grade
+with its useful skew, and the hand-off views of all four builds (`make
+views`). All four are signed off: SIGNOFF PASS with the release bars from a
+clean checkout, and the project's own checks pass on each (scan shift
+through every chain, known outputs after reset, floorplan check, pin order,
+spare map, LEF check with antenna areas, timing models; for the grade also
+its clock report and budget rows). `signoff/pending` is empty.
 
 Open: two mutants survive without a difference at the ports (see
-Verification), in release 1.1's RTL and in metal revision 1's. In `func` the
-timing models' reset recovery arcs stand without the maximum delays that
-bound the resets in the block, so the view check does not compare them
-there, and the top must apply those exceptions itself
+Verification), in release 1.1's RTL and in metal revision 1's, which the
+grade shares. In `func` the timing models' reset recovery arcs stand without
+the maximum delays that bound the resets in the block, so the view check
+does not compare them there, and the top must apply those exceptions itself
 (`doc/integration.rst`). Metal revision 1's spare flop is on no scan chain,
 so scan does not test its own faults. Flat timing at the top and the top's
 share of IR drop are the top's, and the DRC density rules were not run. The
 stricter antenna deck ran on metal revision 1 and the drive bus revision,
-not on the base revision.
+not on the base revision or the grade. The kit's extra DRC rules ran on the
+grade in its closure run, not in the release run, which leaves them out at
+this size. In the grade a `nand3_1` stage of the firmware read data path
+still spends 1.38 ns on a long wire; the path keeps +0.853 ns.
 
 ## Verification
 
@@ -141,7 +164,10 @@ counter and probe chip with the reference model. Its runs:
 Metal revision 1's testbench is release 1.1's with the patch
 `eco/metal1_bench.patch`, which adds the last two runs and the model's
 change; its design description, `eco/dcal_m1.json`, names the patched copy
-that `make metal-src` builds.
+that `make metal-src` builds. The grade's description, `grade/dcal130.json`, names
+the same copy with `clk` at 7.69 ns. The testbench is locked as released in
+1.2, so the grade is judged by metal revision 1's runs, on its RTL and in
+gate simulation of its final netlist.
 
 Coverage is 99.5% of lines and 98.7% of branches, and the mutant check
 catches 29 of 30 mutants and 19 of 20 in control logic, on release 1.1's RTL
@@ -167,6 +193,13 @@ cell lies within 150 um of a spare group and every spare is as placed, and
 sign-off holds it to `doc/spares_base.txt` and `doc/spares_eco.txt`, and
 `make spare-map-m1` that of metal revision 1, whose used spares are held to
 the list that its ECO stage writes, to `doc/spares_m1.txt`;
+`make grade-checks` runs the scan shift, known-output and floorplan checks
+on the grade's netlists and layouts with its own chain report and settings,
+and `make spare-map-g130` writes its spare map; `make grade-clocks` reports
+the grade's utilization, clock insertion delay and skew at the slow and fast
+corners with the estimate macros' planned skew apart, and `make grade-budget`
+the worst slack of every budget row at placement, after the tree and on the
+final layout (`build/g130/reports/`);
 `make pin-order` holds the committed pin orders to
 the final layouts, `make views` checks each LEF against its DEF, and
 `make view-check` times each mode's Liberty models against the block and
@@ -193,8 +226,9 @@ it to a clock leaf net, as metal revision 1 does.
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the crossings all three read |
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, routed repair, final and view scripts, and the settings by stage |
 | `eco/` | the drive bus revision (ECO script, constraints, pin table) and metal revision 1 (ECO stage scripts, patches, design description) |
+| `grade/` | the 130 MHz grade's settings, useful skew step and design description |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations of the three revisions, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the three revisions and the grade, locked limits and the list of open items |
 | `doc/` | block plan, interface reference, integration notes with the interface slack note, design review, pin orders, spare maps |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
 | `scripts/` | floorplan and LEF checks, GDS merge, pictures, pin order, worst paths, slack note, CI steps |
@@ -215,17 +249,23 @@ It runs `signoff run signoff/dcal.toml --only lock,design,bench,coverage,mutants
 the same for metal revision 1 on its patched copy (`make metal-src`), the
 flow through placement (`make place`), equivalence of the synthesized and
 placed netlists with the RTL (`make equivalence`), early sign-off on the placed
-design (`make early`) and the floorplan check (`make check-floorplan`), and
-ends with a line `N passed, N failed`. It took 5 minutes from a clean
-checkout of `6a8b165`.
+design (`make early`) and the floorplan check (`make check-floorplan`), then
+for the grade its lock and design checks, its flow through placement
+(`make grade-place`), equivalence of its netlists (`make grade-equivalence`),
+early sign-off and its floorplan check (`make grade-check-floorplan`), and
+ends with a line `N passed, N failed`. It took 9 minutes from a clean
+checkout of `df37312` (11 passed), beside a release run.
 
 `make layout` builds the routed design and GDS in `build/flow/final/` in
 about two minutes, `make eco` the drive bus revision from it in
 `build/eco/final/`, and `make metal` metal revision 1 from that in
-`build/metal/final/` in under a minute. `make signoff` builds everything from
-a clean checkout, runs the project's own checks, the whole sign-off of the
-three revisions and then the hand-off views. With `SIGNOFF_FLAGS=--release`,
-which applies the release bars, it took 36 minutes for release 1.2.
+`build/metal/final/` in under a minute, and `make grade` the 130 MHz grade in
+`build/g130/final/` in about a minute (`make grade-STAGE` runs one stage of
+it). `make signoff` builds everything from a clean checkout, runs the
+project's own checks, the whole sign-off of the four builds and then the
+hand-off views, the grade's clock report and its budget rows. With
+`SIGNOFF_FLAGS=--release`, which applies the release bars, it took 54
+minutes for release 1.3.
 Without them sign-off's DRC also runs the kit's extra rules and takes
 longer; `make drc-extra` runs only that check on the first two revisions
 side by side (26 minutes for release 1.1), and the record run of metal
