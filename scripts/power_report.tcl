@@ -1,0 +1,32 @@
+# power of each cell of a final layout at the typical corner, from an activity file of the workload run
+source $::env(DCAL_SETTINGS)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $typ_libs { read_liberty $lib }
+read_db $::env(DCAL_DB)
+read_spef $::env(DCAL_SPEF)
+foreach sdc $::env(DCAL_SDC) { read_sdc $sdc }
+
+# without clocks every clock pin takes the activity that the file gives it, gated or not
+delete_clock [all_clocks]
+read_saif -scope dcal_tb/dut $::env(DCAL_ACTIVITY)
+
+proc write_table {path} {
+  set cells [get_cells -filter "ref_name !~ sg13g2_fill* && ref_name !~ sg13g2_decap*" *]
+  report_power -instances $cells -format json -digits 6 > $path.new
+  file rename -force $path.new $path
+}
+
+# every cell, then the registers again with their clock pins still, which leaves the clock pins' own share out
+set out $::env(DCAL_OUT)
+write_table $out/cells.json
+report_power > $out/groups.txt
+
+set registers [get_cells -filter "is_sequential == 1 && ref_name =~ sg13g2_*df*" *]
+set clock_pins [get_pins -filter "name == CLK" -of_objects $registers]
+puts "registers: [llength $registers], clock pins: [llength $clock_pins]"
+set_power_activity -pins $clock_pins -activity 0 -duty 0
+write_table $out/still_clocks.json
+puts "power report written to $out"
