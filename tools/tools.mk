@@ -24,6 +24,10 @@ simulation = timeout 120 poppy sim --timescale 1ns/1ps -nospecify -DFUNCTIONAL -
 
 simulate = $(simulation) || { tail -25 $(3); exit 1; }
 
+# report_run(tops, files, log, plusargs): a run that only has to end cleanly, for a bench that prints a report
+report_run = timeout 120 poppy sim --timescale 1ns/1ps -nospecify -DFUNCTIONAL --threads 4 --build-threads 4 --seed 1 \
+  $(addprefix --top ,$(1)) $(addprefix -v ,$(SIM_MODELS)) $(2) $(4) > $(3) 2>&1 || { tail -25 $(3); exit 1; }
+
 # simulate_fails(top, files, log, plusargs, message): the run must fail and print the message
 simulate_fails = ! { $(simulation); } && grep -m 1 -F -- '$(5)' $(3) \
   || { echo "$(3): expected a failure with '$(5)'"; tail -25 $(3); exit 1; }
