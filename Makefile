@@ -808,3 +808,19 @@ antenna-strict:
 	$(call antenna,$(ANTENNA_OUT)/strict.drc,$(ANTENNA_GDS),$(TOP),$(ANTENNA_OUT)/antenna.lyrdb,$(ANTENNA_OUT)/antenna.log)
 	python3 scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb --limit 200 --stand 220 > $(ANTENNA_OUT)/summary.txt
 	cat $(ANTENNA_OUT)/summary.txt
+
+# the resend's clk edges after a release of rst_n, simulated on metal revision 1's RTL at 8.70 ns and at the grade's
+# 7.69 ns and held to the numbers of the interface reference; the run at 8.70 ns must differ from the grade's numbers
+RS := build/resend
+.PHONY: grade-resend
+grade-resend: $(M)/src/applied.txt tests/grade/resend_edges.sv tests/grade/resend_edges_870.txt tests/grade/resend_edges_769.txt
+	rm -rf $(RS) && mkdir -p $(RS)
+	$(call report_run,dcal_tb resend_edges,-I$(M)/src/tb $(METAL_RTL) $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv tests/grade/resend_edges.sv,$(RS)/run_870.log,+test=workload +period_ns=8.70)
+	$(call report_run,dcal_tb resend_edges,-I$(M)/src/tb $(METAL_RTL) $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv tests/grade/resend_edges.sv,$(RS)/run_769.log,+test=workload +period_ns=7.69)
+	grep '^edge' $(RS)/run_870.log > $(RS)/edges_870.txt
+	grep '^edge' $(RS)/run_769.log > $(RS)/edges_769.txt
+	diff tests/grade/resend_edges_870.txt $(RS)/edges_870.txt
+	diff tests/grade/resend_edges_769.txt $(RS)/edges_769.txt
+	! diff -q tests/grade/resend_edges_769.txt $(RS)/edges_870.txt > /dev/null
+	cat $(RS)/edges_769.txt
+

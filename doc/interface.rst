@@ -249,10 +249,13 @@ The rest depends on the resend of the registers, which crosses from
 third rising edge of ``ring_clk`` after edge 2 and sends ``CTRL`` first,
 which reaches the main domain five ``clk`` edges later. ``DELAY`` to
 ``SEED`` and the marker follow in address order, six or seven ``ring_clk``
-periods apart. At the nominal clocks
-``CTRL`` arrives near edge 16, the settings writes (``DELAY``,
-``BIN_SHIFT``, ``RHO_MAIN`` and ``RHO_PEAK``) near edges 44, 76, 200 and 228,
-and the marker, which sets ``LOADED``, near edge 292.
+periods apart. At the nominal clocks the main domain takes
+``CTRL`` at edge 18, the settings writes (``DELAY``, ``BIN_SHIFT``,
+``RHO_MAIN`` and ``RHO_PEAK``) at edges 50, 78, 202 and 234, and the marker
+at edge 294, so that ``LOADED`` reads 1 from edge 295. These edges come from
+a simulation of metal revision 1's RTL with the ring clock started 7.3 ns
+after ``clk`` (``make grade-resend``), and another phase of ``ring_clk`` can
+move each by a few edges.
 
 * ``prb_en`` rises at edge 517 when ``PROBE_EN`` = 1 has reached the main
   domain by edge 516, and otherwise at the edge after the one at which it
@@ -374,10 +377,10 @@ unchanged, because the RTL is metal revision 1's unchanged. This includes
 the edges under Release of the main reset that the main domain counts
 alone, such as edge 517 at which the ports open.
 
-The resend of the registers is timed by ``ring_clk``, so its steps come
-8.70 / 7.69 = 1.13 times as many ``clk`` edges apart. The seven edges of the
-reset synchronizer and the crossing do not scale. At the grade's clocks the
-marker arrives near edge 329 rather than 292, and the last settings write
-near edge 257 rather than 228, at the bound given there. That write can
-therefore arrive later than edge 257, and the first capture then comes later
-than edge 529 by the same number of edges.
+The resend of the registers crosses from ``ring_clk`` and waits for each
+answer from the main domain, so its steps do not scale with the clock ratio.
+In the same simulation at the grade's clocks the main domain takes ``CTRL``
+at edge 19, the settings writes at edges 50, 82, 206 and 238, and the marker
+at edge 300, so that ``LOADED`` reads 1 from edge 301. The last settings
+write therefore arrives before edge 257, and the drain and clear keep the
+edges given under Release of the main reset.
