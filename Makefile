@@ -824,3 +824,4 @@ grade-resend: $(M)/src/applied.txt tests/grade/resend_edges.sv tests/grade/resen
 	! diff -q tests/grade/resend_edges_769.txt $(RS)/edges_870.txt > /dev/null
 	cat $(RS)/edges_769.txt
 
+include power.mk

@@ -1,0 +1,72 @@
+# power split of a final layout: sign-off's per-instance power of the whole workload run by kind and unit, and the
+# layout tool's power of each phase of the run (the 24 captures, the read-back between them, the four captures with
+# their updates) from the activity of that window on the final netlist
+#
+# The locked bench runs here in Verilator, as sign-off runs it, because the simulator's random draws differ from
+# Verilator's and its workload run is another run (535 us, with a bench mismatch on metal revision 1's own RTL).
+PW := build/power
+PW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PW_SRAM := $(KIT)/sg13g2_sram/verilog
+PW_MODELS := $(PW_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(PW_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach m,$(MACROS),$(PW_SRAM)/$(m).v)
+PW_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) --output-split-cfuncs 1000
+PW_SEED := +verilator+seed+1 +test=workload
+
+$(PW):
+	mkdir -p $@
+
+# cell models without delays from the typical Liberty; the clock gate, which they leave out, has a model of its own
+$(PW)/cells.v: $(PW_LIB) | $(PW)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(PW_LIB); write_verilog -noattr $@.new"
+	grep -q '^module sg13g2_sdfrbpq_1' $@.new
+	mv $@.new $@
+
+# power_split(name, final netlist, final database, typical SPEF, source folder, sign-off configuration):
+# the netlist bench with every net traced, a whole run that also prints the bursts of drive samples, the phases
+# cut at the first burst's end and the second burst's start and run side by side, then the reports and splits
+define power_split
+.PHONY: power-split-$(1)
+power-split-$(1): $(PW)/$(1)/split.txt
+
+$(PW)/$(1)/obj/bench: $(2) $(5)/applied.txt tests/power/power_window.sv tests/power/clock_gate_model.sv $(PW)/cells.v
+	rm -rf $(PW)/$(1)/obj && mkdir -p $(PW)/$(1)
+	$(PW_VERILATOR) --trace-saif --trace-underscore --Mdir $(PW)/$(1)/obj -o bench -I$(5)/tb $(PW)/cells.v \
+	  tests/power/clock_gate_model.sv $(PW_MODELS) $(2) $(5)/tb/dcal_model.sv $(5)/tb/dcal_tb.sv \
+	  tests/power/power_window.sv > $(PW)/$(1)/build.log 2>&1 || { tail -25 $(PW)/$(1)/build.log; exit 1; }
+
+$(PW)/$(1)/windows.txt: $(PW)/$(1)/obj/bench
+	cd $(PW)/$(1) && ./obj/bench $(PW_SEED) +window_file=whole.saif > whole.log 2>&1
+	grep -q '^BENCH PASS' $(PW)/$(1)/whole.log || { tail -25 $(PW)/$(1)/whole.log; exit 1; }
+	awk '/^burst end/ && !first_end { first_end = $$$$6 } /^burst start/ && ++starts == 2 { second = $$$$6 } \
+	  END { if (!first_end || !second) exit 1; print "captures 0", first_end; print "readback", first_end, second; \
+	  print "updates", second, 0 }' $(PW)/$(1)/whole.log > $$@.new || { echo "no bursts in $(PW)/$(1)/whole.log"; exit 1; }
+	mv $$@.new $$@
+
+$(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl scripts/power_split.py scripts/saif_window.py
+	while read phase from to; do \
+	  ( cd $(PW)/$(1) && ./obj/bench $(PW_SEED) +window_file=$$$$phase.raw.saif +window_from_ns=$$$$from +window_to_ns=$$$$to \
+	    > $$$$phase.log 2>&1 ) & \
+	done < $(PW)/$(1)/windows.txt; wait
+	while read phase from to; do \
+	  python3 scripts/saif_window.py $(PW)/$(1)/$$$$phase.raw.saif $$$$from $(PW)/$(1)/$$$$phase.saif || exit 1; \
+	done < $(PW)/$(1)/windows.txt
+	for phase in whole captures readback updates; do \
+	  mkdir -p $(PW)/$(1)/$$$$phase; \
+	  DCAL_SETTINGS=$(SETTINGS) DCAL_DB=$(3) DCAL_SPEF=$(4) DCAL_SDC=$(ECO_SDC) DCAL_ACTIVITY=$(PW)/$(1)/$$$$phase.saif \
+	    DCAL_OUT=$(PW)/$(1)/$$$$phase $(call timer,$(PW)/$(1)/$$$$phase/report.log,scripts/power_report.tcl) || exit 1; \
+	  test -s $(PW)/$(1)/$$$$phase/still_clocks.json || { echo "$(PW)/$(1)/$$$$phase: no report"; exit 1; }; \
+	done
+	signoff run $(6) --only power --out $(PW)/$(1)/signoff > $(PW)/$(1)/signoff.log 2>&1 || { tail $(PW)/$(1)/signoff.log; exit 1; }
+	python3 scripts/power_split.py --netlist $(2) --power $(PW)/$(1)/signoff/power/instances.tsv \
+	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --with-clocks $(PW)/$(1)/whole/cells.json \
+	  --title "$(1): sign-off's power of the whole workload run" > $$@.new
+	for phase in whole captures readback updates; do \
+	  echo; python3 scripts/power_split.py --netlist $(2) --power $(PW)/$(1)/$$$$phase/cells.json \
+	    --still-clocks $(PW)/$(1)/$$$$phase/still_clocks.json --title "$(1): the layout tool's power, $$$$phase" || exit 1; \
+	done >> $$@.new
+	mv $$@.new $$@
+	grep -A 14 '^kind' $$@ | head -15
+endef
+
+$(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml))
