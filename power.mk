@@ -59,7 +59,7 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 	done
 	signoff run $(6) --only power --out $(PW)/$(1)/signoff > $(PW)/$(1)/signoff.log 2>&1 || { tail $(PW)/$(1)/signoff.log; exit 1; }
 	python3 scripts/power_split.py --netlist $(2) --power $(PW)/$(1)/signoff/power/instances.tsv \
-	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --with-clocks $(PW)/$(1)/whole/cells.json \
+	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --with-clocks $(PW)/$(1)/whole/cells.json --activity $(PW)/$(1)/whole.saif \
 	  --title "$(1): sign-off's power of the whole workload run" > $$@.new
 	for phase in whole captures readback updates; do \
 	  echo; python3 scripts/power_split.py --netlist $(2) --power $(PW)/$(1)/$$$$phase/cells.json \

@@ -118,6 +118,30 @@ def read_power(path):
     return power
 
 
+def register_clocks(path, period_ns):
+    """Clock edges and output toggles of each register group, from the per-instance ports of a SAIF file."""
+    text = open(path).read()
+    duration = re.search(r"\(DURATION (\d+)\)", text)
+    if not duration or not re.search(r"\(TIMESCALE\s*1\s*ps\s*\)", text):
+        sys.exit(f"{path}: no DURATION or no TIMESCALE of 1 ps")
+    cycles = int(duration.group(1)) / (period_ns * 1000.0)
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    block = re.compile(r"\(INSTANCE (\S+)\s*\(NET((?:\s*\((\S+) \(T0 \d+\) \(T1 \d+\)[^\n]*?\(TC (\d+)\)\))+)\s*\)")
+    port = re.compile(r"\((\S+) \(T0 \d+\) \(T1 \d+\)[^\n]*?\(TC (\d+)\)\)")
+    for match in block.finditer(text):
+        toggles = {name: int(count) for name, count in port.findall(match.group(2))}
+        if not {"CLK", "Q", "SCE"} <= toggles.keys():
+            continue
+        name = match.group(1).replace("\\", "")
+        group = re.sub(r"\$_.*", "", re.sub(r"\[\d+\]", "[]", name))
+        groups[group][0] += 1
+        groups[group][1] += toggles["CLK"] / 2 / cycles
+        groups[group][2] += toggles["Q"] / cycles
+    if not groups:
+        sys.exit(f"{path}: no register ports")
+    return groups
+
+
 def table(title, rows, total):
     lines = [f"{title:34} {'mW':>8} {'share':>7}"]
     for key, value in sorted(rows.items(), key=lambda item: -item[1]):
@@ -133,6 +157,8 @@ def main():
     parser.add_argument("--still-clocks", help="the layout tool's report with register clock pins held still")
     parser.add_argument("--with-clocks", help="the layout tool's report of the same run, clocks running")
     parser.add_argument("--title", default="")
+    parser.add_argument("--activity", help="a SAIF file with the ports of every cell, for the register groups' clocks")
+    parser.add_argument("--period", type=float, default=8.70)
     args = parser.parse_args()
 
     cells, loads, drives = read_netlist(args.netlist)
@@ -177,6 +203,22 @@ def main():
     print(f"{'unit, mW':10}" + "".join(f" {label:>9}" for label in short))
     for unit in sorted(by_unit, key=lambda unit: -by_unit[unit]):
         print(f"{unit:10}" + "".join(f" {by_unit_kind[unit, kind] * 1e3:9.3f}" for kind in kinds))
+    if args.activity:
+        groups = register_clocks(args.activity, args.period)
+        registers = sum(count for count, _, _ in groups.values())
+        clocked = sum(edges for _, edges, _ in groups.values())
+        free = {group: value for group, value in groups.items() if value[1] >= 0.9 * value[0]}
+        print()
+        print(f"{registers} registers take {clocked:.0f} clock edges a cycle; {len(free)} groups of "
+              f"{sum(value[0] for value in free.values())} registers are clocked in nine cycles of ten or more")
+        print(f"{'register group':40} {'bits':>5} {'clocked':>8} {'Q toggles a clock':>18}")
+        for group, (count, edges, toggles) in sorted(groups.items(), key=lambda item: -item[1][1])[:40]:
+            print(f"{group:40} {count:5d} {edges / count:8.3f} {toggles / max(edges, 1e-9):18.3f}")
+        by_unit = collections.Counter()
+        for group, (count, edges, toggles) in free.items():
+            by_unit[group.split(".")[0] if group.startswith("u_") else "top"] += edges
+        print("clock edges a cycle at registers clocked nine cycles of ten or more, by unit: "
+              + ", ".join(f"{unit} {edges:.0f}" for unit, edges in by_unit.most_common()))
     if running and still:
         registers = [name for name in power if name in cells and kind_of(name, cells[name]) == "registers"]
         own = sum(running.get(name, 0.0) - still.get(name, 0.0) for name in registers)
