@@ -808,3 +808,101 @@ antenna-strict:
 	$(call antenna,$(ANTENNA_OUT)/strict.drc,$(ANTENNA_GDS),$(TOP),$(ANTENNA_OUT)/antenna.lyrdb,$(ANTENNA_OUT)/antenna.log)
 	python3 scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb --limit 200 --stand 220 > $(ANTENNA_OUT)/summary.txt
 	cat $(ANTENNA_OUT)/summary.txt
+
+# the low-power revision in lockstep with metal revision 1: both RTL sets with their modules renamed, side by side
+# in one dcal that compares every output in every cycle, under every run of metal revision 1's testbench and under
+# random traffic; then a copy of the revision with one planted difference, which must fail under both benches
+LS := build/lockstep
+LOCKSTEP_LP ?= build/lp/src
+LOCKSTEP_SEEDS := 1 2 3 4
+LOCKSTEP_CYCLES := 40000
+# the planted difference: the Q sign of branch 6 inverted while the probes run
+LOCKSTEP_PLANT_FILE := dcal_probe.sv
+LOCKSTEP_PLANT := s/prb_data\[2\*i+1\] <= enable & (bit1 ^ code\[i\]);/prb_data[2*i+1] <= enable \& (bit1 ^ code[i] ^ (i == 6));/
+LOCKSTEP_PLANTED_RUN := workload
+LOCKSTEP_MESSAGE := LOCKSTEP prb_data differs at
+LOCKSTEP_BENCH = +incdir+$(M)/src/tb $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv
+lockstep_files = $(wildcard $(LS)/ref/*.sv) $(wildcard $(LS)/$(1)/*.sv) tests/lockstep/lockstep.sv
+
+# runs of the locked testbench that the simulator fails on metal revision 1 alone, its random draws differing from
+# Verilator's, so they run in Verilator as sign-off runs the bench; the others run in the simulator. Verilator's runs
+# start from random register values, as the simulator's start from X, so that a register of the revision that lost
+# its reset shows at the ports
+LOCKSTEP_VERILATED := workload forward cap amplitude ewls settings access resets
+LOCKSTEP_VERILATOR_FLAGS := --binary --timing -j 4 --x-initial unique --x-assign unique --timescale 1ns/1ps -DFUNCTIONAL \
+  -Wno-fatal -Wno-lint -Wno-style
+
+# lockstep_passed(log, pass line of the bench)
+lockstep_passed = grep -qx 'lockstep: pass' $(1) && grep -qx '$(2)' $(1) && ! grep -q '^LOCKSTEP ' $(1) \
+  || { echo "$(1): a lockstep difference or a failed check"; tail -25 $(1); exit 1; }
+
+# verilated(binary, log, plusargs) and verilated_fails(binary, log, plusargs, message), as simulate and simulate_fails
+verilated_run = timeout 120 $(1) +verilator+seed+1 +verilator+rand+reset+2 $(3) > $(2) 2>&1 \
+  && grep -qx 'lockstep: pass' $(2) && grep -qx 'BENCH PASS' $(2) && ! grep -q '^LOCKSTEP ' $(2)
+verilated = $(verilated_run) || { echo "$(2): a failed run, a lockstep difference or a failed check"; tail -25 $(2); exit 1; }
+verilated_fails = ! { $(verilated_run); } && grep -m 1 -F -- '$(4)' $(2) \
+  || { echo "$(2): expected a failure with '$(4)'"; tail -25 $(2); exit 1; }
+
+# verilate(folder, RTL copy): the locked testbench with the lockstep in place of the design
+verilate = verilator $(LOCKSTEP_VERILATOR_FLAGS) --top-module dcal_tb -Mdir $(1) -I$(M)/src/tb $(SIM_MODELS) $(call lockstep_files,$(2)) \
+  $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv > $(LS)/logs/verilate_$(notdir $(1)).log 2>&1 \
+  || { grep -m 10 -A 2 '^%Error' $(LS)/logs/verilate_$(notdir $(1)).log || tail -25 $(LS)/logs/verilate_$(notdir $(1)).log; exit 1; }
+
+.PHONY: lockstep lockstep-runs
+lockstep: $(M)/src/applied.txt $(LOCKSTEP_LP)/applied.txt tests/lockstep/lockstep.sv tests/lockstep/random_tb.sv \
+    tests/lockstep/prefix_modules.py tests/lockstep/bench_runs.py design.json eco/dcal_m1.json
+	rm -rf $(LS) && mkdir -p $(LS)/logs $(LS)/planted_src
+	python3 tests/lockstep/prefix_modules.py --prefix ref_ --out $(LS)/ref $(M)/src/rtl/*.sv
+	python3 tests/lockstep/prefix_modules.py --prefix lp_ --out $(LS)/lp $(LOCKSTEP_LP)/rtl/*.sv
+	cp $(LOCKSTEP_LP)/rtl/*.sv $(LS)/planted_src/
+	sed -i '$(LOCKSTEP_PLANT)' $(LS)/planted_src/$(LOCKSTEP_PLANT_FILE)
+	! cmp -s $(LOCKSTEP_LP)/rtl/$(LOCKSTEP_PLANT_FILE) $(LS)/planted_src/$(LOCKSTEP_PLANT_FILE) \
+	  || { echo "the planted change matches no line of $(LOCKSTEP_LP)/rtl/$(LOCKSTEP_PLANT_FILE)"; exit 1; }
+	python3 tests/lockstep/prefix_modules.py --prefix lp_ --out $(LS)/planted $(LS)/planted_src/*.sv
+	python3 tests/lockstep/bench_runs.py --design design.json --revision eco/dcal_m1.json --bench $(M)/src/tb/dcal_tb.sv \
+	  --added errors seeds > $(LS)/runs.txt
+	$(MAKE) -j 4 -k --no-print-directory lockstep-runs
+	cat $(LS)/summary.txt
+
+# the run names come from the list that lockstep writes, so these rules exist only in its own make call
+ifneq ($(filter lockstep-runs,$(MAKECMDGOALS)),)
+LOCKSTEP_RUNS := $(shell cut -d ' ' -f 1 $(LS)/runs.txt)
+LOCKSTEP_BENCH_LOGS := $(LOCKSTEP_RUNS:%=$(LS)/logs/bench_%.log)
+LOCKSTEP_VERILATED_LOGS := $(filter $(LOCKSTEP_VERILATED:%=$(LS)/logs/bench_%.log),$(LOCKSTEP_BENCH_LOGS))
+LOCKSTEP_RANDOM_LOGS := $(LOCKSTEP_SEEDS:%=$(LS)/logs/random_%.log)
+lockstep_args = $$(sed -n 's/^$(1) //p' $(LS)/runs.txt)
+
+lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LS)/logs/planted_random.log $(LS)/logs/planted_bench.log
+	test -n "$(LOCKSTEP_RUNS)" || { echo "$(LS)/runs.txt lists no run"; exit 1; }
+	for run in $(LOCKSTEP_RUNS); do \
+	  case " $(LOCKSTEP_VERILATED) " in *" $$run "*) tool=Verilator;; *) tool=simulator;; esac; \
+	  echo "$$run, $$tool: $$(sed -n 's/^lockstep: \(.*differences\)$$/\1/p' $(LS)/logs/bench_$$run.log)"; \
+	done > $(LS)/summary.txt
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  echo "random seed $$seed, simulator: $$(sed -n 's/^lockstep: \(.*differences\)$$/\1/p' $(LS)/logs/random_$$seed.log)"; \
+	done >> $(LS)/summary.txt
+	for run in random bench; do echo "planted, $$run: $$(grep -m 1 '^LOCKSTEP ' $(LS)/logs/planted_$$run.log)"; done >> $(LS)/summary.txt
+
+$(LS)/bench/Vdcal_tb:
+	$(call verilate,$(LS)/bench,lp)
+
+$(LS)/planted_bench/Vdcal_tb:
+	$(call verilate,$(LS)/planted_bench,planted)
+
+$(LOCKSTEP_VERILATED_LOGS): $(LS)/logs/bench_%.log: $(LS)/bench/Vdcal_tb
+	$(call verilated,$<,$@,$(call lockstep_args,$*))
+
+$(filter-out $(LOCKSTEP_VERILATED_LOGS),$(LOCKSTEP_BENCH_LOGS)): $(LS)/logs/bench_%.log:
+	$(call simulate,dcal_tb,$(call lockstep_files,lp) $(LOCKSTEP_BENCH),$@,$(call lockstep_args,$*))
+	$(call lockstep_passed,$@,BENCH PASS)
+
+$(LOCKSTEP_RANDOM_LOGS): $(LS)/logs/random_%.log:
+	$(call simulate,random_tb,$(call lockstep_files,lp) tests/lockstep/random_tb.sv,$@,+seed=$* +cycles=$(LOCKSTEP_CYCLES))
+	$(call lockstep_passed,$@,random traffic seed $*: pass)
+
+$(LS)/logs/planted_random.log:
+	$(call simulate_fails,random_tb,$(call lockstep_files,planted) tests/lockstep/random_tb.sv,$@,+seed=1 +cycles=$(LOCKSTEP_CYCLES),$(LOCKSTEP_MESSAGE))
+
+$(LS)/logs/planted_bench.log: $(LS)/planted_bench/Vdcal_tb
+	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_PLANTED_RUN)),$(LOCKSTEP_MESSAGE))
+endif
