@@ -898,7 +898,7 @@ $(filter-out $(LOCKSTEP_VERILATED_LOGS),$(LOCKSTEP_BENCH_LOGS)): $(LS)/logs/benc
 
 $(LOCKSTEP_RANDOM_LOGS): $(LS)/logs/random_%.log:
 	$(call simulate,random_tb,$(call lockstep_files,lp) tests/lockstep/random_tb.sv,$@,+seed=$* +cycles=$(LOCKSTEP_CYCLES))
-	$(call lockstep_passed,$@,random traffic seed $*: pass)
+	$(call lockstep_passed,$@,random traffic seed $*: probes.* resets seen)
 
 $(LS)/logs/planted_random.log:
 	$(call simulate_fails,random_tb,$(call lockstep_files,planted) tests/lockstep/random_tb.sv,$@,+seed=1 +cycles=$(LOCKSTEP_CYCLES),$(LOCKSTEP_MESSAGE))

@@ -96,8 +96,8 @@ module dcal (
     summarized = 1'b1;
     $display("lockstep: %0d clk and %0d ring_clk edges compared after both resets, %0d differences",
              clk_compared, ring_compared, differences);
-    if (differences != 0) $display("lockstep: FAIL");
-    else if (clk_compared == 0 || ring_compared == 0) $display("lockstep: FAIL, nothing compared after both resets");
+    if (differences != 0) $error("lockstep: FAIL");
+    else if (clk_compared == 0 || ring_compared == 0) $error("lockstep: FAIL, nothing compared after both resets");
     else $display("lockstep: pass");
   endfunction
 

@@ -61,6 +61,10 @@ module random_tb;
   int          cycles;
   bit          traffic;
 
+  // every process draws from a generator of its own, so each one is seeded from +seed at its first step
+  bit drive_seeded = 1'b0;
+  bit ring_seeded = 1'b0;
+
   // drive and observation: bursts on one chain, so that captures last long enough to end in updates
   int  burst_left;
   int  drive_pct;
@@ -72,6 +76,10 @@ module random_tb;
   endfunction
 
   always @(negedge clk) begin
+    if (!drive_seeded) begin
+      void'($urandom(seed + 1));
+      drive_seeded = 1'b1;
+    end
     if (burst_left == 0) begin
       burst_left = $urandom_range(400, 1);
       drive_pct = $urandom_range(1, 0) != 0 ? 100 : $urandom_range(99, 50);
@@ -158,6 +166,10 @@ module random_tb;
   int ring_pct;
 
   always @(negedge ring_clk) begin
+    if (!ring_seeded) begin
+      void'($urandom(seed + 2));
+      ring_seeded = 1'b1;
+    end
     if ($urandom_range(199, 0) == 0) ring_pct = $urandom_range(90, 5);
     if ($urandom_range(299, 0) == 0) hold_phase = !hold_phase;
     if (traffic && $urandom_range(99, 0) < ring_pct) begin
@@ -287,7 +299,7 @@ module random_tb;
     if (probe_cycles == 0 || pairs_taken == 0 || updates == 0 || register_answers[0] == 0 || memory_answers[0] == 0
         || main_resets == 0 || ring_resets == 0)
       $fatal(1, "random traffic seed %0d: probes, captures, updates, answers or resets never happened, so the run says little", seed);
-    $display("random traffic seed %0d: pass", seed);
+    $display("random traffic seed %0d: probes, captures, updates, answers and resets seen", seed);
     $finish;
   end
 
