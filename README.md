@@ -206,6 +206,14 @@ the final layouts, `make views` checks each LEF against its DEF, and
 fails on the slow model in place of the fast one (`runs/views_first.rst`,
 `runs/views_second.rst`, `runs/views_third.rst`).
 
+`make lockstep` runs the low-power revision's RTL (`LOCKSTEP_LP`, by default
+`build/lp/src`) beside metal revision 1's in one `dcal` that compares every
+output at every edge of its clock, under all twelve runs of metal revision
+1's testbench and four seeds of random traffic with resets of both domains,
+and fails on a copy of the revision with one probe sign inverted (record
+"Lockstep of the low-power revision"). Until the revision's units exist it
+compares metal revision 1 with itself, in about half a minute.
+
 Known weaknesses: the ring input pins go through the node's decode logic
 before their first register, because a register at the pin would add a cycle
 to the one-cycle forwarding; the path meets its 16 ns budget. Scan capture
