@@ -59,17 +59,17 @@ module random_tb;
 
   int unsigned seed;
   int          cycles;
-  bit          traffic;
+  bit          traffic = 1'b0;
 
   // every process draws from a generator of its own, so each one is seeded from +seed at its first step
   bit drive_seeded = 1'b0;
   bit ring_seeded = 1'b0;
 
-  // drive and observation: bursts on one chain, so that captures last long enough to end in updates
-  int  burst_left;
-  int  drive_pct;
-  bit [1:0] chain;
-  logic [15:0] drive_scale;
+  // drive and observation in bursts on one chain, so that captures last long enough to end in updates
+  int          burst_left = 0;
+  int          drive_pct = 0;
+  bit [1:0]    chain = '0;
+  logic [15:0] drive_scale = '0;
 
   function automatic logic [15:0] sample(logic [15:0] scale);
     return 16'($signed(16'($urandom)) >>> scale);
@@ -95,8 +95,8 @@ module random_tb;
     scan_in <= 8'($urandom);
   end
 
-  // ring flits: requests to this node over the listed registers and the memories, and foreign flits; the tag
-  // tells the class of a request in its answer, and 0xFF marks a response passing round
+  // requests to this node over the listed registers and the memories, and foreign flits. The tag tells the
+  // class of a request in its answer, and 0xFF marks a response passing round
   localparam logic [15:0] LISTED [18] = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005, 16'h0006,
                                           16'h0007, 16'h0008, 16'h0009, 16'h000A, 16'h000B, 16'h0010, 16'h0011,
                                           16'h0012, 16'h0013, 16'h0014, 16'h0015};
@@ -111,7 +111,7 @@ module random_tb;
   endfunction
 
   // CTRL mostly follows a phase of capture or of hold, in which memory requests can be served
-  bit hold_phase;
+  bit hold_phase = 1'b0;
 
   function automatic logic [31:0] register_value(logic [15:0] address);
     int pick;
@@ -163,7 +163,7 @@ module random_tb;
     return flit(NODE, 1, 3'($urandom), PASSING_TAG, 16'($urandom), $urandom);
   endfunction
 
-  int ring_pct;
+  int ring_pct = 40;
 
   always @(negedge ring_clk) begin
     if (!ring_seeded) begin
@@ -218,8 +218,8 @@ module random_tb;
     else rst_n = 1'b1;
   endtask
 
-  int main_resets;
-  int ring_resets;
+  int main_resets = 0;
+  int ring_resets = 0;
 
   task automatic random_resets(int gap_cycles);
     int pick;
@@ -244,11 +244,11 @@ module random_tb;
   endtask
 
   // what the run reached, counted on metal revision 1's copy and at the ports
-  int  probe_cycles;
-  int  pairs_taken;
-  int  updates;
-  int  register_answers [4];
-  int  memory_answers [4];
+  int probe_cycles = 0;
+  int pairs_taken = 0;
+  int updates = 0;
+  int register_answers [4] = '{default: 0};
+  int memory_answers [4] = '{default: 0};
 
   always @(posedge clk) begin
     if (prb_en === 1'b1) probe_cycles++;
@@ -267,9 +267,6 @@ module random_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 20000;
     void'($urandom(seed));
-    ring_pct = 40;
-    hold_phase = 1'b0;
-    burst_left = 0;
 
     // both resets for their shortest time from the start, then traffic with random resets
     #(RING_PERIOD * RESET_MIN_RING);
