@@ -15,7 +15,7 @@ edge of ``ring_clk``, and ``scan_out`` at both. A difference prints one line
 with the port, both values, the time and the cycle, and the run fails.
 After 20 differences the run stops.
 
-The run described here is that of commit 234f58e. Its revision source was a
+The run described here is that of commit 306e9e8. Its revision source was a
 copy of ``build/metal/src``, because the revision's own units
 (``lp/rtl/``) do not exist yet. It therefore compares metal revision 1 with
 itself and shows that the lockstep runs, passes on equal designs and fails on
@@ -91,8 +91,8 @@ Seed      Resets,      Resets,       Pairs  Updates  Register answers ok, retry,
 4         4            7             1,133  17       930, 53, 35                  25, 376, 94
 ========  ===========  ============  =====  =======  ===========================  ==========================
 
-The whole target took 22 to 29 s of wall time in five runs on this machine
-(94 s of CPU in the last), at most four jobs at once. Most of it is the two
+The whole target took 22 to 29 s of wall time in six runs on this machine
+(89 s of CPU in the last, 24 s of wall time), at most four jobs at once. Most of it is the two
 Verilator builds, of the lockstep and of the planted copy, which run side by
 side. Each run of the locked testbench took at most 1.2 s of Verilator's own
 wall time, the runs of the testbench in the simulator 0.2 to 0.5 s each, and

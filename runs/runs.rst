@@ -38,5 +38,5 @@ release 1.2                                   1aab74d  release sign-off, PASS   
 130 MHz grade, closure                        e30c8cc  sign-off, FAIL (record)   +0.279   0        +0.087        0                 0 (kit deck)  0.939, utilization 59.3%
 130 MHz grade, record run                     e30c8cc  record run, PARTIAL       +0.279   0        +0.087        0                 not run       0.939, utilization 59.3%
 release 1.3                                   df37312  release sign-off, PASS    +0.279   0        +0.087        0 (grade)         0 (kit deck)  0.939 (grade), 4 builds
-lockstep of the low-power revision            234f58e  RTL lockstep, PASS
+lockstep of the low-power revision            306e9e8  RTL lockstep, PASS
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
