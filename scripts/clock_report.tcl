@@ -1,4 +1,4 @@
-# clock insertion delay and skew of a routed database at one corner, with the estimate macros' clock pins kept apart;
+# clock insertion delay and skew of a routed database at one corner, with any macros clocked apart reported on their own;
 # the report is written only at the end, so a session that stops on the way leaves no report
 source [file join [file dirname [info script]] .. flow common.tcl]
 set corner $::env(DCAL_CORNER)
@@ -34,12 +34,18 @@ proc is_macro {pin} {
   [[ord::get_db] findMaster $master] isBlock
 }
 
-# estimate macros by their master
+# macros clocked apart by a step after the tree, by the master that the settings name; the database must hold every
+# one that the macro table places
 set macros {}
-foreach inst [$block getInsts] {
-  if {[string match $est_master [[$inst getMaster] getName]]} { lappend macros [$inst getName] }
+if {[info exists est_master]} {
+  foreach inst [$block getInsts] {
+    if {[string match $est_master [[$inst getMaster] getName]]} { lappend macros [$inst getName] }
+  }
+  set planned [llength [lsearch -all -index 1 $macro_table $est_master]]
+  if {$planned == 0 || [llength $macros] != $planned} {
+    stop "expected $planned macros of $est_master as the macro table places them, found [llength $macros]"
+  }
 }
-if {[llength $macros] != 3} { stop "expected three estimate macros ($est_master), found [llength $macros]" }
 
 # register clock pins of each clock, macros left out; each must hang on a tree buffer
 set clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]
@@ -87,30 +93,38 @@ foreach clock $clocks {
     $earliest $mean $latest [expr {$latest - $earliest}]]
 }
 
-# each macro against the registers that its read data reaches
+# each clock pin of those macros against the registers that the read data of its port reaches
 lappend lines ""
-lappend lines "estimate macros: clock arrival against the registers that their outputs reach, in ns"
-lappend lines [format "%-22s %9s %9s %9s %9s" pin arrival registers mean earlier]
+if {[llength $macros] == 0} {
+  lappend lines "macros clocked apart: none in the settings"
+} else {
+  lappend lines "macros clocked apart ($est_master): clock arrival against the registers that their outputs reach, in ns"
+  lappend lines [format "%-32s %9s %9s %9s %9s" pin arrival registers mean earlier]
+}
 foreach macro $macros {
-  set clock_pin ""
+  set rows 0
   foreach pin [get_pins $macro/*] {
-    if {[get_property $pin is_register_clock]} { set clock_pin $pin }
+    if {![get_property $pin is_register_clock]} continue
+    set port [lindex [split [get_property $pin lib_pin_name] _] 0]
+    set outputs [get_pins -quiet $macro/${port}_DOUT*]
+    if {$outputs eq ""} continue
+    set capture {}
+    foreach end [get_fanout -from $outputs -flat -endpoints_only] {
+      set cell [get_cells -of_objects $end]
+      if {[is_macro $end] || ![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+      set register_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$register_pin eq ""} { stop "register [get_full_name $cell], reached from $macro, has no CLK pin" }
+      lappend capture [get_full_name $register_pin]
+    }
+    if {$capture eq ""} continue
+    set capture [lsort -unique $capture]
+    lassign [spread [get_pins $capture]] earliest mean latest
+    set macro_arrival [arrival $pin]
+    lappend lines [format "%-32s %9.3f %9d %9.3f %9.3f" [get_full_name $pin] $macro_arrival [llength $capture] \
+      $mean [expr {$mean - $macro_arrival}]]
+    incr rows
   }
-  if {$clock_pin eq ""} { stop "$macro has no clock pin on a clock" }
-  set capture {}
-  foreach pin [get_fanout -from [get_pins $macro/A_DOUT*] -flat -endpoints_only] {
-    set cell [get_cells -of_objects $pin]
-    if {[is_macro $pin] || ![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
-    set register_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$register_pin eq ""} { stop "register [get_full_name $cell], reached from $macro, has no CLK pin" }
-    lappend capture [get_full_name $register_pin]
-  }
-  set capture [lsort -unique $capture]
-  if {[llength $capture] == 0} { stop "the outputs of $macro reach no register" }
-  lassign [spread [get_pins $capture]] earliest mean latest
-  set macro_arrival [arrival $clock_pin]
-  lappend lines [format "%-22s %9.3f %9d %9.3f %9.3f" [get_full_name $clock_pin] $macro_arrival [llength $capture] \
-    $mean [expr {$mean - $macro_arrival}]]
+  if {$rows == 0} { stop "the outputs of $macro reach no register, or it has no clock pin on a clock" }
 }
 lappend lines "end of the $corner corner"
 
