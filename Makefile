@@ -317,6 +317,76 @@ grade-check-floorplan: $(GB)/6_place.odb $(B)/6_place.odb scripts/check_floorpla
 	mv $(GB)/reports/check_floorplan.txt.new $(GB)/reports/check_floorplan.txt
 	tail -n 1 $(GB)/reports/check_floorplan.txt
 
+# the low-power revision: metal revision 1's patched copy with the units of lp/rtl put over it, laid out afresh at
+# 8.70 ns by the same stages with its own settings and the drive bus revision's constraints, in a build folder of its
+# own; lp-STAGE runs a stage there
+LP := build/lp
+LP_RTL := $(addprefix $(LP)/src/,$(RTL_FILES))
+LP_UNITS := $(wildcard lp/rtl/*.sv)
+LOWPOWER = $(MAKE) B=$(LP) SETTINGS=lp/settings.tcl FLOW_SDC=$(ECO_SDC) RTL_FILES="$(LP_RTL)"
+.PHONY: lp lp-src lp-%
+lp: lp-layout
+lp-src: $(LP)/src/applied.txt
+
+# a unit taken out of lp/rtl leaves no newer file behind, so the copy follows a sum of the list and its contents
+$(LP)/sums/units.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo 'units: $(LP_UNITS)'; $(if $(LP_UNITS),sha256sum $(LP_UNITS);) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP)/src/applied.txt: $(M)/src/applied.txt $(LP)/sums/units.sum
+	rm -rf $(LP)/src && mkdir -p $(LP)
+	cp -r $(M)/src $(LP)/src
+	$(if $(LP_UNITS),cp $(LP_UNITS) $(LP)/src/rtl/)
+	cd $(LP)/src && sha256sum rtl/* tb/* > applied.txt
+
+lp-%: $(LP)/src/applied.txt
+	$(LOWPOWER) $*
+
+# the revision's own checks, as the grade's: scan shift through every chain of its stitched and final netlist, then
+# through stitched copies with chain 2 cut and chain 3 crossed; known outputs on its synthesized and final netlist, then
+# on its RTL with the probe scrambler never loaded; the floorplan check on its placed and final DEF, then on the base
+# layout. Each broken copy must fail
+LD := $(DFT)/lp
+.PHONY: lp-checks
+lp-checks: $(LP)/5_stitch.odb $(LP)/final/$(TOP).odb $(LP)/src/applied.txt $(B)/final/$(TOP).def tests/scan/scan_tb.sv \
+    tests/xprop/xprop_tb.sv scripts/check_floorplan.py lp/settings.tcl
+	rm -rf $(LD) && mkdir -p $(LD)/bad
+	cp $(LP)/reports/scan_chains.txt $(LD)/scan_chains.txt
+	cp $(LP)/5_stitch.v $(LD)/stitch.v
+	cp $(LP)/final/$(TOP).v $(LD)/final.v
+	cp $(LP)/synth/$(TOP).v $(LD)/synth.v
+	$(call simulate,scan_tb,$(LD)/stitch.v tests/scan/scan_tb.sv,$(LD)/scan_stitch.log,+chains=$(LD)/scan_chains.txt)
+	$(call simulate,scan_tb,$(LD)/final.v tests/scan/scan_tb.sv,$(LD)/scan_final.log,+chains=$(LD)/scan_chains.txt)
+	sed 's/\.SCD(scan_in\[2\])/.SCD()/' $(LD)/stitch.v > $(LD)/scan_cut.v
+	$(call simulate_fails,scan_tb,$(LD)/scan_cut.v tests/scan/scan_tb.sv,$(LD)/scan_cut.log,+chains=$(LD)/scan_chains.txt,FAIL chain 2: scan_out is x)
+	sed 's/\.SCD(scan_in\[3\])/.SCD(scan_in[4])/' $(LD)/stitch.v > $(LD)/scan_crossed.v
+	$(call simulate_fails,scan_tb,$(LD)/scan_crossed.v tests/scan/scan_tb.sv,$(LD)/scan_crossed.log,+chains=$(LD)/scan_chains.txt,FAIL chain 3: scan_out differs)
+	$(call simulate,xprop_tb,$(LD)/synth.v tests/xprop/xprop_tb.sv,$(LD)/xprop_synth.log)
+	$(call simulate,xprop_tb,$(LD)/final.v tests/xprop/xprop_tb.sv,$(LD)/xprop_final.log)
+	sed "s/state <= {seed\[22:1\], 1'b1};/state <= state;/" $(LP)/src/rtl/dcal_probe.sv > $(LD)/bad/dcal_probe.sv
+	! cmp -s $(LP)/src/rtl/dcal_probe.sv $(LD)/bad/dcal_probe.sv || { echo "$(LP)/src/rtl/dcal_probe.sv: no scrambler load to break"; exit 1; }
+	$(call simulate_fails,xprop_tb,$(patsubst $(LP)/src/rtl/dcal_probe.sv,$(LD)/bad/dcal_probe.sv,$(LP_RTL)) tests/xprop/xprop_tb.sv,$(LD)/xprop_bad.log,,prb_data is)
+	python3 scripts/check_floorplan.py --def $(LP)/6_place.def --settings lp/settings.tcl > $(LD)/check_floorplan_place.txt \
+	  || { grep -v '^pass' $(LD)/check_floorplan_place.txt; exit 1; }
+	python3 scripts/check_floorplan.py --def $(LP)/final/$(TOP).def --settings lp/settings.tcl > $(LD)/check_floorplan_final.txt \
+	  || { grep -v '^pass' $(LD)/check_floorplan_final.txt; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(B)/final/$(TOP).def --settings lp/settings.tcl > $(LD)/check_floorplan_base.txt
+	grep -m 1 'FAIL  pin drv_valid on the north edge' $(LD)/check_floorplan_base.txt
+	grep -h '^chain .* on \|^checked' $(LD)/scan_stitch.log $(LD)/scan_final.log $(LD)/xprop_synth.log $(LD)/xprop_final.log
+	tail -n 1 $(LD)/check_floorplan_place.txt $(LD)/check_floorplan_final.txt
+
+# the revision's floorplan check on its placed design, then on the base's, which must fail on the drive pins
+.PHONY: lp-check-floorplan
+lp-check-floorplan: $(LP)/6_place.odb $(B)/6_place.odb scripts/check_floorplan.py lp/settings.tcl
+	mkdir -p $(LP)/reports
+	python3 scripts/check_floorplan.py --def $(LP)/6_place.def --settings lp/settings.tcl > $(LP)/reports/check_floorplan.txt.new \
+	  || { grep -v '^pass' $(LP)/reports/check_floorplan.txt.new; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(B)/6_place.def --settings lp/settings.tcl > $(LP)/reports/check_floorplan_base.txt
+	grep -m 1 'FAIL  pin drv_valid on the north edge' $(LP)/reports/check_floorplan_base.txt
+	mv $(LP)/reports/check_floorplan.txt.new $(LP)/reports/check_floorplan.txt
+	tail -n 1 $(LP)/reports/check_floorplan.txt
+
 # global routing must stop on overflow, also one within the tracks held back for detailed routing: it is run
 # again on the built tree with the upper layers held back as they were before the pin access rule, and overflows
 G := $(B)/guards/grt
@@ -413,22 +483,38 @@ spare-map-g130: $(GB)/final/$(TOP).def $(GB)/6_place.odb scripts/spare_map.py gr
 	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed_g130.log
 	head -2 $(SPARE_MAP)/spares_g130.txt
 
+# the low-power revision, as the grade
+.PHONY: spare-map-lp
+spare-map-lp: $(LP)/final/$(TOP).def $(LP)/6_place.odb scripts/spare_map.py lp/settings.tcl
+	mkdir -p $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(LP)/final/$(TOP).def --placed $(LP)/6_place.def --settings lp/settings.tcl \
+	  --revision low-power --out $(SPARE_MAP)/spares_lp.txt
+	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; if (/^END COMPONENTS/) inside = 0; if (inside && /^    - $(SPARE_REMOVED)/) removed++; next } \
+	  /^COMPONENTS / { inside = 1; $$2 -= removed } /^END COMPONENTS/ { inside = 0 } inside && /^    - $(SPARE_REMOVED)/ { next } { print }' \
+	  $(LP)/final/$(TOP).def $(LP)/final/$(TOP).def > $(SPARE_MAP)/group_removed_lp.def
+	! python3 scripts/spare_map.py --def $(SPARE_MAP)/group_removed_lp.def --settings lp/settings.tcl --revision low-power \
+	  --out $(SPARE_MAP)/group_removed_lp.txt > $(SPARE_MAP)/group_removed_lp.log 2>&1
+	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed_lp.log
+	head -2 $(SPARE_MAP)/spares_lp.txt
+
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
-# then the drive bus revision and metal revision 1, their checks and spare maps, the 130 MHz grade with its checks
-# and spare map, the pin order of all four, their sign-off, and the hand-off views; SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv
+# then the drive bus revision and metal revision 1, their checks and spare maps, the 130 MHz grade and the low-power
+# revision with their checks and spare maps, the pin order of all five, their sign-off, and the hand-off views;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
 	$(MAKE) eco eco-checks metal metal-checks spare-map spare-map-m1
 	$(MAKE) grade
-	$(MAKE) grade-checks spare-map-g130 pin-order
+	$(MAKE) lp
+	$(MAKE) grade-checks spare-map-g130 lp-checks spare-map-lp pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_m1.toml --out build/signoff/dcal_m1 $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal130.toml --out build/signoff/dcal130 $(SIGNOFF_FLAGS)
+	signoff run signoff/dcal_lp.toml --out build/signoff/dcal_lp $(SIGNOFF_FLAGS)
 	$(MAKE) views
-	$(MAKE) grade-clocks grade-budget
+	$(MAKE) grade-clocks grade-budget lp-clocks
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
 # a release, on the final layout of each revision side by side; the run fails if its report says they were left out
@@ -453,7 +539,8 @@ PICTURE_LEFS := $(CELL_LEFS)
 PICTURE_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs/*.png' 2>/dev/null || echo -dirty)
 PYTHON_EXE ?= python3
 .PHONY: picture
-picture: runs/layout.png runs/layout_routed.png runs/layout_eco.png runs/layout_m1.png runs/layout_g130.png $(P)/guards.txt $(P)/guards_m1.txt
+picture: runs/layout.png runs/layout_routed.png runs/layout_eco.png runs/layout_m1.png runs/layout_g130.png runs/layout_lp.png \
+  $(P)/guards.txt $(P)/guards_m1.txt
 
 $(P):
 	mkdir -p $@
@@ -462,6 +549,7 @@ $(eval $(call content,picture,$(B)/final/$(TOP).def flow/picture.tcl scripts/png
 $(eval $(call content,unit_picture,$(B)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
 $(eval $(call content,unit_picture_eco,$(E)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
 $(eval $(call content,unit_picture_g130,$(GB)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
+$(eval $(call content,unit_picture_lp,$(LP)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
 $(eval $(call content,unit_picture_m1,$(M)/final/$(TOP).def $(SPARES_USED) $(M)/reports/changed_nets.txt \
   $(E)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
 
@@ -485,6 +573,9 @@ runs/layout_m1.png: $(B)/sums/unit_picture_m1.sum | $(P)
 
 runs/layout_g130.png: $(B)/sums/unit_picture_g130.sum | $(P)
 	$(call unit_picture,$(GB)/final/$(TOP).def,130 MHz grade,$@)
+
+runs/layout_lp.png: $(B)/sums/unit_picture_lp.sum | $(P)
+	$(call unit_picture,$(LP)/final/$(TOP).def,low-power revision,$@)
 
 runs/layout_routed.png: $(B)/sums/picture.sum | $(P)
 	rm -f $(P)/layout_routed.png
@@ -526,13 +617,19 @@ VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef work/constraints_read.t
   $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))
 .PHONY: views pin-order
 views: $(addprefix $(V)/base/,$(VIEW_FILES)) $(addprefix $(V)/eco/,$(VIEW_FILES)) $(addprefix $(V)/m1/,$(VIEW_FILES)) \
-  $(addprefix $(V)/g130/,$(VIEW_FILES) work/period.txt)
-pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt $(V)/m1/pins.txt $(V)/g130/pins.txt
+  $(addprefix $(V)/g130/,$(VIEW_FILES) work/period.txt) $(addprefix $(V)/lp/,$(VIEW_FILES))
+pin-order: $(V)/base/pins.txt $(V)/eco/pins.txt $(V)/m1/pins.txt $(V)/g130/pins.txt $(V)/lp/pins.txt
 
-# metal revision 1 and the 130 MHz grade keep the drive bus revision's pins, so their pin order is held to the same
-# committed file
+# the low-power revision's views alone; without this rule lp-views would reach lp-% and write the base's views from
+# build/lp
+.PHONY: lp-views
+lp-views: $(addprefix $(V)/lp/,$(VIEW_FILES) pins.txt)
+
+# metal revision 1, the 130 MHz grade and the low-power revision keep the drive bus revision's pins, so their pin
+# order is held to the same committed file
 PINS_COMMITTED_m1 := doc/pins_eco.txt
 PINS_COMMITTED_g130 := doc/pins_eco.txt
+PINS_COMMITTED_lp := doc/pins_eco.txt
 
 # views(revision, final folder, func constraints)
 define views
@@ -604,6 +701,7 @@ $(eval $(call views,base,$(B)/final,$(FUNC_SDC)))
 $(eval $(call views,eco,$(E)/final,$(ECO_SDC)))
 $(eval $(call views,m1,$(M)/final,$(ECO_SDC)))
 $(eval $(call views,g130,$(GB)/final,$(ECO_SDC)))
+$(eval $(call views,lp,$(LP)/final,$(ECO_SDC)))
 
 # the grade's func constraints take their clk period from the environment, which no other revision's views get;
 # its written view must then give clk that period, and a copy with the base period must fail
@@ -666,11 +764,31 @@ grade-budget: $(GB)/6_place.odb $(GB)/7_cts.odb $(GB)/final/$(TOP).odb $(V)/g130
 	  | sed '1s/.*/# row\tplaced (ns)\tstart\tend\tafter the tree (ns)\tfinal (ns)/' > $(GB)/reports/budget.txt
 	cat $(GB)/reports/budget.txt
 
+# the low-power revision's clocks, as the grade's, with the clock pins of any macros that its settings clock apart
+# reported on their own
+LCK := $(LP)/clocks
+.PHONY: lp-clocks
+lp-clocks: clock_report = DCAL_BUILD=$(LP) DCAL_SETTINGS=lp/settings.tcl DCAL_SDC=$(ECO_SDC) DCAL_DB=$(1) DCAL_CORNER=$(2) \
+  DCAL_VIEWS=$(V)/lp DCAL_OUT=$(LCK)/$(3).txt $(call timer,$(LCK)/$(3).log,scripts/clock_report.tcl)
+lp-clocks: $(LP)/final/$(TOP).odb $(foreach corner,$(VIEW_CORNERS),$(V)/lp/$(TOP)_$(corner).spef) scripts/clock_report.tcl \
+    lp/settings.tcl $(ECO_SDC)
+	rm -rf $(LCK) $(LP)/reports/clocks.txt && mkdir -p $(LCK)
+	( $(call clock_report,$(LP)/6_place.odb,slow,no_tree) ) > $(LCK)/no_tree.out 2>&1; \
+	  test ! -e $(LCK)/no_tree.txt && grep -m 1 'ERROR: clk has no clock tree' $(LCK)/no_tree.log \
+	  || { echo "the clock report passed a database without a clock tree"; exit 1; }
+	for corner in slow fast; do \
+	  $(call clock_report,$(LP)/final/$(TOP).odb,$$corner,$$corner) || exit 1; \
+	  tail -n 1 $(LCK)/$$corner.txt | grep -qx "end of the $$corner corner" || { echo "$(LCK)/$$corner.txt is missing or cut short"; exit 1; }; \
+	done
+	cat $(LCK)/slow.txt $(LCK)/fast.txt > $(LP)/reports/clocks.txt.new
+	mv $(LP)/reports/clocks.txt.new $(LP)/reports/clocks.txt
+	cat $(LP)/reports/clocks.txt
+
 # each mode's Liberty model at each corner timed as a cell of a small top, against the routed block with that
 # corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
 MODEL_TOLERANCE := 0.02
 .PHONY: view-check
-view-check: $(foreach revision,base eco m1 g130,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
+view-check: $(foreach revision,base eco m1 g130 lp,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
 
 # interface_slack(revision, mode, corner, block or model, figures, log)
 interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_MODE=$(2) DCAL_CORNER=$(3) DCAL_SIDE=$(4) DCAL_OUT=$(5) \
@@ -703,7 +821,7 @@ $(V)/$(1)/check/$(2)/compare.txt: $(foreach corner,$(VIEW_CORNERS),$(V)/$(1)/che
 	cat $$@
 endef
 
-$(foreach revision,base eco m1 g130,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
+$(foreach revision,base eco m1 g130 lp,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
 # the interface slack note from the last whole sign-off of the three revisions and the 130 MHz grade, and the scan
 # chain reports of the base layout and the grade's; the generator must first fail on copies of the base run with one
@@ -808,3 +926,8 @@ antenna-strict:
 	$(call antenna,$(ANTENNA_OUT)/strict.drc,$(ANTENNA_GDS),$(TOP),$(ANTENNA_OUT)/antenna.lyrdb,$(ANTENNA_OUT)/antenna.log)
 	python3 scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb --limit 200 --stand 220 > $(ANTENNA_OUT)/summary.txt
 	cat $(ANTENNA_OUT)/summary.txt
+
+# the stricter antenna deck on the low-power revision's layout
+.PHONY: lp-antenna-strict
+lp-antenna-strict: $(LP)/final/$(TOP).gds
+	$(MAKE) antenna-strict ANTENNA_GDS=$(LP)/final/$(TOP).gds ANTENNA_OUT=build/antenna-lp
