@@ -500,7 +500,8 @@ spare-map-lp: $(LP)/final/$(TOP).def $(LP)/6_place.odb scripts/spare_map.py lp/s
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
 # then the drive bus revision and metal revision 1, their checks and spare maps, the 130 MHz grade and the low-power
 # revision with their checks and spare maps, the pin order of all five, their sign-off, and the hand-off views;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The low-power revision is signed off last, because its power goal
+# stays open until its own units are in, and a failure there must not keep the released builds from their views
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
@@ -512,9 +513,9 @@ signoff: layout
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_m1.toml --out build/signoff/dcal_m1 $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal130.toml --out build/signoff/dcal130 $(SIGNOFF_FLAGS)
-	signoff run signoff/dcal_lp.toml --out build/signoff/dcal_lp $(SIGNOFF_FLAGS)
 	$(MAKE) views
 	$(MAKE) grade-clocks grade-budget lp-clocks
+	signoff run signoff/dcal_lp.toml --out build/signoff/dcal_lp $(SIGNOFF_FLAGS)
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
 # a release, on the final layout of each revision side by side; the run fails if its report says they were left out
