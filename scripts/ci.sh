@@ -27,11 +27,18 @@ step place make place
 step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
+
 step lock_g130 sh -c 'make metal-src && signoff run signoff/dcal130.toml --only lock,design --out build/ci/lock_g130'
 step place_g130 make grade-place
 step equivalence_g130 make grade-equivalence
 step early_g130 signoff run signoff/dcal130.toml --early build/g130/6_place.def
 step floorplan_g130 make grade-check-floorplan
+
+step lock_lp sh -c 'make lp-src && signoff run signoff/dcal_lp.toml --only lock,design,bench --out build/ci/bench_lp'
+step place_lp make lp-place
+step equivalence_lp make lp-equivalence
+step early_lp signoff run signoff/dcal_lp.toml --early build/lp/6_place.def
+step floorplan_lp make lp-check-floorplan
 
 if [ "$failed" -gt 0 ]; then
   echo "failed:$failures"
