@@ -38,4 +38,5 @@ release 1.2                                   1aab74d  release sign-off, PASS   
 130 MHz grade, closure                        e30c8cc  sign-off, FAIL (record)   +0.279   0        +0.087        0                 0 (kit deck)  0.939, utilization 59.3%
 130 MHz grade, record run                     e30c8cc  record run, PARTIAL       +0.279   0        +0.087        0                 not run       0.939, utilization 59.3%
 release 1.3                                   df37312  release sign-off, PASS    +0.279   0        +0.087        0 (grade)         0 (kit deck)  0.939 (grade), 4 builds
+low-power revision, first layout              9ebbb31  sign-off, PARTIAL         +0.944   0        +0.092        0                 0             0.941, utilization 59.4%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
