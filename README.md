@@ -140,6 +140,14 @@ grade in its closure run, not in the release run, which leaves them out at
 this size. In the grade a `nand3_1` stage of the firmware read data path
 still spends 1.38 ns on a long wire; the path keeps +0.853 ns.
 
+In progress: the low-power revision `dcal-lp`, which is to take metal
+revision 1's place at 115 MHz with its outline, pins and pin order and draw
+43.0 mW or less at the workload (`signoff/dcal_lp.limits.toml`). Its flow,
+checks, views and CI run, and until its own units are in `lp/rtl/` it lays
+out metal revision 1's RTL afresh, which met 8.70 ns with +0.944 ns of setup
+and +0.092 ns of hold and drew 50.3 mW (record "Low-power revision, first
+layout"). It has no row in `runs/signoff.csv` yet.
+
 ## Verification
 
 The testbench (`tb/`) drives the block as the transmit datapath, the
@@ -227,6 +235,7 @@ it to a clock leaf net, as metal revision 1 does.
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, routed repair, final and view scripts, and the settings by stage |
 | `eco/` | the drive bus revision (ECO script, constraints, pin table) and metal revision 1 (ECO stage scripts, patches, design description) |
 | `grade/` | the 130 MHz grade's settings, useful skew step and design description |
+| `lp/` | the low-power revision's settings and design description, and in `lp/rtl/` the units that replace metal revision 1's |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations of the three revisions and the grade, locked limits and the list of open items |
 | `doc/` | block plan, interface reference, integration notes with the interface slack note, design review, pin orders, spare maps |
@@ -252,18 +261,24 @@ placed netlists with the RTL (`make equivalence`), early sign-off on the placed
 design (`make early`) and the floorplan check (`make check-floorplan`), then
 for the grade its lock and design checks, its flow through placement
 (`make grade-place`), equivalence of its netlists (`make grade-equivalence`),
-early sign-off and its floorplan check (`make grade-check-floorplan`), and
-ends with a line `N passed, N failed`. It took 9 minutes from a clean
-checkout of `df37312` (11 passed), beside a release run.
+early sign-off and its floorplan check (`make grade-check-floorplan`), then
+the same for the low-power revision, with its bench on its own copy
+(`make lp-src`, `make lp-place`, `make lp-equivalence`,
+`make lp-check-floorplan`), and ends with a line `N passed, N failed`. It
+took 9 minutes from a clean clone of `9ebbb31` with an empty home folder at
+`THREADS=4` (16 passed).
 
 `make layout` builds the routed design and GDS in `build/flow/final/` in
 about two minutes, `make eco` the drive bus revision from it in
 `build/eco/final/`, and `make metal` metal revision 1 from that in
 `build/metal/final/` in under a minute, and `make grade` the 130 MHz grade in
 `build/g130/final/` in about a minute (`make grade-STAGE` runs one stage of
-it). `make signoff` builds everything from a clean checkout, runs the
-project's own checks, the whole sign-off of the four builds and then the
-hand-off views, the grade's clock report and its budget rows. With
+it), and `make lp` the low-power revision in `build/lp/final/` in under two
+minutes (`make lp-STAGE`). `make signoff` builds everything from a clean
+checkout, runs the project's own checks, the whole sign-off of the four
+builds and then the hand-off views, the clock reports of the grade and the
+low-power revision, the grade's budget rows, and last the low-power
+revision's sign-off. With
 `SIGNOFF_FLAGS=--release`, which applies the release bars, it took 54
 minutes for release 1.3.
 Without them sign-off's DRC also runs the kit's extra rules and takes
