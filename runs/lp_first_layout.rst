@@ -77,8 +77,13 @@ named no tree buffer pattern, which they now do. It gives ``clk`` a skew of
 apart. The stricter antenna deck (``make lp-antenna-strict``, 14 minutes)
 found no marker in 31 rules on the revision's GDS.
 
-Not run: the goals, so the power bar of 43.0 mW was not judged here, the
-bench, gate simulation, RTL and equivalence checks of sign-off, the grid and
-IR drop, DRC, LVS and the record. The revision has no row in
+A later run of the rebuilt and crossings checks passed, with the pin order
+and spare map held to ``doc/pins_eco.txt`` and ``doc/spares_lp.txt`` and
+every crossing found under the register names of metal revision 1's RTL.
+CI's early run passed the constraint checks on the placed layout.
+
+Not run: the goals, so the power bar of 43.0 mW was not judged here, gate
+simulation, the RTL, equivalence and structure checks of sign-off, the grid
+and IR drop, DRC, LVS and the record. The revision has no row in
 ``runs/signoff.csv`` yet. Every figure above will move once the revision's
 own units replace metal revision 1's.
