@@ -70,3 +70,4 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 endef
 
 $(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml))
+$(eval $(call power_split,lp,$(LP)/final/$(TOP).v,$(LP)/final/$(TOP).odb,$(V)/lp/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_lp.toml))
