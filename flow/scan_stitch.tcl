@@ -50,6 +50,17 @@ proc serpentine {entries} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# with scan_by_gate set, the flops behind one clock net follow each other, the nets in the order of their first flop
+# along the serpentine, so that a shift path crosses from one gated tree to another once a net and not at every
+# neighbour, where each crossing takes the two trees' skew as hold
+proc serpentine_by_gate {entries} {
+  set groups {}
+  foreach inst [serpentine $entries] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  concat {*}[dict values $groups]
+}
+
 proc is_first_stage {inst} {
   set name [string map {\\ ""} [$inst getName]]
   foreach pattern $::sync_first_stages {
@@ -98,7 +109,12 @@ foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 1 }]] {
     dict set heads $number [nearest_flop $entries "scan_in\[$number\]"]
     dict set tails $number [nearest_flop $entries "scan_out\[$number\]" 1]
   }
-  set order [serpentine [lmap entry $entries { expr {[dict exists $taken [lindex $entry 0]] ? [continue] : $entry} }]]
+  set free [lmap entry $entries { expr {[dict exists $taken [lindex $entry 0]] ? [continue] : $entry} }]
+  if {[info exists scan_by_gate] && $scan_by_gate} {
+    set order [serpentine_by_gate $free]
+  } else {
+    set order [serpentine $free]
+  }
   set count [llength $numbers]
   set total [llength $order]
   set start 0
