@@ -935,27 +935,24 @@ lp-antenna-strict: $(LP)/final/$(TOP).gds
 
 # the revision's gates proved against metal revision 1 with scan held off: its placed netlist against metal
 # revision 1's RTL with only the units whose registers change taken from the revision (the delay line's and the
-# estimate pins'), so that every gate elsewhere is proved to keep its registers; then a synthesized copy whose drop
-# counter's gate opens on the skip count's enable, which must fail
+# estimate pins'), so that every gate elsewhere is proved to keep its registers; then a copy of the placed netlist
+# whose drop counter's gate takes the skip counter's enable, which the proof must not pass (it ends inconclusive,
+# since no register of the golden then behaves as the drop counter does)
 LPG := build/lp-gates
 LP_REGISTERS_CHANGED := dcal_align.sv dcal_update.sv
 LPG_RTL := $(addprefix $(LPG)/reference/,$(RTL_FILES))
-LPG_FAULT := s/^    .enable      (drop),$$/    .enable      (cap_skip),/
 .PHONY: lp-gate-proof
-lp-gate-proof: $(LP)/6_place.odb $(LP)/src/applied.txt $(M)/src/applied.txt
-	rm -rf $(LPG) && mkdir -p $(LPG)/reference/rtl $(LPG)/fault/src/rtl $(LPG)/fault/synth
+lp-gate-proof: $(LP)/6_place.odb $(LP)/src/applied.txt $(M)/src/applied.txt tests/power/plant_gate_fault.py
+	rm -rf $(LPG) && mkdir -p $(LPG)/reference/rtl $(LPG)/fault/synth
 	cp $(M)/src/rtl/*.sv $(LPG)/reference/rtl/
 	cp $(addprefix $(LP)/src/rtl/,$(LP_REGISTERS_CHANGED)) $(LPG)/reference/rtl/
 	$(call equivalence,place B=$(LP) EQ=$$(realpath $(LPG))/eq RTL_FILES="$(LPG_RTL)")
-	cp $(LP)/src/rtl/*.sv $(LPG)/fault/src/rtl/
-	sed -i '$(LPG_FAULT)' $(LPG)/fault/src/rtl/dcal_ctrl.sv
-	test "$$(grep -c '(cap_skip),' $(LPG)/fault/src/rtl/dcal_ctrl.sv)" = 2 || { echo "the planted fault matched nothing"; exit 1; }
-	$(MAKE) $(LPG)/fault/synth/$(TOP).v RTL_FILES="$(addprefix $(LPG)/fault/src/,$(RTL_FILES))"
-	! $(call equivalence,synth B=$(LPG)/fault EQ=$$(realpath $(LPG))/eq_fault RTL_FILES="$(LPG_RTL)") > $(LPG)/fault.log 2>&1
-	grep -h 'Verdict' $(LPG)/fault.log || { tail -25 $(LPG)/fault.log; echo "the planted fault ended without a verdict"; exit 1; }
-
-$(LPG)/fault/synth/$(TOP).v:
-	$(call synth_netlist,$(LPG)/fault/synth,netlist)
+	python3 tests/power/plant_gate_fault.py $(LP)/6_place.v u_ctrl.u_drops_gate.u_cell u_ctrl.u_skips_gate.u_cell \
+	  $(LPG)/fault/6_place.v
+	cp -r $(LP)/synth/stages $(LPG)/fault/synth/stages
+	! $(call equivalence,place B=$(LPG)/fault EQ=$$(realpath $(LPG))/eq_fault RTL_FILES="$(LPG_RTL)") > $(LPG)/fault.log 2>&1
+	! grep -q 'Verdict: EQUIVALENT' $(LPG)/fault.log && grep -h -m 1 'Verdict: ' $(LPG)/fault.log \
+	  || { tail -25 $(LPG)/fault.log; echo "the proof passed the planted fault or ended without a verdict"; exit 1; }
 
 # the resend's clk edges after a release of rst_n, simulated on metal revision 1's RTL at 8.70 ns and at the grade's
 # 7.69 ns and held to the numbers of the interface reference; the run at 8.70 ns must differ from the grade's numbers
