@@ -35,6 +35,7 @@ step early_g130 signoff run signoff/dcal130.toml --early build/g130/6_place.def
 step floorplan_g130 make grade-check-floorplan
 
 step lock_lp sh -c 'make lp-src && signoff run signoff/dcal_lp.toml --only lock,design,bench --out build/ci/bench_lp'
+step lockstep_lp make lockstep
 step place_lp make lp-place
 step equivalence_lp make lp-equivalence
 step early_lp signoff run signoff/dcal_lp.toml --early build/lp/6_place.def
