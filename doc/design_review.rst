@@ -9,7 +9,10 @@ against the RTL, spare map and configurations of release 1.1 added cases E1
 to E5, which were fixed in that plan before the change was made. One reading of
 the 130 MHz grade's plan and its locked limits against release 1.2's figures
 and RTL found cases G1 to G5, whose fixes are in the grade's plan, flow and
-sign-off configuration. The last column names the testbench run
+sign-off configuration. One reading of the low-power revision's plan and its
+locked limits against metal revision 1's RTL, testbench, Liberty and records
+found cases P1 to P5, whose fixes are in that plan and those limits. The last
+column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. The testbench runs
 are listed in the verification section of the README.
 
@@ -260,3 +263,52 @@ are listed in the verification section of the README.
      - runs ``resets`` and ``errors`` of the locked testbench on the grade's
        RTL and final netlist (sign-off's bench and gate simulation of
        ``dcal130``)
+   * - P1
+     - The first measures were clock gates, macro enables and macro clock
+       gating, which metal revision 1 already has or which save nothing,
+       since the macros draw no clock power with their enables low. In
+       about half of the workload no pair is valid while the ungated port,
+       chip and square registers take random data, and the delay line
+       shifts all 16 entries of 78 bits in every capture cycle. A fresh
+       layout alone saved 0.8% (50.29 mW).
+     - serious
+     - The split of metal revision 1 comes first, each measure carries an
+       estimate from it, and the measures include registers that hold while
+       their valid is low and a circular delay line.
+     - the power split of metal revision 1 (``make power-split-m1``) and the
+       revision's sign-off power
+   * - P2
+     - The locked limits did not fix how power is measured, so a window of
+       the run, another run or another corner in the revision's own
+       configuration could pass 43.0 mW on another basis.
+     - serious
+     - The locked limits set the workload run, mode ``func``, the typical
+       corner and the window's start, and hold ``workload_ns`` at 550,000 or
+       more.
+     - ``workload_ns`` in the revision's sign-off report (552,367)
+   * - P3
+     - Equality with metal revision 1 rested on simulation alone, and a new
+       enable that is wrong in a case that no run reaches would pass it.
+     - minor
+     - Where a change keeps the registers, the equivalence tool proves the
+       revision's netlist equal to metal revision 1's RTL with scan held
+       off. Where registers change, the lockstep run and the testbench are
+       the evidence.
+     - ``make lp-gate-proof`` (with a planted enable fault that must not
+       pass) and ``make lockstep``
+   * - P4
+     - The split was quoted from the first whole sign-off (50.5 mW) and
+       sign-off's clock group holds only the tree's cells, so the register
+       clock pins sat in the remainder.
+     - minor
+     - The split is metal revision 1's own, at 50.67 mW, with register clock
+       pins apart.
+     - the power split of metal revision 1
+   * - P5
+     - Hold after earlier macro clocks was kept in ``func`` and ``shift``
+       only, while sign-off also times ``capture``, where the resets bypass
+       their synchronizers.
+     - minor
+     - Hold, and 1.05 x skew + 0.1 ns at each receiving end, in every mode
+       at both corners. The revision took no macro skew in the end.
+     - the revision's sign-off in ``func``, ``shift`` and ``capture``

@@ -894,6 +894,106 @@ runs on ``ring_clk``, which stays at 40 ns, and the energy of the run is
 about the same (27.6 against 28.0 uJ). One chain's update still takes 1,048
 cycles, which is 8.1 us at 7.69 ns.
 
+Low-power revision
+------------------
+
+The low-power revision, ``dcal-lp``, is the next mask set of the 115 MHz
+part, which a top at 115 MHz takes in metal revision 1's place for lower
+power. It keeps metal revision 1's behaviour at the ports (``ID``
+0xDCA10101), its ports, pin shapes, pin order and outline, which sign-off's
+frozen check holds to metal revision 1's final layout, and every target of
+the drive bus revision: ``clk`` at 8.70 ns, the 40 ns ring and scan clocks,
+the port budgets of 4.35 ns and 16 ns, 3% static drop, Metal1 to TopMetal1,
+one pair per cycle and an update within 1,500 cycles. Its goal is at most
+43.0 mW at the released workload, 15% below metal revision 1's 50.67 mW,
+measured as for the released revisions over the whole workload run of
+552.4 us in ``func`` at the typical corner, with a buf_4 at each input and
+20 fF at each output. It is a new layout from synthesis with base layers of
+its own and release 1.1's spare plan. The testbench is metal revision 1's as
+released, and it judges the revision on its RTL and its final netlist.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of metal revision 1 splits its 50.67 mW as below (run record
+"Power split of metal revision 1"). A register's data share is the layout
+tool's figure with its clock pin held still, and the rest is its clock
+pin's.
+
+==========================  =======  ==========================================
+Kind                        mW       Cause
+==========================  =======  ==========================================
+register clock pins         16.73    3,512 clock edges a cycle; 1,501 registers
+                                     clocked in every cycle, most of them
+                                     holding their value or loading data that
+                                     no pair uses
+clock tree cells            9.70     the tree above those registers
+register data               8.21     the delay line's shift (0.49 toggles an
+                                     edge) and random data in idle cycles
+macros                      11.37    the macros' own reads and writes
+logic                       2.72
+repair and port buffers     0.96
+hold delay cells            0.92
+==========================  =======  ==========================================
+
+Of the workload run, 40.8% holds the 24 captures, 33.8% the read-back of the
+hit counts over the ring and 25.4% the four captures with their updates. In
+the read-back no pair is valid, and the tree and the register clock pins
+take 9.0 of its 10.8 mW (the layout tool's figures).
+
+Measures
+~~~~~~~~
+
+Each measure below is taken at a cause that the split shows, largest first,
+with the saving that the split estimates at 4.8 uW for each clock edge a
+cycle that a register no longer takes.
+
+=========================================  ==========  ===========================
+Measure                                    Estimate    Keeps
+=========================================  ==========  ===========================
+the delay line as a circular buffer that   2.3 mW and  the delay of 0 to 15
+writes one valid sample a cycle, at a      most of     samples, cycle for cycle
+pointer that moves whenever the shift      1.5 mW of
+register would shift                       data
+drive, observation, square and pair        1.3 mW and  the result of every valid
+registers that load only for valid data    0.8 mW of   sample, and the ports'
+                                           data        capture cycle
+gates on the control's and settings'       2.2 mW      every register as it was
+registers, open only when they change
+estimate macro address and write data      0.9 mW      every macro access
+loaded only for an access
+earlier macro clocks against hold          under       not taken
+                                           0.9 mW
+downsizing and placement against           under       not taken
+repair buffers                             1.0 mW
+=========================================  ==========  ===========================
+
+The first four were taken together. Every new gate takes ``scan_en`` on its
+test enable, and every flop stays on a chain. The gated trees made
+neighbours in a chain hang on different gates, so the revision's chains take
+the flops behind one clock net together, which cut its hold cells from
+3,024 to 1,966 (run record "Low-power revision, first measure").
+
+An RTL change for power is a copy of metal revision 1's unit in ``lp/rtl``,
+so that the released RTL and builds stay as they are. Its behaviour at the
+ports equals metal revision 1's cycle for cycle, as a lockstep run of both
+under every run of the testbench and under random traffic shows
+(``make lockstep``). Where a change only adds gates, the equivalence tool
+proves the revision's netlist equal to metal revision 1's RTL, scan held off,
+with the two units whose registers change taken from the revision
+(``make lp-gate-proof``).
+
+==============================  ================  ==================
+Figure                          Metal revision 1  Low-power revision
+==============================  ================  ==================
+power at the workload, typical  50.67 mW          40.32 mW
+register clock pins             16.73 mW          11.21 mW
+clock tree cells                9.70 mW           6.03 mW
+clock edges a cycle             3,512             2,170
+clock gates                     31                68
+standard cells                  52,943            53,340
+==============================  ================  ==================
+
 Sign-off figures
 ----------------
 

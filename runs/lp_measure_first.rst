@@ -1,0 +1,109 @@
+Low-power revision, first measure
+=================================
+
+The power split of metal revision 1 (record "Power split of metal revision
+1") put two thirds of its 50.67 mW in the registers and their tree, with
+3,512 clock edges a cycle at the registers, 1,501 registers clocked in every
+cycle and the delay line shifting all 16 entries in every capture cycle. The
+four largest measures of that record were taken together in one run,
+because their causes are independent and together they were estimated near
+the 7.7 mW needed. The RTL is a set of copies of metal revision 1's units
+in ``lp/rtl``, and every new clock gate takes ``scan_en`` on its test enable.
+
+====================  ===========================================================
+Unit                  Change
+====================  ===========================================================
+``dcal_align``        the delay line is a circular buffer of 16 entries, each
+                      behind a gate that opens only when a valid sample is
+                      written at the write pointer; the pointer moves in every
+                      cycle in which the shift register would have shifted, so
+                      the read at ``write_ptr - 1 - delay`` gives the same
+                      sample cycle for cycle; the drive and observation
+                      registers load only with a valid sample, the squares and
+                      the first pair registers only for a pair, the second pair
+                      registers only while ``pair_valid`` is high
+``dcal_update``       the estimate macros' address and write data load only
+                      when the macro is enabled, and written
+``dcal_ctrl``         gates on the capture length, counts, settings in force,
+                      the three status counters, the memory request, the write
+                      data (open for a write and for its return to zero) and
+                      the read data; each opens exactly when its registers
+                      change
+``dcal_regs``         a gate on the settings, open when a write arrives
+``dcal``              ``scan_en`` to the control's new gates
+====================  ===========================================================
+
+The changed registers of ``dcal_align`` and ``dcal_update`` hold values
+that no output reads where metal revision 1's took new ones, so for these two
+units the evidence is the lockstep run (record "Lockstep of the low-power
+revision") and the locked testbench. The gates of the other units keep
+every register as it was, and ``make lp-gate-proof`` proves the revision's
+placed netlist equal to metal revision 1's RTL with only the two changed
+units taken from the revision, with scan held off. A copy of the netlist
+whose drop counter's gate takes the skip counter's enable does not pass: the
+proof ends inconclusive, with no register of the golden found to behave as
+the faulty counter does. It names no counterexample. A proof of the whole
+netlist against metal revision 1's RTL alone ends not equivalent at the
+estimate macros' address pins, which now hold while the macros are off.
+
+First layout
+------------
+
+The first layout of the new RTL (by the revision's stages, chains stitched by
+location) read 40.41 mW in sign-off's power check, with setup +1.013 ns and
+hold +0.091 ns. It had 3,024 hold delay cells and buffers against metal
+revision 1's 2,418, and its floorplan check failed at 59.2% utilization
+over the core, beyond 56% + 3. Of the new hold cells, 324 sat on the
+shift paths between the delay line's entries. The chains are stitched by
+location, so neighbours in a chain belonged to different entries' gates,
+and each shift path took the skew between two gated trees as hold.
+
+The scan stitching now has an option, ``scan_by_gate``, which the revision
+sets and the released builds do not: the flops behind one clock net follow
+each other in a chain, so that a chain crosses from one gated tree to
+another once a net. The released builds, rebuilt from scratch with the
+changed script, gave the same final DEFs byte for byte.
+
+Result
+------
+
+Figures of the layout at commit 3deb363, from sign-off's power check and
+``make power-split-lp`` (the layout tool's figures for the phases).
+
+=============================  ================  ==================
+Figure                         Metal revision 1  Low-power revision
+=============================  ================  ==================
+power, sign-off (mW)           50.67             40.32
+register clock pins (mW)       16.73             11.21
+clock tree cells (mW)          9.70              6.03
+register data (mW)             8.21              6.99
+macros (mW)                    11.37             11.30
+logic (mW)                     2.72              2.74
+repair and port buffers (mW)   0.96              1.19
+hold delay cells (mW)          0.92              0.74
+clock gates (mW)               0.06              0.14
+clock edges a cycle            3,512             2,170
+captures, layout tool (mW)     146.49            135.63
+read-back, layout tool (mW)    10.82             5.09
+updates, layout tool (mW)      21.65             14.68
+standard cells                 52,943            53,340
+clock tree buffers             2,233             2,796
+hold cells and buffers         2,418             1,966
+clock gates                    31                68
+=============================  ================  ==================
+
+``u_align`` fell from 11.18 to 5.99 mW, ``u_ctrl`` from 2.64 to 0.48,
+``u_update`` from 3.21 to 1.84 and ``u_regs`` from 1.54 to 0.72 mW. The
+delay line's entries take 0.026 clock edges a cycle each, against 0.411 for
+the shift register's. The macros and the lanes are unchanged, as planned.
+
+The goal of 43.0 mW is met with 2.7 mW to spare, so the measures that the
+split estimated at under 1 mW each (earlier macro clocks for hold,
+downsizing) were not taken. The registers still clocked in every cycle are
+440, among them ``lane_bus`` (64), the hit counter's read path (64),
+``hit_bus`` (16), the probe's state and output (39) and the chip history
+(32); they were left as they are.
+
+Not checked here: the phase figures do not add up to the whole run (see the
+split record), and the estimate per measure was not measured one by one,
+since the four were taken in one run.
