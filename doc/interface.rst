@@ -384,3 +384,43 @@ at edge 19, the settings writes at edges 50, 82, 206 and 238, and the marker
 at edge 300, so that ``LOADED`` reads 1 from edge 301. The last settings
 write therefore arrives before edge 257, and the drain and clear keep the
 edges given under Release of the main reset.
+
+Low-power revision
+------------------
+
+The low-power revision, ``dcal-lp``, has metal revision 1's ports, pins,
+timing at the ports and behaviour at the ports, cycle for cycle, and reads
+``ID`` 0xDCA10101. Everything in this reference that holds for metal
+revision 1 holds for it. It differs inside, in the groups whose clocks stand
+still and in what some registers hold while no one reads them:
+
+==================================  ========  =============================================================
+Group                               Clock     Clock runs
+==================================  ========  =============================================================
+delay line, one group an entry      ``clk``   when a valid drive sample is written to the entry
+drive port data                     ``clk``   when a valid drive sample is presented and the ports are open
+observation port data               ``clk``   when a valid observation is presented and the ports are open
+observation, second stage           ``clk``   in the cycle after a valid observation is taken
+squares and first pair stage        ``clk``   when a pair is formed
+second pair stage                   ``clk``   in the cycle after a pair is formed
+estimate address, one per macro     ``clk``   when the macro is enabled in the next cycle
+estimate write data, one per macro  ``clk``   when the macro is written in the next cycle
+capture length and chain            ``clk``   when a capture opens or grows
+capture counts and update due       ``clk``   when a capture ends, an update ends or settings apply
+settings in force                   ``clk``   when settings apply
+``DROPS``, ``CAP_SKIPS``,           ``clk``   each when its count may change
+``UPDATES``
+memory request fields               ``clk``   while a memory request is held
+lane and hit write data             ``clk``   for a write, and in the cycle after it while the data return to zero
+memory read data                    ``clk``   when a lane, hit or estimate read completes
+settings, main side                 ``clk``   when a settings write arrives from the ring domain
+==================================  ========  =============================================================
+
+The delay line keeps the delay of 0 to 15 samples as a circular buffer whose
+write pointer moves in every cycle in which the line would have shifted, so
+the sample read at ``DELAY`` = d is the one taken d such cycles earlier, as
+in metal revision 1. The data registers of the drive and observation ports,
+the squares and the pair registers hold their last valid value where metal
+revision 1 loads the pins' data of every cycle, and the estimate macros'
+address and write data hold while the macro is off. None of these values
+reaches a port.
