@@ -8,7 +8,8 @@ asynchronous clocks, ``clk`` at 8.70 ns (115 MHz) and ``ring_clk`` at 40 ns
 interface reference.
 
 The block is delivered in three revisions with the same macros, clock tree
-and scan chains, and in the 130 MHz grade, a layout of its own. The base and drive bus revisions have the RTL frozen at
+and scan chains, and in two layouts of their own, the 130 MHz grade and the
+low-power revision. The base and drive bus revisions have the RTL frozen at
 be8eca4 and differ only in the place of the drive bus and in two port
 budgets. Metal revision 1 is the drive bus revision with the functional
 change given in the interface reference under Metal revision 1, made on
@@ -21,6 +22,7 @@ base                west edge, above the probe pins  3.5 ns               0xDCA1
 drive bus revision  north edge, west of x = 800 um   4.35 ns              0xDCA10100        ``make eco``
 metal revision 1    north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make metal``
 130 MHz grade       north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make grade``
+low-power revision  north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make lp``
 ==================  ===============================  ===================  ================  ==================
 
 The top should take metal revision 1. It has the drive bus revision's pins,
@@ -41,6 +43,16 @@ against its own netlist. Its three estimate macros are clocked 0.27 to
 0.30 ns before their capture registers on purpose (plan, section 130 MHz
 grade), and the clock tree's skew figures for ``clk`` include that.
 
+A top at 115 MHz that needs less power takes the low-power revision in
+metal revision 1's place. It has metal revision 1's behaviour at the ports,
+outline, ports, pin shapes, pin order and port budgets, and draws 40.3 mW at
+the workload against metal revision 1's 50.7 mW (plan, section Low-power
+revision). Like the grade, its cells, clock tree, scan chains and every
+layer are its own, so the top times it from its own views and runs its own
+LVS against its own netlist. Its macros sit where the base floorplan puts
+them and are clocked from the same tree as its registers, with no skew
+taken on purpose.
+
 The tables whose captions name a sign-off run are written by
 ``make slack-note`` from the last whole sign-off of the three revisions
 and the grade,
@@ -51,8 +63,8 @@ Views
 -----
 
 ``make views`` builds one set of views for each revision and the grade, into
-``build/views/base``, ``build/views/eco``, ``build/views/m1`` and
-``build/views/g130``:
+``build/views/base``, ``build/views/eco``, ``build/views/m1``,
+``build/views/g130`` and ``build/views/lp``:
 
 ======================  ==================================================================
 View                    Contents
@@ -286,7 +298,8 @@ uncertainty. The constraints take every input as driven by an sg13g2_buf_4
 and every output as loaded with 20 fF.
 
 In ``func`` the drive inputs and probe outputs have 3.5 ns in the base and
-4.35 ns in the drive bus revision, metal revision 1 and the grade, the observation inputs 4.35 ns, the ring
+4.35 ns in the drive bus revision, metal revision 1, the grade and the
+low-power revision, the observation inputs 4.35 ns, the ring
 16 ns, and ``rst_n`` and the scan ports 3.5 ns. In ``shift`` and
 ``capture`` every port has 16 ns. The resets assert asynchronously, so in
 ``func`` only their release is timed, at the synchronizer, and their hold
