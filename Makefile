@@ -508,7 +508,7 @@ signoff: layout
 	$(MAKE) eco eco-checks metal metal-checks spare-map spare-map-m1
 	$(MAKE) grade
 	$(MAKE) lp
-	$(MAKE) grade-checks spare-map-g130 lp-checks spare-map-lp pin-order
+	$(MAKE) grade-checks spare-map-g130 grade-resend lp-checks spare-map-lp lockstep lp-gate-proof pin-order
 	signoff run signoff/dcal.toml --out build/signoff/dcal $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_eco.toml --out build/signoff/dcal_eco $(SIGNOFF_FLAGS)
 	signoff run signoff/dcal_m1.toml --out build/signoff/dcal_m1 $(SIGNOFF_FLAGS)
