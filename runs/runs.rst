@@ -40,7 +40,7 @@ release 1.2                                   1aab74d  release sign-off, PASS   
 release 1.3                                   df37312  release sign-off, PASS    +0.279   0        +0.087        0 (grade)         0 (kit deck)  0.939 (grade), 4 builds
 lockstep of the low-power revision            306e9e8  RTL lockstep, PASS
 low-power revision, first layout              9ebbb31  sign-off, PARTIAL         +0.944   0        +0.092        0                 0             0.941, utilization 59.4%
-power split of metal revision 1               fa837a9  power split               +0.924   0        +0.087        released          released      0.934 (release 1.3)
-low-power revision, first measure             7c654ef  sign-off, PARTIAL         +1.013   0        +0.091        0                 not run       0.951, utilization 59.2%
+power split of metal revision 1               fa837a9  power split               +0.924   0        +0.087        released          released      0.941 (release 1.3)
+low-power revision, first measure             7c654ef  sign-off, PARTIAL         +1.013   0        +0.091        0                 not run       utilization 59.2%
 low-power revision, first measure             3deb363  sign-off, PASS (record)   +0.821   0        +0.098        0                 0 (kit deck)  0.941, utilization 58.9%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
