@@ -27,6 +27,8 @@ CHECKS = {"setup": "max", "recovery": "max", "output setup": "max",
           "hold": "min", "removal": "min", "output hold": "min"}
 PLAIN_CHECKS = {"setup", "hold", "output setup", "output hold"}
 GRADE = "130 MHz grade"
+LOW_POWER = "Low-power revision"
+IN_TEXT = {GRADE: GRADE, LOW_POWER: "low-power revision"}
 SIDE_NAMES = {"max": "setup", "min": "hold"}
 # a spare flop that a metal fix puts on a clock is on no scan chain
 SPARE = re.compile(r"spare_g\d+_")
@@ -155,6 +157,7 @@ def read_log_value(path, label, unit):
     return float(match.group(1))
 
 
+# sign-off records no digest of the limits files, so the file given is taken as it stands
 def read_limit(path):
     try:
         return float(tomllib.loads(path.read_text())["limits"]["ir_drop_pct"])
@@ -241,7 +244,7 @@ def budget(timing, part, per_period):
 
 
 # metal revision 1 must keep the drive bus revision's ports and every port constraint in each mode and corner,
-# and the grade metal revision 1's, but for bounds of one clk period
+# the low-power revision metal revision 1's, and the grade metal revision 1's but for bounds of one clk period
 def match_budgets(metal, revision, per_period=False):
     for (mode, corner), timing in metal["timing"].items():
         earlier = revision["timing"][mode, corner]
@@ -346,11 +349,11 @@ def slack_part(runs, commit):
         if title == "Metal revision 1":
             parts.append("Metal revision 1 has the drive bus revision's pins and budgets. Its ports, port delays and "
                          "port exceptions are the same as that revision's in every mode and corner.\n")
-        if title == GRADE:
+        if title in (GRADE, LOW_POWER):
             bounds = period_bounds(run, titles["Metal revision 1"])
             period = describe(run["timing"]["func", "slow"].periods["clk"])
-            text = (f"The {GRADE} has metal revision 1's pins and budgets, with clk at {period} ns. Its ports, port "
-                    "delays and port exceptions are the same as that revision's in every mode and corner")
+            text = (f"The {IN_TEXT[title]} has metal revision 1's pins and budgets, with clk at {period} ns. Its "
+                    "ports, port delays and port exceptions are the same as that revision's in every mode and corner")
             if bounds:
                 text += (f", but for the maximum delay {listed([f'from {port} in {mode}' for port, mode in bounds])}, "
                          "which is one clk period in both")
@@ -380,16 +383,21 @@ def clock_part(runs, commit):
     return table(caption, header, rows)
 
 
-def supply_part(runs, commit, limit):
+# one limit for every run goes into the caption, and limits that differ into a column of their own
+def supply_part(runs, commit, limits):
+    shared = len(set(limits.values())) == 1
     rows = []
     for title, run in runs:
+        limit = limits[title]
         for net, drop in run["drops"].items():
             share = 100 * drop / run["supply"]
-            rows.append([title, net, f"{1000 * run['power']:.1f}", f"{1000 * drop:.3f}", f"{share:.3f}",
-                         f"{limit - share:.3f}", f"{10 * (limit - share) * run['supply']:.1f}"])
-    header = ["Revision", "Rail", "Power (mW)", "Block (mV)", "Block (%)", "Left for the top (%)",
-              "Left for the top (mV)"]
-    return table(f"Static drop against the {limit:g}% limit, from the {origin(runs, commit)}", header, rows)
+            rows.append([title, net, *([] if shared else [f"{limit:g}"]), f"{1000 * run['power']:.1f}",
+                         f"{1000 * drop:.3f}", f"{share:.3f}", f"{limit - share:.3f}",
+                         f"{10 * (limit - share) * run['supply']:.1f}"])
+    header = ["Revision", "Rail", *([] if shared else ["Limit (%)"]), "Power (mW)", "Block (mV)", "Block (%)",
+              "Left for the top (%)", "Left for the top (mV)"]
+    against = f"the {limits[runs[0][0]]:g}% limit" if shared else "the limit of each revision"
+    return table(f"Static drop against {against}, from the {origin(runs, commit)}", header, rows)
 
 
 def hold_part(runs, commit):
@@ -403,12 +411,10 @@ def hold_part(runs, commit):
     return table(f"Worst hold slack of the block in ns, from the {origin(runs, commit)}", header, rows)
 
 
-def scan_part(runs, commit, chains, grade=None):
+def scan_part(reports, commit):
     header = ["Chain", "Clock", "Flops", "Input", "Output"]
     parts = []
-    for label, (matched, report) in (("the layout's", (runs, chains)), (f"the {GRADE}'s", grade or (None, None))):
-        if report is None:
-            continue
+    for label, matched, report in reports:
         rows = [[chain, clock, flops, f"scan_in[{chain}]", f"scan_out[{chain}]"] for chain, clock, flops, _, _ in report]
         caption = f"Scan chains of {label} chain report, whose ends match the scan paths of the {origin(matched, commit)}"
         parts.append(table(caption, header, rows))
@@ -422,6 +428,10 @@ def main():
     parser.add_argument("--metal", type=Path, required=True, help="sign-off folder of metal revision 1")
     parser.add_argument("--grade", type=Path, help="sign-off folder of the 130 MHz grade")
     parser.add_argument("--grade-chains", type=Path, help="scan chain report of the grade's layout")
+    parser.add_argument("--lp", type=Path, help="sign-off folder of the low-power revision")
+    parser.add_argument("--lp-chains", type=Path, help="scan chain report of the low-power revision's layout")
+    parser.add_argument("--lp-limits", type=Path, default=Path("signoff/dcal_lp.limits.toml"),
+                        help="limits of the low-power revision, whose IR drop limit its rows take")
     parser.add_argument("--commit", required=True, help="commit whose sources the sign-off read")
     parser.add_argument("--chains", type=Path, required=True, help="scan chain report of the signed-off layout")
     parser.add_argument("--limits", type=Path, default=Path("signoff/dcal.limits.toml"))
@@ -430,28 +440,40 @@ def main():
     args = parser.parse_args()
     if bool(args.grade) != bool(args.grade_chains):
         parser.error("--grade and --grade-chains go together")
+    if bool(args.lp) != bool(args.lp_chains):
+        parser.error("--lp and --lp-chains go together")
 
     try:
         limit = read_limit(args.limits)
+        lp_limit = read_limit(args.lp_limits) if args.lp else None
         runs = [("Base revision", read_run(args.base, args.source)),
                 ("Drive bus revision", read_run(args.revision, args.source)),
                 ("Metal revision 1", read_run(args.metal, args.source))]
         match_budgets(runs[2][1], runs[1][1])
+
+        # layouts on metal revision 1's pins, each with its own chain report
+        later = []
         if args.grade:
-            runs.append((GRADE, read_run(args.grade, args.source)))
-            match_budgets(runs[3][1], runs[2][1], per_period=True)
+            later.append((GRADE, args.grade, args.grade_chains, True))
+        if args.lp:
+            later.append((LOW_POWER, args.lp, args.lp_chains, False))
+        for title, folder, _, per_period in later:
+            runs.append((title, read_run(folder, args.source)))
+            match_budgets(runs[-1][1], runs[2][1], per_period=per_period)
+        limits = {title: lp_limit if title == LOW_POWER else limit for title, _ in runs}
+
         parts = {"slack": slack_part(runs, args.commit), "clocks": clock_part(runs, args.commit),
-                 "supply": supply_part(runs, args.commit, limit), "hold": hold_part(runs, args.commit)}
+                 "supply": supply_part(runs, args.commit, limits), "hold": hold_part(runs, args.commit)}
         chains = read_chains(args.chains)
-        released = [(title, run) for title, run in runs if title != GRADE]
+        released = runs[:3]
         for _, run in released:
             match_chains(chains, run, args.chains)
-        grade = None
-        if args.grade:
-            grade_chains = read_chains(args.grade_chains)
-            match_chains(grade_chains, runs[3][1], args.grade_chains)
-            grade = (runs[3:], grade_chains)
-        parts["scan"] = scan_part(released, args.commit, chains, grade)
+        reports = [("the layout's", released, chains)]
+        for (title, _, path, _), (_, run) in zip(later, runs[3:]):
+            own = read_chains(path)
+            match_chains(own, run, path)
+            reports.append((f"the {IN_TEXT[title]}'s", [(title, run)], own))
+        parts["scan"] = scan_part(reports, args.commit)
     except Failure as failure:
         sys.exit(f"interface_slack: {failure}")
 
