@@ -824,16 +824,19 @@ endef
 
 $(foreach revision,base eco m1 g130 lp,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
-# the interface slack note from the last whole sign-off of the three revisions and the 130 MHz grade, and the scan
-# chain reports of the base layout and the grade's; the generator must first fail on copies of the base run with one
-# sta.tsv missing, one slack row garbled and the drive rows taken out, on a copy of metal revision 1's run with one
-# drive input budget changed, on copies of the grade's run with one drive input budget and with the release bound
-# of rst_n changed, and on the grade's run held to the base chain report
+# the interface slack note from the last whole sign-off of the three revisions, the 130 MHz grade and the low-power
+# revision, and the scan chain reports of the base layout, the grade's and the low-power revision's; the generator
+# must first fail on copies of the base run with one sta.tsv missing, one slack row garbled and the drive rows taken
+# out, on a copy of metal revision 1's run with one drive input budget changed, on copies of the grade's run with one
+# drive input budget and with the release bound of rst_n changed, on the grade's run held to the base chain report,
+# on a copy of the low-power revision's run with one drive input budget changed, on its run held to the base chain
+# report, and on a copy of its limits without the IR drop limit
 .PHONY: slack-note
 slack-note: SLACK := build/slack-note
 slack-note: SLACK_RUNS ?= build/signoff
 slack-note: SLACK_CHAINS ?= $(B)/reports/scan_chains.txt
 slack-note: SLACK_GRADE_CHAINS ?= $(GB)/reports/scan_chains.txt
+slack-note: SLACK_LP_CHAINS ?= $(LP)/reports/scan_chains.txt
 slack-note: SLACK_COMMIT ?= $(shell git log -1 --format=%h)
 slack-note: scripts/interface_slack.py
 	rm -rf $(SLACK) && mkdir -p $(SLACK)/copy
@@ -871,9 +874,25 @@ slack-note: scripts/interface_slack.py
 	    > $(SLACK)/$$name.log 2>&1; then echo "$$name: the generator passed a broken copy"; exit 1; fi; \
 	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
 	done
+	mkdir $(SLACK)/lp_budget
+	cd $(SLACK_RUNS)/dcal_lp && cp --parents report.json ir/VDD.log ir/VSS.log timing/*/*/sta.tsv $(CURDIR)/$(SLACK)/lp_budget
+	sed -i '0,/^sdc\tset_input_delay\t.*\t-max\t.*ports:drv_/s/^\(sdc\tset_input_delay\t\)[^\t]*\(\t.*\t-max\t.*ports:drv_\)/\14.400000\2/' \
+	  $(SLACK)/lp_budget/timing/func/slow_*/sta.tsv
+	sed '/^ir_drop_pct/d' signoff/dcal_lp.limits.toml > $(SLACK)/lp_limits.toml
+	for case in "lp_budget:$(SLACK)/lp_budget:$(SLACK_LP_CHAINS):signoff/dcal_lp.limits.toml:dcal-lp func slow: delays differ from dcal-m1's" \
+	    "lp_chains:$(SLACK_RUNS)/dcal_lp:$(SLACK_CHAINS):signoff/dcal_lp.limits.toml:against dcal-lp" \
+	    "lp_limits:$(SLACK_RUNS)/dcal_lp:$(SLACK_LP_CHAINS):$(SLACK)/lp_limits.toml:lp_limits.toml: no IR drop limit"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; rest=$${rest#*:}; chains=$${rest%%:*}; rest=$${rest#*:}; \
+	  limits=$${rest%%:*}; message=$${rest#*:}; \
+	  if python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
+	    --grade $(SLACK_RUNS)/dcal130 --grade-chains $(SLACK_GRADE_CHAINS) --lp $$run --lp-chains $$chains --lp-limits $$limits \
+	    --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/$$name.rst > $(SLACK)/$$name.log 2>&1; then \
+	    echo "$$name: the generator passed a broken copy"; exit 1; fi; \
+	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
+	done
 	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
-	  --grade $(SLACK_RUNS)/dcal130 --grade-chains $(SLACK_GRADE_CHAINS) --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) \
-	  --out doc/interface_slack.rst
+	  --grade $(SLACK_RUNS)/dcal130 --grade-chains $(SLACK_GRADE_CHAINS) --lp $(SLACK_RUNS)/dcal_lp --lp-chains $(SLACK_LP_CHAINS) \
+	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out doc/interface_slack.rst
 	head -1 doc/interface_slack.rst
 
 # the layouts of two revisions compared layer by layer on the flattened top cell, a report and not a check; the
