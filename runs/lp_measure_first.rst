@@ -67,13 +67,19 @@ changed script, gave the same final DEFs byte for byte.
 Result
 ------
 
-Figures of the layout at commit 3deb363, from sign-off's power check and
-``make power-split-lp`` (the layout tool's figures for the phases).
+Figures of the layout at commit 3deb363, from its sign-off (SIGNOFF PASS,
+with the kit's extra DRC rules) and ``make power-split-lp`` (the layout
+tool's figures for the phases); metal revision 1's from release 1.3. The
+setup slack falls by 0.10 ns, on the estimate read into ``u_cancel.gm_i``,
+a path that the measures did not touch, so it is the new layout's and not a
+trade for power; the first layout of the same RTL had +1.013 ns.
 
 =============================  ================  ==================
 Figure                         Metal revision 1  Low-power revision
 =============================  ================  ==================
 power, sign-off (mW)           50.67             40.32
+setup, sign-off (ns)           +0.924            +0.821
+hold, sign-off (ns)            +0.087            +0.098
 register clock pins (mW)       16.73             11.21
 clock tree cells (mW)          9.70              6.03
 register data (mW)             8.21              6.99
