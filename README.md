@@ -8,145 +8,193 @@ probes of the observed chain, and keeps exponentially weighted least-squares
 estimates of every branch's complex gain per envelope bin, which firmware
 reads over the register ring. The block is one level, `dcal`, in IHP SG13G2
 at 115 MHz, with 16 SRAM macros and 38,461 synthesized cells. It is delivered
-in four builds: the base revision; the drive bus revision, a timing ECO on
+in five builds: the base revision; the drive bus revision, a timing ECO on
 the routed base that moves the drive bus to the north edge; metal revision 1,
 a functional change made on the drive bus revision's spare cells in the metal
-and via layers alone; and the 130 MHz grade `dcal130`, metal revision 1's
-function laid out afresh with the main clock at 7.69 ns, with metal revision
-1's outline, pins and pin order. A top that runs its transmit datapath at
-115 MHz takes metal revision 1, and one that runs it at 130 MHz takes the
-grade, in the same place.
+and via layers alone; the 130 MHz grade `dcal130`, metal revision 1's
+function laid out afresh with the main clock at 7.69 ns; and the low-power
+revision `dcal-lp`, metal revision 1's function laid out afresh at 115 MHz
+with clock gates and a circular delay line, which draws 40.3 mW at the
+workload against metal revision 1's 50.7 mW. The last two keep metal
+revision 1's outline, pins and pin order. A top that runs its transmit
+datapath at 115 MHz takes metal revision 1, or the low-power revision for
+lower power, and one that runs it at 130 MHz takes the grade, each in the
+same place.
 
-![layout of the 130 MHz grade, cells coloured by unit](runs/layout_g130.png)
+![layout of the low-power revision, cells coloured by unit](runs/layout_lp.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `df37312`. From a clean checkout of it, beside the
+Release 1.4 is commit `9f8ab2b`. From a clean checkout of it, beside the
 locked limits and with an empty home folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt all four builds, ran the project's own
+SIGNOFF_FLAGS=--release` rebuilt all five builds, ran the project's own
 checks, gave SIGNOFF PASS with the release bars for `dcal` (the base
 revision), `dcal-eco` (the drive bus revision), `dcal-m1` (metal revision
-1) and `dcal130` (the 130 MHz grade) in the modes `func`, `shift` and
-`capture`, and built the hand-off views of all four, in 54 minutes
-(record "Release 1.3" in `runs/`). The first three are rebuilt exactly as
-in release 1.2, their final DEFs byte for byte, and pass their recorded
-figures unchanged. The testbench is the locked one of release 1.2, unchanged.
-`make view-check` then ran in the same clone: every timing model of all four
-builds agrees with its block within 0.02 ns in every mode and corner (the
-resets in `func` aside). Later commits change documents and records only.
+1), `dcal130` (the 130 MHz grade) and `dcal-lp` (the low-power revision) in
+the modes `func`, `shift` and `capture`, and built the hand-off views of all
+five, in 68 minutes (record "Release 1.4" in `runs/`). The four
+released builds are rebuilt exactly as in release 1.3, their final DEFs byte
+for byte, and pass their recorded figures unchanged. The testbench is the
+locked one, unchanged. `make view-check` then ran in the same clone: every
+timing model of all five builds agrees with its block within 0.02 ns in
+every mode and corner (the resets in `func` aside). Later commits change
+documents and records, and the interface slack note's generator, which now
+writes the low-power revision's rows; none of them changes a build.
 
-Since release 1.2 (`1aab74d`), the 130 MHz grade (records "130 MHz grade,
-first placement", "130 MHz grade, useful skew" and "130 MHz grade,
-closure"):
+Since release 1.3 (`df37312`), the low-power revision (records "Power split
+of metal revision 1", "Low-power revision, first layout", "Low-power
+revision, first measure" and "Lockstep of the low-power revision"):
 
-- has metal revision 1's RTL, unchanged, and its outline, ports, pin shapes
-  and pin order, which sign-off's frozen check holds to metal revision 1's
-  final layout, so it drops into the same place in the top; `ID` reads
-  0xDCA10101 as there;
-- is built by `make grade` from synthesis with `clk` at 7.69 ns, by the same
-  stages with the grade's settings (`grade/settings.tcl`) in `build/g130`,
-  with its own base layers and every spare free;
-- drives and sizes its nets at placement, where every stage met 7.69 ns
-  with the scan flops' setup and before any skew, so no stage was cut in
-  the RTL;
-- clocks the three estimate macros earlier, by moving each clock pin one
-  level up the tree in a scripted step after the tree
-  (`grade/useful_skew.tcl`), which takes the time from the hold-bound paths
-  into the macros and checks that each receiving end keeps 1.05 times the
-  skew plus 0.1 ns: 0.27 to 0.30 ns on the built tree, and 0.31 to 0.38 ns
-  on the final layout at the slow corner (`make grade-clocks`);
-- closes with +0.279 ns of setup at 7.69 ns and +0.087 ns of hold, and
-  draws 53.3 mW at the workload.
+- has metal revision 1's behaviour at the ports (`ID` 0xDCA10101), ports,
+  pin shapes, pin order and outline, which sign-off's frozen check holds to
+  metal revision 1's final layout, and every target of the drive bus
+  revision at 8.70 ns; it is built by `make lp` from synthesis in
+  `build/lp`, with its own base layers and release 1.1's spare plan;
+- draws 40.32 mW at the released workload (whole run, typical corner),
+  against metal revision 1's 50.67 mW and the goal of 43.0 mW: the split of
+  metal revision 1 (`make power-split-m1`) put 16.7 mW in register clock
+  pins and 9.7 mW in the tree, with 1,501 registers clocked in every cycle
+  and the delay line shifting all 16 entries in every capture cycle;
+- replaces five of metal revision 1's units by copies in `lp/rtl/`: a
+  circular delay line that writes one valid sample a cycle, port, square
+  and pair registers that load only for valid data, estimate pins that hold
+  while the macro is off, and 37 new clock gates on registers that change
+  only under their enables, each gate taking `scan_en`; the registers take
+  2,170 clock edges a cycle in place of 3,512;
+- is the same as metal revision 1 at every output in every cycle under every
+  run of the testbench and under random traffic (`make lockstep`), and its
+  placed netlist is proved equal to metal revision 1's RTL with only the two
+  units whose registers change taken from the revision (`make
+  lp-gate-proof`);
+- stitches its chains by clock gate (`scan_by_gate` in `lp/settings.tcl`),
+  which took its hold cells from 3,024 to 1,966 and its utilization back
+  within the floorplan check;
+- closes with +0.821 ns of setup and +0.098 ns of hold.
 
-`constraints/dcal_func.sdc` now takes the main clock's period from
-`DCAL_CLK_PERIOD` (8.70 ns when unset), which the grade's builds and its
-sign-off configuration set to 7.69 ns.
+Also since release 1.3: the stricter antenna deck ran on the base revision,
+the grade and the low-power revision and found no marker; the grade's resend
+edges are simulated (`make grade-resend`) and the interface reference gives
+them in place of numbers scaled by the clock ratio; the grade's spare map
+names the grade in its header.
 
 | Deliverable | Where |
-|---|---|
-| GDS, netlists with and without supplies, LEF, SPEF at three corners, Liberty of each mode at three corners, SDC by mode | `make views` builds them into `build/views/base/`, `build/views/eco/`, `build/views/m1/` and `build/views/g130/` |
-| pin order of each build | `doc/pins_base.txt`, and `doc/pins_eco.txt`, which metal revision 1 and the grade keep (generated by `scripts/pin_order.py`) |
-| spare cell map of each build | `doc/spares_base.txt`, `doc/spares_eco.txt`, `doc/spares_m1.txt`, `doc/spares_g130.txt` (generated by `scripts/spare_map.py`) |
+|---|---| ---|
+| GDS, netlists with and without supplies, LEF, SPEF at three corners, Liberty of each mode at three corners, SDC by mode | `make views` builds them into `build/views/base/`, `build/views/eco/`, `build/views/m1/`, `build/views/g130/` and `build/views/lp/` |
+| pin order of each build | `doc/pins_base.txt`, and `doc/pins_eco.txt`, which metal revision 1, the grade and the low-power revision keep (generated by `scripts/pin_order.py`) |
+| spare cell map of each build | `doc/spares_base.txt`, `doc/spares_eco.txt`, `doc/spares_m1.txt`, `doc/spares_g130.txt`, `doc/spares_lp.txt` (generated by `scripts/spare_map.py`) |
 | ECO scripts | drive bus revision: `eco/drive_bus.tcl`, `eco/dcal_func.sdc`, `eco/settings.tcl`; metal revision 1: `eco/metal1*.tcl`, `eco/metal1_rtl.patch`, `eco/metal1_bench.patch` |
 | the grade's settings and useful skew step | `grade/settings.tcl`, `grade/useful_skew.tcl`, `grade/dcal130.json` |
+| the low-power revision's units, settings and power split | `lp/rtl/`, `lp/settings.tcl`, `lp/dcal_lp.json`; `power.mk`, `scripts/power_report.tcl`, `scripts/power_split.py` |
 | interface slack note and integration notes | `doc/interface_slack.rst` (generated by `make slack-note`), `doc/integration.rst` |
 
 Metal revision 1 leaves every unit at least 25 free spare gates and 5 free
 flops within 150 um; the registers 101 and 24, the ring node 51 and 14, the
 probe generator 27 and 6 (`doc/spares_m1.txt` lists every unit). In the
-grade every spare is free (`doc/spares_g130.txt`).
+grade and in the low-power revision every spare is free (`doc/spares_g130.txt`,
+`doc/spares_lp.txt`).
 
 ## Targets and results
 
 RTL frozen at `be8eca4`; metal revision 1 and the grade change it by
-`eco/metal1_rtl.patch`. Every figure comes from the release run of commit
-`df37312`, and the interface figures from `doc/interface_slack.rst`, written
-from that run.
+`eco/metal1_rtl.patch`, and the low-power revision replaces five of metal
+revision 1's units by those of `lp/rtl/`. Every figure comes from the
+release run of commit `9f8ab2b`, and the interface figures from
+`doc/interface_slack.rst`, written from that run.
 
-| Target | Specification | Base revision | Drive bus revision | Metal revision 1 | 130 MHz grade |
-|---|---|---|---|---|---|
-| main clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns (grade 7.69 ns) | setup slack +0.924 ns (typical +3.191, fast +3.527) | setup slack +0.924 ns (typical +2.682, fast +3.226) | setup slack +0.924 ns (typical +2.682, fast +3.226) | setup slack +0.279 ns at 7.69 ns (typical +2.040, fast +2.416) |
-| hold, 50 ps uncertainty, every mode and corner | ≥ 0 (block aim +30 ps at the fast corner) | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast (a removal in `shift`; hold alone +0.095), +0.143 typical, +0.226 slow |
-| ring clock | 40 ns | met in every mode | met in every mode | met in every mode, the new paths with +20.0 ns or more of setup and +0.388 ns or more of hold | met in every mode |
-| scan shift and capture | 40 ns, both clocks | setup slack +16.92 ns slow, hold +0.087 ns fast, capture reset recovery +17.67 ns, removal +0.181 ns | same | setup slack +16.33 ns slow, hold +0.087 ns fast | setup slack +15.86 ns slow, hold +0.087 ns fast |
-| port budgets | drive in and probe out 3.5 ns (revisions and grade 4.35 ns), observation in 4.35 ns, ring 16 ns | setup slack (slow) drive in +3.433, observation in +2.575, probe out +2.564, ring in +16.92 ns; hold (fast) +0.142 ns or more; port skew 0.086 ns | drive in +2.283 ns and probe out +1.714 ns of setup at 4.35 ns (slow), hold +0.208 and +0.190 ns (fast), port skew 0.086 ns | drive in +2.283, probe out +1.714, observation in +2.575, ring in +16.33 ns (slow); hold +0.142 ns or more (fast); port skew 0.086 ns | drive in +1.355, probe out +2.311, observation in +1.299, ring in +15.86 ns at 7.69 ns (slow); hold +0.136 ns or more (fast); port skew 0.092 ns |
-| useful skew | only with 1.05 times the skew plus 0.1 ns left at each receiving end | none | none | none | the three estimate macros 0.27 to 0.30 ns earlier on the built tree, where the receiving ends kept +4.841 and +2.084 ns against the 0.412 ns needed; 0.31 to 0.38 ns on the final layout (slow); `clk` skew elsewhere 0.286 ns slow, 0.145 ns fast |
-| starting utilization | 56% | 56.2% after scan insertion, 56.8% placed, 58.9% routed, and 0.25% of spare cells | same cells, 67 moved | same cells in the same places | 57.8% placed, 59.3% routed |
-| outline, fixed at RTL freeze | 3:2 rectangle | 2,619 by 1,746 um, 4,572,774 um² (limit 4,573,000) | same | same | same, with ports, pins and pin order frozen to metal revision 1's |
-| layers | Metal1 to TopMetal1, TopMetal2 free | no wire on TopMetal2 | same | same; Metal5 and TopMetal1 unchanged | no wire on TopMetal2 |
-| static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% |
-| throughput | one pair per cycle | `sample_rate_pct` 100 | same RTL | `sample_rate_pct` 100 | `sample_rate_pct` 100 |
-| update of one chain | ≤ 1,500 cycles | 1,048 cycles | same RTL | 1,048 cycles | 1,048 cycles (8.1 us) |
-| DRC, LVS, antennas | clean, no waiver | clean, and the kit's extra rules clean | clean, and the kit's extra rules clean | clean, the kit's extra rules clean (record run), and no marker of the stricter antenna deck | clean, and the kit's extra rules clean (closure run) |
-| global routing | no overflow before detailed routing | 0 tracks | incremental, 0 | changed nets only, in a scratch session, 0 violations | 0 tracks |
-| size | about 31,000 cells (estimate) | 38,461 synthesized, 52,930 placed with scan, tree, repair and 768 spare and tie cells | same | 38,478 synthesized from the patched RTL; 52,930 placed, 35 of the spares in use | 38,847 synthesized at 7.69 ns; 53,206 placed with 736 spare and tie cells |
-| ECO limits | RTL, clock tree, macros and other pins unchanged, at most 600 cells added or moved | | 0 cells added or resized, the 67 drive port buffers moved with their pins, clock tree, macros, spares and every other pin unchanged (frozen check passed), routed netlist proved equal to the RTL (`make eco-equivalence`) | metal and via layers only: 0 cells added, removed, resized or moved, base layers, pins, outline, clock tree but the spare flop's clock, Metal5 and TopMetal1 unchanged, 95 nets rerouted (frozen check passed); equal to the resynthesized patched RTL and to the patched RTL (sign-off) | a new layout, not an ECO; equal to its synthesis and to metal revision 1's RTL (sign-off) |
+| Target | Specification | Base revision | Drive bus revision | Metal revision 1 | 130 MHz grade | Low-power revision |
+|---|---|---|---|---|---|---|
+| main clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns (grade 7.69 ns) | setup slack +0.924 ns (typical +3.191, fast +3.527) | setup slack +0.924 ns (typical +2.682, fast +3.226) | setup slack +0.924 ns (typical +2.682, fast +3.226) | setup slack +0.279 ns at 7.69 ns (typical +2.040, fast +2.416) | setup slack +0.821 ns (typical +2.742, fast +3.263) |
+| hold, 50 ps uncertainty, every mode and corner | ≥ 0 (block aim +30 ps at the fast corner) | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast, +0.151 typical, +0.215 slow | +0.087 ns fast (a removal in `shift`; hold alone +0.095), +0.143 typical, +0.226 slow | +0.098 ns fast, +0.158 typical, +0.228 slow |
+| ring clock | 40 ns | met in every mode | met in every mode | met in every mode, the new paths with +20.0 ns or more of setup and +0.388 ns or more of hold | met in every mode | met in every mode |
+| scan shift and capture | 40 ns, both clocks | setup slack +16.92 ns slow, hold +0.087 ns fast, capture reset recovery +17.67 ns, removal +0.181 ns | same | setup slack +16.33 ns slow, hold +0.087 ns fast | setup slack +15.86 ns slow, hold +0.087 ns fast | setup slack +18.01 ns slow, hold +0.098 ns fast, capture reset recovery +17.23 ns, removal +0.129 ns |
+| port budgets | drive in and probe out 3.5 ns (later revisions, grade and low-power revision 4.35 ns), observation in 4.35 ns, ring 16 ns | setup slack (slow) drive in +3.433, observation in +2.575, probe out +2.564, ring in +16.92 ns; hold (fast) +0.142 ns or more; port skew 0.086 ns | drive in +2.283 ns and probe out +1.714 ns of setup at 4.35 ns (slow), hold +0.208 and +0.190 ns (fast), port skew 0.086 ns | drive in +2.283, probe out +1.714, observation in +2.575, ring in +16.33 ns (slow); hold +0.142 ns or more (fast); port skew 0.086 ns | drive in +1.355, probe out +2.311, observation in +1.299, ring in +15.86 ns at 7.69 ns (slow); hold +0.136 ns or more (fast); port skew 0.092 ns | drive in +1.862, probe out +2.108, observation in +1.804, ring in +18.01 ns (slow); hold +0.138 ns or more (fast); port skew 0.072 ns |
+| useful skew | only with 1.05 times the skew plus 0.1 ns left at each receiving end | none | none | none | the three estimate macros 0.27 to 0.30 ns earlier on the built tree, where the receiving ends kept +4.841 and +2.084 ns against the 0.412 ns needed; 0.31 to 0.38 ns on the final layout (slow); `clk` skew elsewhere 0.286 ns slow, 0.145 ns fast | none; `clk` skew 0.250 ns slow |
+| starting utilization | 56% | 56.2% after scan insertion, 56.8% placed, 58.9% routed, and 0.25% of spare cells | same cells, 67 moved | same cells in the same places | 57.8% placed, 59.3% routed | 56.2% after scan insertion, 57.3% placed, 59.4% routed |
+| outline, fixed at RTL freeze | 3:2 rectangle | 2,619 by 1,746 um, 4,572,774 um² (limit 4,573,000) | same | same | same, with ports, pins and pin order frozen to metal revision 1's | same, with ports, pins and pin order frozen to metal revision 1's |
+| layers | Metal1 to TopMetal1, TopMetal2 free | no wire on TopMetal2 | same | same; Metal5 and TopMetal1 unchanged | no wire on TopMetal2 | no wire on TopMetal2 |
+| static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% | 0.05% |
+| throughput | one pair per cycle | `sample_rate_pct` 100 | same RTL | `sample_rate_pct` 100 | `sample_rate_pct` 100 | `sample_rate_pct` 100 |
+| update of one chain | ≤ 1,500 cycles | 1,048 cycles | same RTL | 1,048 cycles | 1,048 cycles (8.1 us) | 1,048 cycles |
+| power at the workload, typical corner, whole run | low-power revision at most 43.0 mW | 50.6 mW | 50.7 mW | 50.7 mW | 53.3 mW | 40.3 mW over 552,367 ns |
+| DRC, LVS, antennas | clean, no waiver | clean, and the kit's extra rules clean | clean, and the kit's extra rules clean | clean, the kit's extra rules clean (record run), and no marker of the stricter antenna deck | clean, and the kit's extra rules clean (closure run) | clean, the kit's extra rules clean (record run), and no marker of the stricter antenna deck |
+| global routing | no overflow before detailed routing | 0 tracks | incremental, 0 | changed nets only, in a scratch session, 0 violations | 0 tracks | 0 tracks |
+| size | about 31,000 cells (estimate) | 38,461 synthesized, 52,930 placed with scan, tree, repair and 768 spare and tie cells | same | 38,478 synthesized from the patched RTL; 52,930 placed, 35 of the spares in use | 38,847 synthesized at 7.69 ns; 53,206 placed with 736 spare and tie cells | 38,573 synthesized; 53,340 placed with 736 spare and tie cells, 68 clock gates |
+| ECO limits | RTL, clock tree, macros and other pins unchanged, at most 600 cells added or moved | | 0 cells added or resized, the 67 drive port buffers moved with their pins, clock tree, macros, spares and every other pin unchanged (frozen check passed), routed netlist proved equal to the RTL (`make eco-equivalence`) | metal and via layers only: 0 cells added, removed, resized or moved, base layers, pins, outline, clock tree but the spare flop's clock, Metal5 and TopMetal1 unchanged, 95 nets rerouted (frozen check passed); equal to the resynthesized patched RTL and to the patched RTL (sign-off) | a new layout, not an ECO; equal to its synthesis and to metal revision 1's RTL (sign-off) | a new layout, not an ECO; equal to its synthesis and RTL (sign-off), in lockstep with metal revision 1 and proved equal to it where registers are kept |
 
 Power at the workload is 50.6 mW in the base revision, 50.7 mW in the drive
-bus revision and metal revision 1, and 53.3 mW in the grade (typical
-corner), of which the macros take 11.4 mW (grade 11.2) and the clock 9.7 mW
-(grade 10.0). The grade's workload run is only 6% shorter than metal
-revision 1's, since its register traffic runs on the 40 ns `ring_clk`, so
+bus revision and metal revision 1, 53.3 mW in the grade and 40.3 mW in the
+low-power revision against its goal of 43.0 mW (typical corner), of which
+the macros take 11.4 mW (grade 11.2, low-power revision 11.3) and the
+clock tree's cells 9.7 mW (grade 10.0, low-power revision 6.0). The
+grade's workload run is only 6% shorter than metal revision 1's, since its register traffic runs on the 40 ns `ring_clk`, so
 its power rises by 5% and not by the clock's 13%.
+
+| Power, mW (sign-off's per-instance figures) | Metal revision 1 | Low-power revision |
+|---|---|---|
+| register clock pins | 16.73 | 11.21 |
+| clock tree cells | 9.70 | 6.03 |
+| register data | 8.21 | 6.99 |
+| macros | 11.37 | 11.30 |
+| logic | 2.72 | 2.74 |
+| repair and port buffers | 0.96 | 1.19 |
+| hold delay cells | 0.92 | 0.74 |
+| clock gates | 0.06 | 0.14 |
+| all | 50.67 | 40.32 |
 
 ## Status
 
 Closed: the specification and interface reference (with the main reset's
-release to the clock edge, the clock gates' running cycles, metal revision 1
-and the 130 MHz grade), the reference model and self-checking testbench, the
-full RTL, constraints for `func`, `shift` and `capture`, synthesis,
-floorplan, power grid, scan (eight chains, each starting and ending at its
-pins), placement with spare cells, clock tree, global routing without
-overflow, detailed routing, a repair stage on the routed design, GDS, the
-drive bus revision, metal revision 1 on the spare cells, the 130 MHz grade
-with its useful skew, and the hand-off views of all four builds (`make
-views`). All four are signed off: SIGNOFF PASS with the release bars from a
-clean checkout, and the project's own checks pass on each (scan shift
-through every chain, known outputs after reset, floorplan check, pin order,
-spare map, LEF check with antenna areas, timing models; for the grade also
-its clock report and budget rows). `signoff/pending` is empty.
+release to the clock edge, the clock gates' running cycles, metal revision
+1, the 130 MHz grade and the low-power revision), the reference model and
+self-checking testbench, the full RTL, constraints for `func`, `shift` and
+`capture`, synthesis, floorplan, power grid, scan (eight chains, each
+starting and ending at its pins), placement with spare cells, clock tree,
+global routing without overflow, detailed routing, a repair stage on the
+routed design, GDS, the drive bus revision, metal revision 1 on the spare
+cells, the 130 MHz grade with its useful skew, the low-power revision with
+its power split, and the hand-off views of all five builds (`make views`).
+All five are signed off: SIGNOFF PASS with the release bars from a clean
+checkout, and the project's own checks pass on each (scan shift through
+every chain, known outputs after reset, floorplan check, pin order, spare
+map, LEF check with antenna areas, timing models; for the grade also its
+clock report, budget rows and resend edges; for the low-power revision its
+clock report, lockstep with metal revision 1 and gate proof).
+`signoff/pending` is empty.
 
-Open: two mutants survive without a difference at the ports (see
-Verification), in release 1.1's RTL and in metal revision 1's, which the
-grade shares. In `func` the timing models' reset recovery arcs stand without
-the maximum delays that bound the resets in the block, so the view check
-does not compare them there, and the top must apply those exceptions itself
-(`doc/integration.rst`). Metal revision 1's spare flop is on no scan chain,
-so scan does not test its own faults. Flat timing at the top and the top's
-share of IR drop are the top's, and the DRC density rules were not run. The
-stricter antenna deck ran on metal revision 1 and the drive bus revision,
-not on the base revision or the grade. The kit's extra DRC rules ran on the
-grade in its closure run, not in the release run, which leaves them out at
-this size. In the grade a `nand3_1` stage of the firmware read data path
-still spends 1.38 ns on a long wire; the path keeps +0.853 ns.
+Open:
 
-In progress: the low-power revision `dcal-lp`, which is to take metal
-revision 1's place at 115 MHz with its outline, pins and pin order and draw
-43.0 mW or less at the workload (`signoff/dcal_lp.limits.toml`). Its flow,
-checks, views and CI run, and until its own units are in `lp/rtl/` it lays
-out metal revision 1's RTL afresh, which met 8.70 ns with +0.944 ns of setup
-and +0.092 ns of hold and drew 50.3 mW (record "Low-power revision, first
-layout"). It has no row in `runs/signoff.csv` yet.
+- Two mutants survive without a difference at the ports (see
+  Verification), in release 1.1's RTL and in metal revision 1's, which the
+  grade and the low-power revision share.
+- In `func` the timing models' reset recovery arcs stand without the
+  maximum delays that bound the resets in the block, so the view check does
+  not compare them there, and the top must apply those exceptions itself
+  (`doc/integration.rst`).
+- Metal revision 1's spare flop is on no scan chain, so scan does not test
+  its own faults.
+- Flat timing at the top and the top's share of IR drop are the top's, and
+  the DRC density rules were not run. The kit's extra DRC rules ran on the
+  grade and the low-power revision in their record runs, not in the release
+  run, which leaves them out at this size.
+- In the grade a `nand3_1` stage of the firmware read data path still spends
+  1.38 ns on a long wire; the path keeps +0.853 ns.
+- The low-power revision's gate proof finds the planted enable fault as
+  inconclusive, with no counterexample; sign-off's comparison of its netlist
+  with its RTL proves 7,563 of 7,988 registers' next states and leaves the
+  squares and pair registers behind the new gates to 64 random runs of
+  20,000 cycles. Its line coverage is 99.5% and its branch coverage 96.8%
+  (metal revision 1 98.7%).
+- The simulator fails eight of the twelve locked runs on metal revision 1's
+  RTL alone (`tools/README.rst`), so those runs and the workload's activity
+  for the power split run in Verilator; the cause was not traced.
+- The layout tool counts a register's clock pin at about half of sign-off's
+  figure for the same activity, and a phase of the workload does not add up
+  to the whole run in either tool (record "Power split of metal revision
+  1"). The revision's goal is sign-off's whole-run figure.
+- In the low-power revision 440 registers are still clocked in every cycle
+  (`lane_bus`, the hit counter's read path, the probe's state and output, the
+  chip history), and the macros' hold delay cells and the repair buffers were
+  not worked on; the goal was met without them.
 
 ## Verification
 
@@ -155,7 +203,7 @@ receiver and the ring host, and compares every memory word, register,
 counter and probe chip with the reference model. Its runs:
 
 | Run | Covers |
-|---|---|
+|---|---| ---|
 | `workload` | sustained capture at one pair per cycle on all chains, hit counts read back over the ring, one update per chain |
 | `forward` | forwarding at distances one to five, alternating bins, full-scale residuals, captures ending in one bin followed by an update |
 | `cap` | the bin cap at 32,767 and the maximum capture length under continuous traffic |
@@ -214,13 +262,24 @@ the final layouts, `make views` checks each LEF against its DEF, and
 fails on the slow model in place of the fast one (`runs/views_first.rst`,
 `runs/views_second.rst`, `runs/views_third.rst`).
 
-`make lockstep` runs the low-power revision's RTL (`LOCKSTEP_LP`, by default
-`build/lp/src`) beside metal revision 1's in one `dcal` that compares every
-output at every edge of its clock, under all twelve runs of metal revision
-1's testbench and four seeds of random traffic with resets of both domains,
-and fails on a copy of the revision with one probe sign inverted (record
-"Lockstep of the low-power revision"). Until the revision's units exist it
-compares metal revision 1 with itself, in about half a minute.
+The low-power revision is judged by metal revision 1's testbench as
+released, on its RTL and in gate simulation of its final netlist; its
+description `lp/dcal_lp.json` names the copy that `make lp-src` builds.
+`make lockstep` runs its RTL beside metal revision 1's in one `dcal` that
+compares every output at every edge of its clock, under all twelve runs of
+metal revision 1's testbench and four seeds of random traffic with resets of
+both domains, and fails on a copy of the revision with one probe sign
+inverted, in about half a minute (record "Lockstep of the low-power
+revision"). `make lp-gate-proof` proves the revision's placed netlist equal
+to metal revision 1's RTL, scan held off, with only the delay line's and the
+estimate pins' units taken from the revision, and must not pass a copy whose
+drop counter gate takes another gate's enable. `make lp-checks`,
+`make spare-map-lp` and `make lp-clocks` are the grade's checks for the
+revision, and `make power-split-m1` and `make power-split-lp` split sign-off's
+power by kind and unit and give each phase of the workload by the layout
+tool. `make grade-resend` holds the interface reference's resend edges to a
+simulation at both clocks. Sign-off's mutant check catches 29 of 30 and 19
+of 20 on the revision too, with the same two survivors.
 
 Known weaknesses: the ring input pins go through the node's decode logic
 before their first register, because a register at the pin would add a cycle
@@ -235,20 +294,20 @@ it to a clock leaf net, as metal revision 1 does.
 ## Layout of the repository
 
 | Folder | Holds |
-|---|---|
+|---|---| ---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | scan shift and known-output benches, view checks, tests of the floorplan check and of the flow's stops |
+| `tests/` | scan shift and known-output benches, view checks, tests of the floorplan check and of the flow's stops, the lockstep benches, the power window bench and the grade's resend bench |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the crossings all three read |
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, routed repair, final and view scripts, and the settings by stage |
 | `eco/` | the drive bus revision (ECO script, constraints, pin table) and metal revision 1 (ECO stage scripts, patches, design description) |
 | `grade/` | the 130 MHz grade's settings, useful skew step and design description |
 | `lp/` | the low-power revision's settings and design description, and in `lp/rtl/` the units that replace metal revision 1's |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations of the three revisions and the grade, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the three revisions, the grade and the low-power revision, locked limits and the list of open items |
 | `doc/` | block plan, interface reference, integration notes with the interface slack note, design review, pin orders, spare maps |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
-| `scripts/` | floorplan and LEF checks, GDS merge, pictures, pin order, worst paths, slack note, CI steps |
+| `scripts/` | floorplan and LEF checks, GDS merge, pictures, pin order, worst paths, slack note, power report and split, CI steps |
 
 ## Building and testing
 
@@ -272,9 +331,10 @@ for the grade its lock and design checks, its flow through placement
 early sign-off and its floorplan check (`make grade-check-floorplan`), then
 the same for the low-power revision, with its bench on its own copy
 (`make lp-src`, `make lp-place`, `make lp-equivalence`,
-`make lp-check-floorplan`), and ends with a line `N passed, N failed`. It
-took 9 minutes from a clean clone of `9ebbb31` with an empty home folder at
-`THREADS=4` (16 passed).
+`make lp-check-floorplan`) and its lockstep with metal revision 1
+(`make lockstep`), and ends with a line `N passed, N failed`. It took 8
+minutes from a clean clone of `676f272` with an empty home folder (17
+passed).
 
 `make layout` builds the routed design and GDS in `build/flow/final/` in
 about two minutes, `make eco` the drive bus revision from it in
@@ -284,11 +344,11 @@ about two minutes, `make eco` the drive bus revision from it in
 it), and `make lp` the low-power revision in `build/lp/final/` in under two
 minutes (`make lp-STAGE`). `make signoff` builds everything from a clean
 checkout, runs the project's own checks, the whole sign-off of the four
-builds and then the hand-off views, the clock reports of the grade and the
-low-power revision, the grade's budget rows, and last the low-power
-revision's sign-off. With
-`SIGNOFF_FLAGS=--release`, which applies the release bars, it took 54
-minutes for release 1.3.
+earlier builds and then the hand-off views, the clock reports of the grade
+and the low-power revision, the grade's budget rows, and last the low-power
+revision's sign-off. With `SIGNOFF_FLAGS=--release`, which applies the
+release bars, it took 68 minutes for release 1.4. `make power-split-m1` and
+`make power-split-lp` take about ten minutes each.
 Without them sign-off's DRC also runs the kit's extra rules and takes
 longer; `make drc-extra` runs only that check on the first two revisions
 side by side (26 minutes for release 1.1), and the record run of metal
