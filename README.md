@@ -332,8 +332,8 @@ early sign-off and its floorplan check (`make grade-check-floorplan`), then
 the same for the low-power revision, with its bench on its own copy
 (`make lp-src`, `make lp-place`, `make lp-equivalence`,
 `make lp-check-floorplan`) and its lockstep with metal revision 1
-(`make lockstep`), and ends with a line `N passed, N failed`. It took 8
-minutes from a clean clone of `676f272` with an empty home folder (17
+(`make lockstep`), and ends with a line `N passed, N failed`. It took 9
+minutes from a clean clone of `acb942d` with an empty home folder (17
 passed).
 
 `make layout` builds the routed design and GDS in `build/flow/final/` in
