@@ -1088,3 +1088,4 @@ $(LS)/logs/planted_bench.log: $(LS)/planted_bench/Vdcal_tb
 endif
 
 include power.mk
+include b128.mk
