@@ -424,3 +424,164 @@ the squares and the pair registers hold their last valid value where metal
 revision 1 loads the pins' data of every cycle, and the estimate macros'
 address and write data hold while the macro is off. None of these values
 reaches a port.
+
+128-bin derivative
+------------------
+
+The 128-bin derivative, ``dcal-b128``, has the low-power revision's function,
+clock gates and held registers with 128 envelope bins in place of 64, and
+reads ``ID`` 0xDCA20100, a new function at metal revision 0. Its ports,
+clocks, modes, resets and their minimum lengths, the ring protocol, the
+register map apart from ``ID``, the bin cap of 32,767 and the capture rules
+are those given above. The items below replace the low-power revision's:
+
+==========================  ====================================  ==========================================
+Item                        Low-power revision                    Derivative
+==========================  ====================================  ==========================================
+``ID``                      0xDCA10101                            0xDCA20100
+bin                         min(63, envelope >> ``BIN_SHIFT``)    min(127, envelope >> ``BIN_SHIFT``)
+lane and hit word           chain x 64 + bin                      chain x 128 + bin
+estimate word               block x 256 + chain x 64 + bin        block x 512 + chain x 128 + bin
+initial sweep               256 cycles two-port, 512 estimate     512 cycles two-port, 1,024 estimate
+ports open                  edge 517                              edge 1,029
+settings clear              256 cycles                            512 cycles
+update of one chain         1,048 cycles                          1,310 cycles
+memory read in main domain  as given under Memory access          one ``clk`` cycle longer
+==========================  ====================================  ==========================================
+
+``BIN_SHIFT`` keeps its five bits and its meaning. The envelope is the same
+32-bit unsigned value, so a pair lands in bin 127 when ``envelope >>
+BIN_SHIFT`` is 127 or more, and bins 64 to 127 are reached only by drive
+with that much envelope.
+
+Estimate words
+~~~~~~~~~~~~~~
+
+Each estimate macro holds 1,024 words, 3,072 estimates in all. Block 0 is
+words 0 to 511 and block 1 words 512 to 1023, and the word of (chain, bin) in
+a block is chain x 128 + bin. Main and peaking on-time estimates lie in
+different macros, so the canceller reads both in one cycle.
+
+=========  ===============================  ====================================
+Macro      Block 0 (words 0 to 511)         Block 1 (words 512 to 1023)
+=========  ===============================  ====================================
+``est0``   main on time (lane 1)            main early (lane 0)
+``est1``   peaking on time (lane 4)         peaking early (lane 3)
+``est2``   main late (lane 2)               peaking late (lane 5)
+=========  ===============================  ====================================
+
+The word format, with the weight split between ``est0`` and ``est1``, is
+the one given in the block plan under Number formats.
+
+Memory access
+~~~~~~~~~~~~~
+
+A memory request addresses one word of one macro as below. The macro field
+is unchanged, and every other rule of Memory access above holds, including
+the order of the error, busy and served answers and the kept halves.
+
+============  ======================================  ===================================
+Address bits  Meaning                                 Values
+============  ======================================  ===================================
+15:12         macro                                   0 to 11: lane m / 2, I (m even) or Q (m odd); 12 hit memory; 13 to 15 ``est0`` to ``est2``
+8:0           word of a two-port macro                bits 11:9 must be 0
+10:1, 0       word and half of an estimate macro      half 0 is bits 31:0, half 1 bits 63:32; bit 11 must be 0
+============  ======================================  ===================================
+
+A request with any of the bits marked 0 set is answered with error and has
+no effect. This holds for each of bits 9, 10 and 11 of a two-port address
+and for bit 11 of an estimate address, in reads and in writes of either
+half, and a kept low half is neither used nor dropped by such a request.
+
+The read data of every macro is registered once more near the macros
+before it is gathered for the ring node, so a read of a lane, the hit
+memory or an estimate macro completes in the main domain one ``clk``
+cycle later than in the low-power revision. Writes and busy answers keep
+their timing. The answer crosses to the ring domain by the same handshake,
+so the node places a read response in the same ``ring_clk`` cycle as the
+low-power revision would, or in the next one, depending on the phase of
+the two clocks. The response format and data are unchanged, and a read of
+a kept high half is still answered without a memory access.
+
+Release of the main reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count of edges is that of the low-power revision. The main domain
+leaves reset after edge 2, the estimate sweep then takes 1,024 cycles and
+three more pass before the ports open, so the ports open at edge 2 + 1,024
++ 3 = 1,029 (517 = 2 + 512 + 3 in the low-power revision). The two-port
+sweep writes its 512 words in the first 512 of these cycles.
+
+======  ==================================================================
+Edge    Event
+======  ==================================================================
+2       the main domain leaves reset
+514     the two-port sweep has written its last word
+1,029   the drive and observation ports take their first sample
+1,029   the earliest rise of ``prb_en``
+======  ==================================================================
+
+A valid pair whose drive sample and observation were both presented for
+edge 1,029 or later is counted, in ``DROPS`` or in a capture, and a sample
+presented for an earlier edge is ignored. ``SWEEPING`` reads 1 until the
+estimate sweep has ended. ``prb_en`` rises at edge 1,029 when ``PROBE_EN``
+= 1 has reached the main domain by edge 1,028, and otherwise at the edge
+after the one at which it arrives.
+
+The resend crosses from ``ring_clk`` as in the low-power revision and is
+not held back by the sweep, so at the nominal clocks the settings writes
+reach the main domain at edges 50, 78, 202 and 234 and ``LOADED`` reads 1
+from edge 295. The drain of a settings change starts only after the
+two-port sweep. When all four settings writes reach the main domain by
+edge 513, which the resend does at the nominal clocks with more than 250
+edges to spare, the edges are:
+
+======  ==================================================================
+Edge    Event
+======  ==================================================================
+515     the drain of the resend's settings writes starts
+531     the clear starts, after the 16-cycle drain
+1,043   the clear ends, 512 cycles later
+1,041   the observation presented for this edge is the first that can start a capture
+======  ==================================================================
+
+A capture needs ``LOADED`` = 1, ``RUN`` = 1 and ``HOLD`` = 0 by then. A valid
+pair whose observation was presented for edges 1,029 to 1,040 is dropped and
+counted in ``DROPS``. A settings write that
+arrives after edge 513 starts the drain later, or a second drain and clear.
+
+Settings clear
+~~~~~~~~~~~~~~
+
+A write of ``DELAY``, ``BIN_SHIFT``, ``RHO_MAIN`` or ``RHO_PEAK`` is applied
+as before, after the capture in progress and any due update, and its clear
+writes zero to every one of the 512 words of the twelve lane macros and the
+hit memory, the sums and counts of all four chains, in 512 cycles after the
+16-cycle drain. The capture counts of all chains are cleared when the new
+settings are taken, as before. ``CLEARING`` reads 1 from the write's arrival
+until the clear has ended, and no capture starts meanwhile.
+
+Update engine
+~~~~~~~~~~~~~
+
+An update starts after the 16-cycle drain, as before, and its arithmetic is
+that of the block plan under Number formats, bin by bin. The engine has
+three pipelined multipliers and one divider and takes a new bin every
+10 cycles:
+
+===================  ======================================  ====================
+Resource             Work of one bin                         Use of its 10 cycles
+===================  ======================================  ====================
+multipliers (3)      24 lane multiplies, n R, ρ_main R,      28 of 30
+                     ρ_peak R and λ W
+divider              R = floor(2^40 / m), two bits a cycle   9 of 10
+each ``est`` macro   two reads and two writes                4 of 10
+===================  ======================================  ====================
+
+Counted from the engine's start as cycle 0, bin b enters in cycle 10 b and
+the last estimate write of bin 127 is made in cycle 1,309. An update of one
+chain therefore takes exactly 1,310 cycles (11.40 us), whatever the hit
+counts and estimates, and ``UPDATE_CYCLES`` reads 1,310 after it. The
+engine clears the sums and count of each bin of the chain after reading
+them, and captures may start again in the cycle after the update ends, as
+before.
