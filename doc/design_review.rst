@@ -11,7 +11,12 @@ the 130 MHz grade's plan and its locked limits against release 1.2's figures
 and RTL found cases G1 to G5, whose fixes are in the grade's plan, flow and
 sign-off configuration. One reading of the low-power revision's plan and its
 locked limits against metal revision 1's RTL, testbench, Liberty and records
-found cases P1 to P5, whose fixes are in that plan and those limits. The last
+found cases P1 to P5, whose fixes are in that plan and those limits. One
+reading of the 128-bin derivative's plan and its locked limits against the
+low-power revision's RTL, the block plan, the interface reference, the
+testbench, the kit's Liberty and the release records found
+cases X1 to X5, whose fixes are in the derivative's plan, its interface
+section and its limits. The last
 column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. The testbench runs
 are listed in the verification section of the README.
@@ -312,3 +317,61 @@ are listed in the verification section of the README.
      - Hold, and 1.05 x skew + 0.1 ns at each receiving end, in every mode
        at both corners. The revision took no macro skew in the end.
      - the revision's sign-off in ``func``, ``shift`` and ``capture``
+   * - X1
+     - A bin takes 28 multiplies, not 24 (the lanes' 24, and ``n R``,
+       ``ρ_main R``, ``ρ_peak R`` and ``λ W``). Three multipliers give 24
+       slots in 8 cycles, and the divider needs 9 cycles for ``R``, so a bin
+       cannot enter every 8 cycles. The plan also held the weight as 16 bits
+       read from ``est0``, while it is a binary32 value split between
+       ``est0`` and ``est1``.
+     - serious
+     - 10 cycles a bin with three multipliers and one divider, 1,310 cycles
+       a chain against the limit of 1,500, and the weight as in Number
+       formats.
+     - run ``full_update``: every bin of chain 1 hit, ``UPDATE_CYCLES`` held
+       to 1,310 and ``FIGURE update_cycles``; every updating run holds it
+       too
+   * - X2
+     - The 1024x64 macro is 0.86 ns slower from clock to output than the
+       512x64 (0.90 ns derated), so the low-power revision's +0.821 ns from
+       ``est0`` to ``u_cancel.gm_i`` becomes about -0.08 ns. Early macro
+       clocks were to follow only from first placement, whose ideal clocks
+       read about 0.15 ns better than the built tree.
+     - serious
+     - The grade's useful skew step on the built tree from the first layout
+       on, the estimate macros 0.25 to 0.4 ns early, 1.05 x skew + 0.1 ns
+       at each receiving end, hold repaired in every mode at both corners,
+       judged by propagated-clock slack.
+     - the derivative's clock report, with the estimate macros' skew apart,
+       and setup and hold of its sign-off in ``func``, ``shift`` and
+       ``capture``
+   * - X3
+     - The settings clear kept 256 cycles, which at 128 bins reaches chains
+       0 and 1 only, so sums and counts of chains 2 and 3 survive a write of
+       ``DELAY``, ``BIN_SHIFT`` or ρ and an update mixes two settings. The
+       edges after reset move too.
+     - minor
+     - A clear of 512 cycles over every two-port word, and the interface
+       reference restates the edges of the sweep, the drain, the clear and
+       the first capture.
+     - runs ``clear_chains`` (captures on chains 2 and 3, then a settings
+       write, every word read back) and ``sweep_end`` (the ports' first
+       edge, an access in the first cycle after the sweep, the first
+       capture), and ``sweep`` at 128 bins
+   * - X4
+     - With 256 hit-count words read back the sample rate counts two chains
+       of four, about 50 against the limit of 100, and the longer read-back
+       of 512 words lowers the whole-run power with unchanged hardware.
+     - minor
+     - The workload reads all 512 words, and power is given with the run's
+       length and energy and the energy of each phase.
+     - run ``workload`` (``FIGURE sample_rate_pct``) and the derivative's
+       power record
+   * - X5
+     - The outline arithmetic made the core 3:2 in place of the die, and the
+       first cap of 6,616,000 um² left only 209 um² above the exact 3:2 die
+       of 0.90 mm² of cells, which its sides rounded up to the grid exceed.
+     - minor
+     - The plan gives die and core, and the cap is 6,625,000 um².
+     - ``signoff validate`` of the limits, the derivative's floorplan check
+       and ``die_area_um2`` in its sign-off

@@ -994,6 +994,141 @@ clock gates                     31                68
 standard cells                  52,943            53,340
 ==============================  ================  ==================
 
+128-bin derivative
+------------------
+
+The 128-bin derivative, ``dcal-b128``, serves a transmitter whose
+amplifiers need finer AM-PM curves. It has the low-power revision's
+function, clock gates and power measures with 128 envelope bins in place of
+64, which takes larger memories and a faster update engine, and it reads
+``ID`` 0xDCA20100. What changes at the ports and in the registers is given
+in the interface reference under "128-bin derivative". Ports, clocks,
+modes, resets, the ring protocol, the register map apart from ``ID``, the bin
+cap and the capture rules stay as they are, and so do every target of the
+drive bus revision at 8.70 ns, release 1.1's spare plan, eight scan chains
+with chain 7 on ``ring_clk``, chains stitched by clock gate and every gate on
+``scan_en``.
+
+The RTL is the low-power revision's sources with one patch per changed unit
+in ``b128/rtl``, and the testbench and model change by ``b128/bench.patch``,
+both applied to a copy by ``make b128-src``. The released RTL, patches,
+testbench and builds stay as they are.
+
+Memories and size
+~~~~~~~~~~~~~~~~~
+
+=======================================  ===================================  ==================  ===================
+Instances                                Macro                                Size (um)           Address
+=======================================  ===================================  ==================  ===================
+``acc_i``, ``acc_q`` of lanes 0 to 5     RM_IHPSG13_2P_512x32_c2_bm_bist      685.49 x 219.77     chain x 128 + bin
+hit memory                               RM_IHPSG13_2P_512x16_c2_bm_bist      402.61 x 219.77     chain x 128 + bin
+``est0``, ``est1``, ``est2``             RM_IHPSG13_1P_1024x64_c2_bm_bist     784.48 x 336.46     block x 512 + chain x 128 + bin
+=======================================  ===================================  ==================  ===================
+
+The macros take 2.688 mm², 62% more than the 1.663 mm² of the released
+set. Synthesis is expected to give about 41,000 cells against the
+low-power revision's 38,573, for the third multiplier of the update engine
+and one more address bit in every lane, the hit counter, the delay line's
+bin field and the ring node.
+
+Update engine
+~~~~~~~~~~~~~
+
+A bin takes 28 multiplies: the 24 of the six lanes, ``n R``, ``ρ_main R``
+and ``ρ_peak R`` for the coefficients, and ``λ W`` for the weight. Two
+multipliers at 16 cycles a bin would give 2,072 cycles a chain at 128 bins,
+beyond the limit of 1,500. Three pipelined multipliers have 24 slots in 8
+cycles, too few for 28, and the divider needs 9 cycles for ``R``, so the
+engine takes a bin every 10 cycles (28 of 30 multiplier slots, 9 of 10
+divider cycles, 4 of 10 accesses per estimate macro). With about 40 cycles
+from the entry of the last bin to its last write, a chain takes
+
+.. code-block:: text
+
+   127 x 10 + 40 = 1,310 cycles      11.4 us at 8.70 ns
+
+against the limit of 1,500. Eleven cycles a bin would give 1,437 and twelve
+1,564. The interface reference fixes the count at 1,310 for every update.
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle with the core 20 um inside it, at 56% over the
+core, macros included, from the stitched scan netlist:
+
+.. code-block:: text
+
+   core area = (cell area + 2.688 mm^2 of macros) / 0.56
+
+With 0.86 mm² of cells the core is (0.86 + 2.688) / 0.56 = 6.336 mm², the
+die about 3,133 by 2,089 um and the core 3,093 by 2,049 um. The outline is
+fixed at the derivative's RTL freeze from the measured area. The locked
+limits cap the die at 6,625,000 um², the 3:2 die of 0.90 mm² of cells
+(about 3,150 by 2,100 um) with its sides rounded up to the site and row
+grid, and the project's floorplan check holds the utilization. The pins
+keep the drive bus revision's edges (drive bus on the north edge, west
+part, probe west, observation south, ring east, clock, reset and test
+north), in metal revision 1's order along each edge, placed for the new
+outline.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Slow corner, 5% derates and 0.26 ns of setup uncertainty, with clock to
+output from the kit's Liberty at a fast clock slew and 1 to 64 fF of load.
+
+=================================  ===============================================  ==============================================================
+Path                               Budget                                           Plan
+=================================  ===============================================  ==============================================================
+``est`` read to capture registers  clock to output 7.27 to 7.44 ns, 7.81 derated,   capture registers within 50 um of the pins with no logic
+(``u_cancel``, ``u_update``,       8.70 - 0.26 - 7.81 = 0.63 ns for wire, setup     before them, and the estimate macros clocked early on the
+firmware read)                     and skew                                         built tree (see Clock)
+``acc`` read to capture register   6.56 to 6.70 ns, 7.04 derated, 1.40 ns left      register next to the pins
+flop to macro input                hold about 0.85 ns at the slow corner            flop next to the pins, hold repaired at both corners
+firmware read data                 +0.924 - 1.08 = about -0.16 ns in one cycle      read data registered once near the macros before the node
+accumulate loop                    one cycle                                        unchanged logic with a 9-bit address compare, in the lane channel
+drive, observation, probe          8.70 - 4.35 - 0.26 = 4.09 ns                     registers at the pins
+ring pins                          40 - 16 - 0.26 = 23.7 ns                         registers next to the ring pins
+=================================  ===============================================  ==============================================================
+
+The 1024x64 macro is 0.86 ns slower from clock to output than the 512x64
+at every slew and load (7.27 against 6.42 ns), 0.90 ns derated, so the
+low-power revision's +0.821 ns from ``est0`` to ``u_cancel.gm_i`` would
+become about -0.08 ns. Metal revision 1 keeps +0.924 ns on the firmware
+read data with 5.4 of its 7.3 ns in wires across a die of 2,619 um. The
+derivative's die is about 20% wider, which adds about 1.08 ns of wire, so
+the gathered read data is registered near the macros and takes one more
+``clk`` cycle. The ring's answer timing allows it, and the interface
+reference gives the new latency.
+
+Clock
+~~~~~
+
+One balanced tree of ``clk`` serves the flops and 29 macro clock pins (two
+on each of the 13 two-port macros, one on each estimate macro), in clusters
+of 8 at most. ``ring_clk`` has its own tree beside the ring node. The
+estimate read cannot close with the macros clocked as the flops are, so the
+130 MHz grade's useful skew step runs on the built tree from the first
+layout on. It clocks the estimate macros about 0.25 to 0.4 ns early, from a
+tree net nearer the root, and takes skew only where a timing run leaves
+each receiving end 1.05 times the skew plus 0.1 ns. Hold is then repaired
+in every mode at both corners. The step is judged by propagated-clock slack
+after the clock tree, because the grade's first placement read +0.13 to
++0.19 ns on this path with ideal clocks and its built tree took it to
+-0.003 ns. The clock report gives the estimate macros' skew apart.
+
+Power
+~~~~~
+
+Power has no goal. It is reported on the low-power revision's basis, the
+whole workload run in ``func`` at the typical corner. The workload reads
+back all 512 hit-count words, since the sample rate would otherwise count
+two chains of four, so the run is about 118 us longer than the low-power
+revision's with a quiet read-back phase. Power is therefore given with the
+run's length and energy, and with the energy of each phase (captures,
+read-back, updates) beside the low-power revision's, from the same tool for
+both.
+
 Sign-off figures
 ----------------
 
