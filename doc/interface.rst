@@ -578,10 +578,10 @@ divider              R = floor(2^40 / m), two bits a cycle   9 of 10
 each ``est`` macro   two reads and two writes                4 of 10
 ===================  ======================================  ====================
 
-Counted from the engine's start as cycle 0, bin b enters in cycle 10 b and
-the last estimate write of bin 127 is made in cycle 1,309. An update of one
-chain therefore takes exactly 1,310 cycles (11.40 us), whatever the hit
-counts and estimates, and ``UPDATE_CYCLES`` reads 1,310 after it. The
+Counted from the engine's start as cycle 0, bin b enters in cycle 10 b, and
+the engine ends in cycle 1,309, after the last estimate write of bin 127. An
+update of one chain therefore takes exactly 1,310 cycles (11.40 us), whatever
+the hit counts and estimates, and ``UPDATE_CYCLES`` reads 1,310 after it. The
 engine clears the sums and count of each bin of the chain after reading
 them, and captures may start again in the cycle after the update ends, as
 before.
