@@ -503,6 +503,11 @@ low-power revision would, or in the next one, depending on the phase of
 the two clocks. The response format and data are unchanged, and a read of
 a kept high half is still answered without a memory access.
 
+An error or busy answer carries zero data, as every answer without read data
+does, and this includes a read of a kept high half. The node of the released
+builds returns the kept half with such an answer, which the derivative's
+node does not.
+
 Release of the main reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
