@@ -535,8 +535,8 @@ after the one at which it arrives.
 
 The resend crosses from ``ring_clk`` as in the low-power revision and is
 not held back by the sweep, so at the nominal clocks the settings writes
-reach the main domain at edges 50, 78, 202 and 234 and ``LOADED`` reads 1
-from edge 295. The drain of a settings change starts only after the
+reach the main domain at the edges given above (50, 78, 202 and 234) and
+``LOADED`` reads 1 from edge 295. The drain of a settings change starts only after the
 two-port sweep. When all four settings writes reach the main domain by
 edge 513, which the resend does at the nominal clocks with more than 250
 edges to spare, the edges are:
@@ -550,10 +550,10 @@ Edge    Event
 1,041   the observation presented for this edge is the first that can start a capture
 ======  ==================================================================
 
-A capture needs ``LOADED`` = 1, ``RUN`` = 1 and ``HOLD`` = 0 by then. A valid
-pair whose observation was presented for edges 1,029 to 1,040 is dropped and
-counted in ``DROPS``. A settings write that
-arrives after edge 513 starts the drain later, or a second drain and clear.
+A capture needs ``LOADED`` = 1, ``RUN`` = 1 and ``HOLD`` = 0 by then. A
+valid pair whose observation was presented for edges 1,029 to 1,040 is
+dropped and counted in ``DROPS``. A settings write that arrives after edge
+513 starts the drain later, or a second drain and clear.
 
 Settings clear
 ~~~~~~~~~~~~~~

@@ -1041,7 +1041,7 @@ beyond the limit of 1,500. Three pipelined multipliers have 24 slots in 8
 cycles, too few for 28, and the divider needs 9 cycles for ``R``, so the
 engine takes a bin every 10 cycles (28 of 30 multiplier slots, 9 of 10
 divider cycles, 4 of 10 accesses per estimate macro). With about 40 cycles
-from the entry of the last bin to its last write, a chain takes
+from the entry of the last bin to the engine's end, a chain takes
 
 .. code-block:: text
 
