@@ -143,9 +143,35 @@ estimates that differ, ``bench presented N pairs while an update or clear
 had no known end``, and in ``sweep`` and ``sweep_end`` a model that counts
 no dropped pair at the opening. They were not traced further.
 
+Mutants on the derivative's RTL
+-------------------------------
+
+The same temporary configuration with ``--only bench,mutants`` (RTL at
+3cacd90, bench at 1451fe9) caught 27 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic, against the bars of 26 and 14.
+Two survivors are those of every release since 1.1: the test enable of
+``u_regs.u_return_gate`` stuck at 1, and ``u_update.cycle`` without reset.
+The other two are new:
+
+=================================================  ==============================================================
+Survivor                                           Why no run sees it
+=================================================  ==============================================================
+``B_CLK`` of the hit memory inverted               the write then lands half a cycle early with the same address
+                                                   and data, and no read of that word comes before the next
+                                                   rising edge, because the counter forwards the three newest
+                                                   counts
+bit 0 of ``bit_length`` stuck at 1 in the gain     it changes the gain only when the product's length is exactly
+of the late peaking lane's Q part                  23 more than its shift; the gain is then at least 2^25, so the
+                                                   new estimate clamps to the same bound either way
+=================================================  ==============================================================
+
+Neither is visible at the ports in a simulation without delays, so no test
+was added for them. The second is equivalent, which the mutant check's proof
+did not decide within its time.
+
 Not run
 -------
 
-Mutants and gate simulation were not run on the derivative's RTL, whose
-netlist does not exist yet. The runs above are the bench's figures only, and
-sign-off of ``dcal-b128`` will judge them with its own configuration.
+Gate simulation was not run on the derivative, whose netlist does not exist
+yet. The runs above are the bench's figures only, and sign-off of
+``dcal-b128`` will judge them with its own configuration.
