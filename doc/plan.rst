@@ -1004,7 +1004,7 @@ function, clock gates and power measures with 128 envelope bins in place of
 ``ID`` 0xDCA20100. What changes at the ports and in the registers is given
 in the interface reference under "128-bin derivative". Ports, clocks,
 modes, resets, the ring protocol, the register map apart from ``ID``, the bin
-cap and the capture rules stay as they are, and so do every target of the
+cap and the capture rules stay as they are, and so does every target of the
 drive bus revision at 8.70 ns, release 1.1's spare plan, eight scan chains
 with chain 7 on ``ring_clk``, chains stitched by clock gate and every gate on
 ``scan_en``.
@@ -1028,8 +1028,8 @@ hit memory                               RM_IHPSG13_2P_512x16_c2_bm_bist      40
 The macros take 2.688 mm², 62% more than the 1.663 mm² of the released
 set. Synthesis is expected to give about 41,000 cells against the
 low-power revision's 38,573, for the third multiplier of the update engine
-and one more address bit in every lane, the hit counter, the delay line's
-bin field and the ring node.
+and one more address bit in every lane, the hit counter, the delay line
+and the ring node.
 
 Update engine
 ~~~~~~~~~~~~~
