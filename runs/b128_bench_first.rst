@@ -143,6 +143,28 @@ estimates that differ, ``bench presented N pairs while an update or clear
 had no known end``, and in ``sweep`` and ``sweep_end`` a model that counts
 no dropped pair at the opening. They were not traced further.
 
+Planted faults
+--------------
+
+Eight changes were planted one at a time in copies of the derivative's RTL
+at 3cacd90, each run through the twelve runs with ``--only bench`` (bench at
+1451fe9). Every one failed:
+
+==================================================  =================================================
+Change                                              Runs that failed, by part
+==================================================  =================================================
+lane forwarding at distance one compares 8 bits     ``forward_bins``
+hit counter forwarding at distance two, 8 bits      ``forward_bins``
+settings clear ends at word 255                     ``bins``, ``settings``, ``clear_chains``,
+                                                    ``sweep_end`` (first capture too early)
+kept-half key without address bit 10                ``address``
+two-port address bit 9 not refused                  ``access``, ``address``, ``errors``
+update ends in cycle 1,308                          eight runs, every updating part
+bin clamped only from 256 up                        ``workload``, ``bins``, ``full_update``,
+                                                    ``clear_chains``
+estimate sweep one word short                       all twelve
+==================================================  =================================================
+
 Mutants on the derivative's RTL
 -------------------------------
 
