@@ -21,3 +21,37 @@ $(B128)/src/applied.txt: $(LP)/src/applied.txt $(B128)/sums/patches.sum
 	for patch in $(B128_PATCHES) $(B128_BENCH_PATCH); do \
 	  patch -d $(B128)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(B128)/src && sha256sum rtl/* tb/* > applied.txt
+
+# the derivative laid out from synthesis by the released stages with its own settings and macros, and the drive bus
+# revision's constraints, in its own build folder; b128-STAGE runs one stage there. The macros feed the synthesis
+# libraries, and the thread count is fixed because the placer's and router's results follow it
+B128_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("b128/dcal_b128.json"))["files"]))')
+B128_SETTINGS := b128/settings.tcl
+B128_FLOW = $(MAKE) B=$(B128) SETTINGS=$(B128_SETTINGS) FLOW_SDC=$(ECO_SDC) RTL_FILES="$(B128_RTL)" \
+  MACROS="$(B128_MACROS)" THREADS=8
+.PHONY: b128 b128-% b128-early b128-check-floorplan b128-pins
+b128: b128-gds
+
+b128-%: $(B128)/src/applied.txt
+	$(B128_FLOW) $*
+
+# sign-off's early checks on the placed derivative
+b128-early: $(B128)/src/applied.txt
+	$(B128_FLOW) place
+	signoff run signoff/dcal_b128.toml --early $(B128)/6_place.def
+
+# the floorplan check on the placed derivative, then on the low-power revision's layout, which must fail on its outline
+b128-check-floorplan: $(B128)/src/applied.txt $(LP)/6_place.def scripts/check_floorplan.py $(B128_SETTINGS)
+	$(B128_FLOW) place
+	python3 scripts/check_floorplan.py --def $(B128)/6_place.def --settings $(B128_SETTINGS) > $(B128)/reports/check_floorplan.txt.new \
+	  || { grep -v '^pass' $(B128)/reports/check_floorplan.txt.new; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(LP)/6_place.def --settings $(B128_SETTINGS) > $(B128)/reports/check_floorplan_lp.txt
+	grep -m 1 'FAIL  die ' $(B128)/reports/check_floorplan_lp.txt
+	mv $(B128)/reports/check_floorplan.txt.new $(B128)/reports/check_floorplan.txt
+	tail -n 1 $(B128)/reports/check_floorplan.txt
+
+# the pin order of the final layout, held to the committed copy
+b128-pins: $(B128)/src/applied.txt scripts/pin_order.py
+	$(B128_FLOW) final
+	python3 scripts/pin_order.py $(B128)/final/$(TOP).def > $(B128)/reports/pins.txt
+	diff doc/pins_b128.txt $(B128)/reports/pins.txt
