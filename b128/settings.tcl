@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] .. lp settings.tcl]
+
+# kit
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+}
+set macro_lefs [lmap master $macro_masters {
+  expr {[file exists $platform/lef/$master.lef] ? "$platform/lef/$master.lef" : "$kit/sg13g2_sram/lef/$master.lef"}
+}]
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} {
+  set ${corner}_libs [list [lindex [set ${corner}_libs] 0] \
+    {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_$name.lib }]]
+}
+set macro_gds [lmap master $macro_masters { string cat $kit/sg13g2_sram/gds/$master.gds }]
+
+# floorplan
+# 0.86 mm2 of cells and 2.688 mm2 of macros at 56% give a core of 6.336 mm2; a 3:2 die with the core
+# 20 um inside it is then 3,133 by 2,089 um
+set die_area {0 0 3133 2089}
+set core_area {20 20 3113 2069}
+
+# macros: instance, master, lower-left x and y in um, orientation
+# the estimate macros stand flush with the west edge of the core, est1 facing north and est0 facing south into the
+# canceller channel; the lanes are three columns of two pairs, each Q macro facing north and its I macro facing south
+# across a 150 um lane channel; est2 and the hit memory face south into the update band and end on the top row
+set macro_table {
+  {u_est1/u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  20.16    183      MX}
+  {u_est0/u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  20.16    1041     R0}
+  {u_lane0/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      22.68    MX}
+  {u_lane0/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      392.45   R0}
+  {u_lane1/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  22.68    MX}
+  {u_lane1/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  392.45   R0}
+  {u_lane2/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  22.68    MX}
+  {u_lane2/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  392.45   R0}
+  {u_lane3/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      628.22   MX}
+  {u_lane3/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      997.99   R0}
+  {u_lane4/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  628.22   MX}
+  {u_lane4/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  997.99   R0}
+  {u_lane5/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  628.22   MX}
+  {u_lane5/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  997.99   R0}
+  {u_est2/u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  930      1731.20  R0}
+  {u_hits/u_mem/u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist   1766     1847.89  R0}
+}
+
+# pins on the drive bus revision's edges and in its order along each edge
+set pin_table {
+  {north 40   426.78 {drv_valid drv_chain[1] drv_chain[0] drv_data[63:0]}}
+  {west  1590 1427   {prb_en prb_data[15:0]}}
+  {south 100  700    {obs_valid obs_data[27:0]}}
+  {north 1734 1746   {clk rst_n}}
+  {north 2400 2706   {test_mode scan_en scan_in[7:0] scan_out[7:0]}}
+  {east  1240 2050   {ring_clk ring_rst_n ring_in_valid ring_in_data[63:0] ring_out_valid ring_out_data[63:0]}}
+}
+
+# placement
+# region, highest density in percent
+# the west gap carries the residual broadcast to the lanes and the update engine's links to est0 and est1, the
+# column gaps the lane read bus on its way to the update band
+set density_caps {
+  {front_end {20 1383 930 2069} 50}
+  {west_gap {804 20 930 1383} 40}
+  {column_gap_west {1615 20 1673 1218} 40}
+  {column_gap_east {2359 20 2417 1218} 40}
+}
+set canceller_channel {20 519 804 1041}
+
+# clock tree
+# the estimate macros read earlier on the built tree, since their read leaves 0.63 ns for wire, setup and skew;
+# skew is taken only where each receiving end keeps 1.05 times it plus 0.1 ns
+set post_tree_script [file join [file dirname [info script]] .. grade useful_skew.tcl]
+set est_master RM_IHPSG13_1P_1024x64*
+set skew_target 0.35
+set skew_factor 1.05
+set skew_margin 0.1
