@@ -29,8 +29,14 @@ B128_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("b128
 B128_SETTINGS := b128/settings.tcl
 B128_FLOW = $(MAKE) B=$(B128) SETTINGS=$(B128_SETTINGS) FLOW_SDC=$(ECO_SDC) RTL_FILES="$(B128_RTL)" \
   MACROS="$(B128_MACROS)" THREADS=8
-.PHONY: b128 b128-% b128-early b128-check-floorplan b128-pins
-b128: b128-gds
+.PHONY: b128 b128-% b128-early b128-check-floorplan b128-pins b128-channels
+b128: b128-channels
+	$(B128_FLOW) gds
+
+# the global route's track demand across the channels and gaps, before detailed routing
+b128-channels: $(B128)/src/applied.txt scripts/channel_demand.tcl
+	$(B128_FLOW) grt
+	DCAL_BUILD=$(B128) DCAL_SETTINGS=$(B128_SETTINGS) $(call timer,$(B128)/logs/channels.log,scripts/channel_demand.tcl)
 
 b128-%: $(B128)/src/applied.txt
 	$(B128_FLOW) $*

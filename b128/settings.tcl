@@ -74,3 +74,22 @@ set est_master RM_IHPSG13_1P_1024x64*
 set skew_target 0.35
 set skew_factor 1.05
 set skew_margin 0.1
+
+# routing
+# cuts across which the global route's track demand is reported: name, the axis that the cut crosses at a position,
+# and its span along the other axis, in um
+set channel_cuts {
+  {west_gap_est0     y 1209   804.64  930}
+  {over_est0         y 1209   20.16   804.64}
+  {west_gap_est1     y 351    804.64  930}
+  {over_est1         y 351    20.16   804.64}
+  {column_gap_west   y 1108   1615.49 1673.49}
+  {column_gap_east   y 1108   2358.98 2416.98}
+  {over_lane_row_2   y 1108   930     3102.47}
+  {lane_channel_1_a  x 867    242.45  392.45}
+  {lane_channel_1_ab x 1644   242.45  392.45}
+  {lane_channel_1_bc x 2388   242.45  392.45}
+  {lane_channel_2_a  x 867    847.99  997.99}
+  {lane_channel_2_ab x 1644   847.99  997.99}
+  {lane_channel_2_bc x 2388   847.99  997.99}
+}
