@@ -28,18 +28,18 @@ set core_area {20 20 3113 2069}
 set macro_table {
   {u_est1/u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  20.16    183      MX}
   {u_est0/u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  20.16    1041     R0}
-  {u_lane0/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      22.68    MX}
-  {u_lane0/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      392.45   R0}
-  {u_lane1/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  22.68    MX}
-  {u_lane1/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  392.45   R0}
-  {u_lane2/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  22.68    MX}
-  {u_lane2/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  392.45   R0}
-  {u_lane3/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      628.22   MX}
-  {u_lane3/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      997.99   R0}
-  {u_lane4/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  628.22   MX}
-  {u_lane4/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  997.99   R0}
-  {u_lane5/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  628.22   MX}
-  {u_lane5/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  997.99   R0}
+  {u_lane0/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      28.68    MX}
+  {u_lane0/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      398.45   R0}
+  {u_lane1/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  28.68    MX}
+  {u_lane1/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  398.45   R0}
+  {u_lane2/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  28.68    MX}
+  {u_lane2/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  398.45   R0}
+  {u_lane3/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      634.22   MX}
+  {u_lane3/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   930      1003.99  R0}
+  {u_lane4/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  634.22   MX}
+  {u_lane4/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   1673.49  1003.99  R0}
+  {u_lane5/u_acc_q/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  634.22   MX}
+  {u_lane5/u_acc_i/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist   2416.98  1003.99  R0}
   {u_est2/u_macro          RM_IHPSG13_1P_1024x64_c2_bm_bist  930      1731.20  R0}
   {u_hits/u_mem/u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist   1766     1847.89  R0}
 }
@@ -61,8 +61,8 @@ set pin_table {
 set density_caps {
   {front_end {20 1383 930 2069} 50}
   {west_gap {804 20 930 1383} 40}
-  {column_gap_west {1615 20 1673 1218} 40}
-  {column_gap_east {2359 20 2417 1218} 40}
+  {column_gap_west {1615 20 1673 1224} 40}
+  {column_gap_east {2359 20 2417 1224} 40}
 }
 set canceller_channel {20 519 804 1041}
 
@@ -86,10 +86,10 @@ set channel_cuts {
   {column_gap_west   y 1108   1615.49 1673.49}
   {column_gap_east   y 1108   2358.98 2416.98}
   {over_lane_row_2   y 1108   930     3102.47}
-  {lane_channel_1_a  x 867    242.45  392.45}
-  {lane_channel_1_ab x 1644   242.45  392.45}
-  {lane_channel_1_bc x 2388   242.45  392.45}
-  {lane_channel_2_a  x 867    847.99  997.99}
-  {lane_channel_2_ab x 1644   847.99  997.99}
-  {lane_channel_2_bc x 2388   847.99  997.99}
+  {lane_channel_1_a  x 867    248.45  398.45}
+  {lane_channel_1_ab x 1644   248.45  398.45}
+  {lane_channel_1_bc x 2388   248.45  398.45}
+  {lane_channel_2_a  x 867    853.99  1003.99}
+  {lane_channel_2_ab x 1644   853.99  1003.99}
+  {lane_channel_2_bc x 2388   853.99  1003.99}
 }
