@@ -102,6 +102,7 @@ foreach iterm $clock_iterms {
   set arrival [clock_arrival $pin]
   set best ""
   set best_error 1e9
+  set candidates {}
   set net [$iterm getNet]
   while 1 {
     set driver ""
@@ -123,6 +124,28 @@ foreach iterm $clock_iterms {
       set best $net
       set best_error $error
     }
+    if {$loads < $cts_cluster_size} { lappend candidates $net }
+  }
+
+  # with skew_by_trial set, the pin tries each net with room and keeps the one whose timed arrival lies nearest the
+  # target, since a net that runs far from the pin gives a later arrival than its own loads show
+  if {[info exists skew_by_trial] && $skew_by_trial} {
+    set best ""
+    set best_error 1e9
+    set start [$iterm getNet]
+    foreach candidate $candidates {
+      $iterm disconnect
+      $iterm connect $candidate
+      estimate_parasitics -placement
+      set skew [expr {$arrival - [clock_arrival $pin]}]
+      note [format "  %s on %s: earlier by %.3f ns" $pin [$candidate getName] $skew]
+      if {$skew <= $allowed && abs($skew - $target) < $best_error} {
+        set best $candidate
+        set best_error [expr {abs($skew - $target)}]
+      }
+    }
+    $iterm disconnect
+    $iterm connect $start
   }
   if {$best eq ""} { stop "no tree net with room lies upstream of $pin" }
   note [format "%s: %s -> %s" $pin [[$iterm getNet] getName] [$best getName]]
