@@ -74,6 +74,8 @@ set est_master RM_IHPSG13_1P_1024x64*
 set skew_target 0.35
 set skew_factor 1.05
 set skew_margin 0.1
+# each pin is timed on every candidate net, because est2 got 0.108 ns of the 0.35 ns that its chosen net promised
+set skew_by_trial 1
 
 # routing
 # cuts across which the global route's track demand is reported: name, the axis that the cut crosses at a position,
