@@ -95,6 +95,8 @@ set target [expr {min($skew_target, $allowed)}]
 note [format "skew allowed %.3f ns, target %.3f ns" $allowed $target]
 if {$target <= 0} { stop "the receiving ends leave no room for skew" }
 
+set moved {}
+
 # each clock pin goes to the upstream tree net whose arrival lies nearest the target, through buffers only, so
 # that a macro never changes clock gate, on a net with room under the fanout limit
 foreach iterm $clock_iterms {
@@ -127,8 +129,9 @@ foreach iterm $clock_iterms {
     if {$loads < $cts_cluster_size} { lappend candidates $net }
   }
 
-  # with skew_by_trial set, the pin tries each net with room and keeps the one whose timed arrival lies nearest the
-  # target, since a net that runs far from the pin gives a later arrival than its own loads show
+  # with skew_by_trial set, the pin tries each net with room and keeps the one whose timed arrivals lie nearest the
+  # target, at this macro and at those moved before it, since a net that runs far from the pin arrives later than its
+  # own loads show, and a macro on a trunk net slows the subtrees below it
   if {[info exists skew_by_trial] && $skew_by_trial} {
     set best ""
     set best_error 1e9
@@ -137,15 +140,23 @@ foreach iterm $clock_iterms {
       $iterm disconnect
       $iterm connect $candidate
       estimate_parasitics -placement
-      set skew [expr {$arrival - [clock_arrival $pin]}]
-      note [format "  %s on %s: earlier by %.3f ns" $pin [$candidate getName] $skew]
-      if {$skew <= $allowed && abs($skew - $target) < $best_error} {
+      set fits 1
+      set error 0.0
+      foreach other [concat $moved [list $iterm]] {
+        set other_skew [expr {[dict get $before_arrival [$other getName]] - [clock_arrival [$other getName]]}]
+        if {$other_skew > $allowed} { set fits 0 }
+        set error [expr {max($error, abs($other_skew - $target))}]
+      }
+      note [format "  %s on %s: earlier by %.3f ns, worst error %.3f ns" $pin [$candidate getName] \
+        [expr {[dict get $before_arrival $pin] - [clock_arrival $pin]}] $error]
+      if {$fits && $error < $best_error} {
         set best $candidate
-        set best_error [expr {abs($skew - $target)}]
+        set best_error $error
       }
     }
     $iterm disconnect
     $iterm connect $start
+    lappend moved $iterm
   }
   if {$best eq ""} { stop "no tree net with room lies upstream of $pin" }
   note [format "%s: %s -> %s" $pin [[$iterm getNet] getName] [$best getName]]
