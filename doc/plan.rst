@@ -1002,3 +1002,114 @@ pairs accumulated per 100 cycles of capture, counted from the hit counts read
 back over the ring. Every run that updates a chain prints
 ``FIGURE update_cycles N``, read from ``UPDATE_CYCLES``. The limits hold
 these at 100 or more and at 1,500 or fewer.
+
+Floorplan of the 128-bin derivative
+-----------------------------------
+
+The derivative keeps the released rules: every macro faces its pins into
+the channel that holds the logic that uses them, each lane pair faces one
+lane channel, ``est0`` and ``est1`` face the canceller, and the update engine
+sits between the lane read data and the estimate macros. The released
+arrangement of two lane columns of three pairs does not fit. Three pairs of
+the 219.77 um high two-port macros with 120 um lane channels stand about
+1,710 um, and ``est2`` (336.46 um) with the update band above them would need
+more than the core's height of about 2,050 um. The lanes therefore stand in three columns
+of two pairs, and ``est2`` and the hit memory move to the top row over the
+update band.
+
+Outline
+~~~~~~~
+
+The stitched scan netlist of the full RTL measures 0.878 mm² of cells
+(43,104 cells), so the outline is fixed from it:
+
+.. code-block:: text
+
+   core area = (0.878 + 2.688) / 0.56 = 6.368 mm^2
+   3:2 die, core 20 um inside: 3,140.6 by 2,093.7 um, rounded up to 3,141 by 2,094 um (6,577,254 um^2)
+
+The rows start at (20.16, 22.68) on the site grid and end at
+(3,120.96, 2,071.44). The floorplan check reads 56.7% over the core after
+placement, with the spare cells apart.
+
+Arrangement
+~~~~~~~~~~~
+
+================================  =====================================  ===========  ===========================================================
+Region or macro                   Position                               Orientation  Holds
+================================  =====================================  ===========  ===========================================================
+observation band                  x 20 to 805, y 23 to 183                            observation port registers
+``est1``                          (20.16, 183)                           MX           pins north
+canceller channel                 x 20 to 805, y 519 to 1,041                         canceller, estimate capture registers of ``u_update``
+``est0``                          (20.16, 1,041)                         R0           pins south
+front end                         x 20 to 920, y 1,377 to 2,071                       drive port registers, alignment, binning, probe generator
+west gap                          x 805 to 920, y 23 to 1,377                         residual broadcast, links of ``est0`` and ``est1``
+lane pairs, row 1 (lanes 0 to 2)  x 920, 1,685.49 and 2,435.47, y 28.68  Q MX, I R0   Q at y, I 369.77 um above it, a 150 um lane channel between
+lane pairs, row 2 (lanes 3 to 5)  same columns, y 634.22                 same
+column gaps                       x 1,605 to 1,685 and 2,371 to 2,435                 lane read bus
+update band                       x 920 to 3,121, y 1,224 to 1,735                    update engine, hit counter, control, registers, ring node
+``est2``                          (920, 1,734.98)                        R0           pins south
+hit memory                        (1,756, 1,851.67)                      R0           pins south
+================================  =====================================  ===========  ===========================================================
+
+The estimate macros stand flush with the west edge of the core, which
+leaves a west gap of 115.36 um. Three lane columns of 685.49 um leave
+144.5 um from x 920 to the east edge of the core, and the east column ends
+on that edge, since no pin lies on the east edge below 1,240 um. The west
+column gap is 80 um and the east one 64.49 um, because the update engine
+lies west of centre and the lane read bus takes the west gap more. At
+58 um each, global routing overflowed the west column gap by 46 tracks on
+33 gcell edges (run record "128-bin derivative, outline and gaps"). A row
+of pairs is 2 x 219.77 + 150 = 589.54 um high, and the two rows stand 16 um
+apart, which holds both keep-outs of 6 um. The lane channels are 30 um
+taller than the released 120 um, and the rest of the height goes to the
+update band (511 um), which holds the update engine of 13,382 cells with
+its third multiplier. ``est2`` and the hit memory end on the top row at
+2,071.44 um. The canceller channel keeps the released height of about
+520 um, and the front end takes the remaining 694 um.
+
+Placement density is capped at 40% in the west gap and both column gaps,
+and at 50% in the front end, as in the released builds. The placed design
+fills them to 8%, 4%, 9% and 17%.
+
+Pins
+~~~~
+
+The pins keep the drive bus revision's edges and metal revision 1's order
+along each edge (``doc/pins_b128.txt``, written from the final layout by
+``scripts/pin_order.py``).
+
+============================  =====  ======================  ==============================================
+Group                         Edge   Span (um)               Note
+============================  =====  ======================  ==============================================
+drive                         north  40 to 426.78            over the front end, with the port registers
+probe                         west   1,590 down to 1,427     beside the probe generator in the front end
+observation                   south  100 to 700              under the observation band
+``clk``, ``rst_n``            north  1,724 to 1,736          between ``est2`` and the hit memory
+test and scan                 north  2,400 to 2,706          over the east part of the update band
+ring                          east   1,240 to 2,050          beside the ring node, above the east lane column
+============================  =====  ======================  ==============================================
+
+The clock enters at the north edge between ``est2`` and the hit memory.
+
+Track demand
+~~~~~~~~~~~~
+
+Macros block Metal1 to Metal4 and now take 42% of the core, so
+``make b128-channels`` counts after global routing the nets that cross each
+cut of the settings' ``channel_cuts``, by layer, against the tracks left
+there after the router's held-back share (``build/b128/reports/grt_channels.txt``).
+The run of the fixed outline gave:
+
+=======================================  ===========  ======  ======  =====
+Cut                                      Position     Nets    Tracks  Share
+=======================================  ===========  ======  ======  =====
+west gap beside ``est0``                 y 1,209      205     446     46%
+over ``est0``, TopMetal1                 y 1,209      65      344     19%
+west column gap beside row 2 Q           y 744        157     309     51%
+east column gap beside row 2 Q           y 744        57      249     23%
+west column gap beside row 2 I           y 1,108      136     309     44%
+over the second row of lanes             y 1,108      296     1,462   20%
+row 2 lane channel, columns A to B       x 1,645      206     553     37%
+row 2 lane channel, columns B to C       x 2,403      195     553     35%
+=======================================  ===========  ======  ======  =====
