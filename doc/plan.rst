@@ -1099,17 +1099,17 @@ Macros block Metal1 to Metal4 and now take 42% of the core, so
 ``make b128-channels`` counts after global routing the nets that cross each
 cut of the settings' ``channel_cuts``, by layer, against the tracks left
 there after the router's held-back share (``build/b128/reports/grt_channels.txt``).
-The run of the fixed outline gave:
+The layout at commit f49c4de gave:
 
 =======================================  ===========  ======  ======  =====
 Cut                                      Position     Nets    Tracks  Share
 =======================================  ===========  ======  ======  =====
-west gap beside ``est0``                 y 1,209      205     446     46%
-over ``est0``, TopMetal1                 y 1,209      65      344     19%
-west column gap beside row 2 Q           y 744        157     309     51%
-east column gap beside row 2 Q           y 744        57      249     23%
-west column gap beside row 2 I           y 1,108      136     309     44%
-over the second row of lanes             y 1,108      296     1,462   20%
-row 2 lane channel, columns A to B       x 1,645      206     553     37%
-row 2 lane channel, columns B to C       x 2,403      195     553     35%
+west gap beside ``est0``                 y 1,209      217     446     49%
+over ``est0``, TopMetal1                 y 1,209      62      344     18%
+west column gap beside row 2 Q           y 744        189     309     61%
+east column gap beside row 2 Q           y 744        46      249     18%
+west column gap beside row 2 I           y 1,108      140     309     45%
+over the second row of lanes             y 1,108      303     1,462   21%
+row 2 lane channel, columns A to B       x 1,645      226     553     41%
+row 2 lane channel, columns B to C       x 2,403      214     553     39%
 =======================================  ===========  ======  ======  =====
