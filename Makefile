@@ -1089,3 +1089,4 @@ endif
 
 include power.mk
 include b128.mk
+include b128_checks.mk
