@@ -789,7 +789,7 @@ lp-clocks: $(LP)/final/$(TOP).odb $(foreach corner,$(VIEW_CORNERS),$(V)/lp/$(TOP
 # corner's parasitics, under the same constraints; then the slow model in place of the fast one, which must fail
 MODEL_TOLERANCE := 0.02
 .PHONY: view-check
-view-check: $(foreach revision,base eco m1 g130 lp,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
+view-check: $(foreach revision,base eco m1 g130 lp b128,$(foreach mode,$(VIEW_MODES),$(V)/$(revision)/check/$(mode)/compare.txt))
 
 # interface_slack(revision, mode, corner, block or model, figures, log)
 interface_slack = DCAL_SETTINGS=$(SETTINGS) DCAL_VIEWS=$(V)/$(1) DCAL_MODE=$(2) DCAL_CORNER=$(3) DCAL_SIDE=$(4) DCAL_OUT=$(5) \

@@ -51,3 +51,27 @@ spare-map-b128: $(B128)/final/$(TOP).def $(B128)/6_place.odb scripts/spare_map.p
 	  --out $(SPARE_MAP)/group_removed_b128.txt > $(SPARE_MAP)/group_removed_b128.log 2>&1
 	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed_b128.log
 	head -2 $(SPARE_MAP)/spares_b128.txt
+
+# hand-off views of the derivative and their check against the block. The rules are written with its own settings
+# and macro LEFs in place of the base's, which are put back afterwards; the recipes that read SETTINGS when they run
+# get the derivative's by target
+KEPT_SETTINGS := $(SETTINGS)
+KEPT_CELL_LEFS := $(CELL_LEFS)
+KEPT_LEF_CHECK := $(LEF_CHECK)
+KEPT_FLOW_COMMON := $(FLOW_COMMON)
+SETTINGS := $(B128_SETTINGS)
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach m,$(B128_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+LEF_CHECK := --tech-lef $(TECH_LEF) --cells $(CELL_LEFS) --closed $(LEF_CLOSED) --free TopMetal2
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC_FILES) $(filter-out $(SDC_FILES),$(ECO_SDC))
+$(eval $(call views,b128,$(B128)/final,$(ECO_SDC)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,b128,$(mode))))
+SETTINGS := $(KEPT_SETTINGS)
+CELL_LEFS := $(KEPT_CELL_LEFS)
+LEF_CHECK := $(KEPT_LEF_CHECK)
+FLOW_COMMON := $(KEPT_FLOW_COMMON)
+$(V)/b128/%: SETTINGS := $(B128_SETTINGS)
+
+.PHONY: b128-views b128-pin-order
+b128-views: $(addprefix $(V)/b128/,$(VIEW_FILES) pins.txt)
+b128-pin-order: $(V)/b128/pins.txt
+
