@@ -501,7 +501,9 @@ spare-map-lp: $(LP)/final/$(TOP).def $(LP)/6_place.odb scripts/spare_map.py lp/s
 # then the drive bus revision and metal revision 1, their checks and spare maps, the 130 MHz grade and the low-power
 # revision with their checks and spare maps, the pin order of all five, their sign-off, and the hand-off views;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The low-power revision is signed off last, because its power goal
-# stays open until its own units are in, and a failure there must not keep the released builds from their views
+# stays open until its own units are in, and a failure there must not keep the released builds from their views. The
+# 128-bin derivative follows with its layout, checks, spare map, views with their pin order, and clocks, so that its
+# open items hold up no released build
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
@@ -516,6 +518,8 @@ signoff: layout
 	$(MAKE) views
 	$(MAKE) grade-clocks grade-budget lp-clocks
 	signoff run signoff/dcal_lp.toml --out build/signoff/dcal_lp $(SIGNOFF_FLAGS)
+	$(MAKE) b128
+	$(MAKE) b128-checks spare-map-b128 b128-views b128-clocks
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
 # a release, on the final layout of each revision side by side; the run fails if its report says they were left out

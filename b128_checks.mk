@@ -71,7 +71,30 @@ LEF_CHECK := $(KEPT_LEF_CHECK)
 FLOW_COMMON := $(KEPT_FLOW_COMMON)
 $(V)/b128/%: SETTINGS := $(B128_SETTINGS)
 
-.PHONY: b128-views b128-pin-order
+.PHONY: b128-views
 b128-views: $(addprefix $(V)/b128/,$(VIEW_FILES) pins.txt)
-b128-pin-order: $(V)/b128/pins.txt
 
+# the derivative's clocks, as the low-power revision's, with its estimate macros, which the useful skew step clocks
+# early, reported apart
+BCK := $(B128)/clocks
+.PHONY: b128-clocks
+b128-clocks: clock_report = DCAL_BUILD=$(B128) DCAL_SETTINGS=$(B128_SETTINGS) DCAL_SDC=$(ECO_SDC) DCAL_DB=$(1) DCAL_CORNER=$(2) \
+  DCAL_VIEWS=$(V)/b128 DCAL_OUT=$(BCK)/$(3).txt $(call timer,$(BCK)/$(3).log,scripts/clock_report.tcl)
+b128-clocks: $(B128)/final/$(TOP).odb $(foreach corner,$(VIEW_CORNERS),$(V)/b128/$(TOP)_$(corner).spef) scripts/clock_report.tcl \
+    $(B128_SETTINGS) $(ECO_SDC)
+	rm -rf $(BCK) $(B128)/reports/clocks.txt && mkdir -p $(BCK)
+	( $(call clock_report,$(B128)/6_place.odb,slow,no_tree) ) > $(BCK)/no_tree.out 2>&1; \
+	  test ! -e $(BCK)/no_tree.txt && grep -m 1 'ERROR: clk has no clock tree' $(BCK)/no_tree.log \
+	  || { echo "the clock report passed a database without a clock tree"; exit 1; }
+	for corner in slow fast; do \
+	  $(call clock_report,$(B128)/final/$(TOP).odb,$$corner,$$corner) || exit 1; \
+	  tail -n 1 $(BCK)/$$corner.txt | grep -qx "end of the $$corner corner" || { echo "$(BCK)/$$corner.txt is missing or cut short"; exit 1; }; \
+	done
+	cat $(BCK)/slow.txt $(BCK)/fast.txt > $(B128)/reports/clocks.txt.new
+	mv $(B128)/reports/clocks.txt.new $(B128)/reports/clocks.txt
+	cat $(B128)/reports/clocks.txt
+
+# the stricter antenna deck on the derivative's layout
+.PHONY: b128-antenna-strict
+b128-antenna-strict: $(B128)/final/$(TOP).gds
+	$(MAKE) antenna-strict ANTENNA_GDS=$(B128)/final/$(TOP).gds ANTENNA_OUT=build/antenna-b128

@@ -98,7 +98,8 @@ lappend lines ""
 if {[llength $macros] == 0} {
   lappend lines "macros clocked apart: none in the settings"
 } else {
-  lappend lines "macros clocked apart ($est_master): clock arrival against the registers that their outputs reach, in ns"
+  set target [expr {[info exists skew_target] ? [format ", %.3f ns earlier planned" $skew_target] : ""}]
+  lappend lines "macros clocked apart ($est_master$target): clock arrival against the registers that their outputs reach, in ns"
   lappend lines [format "%-32s %9s %9s %9s %9s" pin arrival registers mean earlier]
 }
 foreach macro $macros {
