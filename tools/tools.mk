@@ -32,6 +32,10 @@ report_run = timeout 120 poppy sim --timescale 1ns/1ps -nospecify -DFUNCTIONAL -
 simulate_fails = ! { $(simulation); } && grep -m 1 -F -- '$(5)' $(3) \
   || { echo "$(3): expected a failure with '$(5)'"; tail -25 $(3); exit 1; }
 
+# bench_run(files, log, plusargs): a run of the locked testbench, true only if it ends cleanly with BENCH PASS
+bench_run = timeout 120 poppy sim --timescale 1ns/1ps -nospecify -DFUNCTIONAL --threads 1 --build-threads 1 --seed 1 \
+  --top dcal_tb $(addprefix -v ,$(SIM_MODELS)) $(1) $(3) > $(2) 2>&1 && grep -qx 'BENCH PASS' $(2)
+
 # eco_layout(build folder, start database, constraints, log name, script): a layout script on a finished database
 eco_layout = DCAL_BUILD=$(1) DCAL_BASE_DB=$(2) DCAL_SDC="$(3)" DCAL_SETTINGS=$(SETTINGS) \
   laypnr -threads $(THREADS) -no_splash -exit -log $(1)/logs/$(4).log $(5) > /dev/null \
