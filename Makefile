@@ -1087,5 +1087,88 @@ $(LS)/logs/planted_bench.log: $(LS)/planted_bench/Vdcal_tb
 	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_PLANTED_RUN)),$(LOCKSTEP_MESSAGE))
 endif
 
+# the locked testbench of metal revision 1 and of the low-power revision in the four-state simulator, once as
+# released and once with the source slot held unsigned; the fixed copy must pass every run, and the released copy
+# must fail exactly the runs of FOURSTATE_FAILING, whose observations come from an entry at a negative slot
+FS := build/fourstate
+FS_PATCH := tests/cases/bench_source_slot.patch
+FOURSTATE_FAILING ?= workload forward cap amplitude ewls settings access resets
+
+# fourstate_runs(revision, released bench folder, RTL files)
+fourstate_runs = for run in $$(cut -d ' ' -f 1 $(FS)/$(1)/runs.txt); do \
+    args=$$(sed -n "s/^$$run //p" $(FS)/$(1)/runs.txt); \
+    for copy in released fixed; do \
+      if [ $$copy = fixed ]; then tb=$(FS)/$(1)/fixed/tb; else tb=$(2); fi; \
+      if $(call bench_run,-I$$tb $(3) $$tb/dcal_model.sv $$tb/dcal_tb.sv,$(FS)/$(1)/$${copy}_$$run.log,$$args); \
+      then verdict=pass; else verdict=fail; fi; \
+      expected=pass; \
+      case " $(FOURSTATE_FAILING) " in *" $$run "*) if [ $$copy = released ]; then expected=fail; fi;; esac; \
+      if [ $$verdict = $$expected ]; then note=; else note=", unexpected"; fi; \
+      echo "$(1) $$copy $$run: $$verdict$$note"; \
+    done; \
+  done >> $(FS)/summary.txt
+
+.PHONY: bench-fourstate
+bench-fourstate: $(M)/src/applied.txt $(LP)/src/applied.txt $(FS_PATCH) tests/lockstep/bench_runs.py eco/dcal_m1.json lp/dcal_lp.json
+	rm -rf $(FS) && mkdir -p $(FS)/metal/fixed $(FS)/lp/fixed
+	cp -r $(M)/src/tb $(FS)/metal/fixed/ && patch -d $(FS)/metal/fixed -p1 --fuzz=0 --no-backup-if-mismatch -s < $(FS_PATCH)
+	cp -r $(LP)/src/tb $(FS)/lp/fixed/ && patch -d $(FS)/lp/fixed -p1 --fuzz=0 --no-backup-if-mismatch -s < $(FS_PATCH)
+	python3 tests/lockstep/bench_runs.py --design eco/dcal_m1.json --revision eco/dcal_m1.json \
+	  --bench $(M)/src/tb/dcal_tb.sv > $(FS)/metal/runs.txt
+	python3 tests/lockstep/bench_runs.py --design lp/dcal_lp.json --revision lp/dcal_lp.json \
+	  --bench $(LP)/src/tb/dcal_tb.sv > $(FS)/lp/runs.txt
+	$(call fourstate_runs,metal,$(M)/src/tb,$(METAL_RTL))
+	$(call fourstate_runs,lp,$(LP)/src/tb,$(LP_RTL))
+	cat $(FS)/summary.txt
+	test $$(wc -l < $(FS)/summary.txt) -eq 48
+	! grep -q 'unexpected$$' $(FS)/summary.txt
+
+# the cap and workload runs of metal revision 1 traced in both simulators, with one random stream for each process
+# of the bench so that both see the same stimulus: the released bench, the fixed one, and in Verilator a copy that
+# reads a negative slot as '0 explicitly; each comparison lists the first differences of the design's signals, and
+# the fixed four-state dumps are searched for macro writes and output pins with an unknown bit
+BT := build/bench-trace
+TRACE_RUNS := cap workload
+TRACE_PINS := dcal_tb.dut.prb_en,dcal_tb.dut.prb_data,dcal_tb.dut.ring_out_valid,dcal_tb.dut.ring_out_data,dcal_tb.dut.scan_out
+trace_copies := released fixed in_range
+trace_files = -I$(BT)/$(1)/tb $(addprefix $(BT)/$(1)/,$(RTL_FILES)) $(BT)/$(1)/tb/dcal_model.sv $(BT)/$(1)/tb/dcal_tb.sv
+
+.PHONY: bench-trace
+bench-trace: $(M)/src/applied.txt $(FS_PATCH) tests/bench_trace/trace_bench.py tests/bench_trace/vcd_compare.py \
+    tests/bench_trace/unknown_writes.py tests/lockstep/bench_runs.py eco/dcal_m1.json
+	rm -rf $(BT) && mkdir -p $(BT)
+	python3 tests/bench_trace/trace_bench.py --src $(M)/src --out $(BT)/released --same-random
+	python3 tests/bench_trace/trace_bench.py --src $(M)/src --out $(BT)/fixed --same-random --patch $(FS_PATCH)
+	python3 tests/bench_trace/trace_bench.py --src $(M)/src --out $(BT)/in_range --same-random --source-in-range
+	python3 tests/lockstep/bench_runs.py --design eco/dcal_m1.json --revision eco/dcal_m1.json \
+	  --bench $(M)/src/tb/dcal_tb.sv > $(BT)/runs.txt
+	for copy in $(trace_copies); do \
+	  verilator $(LOCKSTEP_VERILATOR_FLAGS) --trace --top-module dcal_tb -Mdir $(BT)/$$copy/obj $(SIM_MODELS) \
+	    $(call trace_files,$$copy) > $(BT)/$$copy/verilate.log 2>&1 || { tail -25 $(BT)/$$copy/verilate.log; exit 1; }; \
+	done
+	for run in $(TRACE_RUNS); do \
+	  args=$$(sed -n "s/^$$run //p" $(BT)/runs.txt); \
+	  test -n "$$args" || { echo "$(BT)/runs.txt has no run $$run"; exit 1; }; \
+	  for copy in released fixed; do \
+	    { $(call bench_run,$(call trace_files,$$copy),$(BT)/$$copy/fourstate_$$run.log,$$args +dump=$(BT)/$$copy/fourstate_$$run.vcd) || true; }; \
+	  done; \
+	  for copy in $(trace_copies); do \
+	    timeout 300 $(BT)/$$copy/obj/Vdcal_tb +verilator+seed+1 +verilator+rand+reset+2 $$args \
+	      +dump=$(BT)/$$copy/verilator_$$run.vcd > $(BT)/$$copy/verilator_$$run.log 2>&1; \
+	  done; \
+	  for log in $(BT)/*/*_$$run.log; do grep -q '^summary '$$run': [0-9]* clk' $$log || { echo "$$log: the run did not end"; exit 1; }; done; \
+	  python3 tests/bench_trace/vcd_compare.py $(BT)/released/fourstate_$$run.vcd $(BT)/released/verilator_$$run.vcd \
+	    --from-ps 30000 --known --limit 30 > $(BT)/compare_released_$$run.txt || exit 1; \
+	  python3 tests/bench_trace/vcd_compare.py $(BT)/fixed/fourstate_$$run.vcd $(BT)/fixed/verilator_$$run.vcd \
+	    --from-ps 30000 --known --limit 200 > $(BT)/compare_fixed_$$run.txt || exit 1; \
+	  python3 tests/bench_trace/unknown_writes.py $(BT)/fixed/fourstate_$$run.vcd --from-ps 30000 \
+	    --pins $(TRACE_PINS) > $(BT)/unknown_writes_$$run.txt || exit 1; \
+	  python3 tests/bench_trace/vcd_compare.py $(BT)/released/fourstate_$$run.vcd $(BT)/in_range/verilator_$$run.vcd \
+	    --from-ps 30000 --known --limit 200 > $(BT)/compare_in_range_$$run.txt || exit 1; \
+	  rm -f $(BT)/*/*_$$run.vcd; \
+	done
+	for file in $(BT)/*.txt; do echo "$$file: $$(tail -n 1 $$file)"; done
+	grep -h -m 2 -E ' differs dcal_tb\.dut\.(obs_valid|pair_valid) ' $(BT)/compare_released_*.txt
+
 include power.mk
 include b128.mk
