@@ -184,9 +184,16 @@ Open:
   squares and pair registers behind the new gates to 64 random runs of
   20,000 cycles. Its line coverage is 99.5% and its branch coverage 96.8%
   (metal revision 1 98.7%).
-- The simulator fails eight of the twelve locked runs on metal revision 1's
-  RTL alone (`tools/README.rst`), so those runs and the workload's activity
-  for the power split run in Verilator; the cause was not traced.
+- The released testbench reads the source entry of each observation through
+  a signed index. The four-state simulator reads it as out of range in half
+  of all cycles and fails eight of the twelve locked runs, where Verilator
+  wraps the index and runs the bench as intended, so sign-off, the lockstep
+  and the power split's workload stand. The RTL is not involved. A fix for
+  the 128-bin derivative's bench passes every run of both revisions in the
+  four-state simulator and of metal revision 1 in Verilator (record
+  "Four-state simulator mismatch on metal revision 1", `make
+  bench-fourstate`). The low-power revision's runs in Verilator pass or fail
+  with its random start of `rst_n` (same record).
 - The layout tool counts a register's clock pin at about half of sign-off's
   figure for the same activity, and a phase of the workload does not add up
   to the whole run in either tool (record "Power split of metal revision
