@@ -46,4 +46,5 @@ low-power revision, first measure             3deb363  sign-off, PASS (record)  
 release 1.4                                   9f8ab2b  release sign-off, PASS    +0.279   0        +0.087        0 (lp)            0 (kit deck)  0.941 (lp), 5 builds
 128-bin derivative, first bench runs          1451fe9  bench, FAIL then PASS
 coverage gap of the low-power revision        82928a5  bench and coverage, PASS
+four-state simulator mismatch                 9aa7d7a  bench in both simulators
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
