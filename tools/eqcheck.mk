@@ -38,8 +38,19 @@ $(1):
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ)/$(1)/job.yaml
 	cd $(EQ)/$(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; \
-	  grep -h "Verdict" run.log; test $$$$status -eq 0 || { tail -20 run.log; exit 1; }
+	  grep -h "Verdict" run.log | tail -1 > summary.txt; $(verdict_$(VERDICT))
 endef
+
+# VERDICT is what a job must end with: equivalent (exit 0); different, a planted fault that must be shown not
+# equivalent (exit 1), with the difference and its suspect cell in summary.txt; unproved, a planted fault that must
+# not pass but may end with no answer (exit 1 or 2). A crash, a refused job or a time-out fails every one of them.
+VERDICT ?= equivalent
+verdict_equivalent = cat summary.txt; test $$$$status -eq 0 || { tail -20 run.log; exit 1; }
+verdict_different = grep -h "Found difference for\|suspect:" run.log >> summary.txt; \
+  python3 -c 'import json; print("report:", json.load(open("report.json"))["why"])' >> summary.txt; cat summary.txt; \
+  test $$$$status -eq 1 || { tail -20 run.log; echo "expected NOT EQUIVALENT (exit 1), got exit $$$$status"; exit 1; }
+verdict_unproved = grep -h "suspect:\|no trace:" run.log >> summary.txt; cat summary.txt; \
+  case $$$$status in 1|2) ;; *) tail -20 run.log; echo "expected exit 1 or 2, got exit $$$$status"; exit 1;; esac
 
 $(eval $(call job,synth,$(B)/synth/$(TOP).v,,))
 $(eval $(call job,place,$(B)/6_place.v,--remove-port scan_out,scan_out))
