@@ -954,24 +954,31 @@ lp-antenna-strict: $(LP)/final/$(TOP).gds
 
 # the revision's gates proved against metal revision 1 with scan held off: its placed netlist against metal
 # revision 1's RTL with only the units whose registers change taken from the revision (the delay line's and the
-# estimate pins'), so that every gate elsewhere is proved to keep its registers; then a copy of the placed netlist
-# whose drop counter's gate takes the skip counter's enable, which the proof must not pass (it ends inconclusive,
-# since no register of the golden then behaves as the drop counter does)
+# estimate pins'), so that every gate elsewhere is proved to keep its registers; then copies of the placed netlist
+# with one planted enable fault each, which the same proof must not pass
 LPG := build/lp-gates
 LP_REGISTERS_CHANGED := dcal_align.sv dcal_update.sv
 LPG_RTL := $(addprefix $(LPG)/reference/,$(RTL_FILES))
+# name, gate, the gate or constant (0, 1) that gives its enable, and the verdict: the first estimate macro's address gate
+# tied low holds the macro's address pins where the reference loads them, which the proof must show as a
+# difference; the drop counter's gate on the skip counter's enable changes a count that leaves the block only
+# through a register read over the ring, and that proof ends with no answer
+LPG_FAULTS := address,u_update.g_pins[0].u_address_gate.u_cell,0,different \
+  drops,u_ctrl.u_drops_gate.u_cell,u_ctrl.u_skips_gate.u_cell,unproved
 .PHONY: lp-gate-proof
 lp-gate-proof: $(LP)/6_place.odb $(LP)/src/applied.txt $(M)/src/applied.txt tests/power/plant_gate_fault.py
-	rm -rf $(LPG) && mkdir -p $(LPG)/reference/rtl $(LPG)/fault/synth
+	rm -rf $(LPG) && mkdir -p $(LPG)/reference/rtl
 	cp $(M)/src/rtl/*.sv $(LPG)/reference/rtl/
 	cp $(addprefix $(LP)/src/rtl/,$(LP_REGISTERS_CHANGED)) $(LPG)/reference/rtl/
 	$(call equivalence,place B=$(LP) EQ=$$(realpath $(LPG))/eq RTL_FILES="$(LPG_RTL)")
-	python3 tests/power/plant_gate_fault.py $(LP)/6_place.v u_ctrl.u_drops_gate.u_cell u_ctrl.u_skips_gate.u_cell \
-	  $(LPG)/fault/6_place.v
-	cp -r $(LP)/synth/stages $(LPG)/fault/synth/stages
-	! $(call equivalence,place B=$(LPG)/fault EQ=$$(realpath $(LPG))/eq_fault RTL_FILES="$(LPG_RTL)") > $(LPG)/fault.log 2>&1
-	! grep -q 'Verdict: EQUIVALENT' $(LPG)/fault.log && grep -h -m 1 'Verdict: ' $(LPG)/fault.log \
-	  || { tail -25 $(LPG)/fault.log; echo "the proof passed the planted fault or ended without a verdict"; exit 1; }
+	for fault in $(LPG_FAULTS); do \
+	  set -- $$(echo "$$fault" | tr , ' '); \
+	  mkdir -p $(LPG)/$$1/synth && cp -r $(LP)/synth/stages $(LPG)/$$1/synth/stages || exit 1; \
+	  python3 tests/power/plant_gate_fault.py $(LP)/6_place.v "$$2" "$$3" $(LPG)/$$1/6_place.v || exit 1; \
+	  $(call equivalence,place B=$(LPG)/$$1 EQ=$$(realpath $(LPG))/eq_$$1 RTL_FILES="$(LPG_RTL)" VERDICT=$$4) \
+	    > $(LPG)/$$1.log 2>&1 || { tail -25 $(LPG)/$$1.log; echo "planted fault $$1: the proof did not end as $$4"; exit 1; }; \
+	  echo "planted fault $$1, $$4:"; cat $(LPG)/eq_$$1/place/summary.txt; \
+	done
 
 # the resend's clk edges after a release of rst_n, simulated on metal revision 1's RTL at 8.70 ns and at the grade's
 # 7.69 ns and held to the numbers of the interface reference; the run at 8.70 ns must differ from the grade's numbers

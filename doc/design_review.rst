@@ -294,8 +294,9 @@ are listed in the verification section of the README.
        revision's netlist equal to metal revision 1's RTL with scan held
        off. Where registers change, the lockstep run and the testbench are
        the evidence.
-     - ``make lp-gate-proof`` (with a planted enable fault that must not
-       pass) and ``make lockstep``
+     - ``make lp-gate-proof`` (with a planted enable fault that the proof
+       must show as not equivalent, and one that it must not pass) and
+       ``make lockstep``
    * - P4
      - The split was quoted from the first whole sign-off (50.5 mW) and
        sign-off's clock group holds only the tree's cells, so the register

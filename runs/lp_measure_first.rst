@@ -39,12 +39,45 @@ units the evidence is the lockstep run (record "Lockstep of the low-power
 revision") and the locked testbench. The gates of the other units keep
 every register as it was, and ``make lp-gate-proof`` proves the revision's
 placed netlist equal to metal revision 1's RTL with only the two changed
-units taken from the revision, with scan held off. A copy of the netlist
-whose drop counter's gate takes the skip counter's enable does not pass: the
-proof ends inconclusive, with no register of the golden found to behave as
-the faulty counter does. It names no counterexample. A proof of the whole
+units taken from the revision, with scan held off. A proof of the whole
 netlist against metal revision 1's RTL alone ends not equivalent at the
 estimate macros' address pins, which now hold while the macros are off.
+
+Planted gate faults
+-------------------
+
+The same proof runs on copies of the placed netlist with one planted enable
+fault each. Only a proved equality passes. The address fault must end not
+equivalent with a counterexample, and the drop counter fault must not pass.
+Figures from ``make lp-gate-proof`` on the layout at 3deb363, four threads:
+
+=================  ==========================================  ==============  ======
+Case               Change                                      Verdict         Time
+=================  ==========================================  ==============  ======
+revision           none                                        equivalent      129 s
+address            the first estimate macro's address gate     not equivalent  22 s
+                   tied low
+drops              the drop counter's gate takes the skip      no answer       65 s
+                   counter's enable
+=================  ==========================================  ==============  ======
+
+The address gate tied low holds the nine address registers of ``u_est0``
+where the reference loads them. The macro's address pins are compared
+directly, so the difference shows at ``u_est0.u_macro`` pin ``A_ADDR[8]`` in
+the second frame of the counterexample, and the checker names the address
+gate as the suspect cell (its lines are in the tools notes, section
+"Power").
+
+The drop counter fault stays undecided. The proof has no reset and lets the
+reference power up in whatever state serves, so it must relate the two
+designs' registers before it can show a difference. The drop count leaves
+the block only through a register read over the ring, which needs a request
+decoded from a state that both designs know. The checker's runs made the
+paired counters differ, but no port showed it, and with the gate wrong it
+found no relation between the registers to prove the rest. With the resets
+named it had not ended after 15 minutes. A first choice for the new case,
+the address gate on the data gate's enable, also ended without an answer,
+because its addresses differ only on a read after a write to another word.
 
 First layout
 ------------

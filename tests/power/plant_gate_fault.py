@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one clock gate's enable taken from another gate.
+"""Copy a netlist with one clock gate's enable taken from another gate, or tied to a constant.
 
-The copy is the planted enable fault that the proof of the revision's gates must find.
+The copy is a planted enable fault that the proof of the revision's gates must not pass.
 """
 import re
 import sys
@@ -17,10 +17,10 @@ def gate_net(text, instance):
 def main():
     source, victim, donor, target = sys.argv[1:5]
     text = open(source).read()
-    wrong = gate_net(text, donor).group(1)
+    wrong = f"1'b{donor}" if donor in ("0", "1") else gate_net(text, donor).group(1)
     match = gate_net(text, victim)
     if match.group(1).strip() == wrong.strip():
-        sys.exit(f"{victim} and {donor} share their enable")
+        sys.exit(f"{victim} already takes {wrong.strip()}")
     text = text[:match.start(1)] + wrong + text[match.end(1):]
     open(target, "w").write(text)
     print(f"{victim} now takes {wrong.strip()} in place of {match.group(1).strip()}")
