@@ -21,3 +21,9 @@ $(B128)/src/applied.txt: $(LP)/src/applied.txt $(B128)/sums/patches.sum
 	for patch in $(B128_PATCHES) $(B128_BENCH_PATCH); do \
 	  patch -d $(B128)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(B128)/src && sha256sum rtl/* tb/* > applied.txt
+
+# the power split and phase energies of the derivative's final layout, by the same rules as metal revision 1's and
+# the low-power revision's; it needs the final layout, its typical SPEF view, its settings and its sign-off
+# configuration
+B128_SETTINGS ?= b128/settings.tcl
+$(eval $(call power_split,b128,$(B128)/final/$(TOP).v,$(B128)/final/$(TOP).odb,$(V)/b128/$(TOP)_typ_1p20V_25C.spef,$(B128)/src,signoff/dcal_b128.toml,$(B128_MACROS),$(B128_SETTINGS)))

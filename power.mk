@@ -2,13 +2,19 @@
 # layout tool's power of each phase of the run (the 24 captures, the read-back between them, the four captures with
 # their updates) from the activity of that window on the final netlist
 #
+# Both tools weigh a macro clock pin's energy by the product of its enables' average probabilities over the window,
+# which undercounts a macro that is clocked mostly while it is enabled, so the bench also counts each macro port's
+# clock edges by state, and the phase energies take the macro clock pins from those counts.
 # The locked bench runs here in Verilator, as sign-off runs it, because the simulator's random draws differ from
 # Verilator's and its workload run is another run (535 us, with a bench mismatch on metal revision 1's own RTL).
 PW := build/power
 PW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 PW_SRAM := $(KIT)/sg13g2_sram/verilog
-PW_MODELS := $(PW_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(PW_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach m,$(MACROS),$(PW_SRAM)/$(m).v)
+pw_models = $(PW_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(PW_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach m,$(1),$(PW_SRAM)/$(m).v)
+pw_liberty = $(foreach m,$(1),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+# the phases' energies must add up to the whole run's within this share, in percent
+PW_TOLERANCE ?= 1.0
 PW_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) --output-split-cfuncs 1000
 PW_SEED := +verilator+seed+1 +test=workload
@@ -22,18 +28,29 @@ $(PW)/cells.v: $(PW_LIB) | $(PW)
 	grep -q '^module sg13g2_sdfrbpq_1' $@.new
 	mv $@.new $@
 
-# power_split(name, final netlist, final database, typical SPEF, source folder, sign-off configuration):
-# the netlist bench with every net traced, a whole run that also prints the bursts of drive samples, the phases
-# cut at the first burst's end and the second burst's start and run side by side, then the reports and splits
+# power_split(name, final netlist, final database, typical SPEF, source folder, sign-off configuration, macros,
+# settings): the netlist bench with every net traced and every macro port's clock edges counted, a whole run that
+# also prints the bursts of drive samples, the phases cut at the first burst's end and the second burst's start and
+# run side by side, then the reports, the splits and the phases' energies
 define power_split
 .PHONY: power-split-$(1)
-power-split-$(1): $(PW)/$(1)/split.txt
+power-split-$(1): $(PW)/$(1)/split.txt $(PW)/$(1)/phases.txt
 
-$(PW)/$(1)/obj/bench: $(2) $(5)/applied.txt tests/power/power_window.sv tests/power/clock_gate_model.sv $(PW)/cells.v
+$(PW)/$(1)/binds.sv: power.mk
+	mkdir -p $(PW)/$(1)
+	for macro in $(7); do \
+	  echo "bind $$$$macro macro_edges port_a (.clock(A_CLK), .enable(A_MEN), .write(A_WEN), .read(A_REN));"; \
+	  case $$$$macro in *_2P_*) \
+	    echo "bind $$$$macro macro_edges port_b (.clock(B_CLK), .enable(B_MEN), .write(B_WEN), .read(B_REN));";; esac; \
+	done > $$@
+
+$(PW)/$(1)/obj/bench: $(2) $(5)/applied.txt tests/power/power_window.sv tests/power/clock_gate_model.sv \
+  tests/power/macro_edges.sv $(PW)/$(1)/binds.sv $(PW)/cells.v
 	rm -rf $(PW)/$(1)/obj && mkdir -p $(PW)/$(1)
 	$(PW_VERILATOR) --trace-saif --trace-underscore --Mdir $(PW)/$(1)/obj -o bench -I$(5)/tb $(PW)/cells.v \
-	  tests/power/clock_gate_model.sv $(PW_MODELS) $(2) $(5)/tb/dcal_model.sv $(5)/tb/dcal_tb.sv \
-	  tests/power/power_window.sv > $(PW)/$(1)/build.log 2>&1 || { tail -25 $(PW)/$(1)/build.log; exit 1; }
+	  tests/power/clock_gate_model.sv $(call pw_models,$(7)) $(2) $(5)/tb/dcal_model.sv $(5)/tb/dcal_tb.sv \
+	  tests/power/power_window.sv tests/power/macro_edges.sv $(PW)/$(1)/binds.sv \
+	  > $(PW)/$(1)/build.log 2>&1 || { tail -25 $(PW)/$(1)/build.log; exit 1; }
 
 $(PW)/$(1)/windows.txt: $(PW)/$(1)/obj/bench
 	cd $(PW)/$(1) && ./obj/bench $(PW_SEED) +window_file=whole.saif > whole.log 2>&1
@@ -53,7 +70,7 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 	done < $(PW)/$(1)/windows.txt
 	for phase in whole captures readback updates; do \
 	  mkdir -p $(PW)/$(1)/$$$$phase; \
-	  DCAL_SETTINGS=$(SETTINGS) DCAL_DB=$(3) DCAL_SPEF=$(4) DCAL_SDC=$(ECO_SDC) DCAL_ACTIVITY=$(PW)/$(1)/$$$$phase.saif \
+	  DCAL_SETTINGS=$(8) DCAL_DB=$(3) DCAL_SPEF=$(4) DCAL_SDC=$(ECO_SDC) DCAL_ACTIVITY=$(PW)/$(1)/$$$$phase.saif \
 	    DCAL_OUT=$(PW)/$(1)/$$$$phase $(call timer,$(PW)/$(1)/$$$$phase/report.log,scripts/power_report.tcl) || exit 1; \
 	  test -s $(PW)/$(1)/$$$$phase/still_clocks.json || { echo "$(PW)/$(1)/$$$$phase: no report"; exit 1; }; \
 	done
@@ -67,7 +84,16 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 	done >> $$@.new
 	mv $$@.new $$@
 	grep -A 14 '^kind' $$@ | head -15
+
+$(PW)/$(1)/phases.txt: $(PW)/$(1)/split.txt scripts/power_phases.py tests/test_power_phases.py
+	DCAL_POWER_SPLIT=$(PW)/$(1) DCAL_POWER_NETLIST=$(2) DCAL_POWER_LIBERTY="$(call pw_liberty,$(7))" \
+	  python3 -m unittest -v tests.test_power_phases > $(PW)/$(1)/phases_test.log 2>&1 || { tail -25 $(PW)/$(1)/phases_test.log; exit 1; }
+	python3 scripts/power_phases.py --folder $(PW)/$(1) --netlist $(2) $(addprefix --liberty ,$(call pw_liberty,$(7))) \
+	  --signoff $(PW)/$(1)/signoff/power/instances.tsv --tolerance $(PW_TOLERANCE) \
+	  --title "$(1): energy of the workload run by phase" > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+	cat $$@
 endef
 
-$(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml))
-$(eval $(call power_split,lp,$(LP)/final/$(TOP).v,$(LP)/final/$(TOP).odb,$(V)/lp/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_lp.toml))
+$(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml,$(MACROS),$(SETTINGS)))
+$(eval $(call power_split,lp,$(LP)/final/$(TOP).v,$(LP)/final/$(TOP).odb,$(V)/lp/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_lp.toml,$(MACROS),$(SETTINGS)))

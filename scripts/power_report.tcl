@@ -19,14 +19,18 @@ proc write_table {path} {
   file rename -force $path.new $path
 }
 
-# every cell, then the registers again with their clock pins still, which leaves the clock pins' own share out
+# every cell, then the registers and macros again with their clock pins still, which leaves the clock pins' own
+# share out
 set out $::env(DCAL_OUT)
 write_table $out/cells.json
 report_power > $out/groups.txt
 
 set registers [get_cells -filter "is_sequential == 1 && ref_name =~ sg13g2_*df*" *]
 set clock_pins [get_pins -filter "name == CLK" -of_objects $registers]
-puts "registers: [llength $registers], clock pins: [llength $clock_pins]"
-set_power_activity -pins $clock_pins -activity 0 -duty 0
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+set macro_clocks [concat [get_pins -filter "name == A_CLK" -of_objects $macros] \
+  [get_pins -filter "name == B_CLK" -of_objects $macros]]
+puts "registers: [llength $registers], clock pins: [llength $clock_pins], macros: [llength $macros], macro clock pins: [llength $macro_clocks]"
+set_power_activity -pins [concat $clock_pins $macro_clocks] -activity 0 -duty 0
 write_table $out/still_clocks.json
 puts "power report written to $out"

@@ -41,9 +41,9 @@ def read_netlist(path):
 def kind_of(name, master):
     if master.startswith("RM_IHPSG13_1P"):
         return "macro, estimates"
-    if master.startswith("RM_IHPSG13_2P_256x32"):
+    if re.match(r"RM_IHPSG13_2P_\d+x32", master):
         return "macro, lane accumulators"
-    if master.startswith("RM_IHPSG13_2P_256x16"):
+    if re.match(r"RM_IHPSG13_2P_\d+x16", master):
         return "macro, hit counts"
     if name.startswith("spare_"):
         return "spare cells"
