@@ -930,16 +930,36 @@ register clock pins         16.73    3,512 clock edges a cycle; 1,501 registers
 clock tree cells            9.70     the tree above those registers
 register data               8.21     the delay line's shift (0.49 toggles an
                                      edge) and random data in idle cycles
-macros                      11.37    the macros' own reads and writes
+macros                      11.37    the macros' own reads and writes, with
+                                     their clock pins undercounted
 logic                       2.72
 repair and port buffers     0.96
 hold delay cells            0.92
 ==========================  =======  ==========================================
 
+Sign-off, like the layout tool, weighs each state of a macro's clock pin by
+the product of its enables' average duties over the run, so a lane macro's
+reads count at 0.17 of its clock edges where the bench counts 0.92. With the
+counted edges at the Liberty's energies the macros take 44.4 mW, and the
+whole run reads 83.74 mW (run record "Phase energies of the workload run").
+The goal stays on sign-off's own figure, and the measures below are sized on
+its register clock pins, which this does not change.
+
 Of the workload run, 40.8% holds the 24 captures, 33.8% the read-back of the
-hit counts over the ring and 25.4% the four captures with their updates. In
-the read-back no pair is valid, and the tree and the register clock pins
-take 9.0 of its 10.8 mW (the layout tool's figures).
+hit counts over the ring and 25.4% the four captures with their updates.
+Each phase's energy is the layout tool's with the macro clock pins taken
+from the counted edges, and the three add up to the whole run's within 1%.
+In the read-back no pair is valid, and the tree and the register clock pins
+take 9.0 of its 10.9 mW.
+
+==========================  ============  ===========  ==========
+Phase of metal revision 1   Length (us)   Energy (uJ)  Mean (mW)
+==========================  ============  ===========  ==========
+captures                    225.265       34.688       153.99
+read-back                   186.789       2.045        10.95
+updates                     140.314       5.085        36.24
+whole run                   552.367       41.817       75.71
+==========================  ============  ===========  ==========
 
 Measures
 ~~~~~~~~
@@ -981,12 +1001,16 @@ under every run of the testbench and under random traffic shows
 (``make lockstep``). Where a change only adds gates, the equivalence tool
 proves the revision's netlist equal to metal revision 1's RTL, scan held off,
 with the two units whose registers change taken from the revision
-(``make lp-gate-proof``).
+(``make lp-gate-proof``). The same proof must show a copy with the first
+estimate macro's address gate tied low as not equivalent, and must not pass
+a copy whose drop counter gate takes another gate's enable.
 
 ==============================  ================  ==================
 Figure                          Metal revision 1  Low-power revision
 ==============================  ================  ==================
 power at the workload, typical  50.67 mW          40.32 mW
+the same, macro clocks counted  83.74 mW          73.39 mW
+run energy, counted             41.82 uJ          37.32 uJ
 register clock pins             16.73 mW          11.21 mW
 clock tree cells                9.70 mW           6.03 mW
 clock edges a cycle             3,512             2,170

@@ -49,7 +49,8 @@ Planted gate faults
 The same proof runs on copies of the placed netlist with one planted enable
 fault each. Only a proved equality passes. The address fault must end not
 equivalent with a counterexample, and the drop counter fault must not pass.
-Figures from ``make lp-gate-proof`` on the layout at 3deb363, four threads:
+Figures from ``make lp-gate-proof`` at commit 23e67e8 on the release 1.4
+layout, four threads:
 
 =================  ==========================================  ==============  ======
 Case               Change                                      Verdict         Time
@@ -101,8 +102,10 @@ Result
 ------
 
 Figures of the layout at commit 3deb363, from its sign-off (SIGNOFF PASS,
-with the kit's extra DRC rules) and ``make power-split-lp`` (the layout
-tool's figures for the phases); metal revision 1's from release 1.3. The
+with the kit's extra DRC rules) and ``make power-split-lp`` (the phase
+energies, the layout tool's with the macro clock pins counted, from the
+record "Phase energies of the workload run"); metal revision 1's from
+release 1.3. The
 setup slack falls by 0.10 ns, on the estimate read into ``u_cancel.gm_i``,
 a path that the measures did not touch, so it is the new layout's and not a
 trade for power; the first layout of the same RTL had +1.013 ns.
@@ -122,9 +125,10 @@ repair and port buffers (mW)   0.96              1.19
 hold delay cells (mW)          0.92              0.74
 clock gates (mW)               0.06              0.14
 clock edges a cycle            3,512             2,170
-captures, layout tool (mW)     146.49            135.63
-read-back, layout tool (mW)    10.82             5.09
-updates, layout tool (mW)      21.65             14.68
+captures, energy (uJ)          34.69             32.24
+read-back, energy (uJ)         2.05              0.97
+updates, energy (uJ)           5.09              4.11
+whole run, energy (uJ)         41.82             37.32
 standard cells                 52,943            53,340
 clock tree buffers             2,233             2,796
 hold cells and buffers         2,418             1,966
@@ -143,6 +147,11 @@ downsizing) were not taken. The registers still clocked in every cycle are
 ``hit_bus`` (16), the probe's state and output (39) and the chip history
 (32); they were left as they are.
 
-Not checked here: the phase figures do not add up to the whole run (see the
-split record), and the estimate per measure was not measured one by one,
+Sign-off's power figures take the macro clock pins at a quarter of the
+energy that their counted edges give (record "Phase energies of the workload
+run"). With the counted edges both builds read 33.07 mW more, 83.74 and
+73.39 mW, and the saving stays 10.35 mW. The goal of 43.0 mW is set on
+sign-off's own figure and was not restated.
+
+Not checked here: the estimate per measure was not measured one by one,
 since the four were taken in one run.

@@ -34,29 +34,31 @@ clock gates                 0.058    0.1%
 all                         50.670
 ==========================  =======  =====
 
-By unit, ``u_align`` takes 11.18 mW (4.62 of it register clock pins and
-2.74 tree), ``u_cancel`` 4.49, each lane 3.30 to 3.50, ``u_update`` 3.21,
-``u_ctrl`` 2.64 (1.65 clock pins, 0.94 tree), ``u_regs`` 1.54 and
-``u_hits`` 1.50.
+Sign-off's macro figures take too little for the macro clock pins (see the
+phases below). By unit, ``u_align`` takes 11.18 mW (4.62 of it register
+clock pins and 2.74 tree), ``u_cancel`` 4.49, each lane 3.30 to 3.50,
+``u_update`` 3.21, ``u_ctrl`` 2.64 (1.65 clock pins, 0.94 tree), ``u_regs``
+1.54 and ``u_hits`` 1.50.
 
-The registers and their tree take 34.6 mW, over two thirds. The workload's
-activity (the traced netlist run) shows where their clock edges go. The
-7,981 registers take 3,512 clock edges a cycle on average, and 1,501 of
-them are clocked in nine cycles of ten or more:
+The registers and their tree take 34.6 mW, over two thirds of sign-off's
+figure (41% once the macro clock pins are counted, see the phases). The
+workload's activity (the traced netlist run) shows where their clock edges
+go. The 7,981 registers take 3,512 clock edges a cycle on average, and
+1,501 of them are clocked in nine cycles of ten or more:
 
-=================================  =====  =======  ==================
-Register group                     Bits   Clocked  Q toggles a clock
-=================================  =====  =======  ==================
-``u_align.line`` (delay line)      1,248  0.411    0.486
-``u_update.est_wdata``             192    1.000    0.022
-``lane_bus``                       64     1.000    0.226
-``u_align.drive3``, ``pair_drive`` 128    1.000    0.205
-``u_align.drv_data_r``             64     1.000    0.500
-``u_ctrl.mem_rdata``               64     1.000    0.001
-``u_ctrl`` counters and settings   208    1.000    0.000
-``u_align`` observation path       112    1.000    0.500
-``u_regs`` settings                104    1.000    0.000
-=================================  =====  =======  ==================
+==================================  =====  =======  ==================
+Register group                      Bits   Clocked  Q toggles a clock
+==================================  =====  =======  ==================
+``u_align.line`` (delay line)       1,248  0.411    0.486
+``u_update.est_wdata``              192    1.000    0.022
+``lane_bus``                        64     1.000    0.226
+``u_align.drive3``, ``pair_drive``  128    1.000    0.205
+``u_align.drv_data_r``              64     1.000    0.500
+``u_ctrl.mem_rdata``                64     1.000    0.001
+``u_ctrl`` counters and settings    208    1.000    0.000
+``u_align`` observation path        112    1.000    0.500
+``u_regs`` settings                 104    1.000    0.000
+==================================  =====  =======  ==================
 
 The always-clocked registers take 472 edges a cycle in ``u_align``, 347 in
 ``u_ctrl``, 305 in ``u_update``, 128 in ``u_regs`` and 115 in ``u_hits``.
@@ -75,35 +77,41 @@ Phases, the layout tool's figures
 ---------------------------------
 
 The phases are cut at the last pair of the 24th capture (225.26 us) and at
-the first pair of the four later captures (412.05 us).
+the first pair of the four later captures (412.05 us). The figures are the
+layout tool's, with the macro clock pins taken from the clock edges counted
+in the bench, and the phases' energies then add up to the whole run's
+(record "Phase energies of the workload run", at commit 456ef93).
 
-=========================  ==========  ==========  ==========
-Kind, mW                   Captures    Read-back   Updates
-=========================  ==========  ==========  ==========
-share of the run           40.8%       33.8%       25.4%
-lane accumulator macros    73.70       0.01        0.69
-register data              16.71       1.14        3.98
-clock tree cells           15.07       5.14        7.13
-register clock pins        14.43       3.91        6.03
-estimate macros            14.08       0.00        0.94
-logic                      5.53        0.13        1.54
-hit count macro            3.41        0.00        0.09
-repair and port buffers    1.84        0.19        0.59
-hold delay cells           1.65        0.28        0.61
-all                        146.49      10.82       21.65
-=========================  ==========  ==========  ==========
+=========================  ==========  ==========  ==========  ==========
+Kind, mW                   Captures    Read-back   Updates     Whole run
+=========================  ==========  ==========  ==========  ==========
+share of the run           40.8%       33.8%       25.4%       552.4 us
+lane accumulator macros    79.80       0.09        11.83       35.58
+register data              16.71       1.14        3.98        8.21
+estimate macros            15.31       0.02        3.94        7.25
+clock tree cells           15.07       5.14        7.13        9.69
+register clock pins        14.42       3.91        6.03        8.73
+logic                      5.53        0.13        1.54        2.69
+hit count macro            3.58        0.02        0.53        1.60
+repair and port buffers    1.84        0.19        0.59        0.96
+hold delay cells           1.65        0.28        0.61        0.92
+all                        153.99      10.95       36.24       75.71
+energy (uJ)                34.688      2.045       5.085       41.817
+=========================  ==========  ==========  ==========  ==========
 
 In the read-back, where no pair is valid, the tree and the register clock
-pins take 9.0 of 10.8 mW, mostly in ``u_align`` (2.66), ``u_update`` (1.81),
+pins take 9.0 of 10.9 mW, mostly in ``u_align`` (2.66), ``u_update`` (1.81),
 ``u_ctrl`` (1.78) and ``u_regs`` (1.06). The random drive and observation
 data cost 0.80 mW of register data in ``u_align``.
 
-The phases do not add up to the whole run. The whole-run estimate multiplies
-each pin's average toggle rate by the average probability of its state. A
-lane macro's clock runs in 45% of the cycles and its enable is high in 41%,
-but both hold at once, which only the capture window sees (73.7 mW of lane
-macros there, 7.6 mW in the whole run). The phase figures show where the
-activity lies, and the whole run's figures size each measure.
+The tool's own macro figures were close in the capture window and far too
+low over the whole run. It weighs each state of a macro's clock pin by the
+product of the average duties of its enables, so a lane macro whose read
+enable is high in 41% of the run has its reads taken at 0.17 of its edges
+where the count shows 0.92. Sign-off's macro figures are the tool's, so its
+11.37 mW of macros is low in the same way. With the counted edges put in its
+place the whole run reads 83.74 mW in sign-off's terms. The measures below
+are sized on sign-off's register clock pins, which this does not change.
 
 Measures and estimates
 ----------------------

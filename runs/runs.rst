@@ -44,4 +44,6 @@ power split of metal revision 1               fa837a9  power split              
 low-power revision, first measure             7c654ef  sign-off, PARTIAL         +1.013   0        +0.091        0                 not run       utilization 59.2%
 low-power revision, first measure             3deb363  sign-off, PASS (record)   +0.821   0        +0.098        0                 0 (kit deck)  0.941, utilization 58.9%
 release 1.4                                   9f8ab2b  release sign-off, PASS    +0.279   0        +0.087        0 (lp)            0 (kit deck)  0.941 (lp), 5 builds
+low-power revision, planted gate faults       23e67e8  gate proof, PASS
+phase energies of the workload run            456ef93  power split, PASS
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
