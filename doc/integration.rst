@@ -47,7 +47,10 @@ A top at 115 MHz that needs less power takes the low-power revision in
 metal revision 1's place. It has metal revision 1's behaviour at the ports,
 outline, ports, pin shapes, pin order and port budgets, and draws 40.3 mW at
 the workload against metal revision 1's 50.7 mW (plan, section Low-power
-revision). Like the grade, its cells, clock tree, scan chains and every
+revision). These are sign-off's figures, which take the macro clock pins at
+a quarter of their energy. With the macros' clock edges counted the workload
+draws 73.4 and 83.7 mW, so a top should budget its supply on those (run
+record "Phase energies of the workload run"). Like the grade, its cells, clock tree, scan chains and every
 layer are its own, so the top times it from its own views and runs its own
 LVS against its own netlist. Its macros sit where the base floorplan puts
 them and are clocked from the same tree as its registers, with no skew
