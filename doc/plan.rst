@@ -1151,7 +1151,11 @@ two chains of four, so the run is about 118 us longer than the low-power
 revision's with a quiet read-back phase. Power is therefore given with the
 run's length and energy, and with the energy of each phase (captures,
 read-back, updates) beside the low-power revision's, from the same tool for
-both.
+both. ``make power-split-b128`` gives them by the rules of the low-power
+revision's split, with the macro clock pins taken from the clock edges
+counted in the bench. The low-power revision's run takes 37.32 uJ over
+552.367 us: 32.24 uJ in the captures, 0.97 in the read-back and 4.11 in the
+updates (run record "Phase energies of the workload run").
 
 Sign-off figures
 ----------------
