@@ -18,7 +18,7 @@ has a time unit of 1 ps and a DURATION of its own length (225.265, 186.789
 and 140.314 us), and the three add up exactly to the whole run's 552.367 us.
 Over the 407,945 traced nets of the low-power revision (406,002 of metal
 revision 1), every net's toggles in the three windows add up to its toggles
-in the whole run within 2, and its high time exactly. The split divides no
+in the whole run within 2, and its high time within 0.05 ns. The split divides no
 figure by another window's length, since each report is the tool's mean
 power over the file's own DURATION.
 
@@ -58,8 +58,8 @@ and the tool's figure for all macro clock pins comes within 8% of the
 count. In the update window, where four short captures sit among idle
 cycles, it is a fifteenth of the count.
 
-The phase figures were thus close, and the whole-run figures of both tools
-are low. Sign-off's macro power is the layout tool's to the digit (11.370 and
+The capture window's figure was thus close, and the update window's and the
+whole run's were far too low in both tools. Sign-off's macro power is the layout tool's to the digit (11.370 and
 11.302 mW), so sign-off's whole-run figure shares the error.
 
 Fix
