@@ -47,4 +47,6 @@ release 1.4                                   9f8ab2b  release sign-off, PASS   
 128-bin derivative, first bench runs          1451fe9  bench, FAIL then PASS
 coverage gap of the low-power revision        82928a5  bench and coverage, PASS
 four-state simulator mismatch                 9aa7d7a  bench in both simulators
+low-power revision, planted gate faults       23e67e8  gate proof, PASS
+phase energies of the workload run            456ef93  power split, PASS
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
