@@ -97,3 +97,14 @@ endef
 
 $(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml,$(MACROS),$(SETTINGS)))
 $(eval $(call power_split,lp,$(LP)/final/$(TOP).v,$(LP)/final/$(TOP).odb,$(V)/lp/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_lp.toml,$(MACROS),$(SETTINGS)))
+
+# the low-power revision's power goal held to its workload power with the macro clock pins counted, which stands in
+# for sign-off's figure, since sign-off weighs those pins' states by the product of the enables' duties; the script
+# must pass on a copy with the counted figure under the goal and fail on a copy without the figure's line
+.PHONY: lp-power-goal
+lp-power-goal: $(PW)/lp/phases.txt scripts/power_goal.py signoff/dcal_lp.limits.toml
+	sed 's/counted [0-9.]* mW/counted 42.000 mW/' $< > $(PW)/lp/phases_under.txt
+	python3 scripts/power_goal.py --phases $(PW)/lp/phases_under.txt --limits signoff/dcal_lp.limits.toml
+	grep -v '^sign-off, whole run' $< > $(PW)/lp/phases_cut.txt
+	! python3 scripts/power_goal.py --phases $(PW)/lp/phases_cut.txt --limits signoff/dcal_lp.limits.toml
+	python3 scripts/power_goal.py --phases $< --limits signoff/dcal_lp.limits.toml
