@@ -27,3 +27,21 @@ $(B128)/src/applied.txt: $(LP)/src/applied.txt $(B128)/sums/patches.sum
 # configuration
 B128_SETTINGS ?= b128/settings.tcl
 $(eval $(call power_split,b128,$(B128)/final/$(TOP).v,$(B128)/final/$(TOP).odb,$(V)/b128/$(TOP)_typ_1p20V_25C.spef,$(B128)/src,signoff/dcal_b128.toml,$(B128_MACROS),$(B128_SETTINGS)))
+
+# the derivative's runs in the four-state simulator, each of which must pass; its bench carries the unsigned source
+# slot, so no run is expected to fail
+FS_B128 := build/fourstate/b128
+FS_B128_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("b128/dcal_b128.json"))["files"]))')
+.PHONY: b128-fourstate
+b128-fourstate: MACROS = $(B128_MACROS)
+b128-fourstate: $(B128)/src/applied.txt b128/dcal_b128.json
+	rm -rf $(FS_B128) && mkdir -p $(FS_B128)
+	python3 -c 'import json, sys; [print(a.split()[0].split("=")[1].replace(",", "+"), a) for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+	  b128/dcal_b128.json > $(FS_B128)/runs.txt
+	while read -r run args; do \
+	  if $(call bench_run,-I$(B128)/src/tb $(FS_B128_RTL) $(B128)/src/tb/dcal_model.sv $(B128)/src/tb/dcal_tb.sv,$(FS_B128)/$$run.log,$$args); \
+	  then echo "b128 $$run: pass"; else echo "b128 $$run: fail"; fi; \
+	done < $(FS_B128)/runs.txt > $(FS_B128)/summary.txt
+	cat $(FS_B128)/summary.txt
+	test $$(wc -l < $(FS_B128)/summary.txt) -eq $$(wc -l < $(FS_B128)/runs.txt)
+	! grep -q ': fail$$' $(FS_B128)/summary.txt
