@@ -61,3 +61,39 @@ b128-pins: $(B128)/src/applied.txt scripts/pin_order.py
 	$(B128_FLOW) final
 	python3 scripts/pin_order.py $(B128)/final/$(TOP).def > $(B128)/reports/pins.txt
 	diff doc/pins_b128.txt $(B128)/reports/pins.txt
+
+# the derivative's own checks, as the low-power revision's: scan shift through every chain of its stitched and final
+# netlist, then through stitched copies with chain 2 cut and chain 3 crossed; known outputs on its synthesized and final
+# netlist, then on its RTL with the probe scrambler never loaded; the floorplan check on its placed and final DEF, then
+# on the low-power revision's final layout. Each broken copy must fail. The memory models are the derivative's
+BD := $(DFT)/b128
+B128_SRC_RTL := $(filter $(B128)/src/%,$(B128_RTL))
+.PHONY: b128-checks
+b128-checks: MACROS := $(B128_MACROS)
+b128-checks: $(B128)/src/applied.txt $(LP)/final/$(TOP).def tests/scan/scan_tb.sv tests/xprop/xprop_tb.sv \
+    scripts/check_floorplan.py $(B128_SETTINGS)
+	$(B128_FLOW) final
+	rm -rf $(BD) && mkdir -p $(BD)/bad
+	cp $(B128)/reports/scan_chains.txt $(BD)/scan_chains.txt
+	cp $(B128)/5_stitch.v $(BD)/stitch.v
+	cp $(B128)/final/$(TOP).v $(BD)/final.v
+	cp $(B128)/synth/$(TOP).v $(BD)/synth.v
+	$(call simulate,scan_tb,$(BD)/stitch.v tests/scan/scan_tb.sv,$(BD)/scan_stitch.log,+chains=$(BD)/scan_chains.txt)
+	$(call simulate,scan_tb,$(BD)/final.v tests/scan/scan_tb.sv,$(BD)/scan_final.log,+chains=$(BD)/scan_chains.txt)
+	sed 's/\.SCD(scan_in\[2\])/.SCD()/' $(BD)/stitch.v > $(BD)/scan_cut.v
+	$(call simulate_fails,scan_tb,$(BD)/scan_cut.v tests/scan/scan_tb.sv,$(BD)/scan_cut.log,+chains=$(BD)/scan_chains.txt,FAIL chain 2: scan_out is x)
+	sed 's/\.SCD(scan_in\[3\])/.SCD(scan_in[4])/' $(BD)/stitch.v > $(BD)/scan_crossed.v
+	$(call simulate_fails,scan_tb,$(BD)/scan_crossed.v tests/scan/scan_tb.sv,$(BD)/scan_crossed.log,+chains=$(BD)/scan_chains.txt,FAIL chain 3: scan_out differs)
+	$(call simulate,xprop_tb,$(BD)/synth.v tests/xprop/xprop_tb.sv,$(BD)/xprop_synth.log)
+	$(call simulate,xprop_tb,$(BD)/final.v tests/xprop/xprop_tb.sv,$(BD)/xprop_final.log)
+	sed "s/state <= {seed\[22:1\], 1'b1};/state <= state;/" $(B128)/src/rtl/dcal_probe.sv > $(BD)/bad/dcal_probe.sv
+	! cmp -s $(B128)/src/rtl/dcal_probe.sv $(BD)/bad/dcal_probe.sv || { echo "$(B128)/src/rtl/dcal_probe.sv: no scrambler load to break"; exit 1; }
+	$(call simulate_fails,xprop_tb,$(patsubst $(B128)/src/rtl/dcal_probe.sv,$(BD)/bad/dcal_probe.sv,$(B128_SRC_RTL)) tests/xprop/xprop_tb.sv,$(BD)/xprop_bad.log,,prb_data is)
+	python3 scripts/check_floorplan.py --def $(B128)/6_place.def --settings $(B128_SETTINGS) > $(BD)/check_floorplan_place.txt \
+	  || { grep -v '^pass' $(BD)/check_floorplan_place.txt; exit 1; }
+	python3 scripts/check_floorplan.py --def $(B128)/final/$(TOP).def --settings $(B128_SETTINGS) > $(BD)/check_floorplan_final.txt \
+	  || { grep -v '^pass' $(BD)/check_floorplan_final.txt; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(LP)/final/$(TOP).def --settings $(B128_SETTINGS) > $(BD)/check_floorplan_lp.txt
+	grep -m 1 'FAIL  die ' $(BD)/check_floorplan_lp.txt
+	grep -h '^chain .* on \|^checked' $(BD)/scan_stitch.log $(BD)/scan_final.log $(BD)/xprop_synth.log $(BD)/xprop_final.log
+	tail -n 1 $(BD)/check_floorplan_place.txt $(BD)/check_floorplan_final.txt
