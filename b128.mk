@@ -24,7 +24,7 @@ $(B128)/src/applied.txt: $(LP)/src/applied.txt $(B128)/sums/patches.sum
 
 # the derivative laid out from synthesis by the released stages with its own settings and macros, and the drive bus
 # revision's constraints, in its own build folder; b128-STAGE runs one stage there. The macros feed the synthesis
-# libraries, and the thread count is fixed because the placer's and router's results follow it
+# libraries, and every stage runs on 8 threads
 B128_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("b128/dcal_b128.json"))["files"]))')
 B128_SETTINGS := b128/settings.tcl
 B128_FLOW = $(MAKE) B=$(B128) SETTINGS=$(B128_SETTINGS) FLOW_SDC=$(ECO_SDC) RTL_FILES="$(B128_RTL)" \
