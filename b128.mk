@@ -22,16 +22,90 @@ $(B128)/src/applied.txt: $(LP)/src/applied.txt $(B128)/sums/patches.sum
 	  patch -d $(B128)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(B128)/src && sha256sum rtl/* tb/* > applied.txt
 
+# the derivative laid out from synthesis by the released stages with its own settings and macros, and the drive bus
+# revision's constraints, in its own build folder; b128-STAGE runs one stage there. The macros feed the synthesis
+# libraries, and every stage runs on 8 threads
+B128_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("b128/dcal_b128.json"))["files"]))')
+B128_SETTINGS := b128/settings.tcl
+B128_FLOW = $(MAKE) B=$(B128) SETTINGS=$(B128_SETTINGS) FLOW_SDC=$(ECO_SDC) RTL_FILES="$(B128_RTL)" \
+  MACROS="$(B128_MACROS)" THREADS=8
+.PHONY: b128 b128-% b128-early b128-check-floorplan b128-pins b128-channels
+b128: b128-channels
+	$(B128_FLOW) gds
+
+# the global route's track demand across the channels and gaps, before detailed routing
+b128-channels: $(B128)/src/applied.txt scripts/channel_demand.tcl
+	$(B128_FLOW) grt
+	DCAL_BUILD=$(B128) DCAL_SETTINGS=$(B128_SETTINGS) $(call timer,$(B128)/logs/channels.log,scripts/channel_demand.tcl)
+
+b128-%: $(B128)/src/applied.txt
+	$(B128_FLOW) $*
+
+# sign-off's early checks on the placed derivative
+b128-early: $(B128)/src/applied.txt
+	$(B128_FLOW) place
+	signoff run signoff/dcal_b128.toml --early $(B128)/6_place.def
+
+# the floorplan check on the placed derivative, then on the low-power revision's layout, which must fail on its outline
+b128-check-floorplan: $(B128)/src/applied.txt $(LP)/6_place.def scripts/check_floorplan.py $(B128_SETTINGS)
+	$(B128_FLOW) place
+	python3 scripts/check_floorplan.py --def $(B128)/6_place.def --settings $(B128_SETTINGS) > $(B128)/reports/check_floorplan.txt.new \
+	  || { grep -v '^pass' $(B128)/reports/check_floorplan.txt.new; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(LP)/6_place.def --settings $(B128_SETTINGS) > $(B128)/reports/check_floorplan_lp.txt
+	grep -m 1 'FAIL  die ' $(B128)/reports/check_floorplan_lp.txt
+	mv $(B128)/reports/check_floorplan.txt.new $(B128)/reports/check_floorplan.txt
+	tail -n 1 $(B128)/reports/check_floorplan.txt
+
+# the pin order of the final layout, held to the committed copy
+b128-pins: $(B128)/src/applied.txt scripts/pin_order.py
+	$(B128_FLOW) final
+	python3 scripts/pin_order.py $(B128)/final/$(TOP).def > $(B128)/reports/pins.txt
+	diff doc/pins_b128.txt $(B128)/reports/pins.txt
+
+# the derivative's own checks, as the low-power revision's: scan shift through every chain of its stitched and final
+# netlist, then through stitched copies with chain 2 cut and chain 3 crossed; known outputs on its synthesized and final
+# netlist, then on its RTL with the probe scrambler never loaded; the floorplan check on its placed and final DEF, then
+# on the low-power revision's final layout. Each broken copy must fail. The memory models are the derivative's
+BD := $(DFT)/b128
+B128_SRC_RTL := $(filter $(B128)/src/%,$(B128_RTL))
+.PHONY: b128-checks
+b128-checks: MACROS := $(B128_MACROS)
+b128-checks: $(B128)/src/applied.txt $(LP)/final/$(TOP).def tests/scan/scan_tb.sv tests/xprop/xprop_tb.sv \
+    scripts/check_floorplan.py $(B128_SETTINGS)
+	$(B128_FLOW) final
+	rm -rf $(BD) && mkdir -p $(BD)/bad
+	cp $(B128)/reports/scan_chains.txt $(BD)/scan_chains.txt
+	cp $(B128)/5_stitch.v $(BD)/stitch.v
+	cp $(B128)/final/$(TOP).v $(BD)/final.v
+	cp $(B128)/synth/$(TOP).v $(BD)/synth.v
+	$(call simulate,scan_tb,$(BD)/stitch.v tests/scan/scan_tb.sv,$(BD)/scan_stitch.log,+chains=$(BD)/scan_chains.txt)
+	$(call simulate,scan_tb,$(BD)/final.v tests/scan/scan_tb.sv,$(BD)/scan_final.log,+chains=$(BD)/scan_chains.txt)
+	sed 's/\.SCD(scan_in\[2\])/.SCD()/' $(BD)/stitch.v > $(BD)/scan_cut.v
+	$(call simulate_fails,scan_tb,$(BD)/scan_cut.v tests/scan/scan_tb.sv,$(BD)/scan_cut.log,+chains=$(BD)/scan_chains.txt,FAIL chain 2: scan_out is x)
+	sed 's/\.SCD(scan_in\[3\])/.SCD(scan_in[4])/' $(BD)/stitch.v > $(BD)/scan_crossed.v
+	$(call simulate_fails,scan_tb,$(BD)/scan_crossed.v tests/scan/scan_tb.sv,$(BD)/scan_crossed.log,+chains=$(BD)/scan_chains.txt,FAIL chain 3: scan_out differs)
+	$(call simulate,xprop_tb,$(BD)/synth.v tests/xprop/xprop_tb.sv,$(BD)/xprop_synth.log)
+	$(call simulate,xprop_tb,$(BD)/final.v tests/xprop/xprop_tb.sv,$(BD)/xprop_final.log)
+	sed "s/state <= {seed\[22:1\], 1'b1};/state <= state;/" $(B128)/src/rtl/dcal_probe.sv > $(BD)/bad/dcal_probe.sv
+	! cmp -s $(B128)/src/rtl/dcal_probe.sv $(BD)/bad/dcal_probe.sv || { echo "$(B128)/src/rtl/dcal_probe.sv: no scrambler load to break"; exit 1; }
+	$(call simulate_fails,xprop_tb,$(patsubst $(B128)/src/rtl/dcal_probe.sv,$(BD)/bad/dcal_probe.sv,$(B128_SRC_RTL)) tests/xprop/xprop_tb.sv,$(BD)/xprop_bad.log,,prb_data is)
+	python3 scripts/check_floorplan.py --def $(B128)/6_place.def --settings $(B128_SETTINGS) > $(BD)/check_floorplan_place.txt \
+	  || { grep -v '^pass' $(BD)/check_floorplan_place.txt; exit 1; }
+	python3 scripts/check_floorplan.py --def $(B128)/final/$(TOP).def --settings $(B128_SETTINGS) > $(BD)/check_floorplan_final.txt \
+	  || { grep -v '^pass' $(BD)/check_floorplan_final.txt; exit 1; }
+	! python3 scripts/check_floorplan.py --def $(LP)/final/$(TOP).def --settings $(B128_SETTINGS) > $(BD)/check_floorplan_lp.txt
+	grep -m 1 'FAIL  die ' $(BD)/check_floorplan_lp.txt
+	grep -h '^chain .* on \|^checked' $(BD)/scan_stitch.log $(BD)/scan_final.log $(BD)/xprop_synth.log $(BD)/xprop_final.log
+	tail -n 1 $(BD)/check_floorplan_place.txt $(BD)/check_floorplan_final.txt
+
 # the power split and phase energies of the derivative's final layout, by the same rules as metal revision 1's and
 # the low-power revision's; it needs the final layout, its typical SPEF view, its settings and its sign-off
 # configuration
-B128_SETTINGS ?= b128/settings.tcl
 $(eval $(call power_split,b128,$(B128)/final/$(TOP).v,$(B128)/final/$(TOP).odb,$(V)/b128/$(TOP)_typ_1p20V_25C.spef,$(B128)/src,signoff/dcal_b128.toml,$(B128_MACROS),$(B128_SETTINGS)))
 
 # the derivative's runs in the four-state simulator, each of which must pass; its bench carries the unsigned source
 # slot, so no run is expected to fail
 FS_B128 := build/fourstate/b128
-FS_B128_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("b128/dcal_b128.json"))["files"]))')
 .PHONY: b128-fourstate
 b128-fourstate: MACROS = $(B128_MACROS)
 b128-fourstate: $(B128)/src/applied.txt b128/dcal_b128.json
@@ -39,7 +113,7 @@ b128-fourstate: $(B128)/src/applied.txt b128/dcal_b128.json
 	python3 -c 'import json, sys; [print(a.split()[0].split("=")[1].replace(",", "+"), a) for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
 	  b128/dcal_b128.json > $(FS_B128)/runs.txt
 	while read -r run args; do \
-	  if $(call bench_run,-I$(B128)/src/tb $(FS_B128_RTL) $(B128)/src/tb/dcal_model.sv $(B128)/src/tb/dcal_tb.sv,$(FS_B128)/$$run.log,$$args); \
+	  if $(call bench_run,-I$(B128)/src/tb $(B128_RTL) $(B128)/src/tb/dcal_model.sv $(B128)/src/tb/dcal_tb.sv,$(FS_B128)/$$run.log,$$args); \
 	  then echo "b128 $$run: pass"; else echo "b128 $$run: fail"; fi; \
 	done < $(FS_B128)/runs.txt > $(FS_B128)/summary.txt
 	cat $(FS_B128)/summary.txt

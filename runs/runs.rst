@@ -49,4 +49,7 @@ coverage gap of the low-power revision        82928a5  bench and coverage, PASS
 four-state simulator mismatch                 9aa7d7a  bench in both simulators
 low-power revision, planted gate faults       23e67e8  gate proof, PASS
 phase energies of the workload run            456ef93  power split, PASS
+128-bin derivative, first layout              7e24e00  sign-off slack, PARTIAL   +0.408   0        +0.092        0                 0             0.949, placed 55.8%
+128-bin derivative, useful skew               f49c4de  sign-off slack, PARTIAL   +0.650   0        +0.091        0                 0             1.028, utilization 58.1%
+128-bin derivative, outline and gaps          f49c4de  sign-off slack, layout    +0.650   0        +0.091        46, then 0        0             1.028, utilization 58.1%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
