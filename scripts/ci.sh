@@ -41,6 +41,13 @@ step equivalence_lp make lp-equivalence
 step early_lp signoff run signoff/dcal_lp.toml --early build/lp/6_place.def
 step floorplan_lp make lp-check-floorplan
 
+step lock_b128 sh -c 'make b128-src && signoff run signoff/dcal_b128.toml --only lock,design,bench,coverage,mutants --out build/ci/function_b128'
+step fourstate_b128 make b128-fourstate
+step place_b128 make b128-place
+step equivalence_b128 make b128-equivalence
+step early_b128 signoff run signoff/dcal_b128.toml --early build/b128/6_place.def
+step floorplan_b128 make b128-check-floorplan
+
 if [ "$failed" -gt 0 ]; then
   echo "failed:$failures"
 fi
