@@ -1195,6 +1195,13 @@ The rows start at (20.16, 22.68) on the site grid and end at
 (3,120.96, 2,071.44). The floorplan check reads 56.7% over the core after
 placement, with the spare cells apart.
 
+The derivative's RTL was frozen at commit a02b3aa, once its testbench passed
+every run with 100% line and branch coverage and the mutant check met its
+bars (27 of 30 mutants caught, 19 of 20 in control logic). From then on a
+change of its patches needs a reason from a report or a failing test, named
+in its commit. The stitched scan netlist of the frozen RTL measures 0.878 mm²
+of cells (43,086 cells), so the outline above stands.
+
 Arrangement
 ~~~~~~~~~~~
 
