@@ -1197,7 +1197,8 @@ placement, with the spare cells apart.
 
 The derivative's RTL was frozen at commit a02b3aa, once its testbench passed
 every run with 100% line and branch coverage and the mutant check met its
-bars (27 of 30 mutants caught, 19 of 20 in control logic). From then on a
+bars (28 of 30 mutants caught, 19 of 20 in control logic, in the sign-off run of
+commit f9347f2). From then on a
 change of its patches needs a reason from a report or a failing test, named
 in its commit. The stitched scan netlist of the frozen RTL measures 0.878 mm²
 of cells (43,086 cells), so the outline above stands.
