@@ -23,6 +23,7 @@ drive bus revision  north edge, west of x = 800 um   4.35 ns              0xDCA1
 metal revision 1    north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make metal``
 130 MHz grade       north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make grade``
 low-power revision  north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make lp``
+128-bin derivative  north edge, west of x = 800 um   4.35 ns              0xDCA20100        ``make b128``
 ==================  ===============================  ===================  ================  ==================
 
 The top should take metal revision 1. It has the drive bus revision's pins,
@@ -55,6 +56,32 @@ layer are its own, so the top times it from its own views and runs its own
 LVS against its own netlist. Its macros sit where the base floorplan puts
 them and are clocked from the same tree as its registers, with no skew
 taken on purpose.
+
+A transmitter whose amplifiers need finer AM-PM curves takes the 128-bin
+derivative ``dcal-b128`` in place of the 64-bin block. It is not a drop-in
+part. Its die is 3,141 by 2,094 um, its pins lie on the drive bus
+revision's edges in metal revision 1's order but at positions of their own
+(``doc/pins_b128.txt``), and its three estimate, twelve accumulator and one
+hit count macros are the larger 1024x64, 512x32 and 512x16 memories. At the
+ports and registers it differs from the low-power revision in the points
+that the interface reference lists under 128-bin derivative:
+
+* ``ID`` reads 0xDCA20100;
+* the firmware memory map takes a two-port word in address bits 8:0 and an
+  estimate word in bits 10:1, and answers an address with a nonzero bit
+  above these with error;
+* the initial sweep ends later, so the drive and observation ports open at
+  edge 1,029 after the main reset, and the first capture can start at edge
+  1,041;
+* an update of one chain takes 1,310 cycles, and a settings write clears
+  all 512 two-port words;
+* a memory read is answered one ``clk`` cycle later.
+
+Its port budgets are those of the drive bus revision. Its cells, clock
+tree, scan chains and every layer are its own, so the top times it from its
+own views and runs its own LVS against its own netlist. Its three estimate
+macros are clocked early on purpose (plan, Floorplan of the 128-bin
+derivative), and the clock tree's skew figures for ``clk`` include that.
 
 The tables whose captions name a sign-off run are written by
 ``make slack-note`` from the last whole sign-off of the three revisions
