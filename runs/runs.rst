@@ -46,6 +46,9 @@ low-power revision, first measure             3deb363  sign-off, PASS (record)  
 release 1.4                                   9f8ab2b  release sign-off, PASS    +0.279   0        +0.087        0 (lp)            0 (kit deck)  0.941 (lp), 5 builds
 128-bin derivative, first bench runs          1451fe9  bench, FAIL then PASS
 coverage gap of the low-power revision        82928a5  bench and coverage, PASS
+four-state simulator mismatch                 9aa7d7a  bench in both simulators
+low-power revision, planted gate faults       23e67e8  gate proof, PASS
+phase energies of the workload run            456ef93  power split, PASS
 128-bin derivative, first layout              7e24e00  sign-off slack, PARTIAL   +0.408   0        +0.092        0                 0             0.949, placed 55.8%
 128-bin derivative, useful skew               f49c4de  sign-off slack, PARTIAL   +0.650   0        +0.091        0                 0             1.028, utilization 58.1%
 128-bin derivative, outline and gaps          f49c4de  sign-off slack, layout    +0.650   0        +0.091        46, then 0        0             1.028, utilization 58.1%
