@@ -97,3 +97,25 @@ b128-checks: $(B128)/src/applied.txt $(LP)/final/$(TOP).def tests/scan/scan_tb.s
 	grep -m 1 'FAIL  die ' $(BD)/check_floorplan_lp.txt
 	grep -h '^chain .* on \|^checked' $(BD)/scan_stitch.log $(BD)/scan_final.log $(BD)/xprop_synth.log $(BD)/xprop_final.log
 	tail -n 1 $(BD)/check_floorplan_place.txt $(BD)/check_floorplan_final.txt
+
+# the derivative's clocks, as the low-power revision's, with the estimate macros that its useful skew step clocks
+# earlier reported on their own; the parasitics are extracted from the final DEF as for the hand-off views
+BCK := $(B128)/clocks
+.PHONY: b128-clocks
+b128-clocks: clock_report = DCAL_BUILD=$(B128) DCAL_SETTINGS=$(B128_SETTINGS) DCAL_SDC=$(ECO_SDC) DCAL_DB=$(1) DCAL_CORNER=$(2) \
+  DCAL_VIEWS=$(B128)/views DCAL_OUT=$(BCK)/$(3).txt $(call timer,$(BCK)/$(3).log,scripts/clock_report.tcl)
+b128-clocks: $(B128)/src/applied.txt scripts/clock_report.tcl flow/extract.tcl $(B128_SETTINGS) $(ECO_SDC)
+	$(B128_FLOW) final
+	rm -rf $(BCK) $(B128)/views $(B128)/reports/clocks.txt && mkdir -p $(BCK) $(B128)/views/work
+	DCAL_SETTINGS=$(B128_SETTINGS) DCAL_DEF=$(B128)/final/$(TOP).def DCAL_VIEWS=$(B128)/views \
+	  openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl > $(BCK)/extract.log 2>&1 || { tail -25 $(BCK)/extract.log; exit 1; }
+	( $(call clock_report,$(B128)/6_place.odb,slow,no_tree) ) > $(BCK)/no_tree.out 2>&1; \
+	  test ! -e $(BCK)/no_tree.txt && grep -m 1 'ERROR: clk has no clock tree' $(BCK)/no_tree.log \
+	  || { echo "the clock report passed a database without a clock tree"; exit 1; }
+	for corner in slow fast; do \
+	  $(call clock_report,$(B128)/final/$(TOP).odb,$$corner,$$corner) || exit 1; \
+	  tail -n 1 $(BCK)/$$corner.txt | grep -qx "end of the $$corner corner" || { echo "$(BCK)/$$corner.txt is missing or cut short"; exit 1; }; \
+	done
+	cat $(BCK)/slow.txt $(BCK)/fast.txt > $(B128)/reports/clocks.txt.new
+	mv $(B128)/reports/clocks.txt.new $(B128)/reports/clocks.txt
+	cat $(B128)/reports/clocks.txt

@@ -71,13 +71,15 @@ set canceller_channel {20 519 804 1041}
 # clock tree
 # the estimate macros read earlier on the built tree, since their read leaves 0.63 ns for wire, setup and skew;
 # skew is taken only where each receiving end keeps 1.05 times it plus 0.1 ns
-set post_tree_script [file join [file dirname [info script]] .. grade useful_skew.tcl]
+set post_tree_script [file join [file dirname [info script]] post_tree.tcl]
 set est_master RM_IHPSG13_1P_1024x64*
 set skew_target 0.35
 set skew_factor 1.05
 set skew_margin 0.1
 # each pin is timed on every candidate net, because est2 got 0.108 ns of the 0.35 ns that its chosen net promised
 set skew_by_trial 1
+set clock_gate_pattern sg13g2_slgcp_*
+set gate_buffer sg13g2_buf_4
 
 # routing
 # cuts across which the global route's track demand is reported: name, the axis that the cut crosses at a position,
