@@ -52,4 +52,5 @@ phase energies of the workload run            456ef93  power split, PASS
 128-bin derivative, first layout              7e24e00  sign-off slack, PARTIAL   +0.408   0        +0.092        0                 0             0.949, placed 55.8%
 128-bin derivative, useful skew               f49c4de  sign-off slack, PARTIAL   +0.650   0        +0.091        0                 0             1.028, utilization 58.1%
 128-bin derivative, outline and gaps          f49c4de  sign-off slack, layout    +0.650   0        +0.091        46, then 0        0             1.028, utilization 58.1%
+128-bin derivative, own checks and views      217db97  own checks, PASS          +0.617   0        +0.086        0                 0             1.028, utilization 58.1%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================

@@ -288,6 +288,13 @@ tool. `make grade-resend` holds the interface reference's resend edges to a
 simulation at both clocks. Sign-off's mutant check catches 29 of 30 and 19
 of 20 on the revision too, with the same two survivors.
 
+The 128-bin derivative has the low-power revision's checks with its own
+settings and memory models: `make b128-checks`, `make spare-map-b128`
+(`doc/spares_b128.txt`), `make b128-views` into `build/views/b128/` with
+its pin order held to `doc/pins_b128.txt`, `make b128-clocks` and `make
+b128-antenna-strict`. `make view-check` includes its views (record "128-bin
+derivative, own checks and views").
+
 Known weaknesses: the ring input pins go through the node's decode logic
 before their first register, because a register at the pin would add a cycle
 to the one-cycle forwarding; the path meets its 16 ns budget. Scan capture
