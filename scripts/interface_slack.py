@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import json
 import re
@@ -28,8 +29,10 @@ CHECKS = {"setup": "max", "recovery": "max", "output setup": "max",
 PLAIN_CHECKS = {"setup", "hold", "output setup", "output hold"}
 GRADE = "130 MHz grade"
 LOW_POWER = "Low-power revision"
-IN_TEXT = {GRADE: GRADE, LOW_POWER: "low-power revision"}
+DERIVATIVE = "128-bin derivative"
+IN_TEXT = {GRADE: GRADE, LOW_POWER: "low-power revision", DERIVATIVE: DERIVATIVE}
 SIDE_NAMES = {"max": "setup", "min": "hold"}
+BOUND_NAMES = {"max": "maximum", "min": "minimum"}
 # a spare flop that a metal fix puts on a clock is on no scan chain
 SPARE = re.compile(r"spare_g\d+_")
 
@@ -163,6 +166,64 @@ def read_limit(path):
         return float(tomllib.loads(path.read_text())["limits"]["ir_drop_pct"])
     except (OSError, ValueError, KeyError) as error:
         raise Failure(f"{path}: no IR drop limit ({error})") from None
+
+
+# each entry as (name, modes or None for all, value), where a port's value maps input and output to (-min, -max)
+def read_budgets(path):
+    try:
+        timing = tomllib.loads(path.read_text())["timing"]
+        clocks = [(entry["name"], entry.get("modes"), float(entry["period_ns"])) for entry in timing["clock"]]
+        ports = [(entry["name"], entry.get("modes"),
+                  {key.removesuffix("_ns"): (float(entry[key][0]), float(entry[key][1]))
+                   for key in ("input_ns", "output_ns") if key in entry}) for entry in timing["port"]]
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise Failure(f"{path}: no clock periods or port budgets ({error})") from None
+    return clocks, ports
+
+
+def applying(entries, name, mode):
+    return [(pattern, value) for pattern, modes, value in entries
+            if fnmatch.fnmatchcase(name, pattern) and (modes is None or mode in modes)]
+
+
+# an entry of the clock's own name wins over "*"
+def limit_period(clocks, clock, mode, path):
+    found = applying(clocks, clock, mode)
+    if not found:
+        raise Failure(f"{path}: no period for {clock} in {mode}")
+    named = [value for pattern, value in found if pattern != "*"]
+    return (named or [value for _, value in found])[0]
+
+
+# every entry that matches can only tighten "*", so the budget is the latest -max and the earliest -min among them
+def limit_delay(ports, port, direction, mode, side, path):
+    found = [value[direction] for _, value in applying(ports, port, mode) if direction in value]
+    if not found:
+        raise Failure(f"{path}: no {direction} budget for {port} in {mode}")
+    return max(high for _, high in found) if side == "max" else min(low for low, _ in found)
+
+
+# the derivative's outline and pins are its own, so its port delays and clock periods must be those of its limits
+def match_limits(run, limits, path):
+    clocks, ports = limits
+    for (mode, corner), timing in run["timing"].items():
+        where = f"{run['name']} {mode} {corner}"
+        for clock in timing.clocks:
+            period = limit_period(clocks, clock, mode, path)
+            if timing.periods[clock] != period:
+                raise Failure(f"{where}: {clock} has a period of {describe(timing.periods[clock])} ns, "
+                              f"{path} gives {describe(period)}")
+        for port, (direction, constant, clock) in sorted(timing.ports.items()):
+            if constant or clock:
+                continue
+            for side in ("max", "min"):
+                expected = limit_delay(ports, port, direction, mode, side, path)
+                if (port, side) not in timing.delays:
+                    raise Failure(f"{where}: {port} has no {BOUND_NAMES[side]} {direction} delay")
+                value = timing.delays[port, side][0]
+                if value != expected:
+                    raise Failure(f"{where}: {port} has a {BOUND_NAMES[side]} {direction} delay of "
+                                  f"{describe(value)} ns, {path} gives {describe(expected)}")
 
 
 def read_run(folder, source):
@@ -358,6 +419,11 @@ def slack_part(runs, commit):
                 text += (f", but for the maximum delay {listed([f'from {port} in {mode}' for port, mode in bounds])}, "
                          "which is one clk period in both")
             parts.append(text + ".\n")
+        if title == DERIVATIVE:
+            period = describe(run["timing"]["func", "slow"].periods["clk"])
+            parts.append(f"The {DERIVATIVE} has an outline and pins of its own, so its budgets are held to its own "
+                         "limits and not to metal revision 1's delays. Its port delays and clock periods are those of "
+                         f"its limits in every mode and corner, with clk at {period} ns.\n")
         rows = [interface_row(run, mode, *interface) for interface in INTERFACES for mode in MODES]
         header = ["Interface", "Mode", "Clock", "Budget", *(f"Setup, {corner}" for corner in CORNERS),
                   *(f"Hold, {corner}" for corner in CORNERS), "Note"]
@@ -432,6 +498,10 @@ def main():
     parser.add_argument("--lp-chains", type=Path, help="scan chain report of the low-power revision's layout")
     parser.add_argument("--lp-limits", type=Path, default=Path("signoff/dcal_lp.limits.toml"),
                         help="limits of the low-power revision, whose IR drop limit its rows take")
+    parser.add_argument("--b128", type=Path, help="sign-off folder of the 128-bin derivative")
+    parser.add_argument("--b128-chains", type=Path, help="scan chain report of the derivative's layout")
+    parser.add_argument("--b128-limits", type=Path, default=Path("signoff/dcal_b128.limits.toml"),
+                        help="limits of the derivative, which hold its budgets and give its IR drop limit")
     parser.add_argument("--commit", required=True, help="commit whose sources the sign-off read")
     parser.add_argument("--chains", type=Path, required=True, help="scan chain report of the signed-off layout")
     parser.add_argument("--limits", type=Path, default=Path("signoff/dcal.limits.toml"))
@@ -442,25 +512,35 @@ def main():
         parser.error("--grade and --grade-chains go together")
     if bool(args.lp) != bool(args.lp_chains):
         parser.error("--lp and --lp-chains go together")
+    if bool(args.b128) != bool(args.b128_chains):
+        parser.error("--b128 and --b128-chains go together")
 
     try:
         limit = read_limit(args.limits)
         lp_limit = read_limit(args.lp_limits) if args.lp else None
+        b128_limit = read_limit(args.b128_limits) if args.b128 else None
+        b128_budgets = read_budgets(args.b128_limits) if args.b128 else None
         runs = [("Base revision", read_run(args.base, args.source)),
                 ("Drive bus revision", read_run(args.revision, args.source)),
                 ("Metal revision 1", read_run(args.metal, args.source))]
         match_budgets(runs[2][1], runs[1][1])
 
-        # layouts on metal revision 1's pins, each with its own chain report
+        # later layouts with chain reports of their own, all but the derivative on metal revision 1's pins
         later = []
         if args.grade:
             later.append((GRADE, args.grade, args.grade_chains, True))
         if args.lp:
             later.append((LOW_POWER, args.lp, args.lp_chains, False))
+        if args.b128:
+            later.append((DERIVATIVE, args.b128, args.b128_chains, False))
         for title, folder, _, per_period in later:
             runs.append((title, read_run(folder, args.source)))
-            match_budgets(runs[-1][1], runs[2][1], per_period=per_period)
-        limits = {title: lp_limit if title == LOW_POWER else limit for title, _ in runs}
+            if title == DERIVATIVE:
+                match_limits(runs[-1][1], b128_budgets, args.b128_limits)
+            else:
+                match_budgets(runs[-1][1], runs[2][1], per_period=per_period)
+        own_limits = {LOW_POWER: lp_limit, DERIVATIVE: b128_limit}
+        limits = {title: own_limits.get(title, limit) for title, _ in runs}
 
         parts = {"slack": slack_part(runs, args.commit), "clocks": clock_part(runs, args.commit),
                  "supply": supply_part(runs, args.commit, limits), "hold": hold_part(runs, args.commit)}
