@@ -1,0 +1,64 @@
+128-bin derivative, clock report
+================================
+
+The derivative's clock report (``make b128-clocks``) times the final
+database on parasitics that OpenROAD extracts from the final DEF with
+sign-off's rules, as for the hand-off views, and gives the estimate macros
+apart from the registers that their outputs reach. On the layout of commit
+f49c4de it stopped:
+
+.. code-block:: text
+
+   ERROR: clk has no clock tree: 2 of 7756 register clock pins hang on no tree buffer (sg13g2_buf_*)
+
+Cause and fix
+-------------
+
+The two pins are ``u_update.keep_out`` and ``u_update.zero_out``, the only
+registers behind the update engine's clock gate ``u_update.u_flag_gate``.
+The tree builder gives a gate of so few registers no buffer, so both hang on
+the gate's output. Sign-off's clocks check passed on that layout, but the
+report counts them as registers off the tree. The derivative's tree step
+(``b128/post_tree.tcl``, from commit 2f8e5c9) now runs the useful skew step
+and then puts one ``sg13g2_buf_4`` behind every clock gate that reaches
+registers straight from its output. It found that one gate. The report must
+still stop on the placed database, which has no tree, and does.
+
+Results
+-------
+
+=============================  ============  ============
+Final layout                   f49c4de       2f8e5c9
+=============================  ============  ============
+clock report                   stops         passes
+setup WNS, flow, slow          +0.609 ns     +0.617 ns
+hold WNS, flow, fast           +0.081 ns     +0.086 ns
+sign-off setup, ``func`` slow  +0.650 ns     +0.656 ns
+sign-off hold, worst           +0.091 ns     +0.092 ns
+sign-off ``clk`` skew          0.396 ns      0.376 ns
+sign-off port skew             0.233 ns      0.218 ns
+standard cells                 59,620        59,589
+=============================  ============  ============
+
+The useful skew step chose the same nets in both. The report of 2f8e5c9,
+without derates:
+
+.. code-block:: text
+
+   clock      registers  earliest      mean    latest      skew
+   clk             7756     1.757     1.901     2.132     0.376      (slow)
+   clk             7756     0.739     0.801     0.863     0.123      (fast)
+
+   pin                                arrival registers      mean   earlier
+   u_est0.u_macro/A_CLK                 1.390        96     1.899     0.509
+   u_est1.u_macro/A_CLK                 1.451        96     1.929     0.478
+   u_est2.u_macro/A_CLK                 1.497        64     1.961     0.464
+
+On the routed layout at the slow corner the estimate macros read 0.46 to
+0.51 ns before the mean of their capture registers, more than the 0.30 to
+0.44 ns that the step took against their own arrivals on the built tree.
+The step judges the rule of 1.05 times the skew plus 0.1 ns at each
+receiving end on the built tree. Timed again by the flow on the final
+layout with extracted wires, setup into the macros keeps +5.456 ns and hold
+out of them +2.291 ns, against the 0.636 ns that a skew of 0.509 ns asks,
+and sign-off's slack check passed in every mode at every corner.
