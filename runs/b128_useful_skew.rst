@@ -70,8 +70,8 @@ The largest skew, 0.444 ns at ``est0``, needs 0.566 ns at the receiving
 ends, which keep 5.260 and 2.275 ns. It lies above the plan's 0.4 ns
 because the nets next to it on ``est0``'s path gave 0.161 and 0.600 ns. Once
 ``est0``'s error of 0.094 ns sets the worst error, ``est1`` and ``est2`` take
-the first candidate that keeps it, so ``est2`` took 0.302 ns where 0.431 ns
-lay nearer the target. Sign-off's slack check of the final layout of the
+the first candidate that keeps it. Here those were also the nearest to the
+target, but a tie is not broken by the macro's own error. Sign-off's slack check of the final layout of the
 last run passed in ``func``, ``shift`` and ``capture`` at every corner:
 
 =================================  =====================  =====================
