@@ -540,7 +540,7 @@ PICTURE_LEFS := $(CELL_LEFS)
 PICTURE_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs/*.png' 2>/dev/null || echo -dirty)
 PYTHON_EXE ?= python3
 .PHONY: picture
-picture: runs/layout.png runs/layout_routed.png runs/layout_eco.png runs/layout_m1.png runs/layout_g130.png runs/layout_lp.png \
+picture: runs/layout.png runs/layout_routed.png runs/layout_eco.png runs/layout_m1.png runs/layout_g130.png runs/layout_lp.png runs/layout_b128.png \
   $(P)/guards.txt $(P)/guards_m1.txt
 
 $(P):

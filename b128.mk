@@ -141,3 +141,12 @@ b128-fourstate: $(B128)/src/applied.txt b128/dcal_b128.json
 	cat $(FS_B128)/summary.txt
 	test $$(wc -l < $(FS_B128)/summary.txt) -eq $$(wc -l < $(FS_B128)/runs.txt)
 	! grep -q ': fail$$' $(FS_B128)/summary.txt
+
+# the derivative's final layout, cells coloured by unit, with its own macro views
+B128_PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+$(eval $(call content,unit_picture_b128,$(B128)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
+runs/layout_b128.png: PICTURE_LEFS = $(B128_PICTURE_LEFS)
+runs/layout_b128.png: $(B)/sums/unit_picture_b128.sum | $(P)
+	$(call unit_picture,$(B128)/final/$(TOP).def,128-bin derivative,$@)
