@@ -62,3 +62,8 @@ receiving end on the built tree. Timed again by the flow on the final
 layout with extracted wires, setup into the macros keeps +5.456 ns and hold
 out of them +2.291 ns, against the 0.636 ns that a skew of 0.509 ns asks,
 and sign-off's slack check passed in every mode at every corner.
+
+Every load of the estimate macros' read data is one of the 256 capture
+flops, with no gate before it. They lie 19.1 um on average and at most
+34.2 um (``u_cancel.gm_i[7]``) from their pins, measured from pin to pin in
+x plus y.
