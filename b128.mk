@@ -119,3 +119,19 @@ b128-clocks: $(B128)/src/applied.txt scripts/clock_report.tcl flow/extract.tcl $
 	cat $(BCK)/slow.txt $(BCK)/fast.txt > $(B128)/reports/clocks.txt.new
 	mv $(B128)/reports/clocks.txt.new $(B128)/reports/clocks.txt
 	cat $(B128)/reports/clocks.txt
+
+# the derivative's spares held to its own placed design, as the low-power revision's; then a copy of its layout
+# without group 22 in the canceller channel, which must fail
+.PHONY: spare-map-b128
+spare-map-b128: $(B128)/src/applied.txt scripts/spare_map.py $(B128_SETTINGS)
+	$(B128_FLOW) final
+	mkdir -p $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(B128)/final/$(TOP).def --placed $(B128)/6_place.def --settings $(B128_SETTINGS) \
+	  --revision "128-bin derivative" --out $(SPARE_MAP)/spares_b128.txt
+	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; if (/^END COMPONENTS/) inside = 0; if (inside && /^    - $(SPARE_REMOVED)/) removed++; next } \
+	  /^COMPONENTS / { inside = 1; $$2 -= removed } /^END COMPONENTS/ { inside = 0 } inside && /^    - $(SPARE_REMOVED)/ { next } { print }' \
+	  $(B128)/final/$(TOP).def $(B128)/final/$(TOP).def > $(SPARE_MAP)/group_removed_b128.def
+	! python3 scripts/spare_map.py --def $(SPARE_MAP)/group_removed_b128.def --settings $(B128_SETTINGS) --revision "128-bin derivative" \
+	  --out $(SPARE_MAP)/group_removed_b128.txt > $(SPARE_MAP)/group_removed_b128.log 2>&1
+	grep -m 1 'from the nearest spare group .*, over the reach of' $(SPARE_MAP)/group_removed_b128.log
+	head -2 $(SPARE_MAP)/spares_b128.txt

@@ -284,7 +284,7 @@ def main():
     words = args.revision.split()
     if "revision" in words:
         revision = args.revision
-    elif "grade" in words:
+    elif "grade" in words or "derivative" in words:
         revision = f"the {args.revision}"
     else:
         revision = f"the {args.revision} revision"

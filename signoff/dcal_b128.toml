@@ -79,3 +79,8 @@ reason = "memory answers and status snapshots held in the main domain and taken 
 [[rebuilt]]
 committed = "doc/pins_b128.txt"
 built = "build/b128/reports/pins.txt"
+
+# make spare-map-b128 writes the spare map of the final DEF before sign-off runs
+[[rebuilt]]
+committed = "doc/spares_b128.txt"
+built = "build/spare-map/spares_b128.txt"
