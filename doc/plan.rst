@@ -1099,17 +1099,17 @@ Macros block Metal1 to Metal4 and now take 42% of the core, so
 ``make b128-channels`` counts after global routing the nets that cross each
 cut of the settings' ``channel_cuts``, by layer, against the tracks left
 there after the router's held-back share (``build/b128/reports/grt_channels.txt``).
-The layout at commit f49c4de gave:
+The layout at commit 2f8e5c9 gave:
 
 =======================================  ===========  ======  ======  =====
 Cut                                      Position     Nets    Tracks  Share
 =======================================  ===========  ======  ======  =====
-west gap beside ``est0``                 y 1,209      217     446     49%
-over ``est0``, TopMetal1                 y 1,209      62      344     18%
-west column gap beside row 2 Q           y 744        189     309     61%
-east column gap beside row 2 Q           y 744        46      249     18%
+west gap beside ``est0``                 y 1,209      219     446     49%
+over ``est0``, TopMetal1                 y 1,209      60      344     17%
+west column gap beside row 2 Q           y 744        194     309     63%
+east column gap beside row 2 Q           y 744        54      249     22%
 west column gap beside row 2 I           y 1,108      140     309     45%
-over the second row of lanes             y 1,108      303     1,462   21%
-row 2 lane channel, columns A to B       x 1,645      226     553     41%
-row 2 lane channel, columns B to C       x 2,403      214     553     39%
+over the second row of lanes             y 1,108      301     1,462   21%
+row 2 lane channel, columns A to B       x 1,645      237     553     43%
+row 2 lane channel, columns B to C       x 2,403      212     553     38%
 =======================================  ===========  ======  ======  =====
