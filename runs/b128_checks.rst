@@ -6,8 +6,9 @@ build folder with its settings and macros (``b128_checks.mk``). They ran on
 a copy of the routed layout of commit 5f70809, and again on a layout
 rebuilt from the same synthesized netlist with the tree step of commit
 2f8e5c9, by the stages' make call on three threads where ``make b128`` uses
-eight. Both layouts have the same placed DEF, stitched netlist and spares,
-byte for byte. Every target was run once on each.
+eight. Its final DEF is the same, byte for byte, as the one that ``make
+b128`` built from that commit on eight threads. Both layouts have the same
+placed DEF, stitched netlist and spares. Every target was run once on each.
 
 ========================  ==============================================================  ==========
 Target                    What it holds                                                   Run time
