@@ -519,7 +519,8 @@ signoff: layout
 	$(MAKE) grade-clocks grade-budget lp-clocks
 	signoff run signoff/dcal_lp.toml --out build/signoff/dcal_lp $(SIGNOFF_FLAGS)
 	$(MAKE) b128
-	$(MAKE) b128-checks spare-map-b128 b128-views b128-clocks
+	$(MAKE) b128-checks b128-fourstate spare-map-b128 b128-pins b128-views b128-clocks
+	signoff run signoff/dcal_b128.toml --out build/signoff/dcal_b128 $(SIGNOFF_FLAGS)
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
 # a release, on the final layout of each revision side by side; the run fails if its report says they were left out
