@@ -500,10 +500,10 @@ spare-map-lp: $(LP)/final/$(TOP).def $(LP)/6_place.odb scripts/spare_map.py lp/s
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off command, and the project's own checks,
 # then the drive bus revision and metal revision 1, their checks and spare maps, the 130 MHz grade and the low-power
 # revision with their checks and spare maps, the pin order of all five, their sign-off, and the hand-off views;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The low-power revision is signed off last, because its power goal
-# stays open until its own units are in, and a failure there must not keep the released builds from their views. The
-# 128-bin derivative follows with its layout, checks, spare map, views with their pin order, and clocks, so that its
-# open items hold up no released build
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The low-power revision is signed off after the views of the earlier
+# builds, and the 128-bin derivative follows with its layout, checks, four-state runs, spare map, pin order, views,
+# clocks and sign-off, so that its open items hold up no released build. Last comes the low-power revision's power
+# goal with the macro clock pins counted, which stands in for sign-off's figure and fails while it is over the goal
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
@@ -521,6 +521,7 @@ signoff: layout
 	$(MAKE) b128
 	$(MAKE) b128-checks b128-fourstate spare-map-b128 b128-pins b128-views b128-clocks
 	signoff run signoff/dcal_b128.toml --out build/signoff/dcal_b128 $(SIGNOFF_FLAGS)
+	$(MAKE) lp-power-goal
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
 # a release, on the final layout of each revision side by side; the run fails if its report says they were left out
