@@ -1050,10 +1050,15 @@ hit memory                               RM_IHPSG13_2P_512x16_c2_bm_bist      40
 =======================================  ===================================  ==================  ===================
 
 The macros take 2.688 mm², 62% more than the 1.663 mm² of the released
-set. Synthesis is expected to give about 41,000 cells against the
+set. Synthesis was expected to give about 41,000 cells against the
 low-power revision's 38,573, for the third multiplier of the update engine
 and one more address bit in every lane, the hit counter, the delay line
-and the ring node.
+and the ring node. The first synthesis of the whole RTL gave 43,120 cells
+(record "128-bin derivative, outline and gaps"), 5% more, because the
+update engine grew from 9,256 to 13,382 cells with its third multiplier,
+its operand selection over ten phases and the registers that hold the
+on-time words for two bins. The expected size is therefore about 43,100
+cells, and the frozen RTL gives 43,086.
 
 Update engine
 ~~~~~~~~~~~~~
