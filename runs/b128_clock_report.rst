@@ -67,3 +67,44 @@ Every load of the estimate macros' read data is one of the 256 capture
 flops, with no gate before it. They lie 19.1 um on average and at most
 34.2 um (``u_cancel.gm_i[7]``) from their pins, measured from pin to pin in
 x plus y.
+
+Sign-off of the final layout
+----------------------------
+
+``make b128`` rebuilt the layout of 2f8e5c9 in ``build/b128`` with the same
+final DEF, byte for byte, and sign-off ran every check that needs no
+testbench on it, in separate runs:
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 21 s
+   PASS  placement    3 of 3 items passed, 23 s
+   PASS  grid         7 of 7 items passed, 49 s
+   PASS  antenna      1 of 1 items passed, 52 s
+   PASS  macros       15 of 15 items passed, 55 s
+   PASS  parasitics   3 of 3 items passed, 109 s
+   PASS  electrical   28 of 28 items passed, 109 s
+   PASS  corners      15 of 15 items passed, 110 s
+   PASS  slack        63 of 63 items passed, 110 s
+   PASS  clocks       24 of 24 items passed, 206 s
+   PASS  routing      6 of 6 items passed, 207 s
+   PASS  equiv        6 of 6 items passed, 27 s
+   PASS  crossings    11 of 11 items passed, 71 s
+   PASS  exceptions   3 of 3 items passed, 320 s
+   PASS  constrained  26 of 26 items passed, 321 s
+   PASS  sdc          30 of 30 items passed, 321 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  rtl          7 of 7 items passed, 231 s
+   PASS  lvs          12 of 12 items passed, 785 s
+   PASS  drc          3 of 3 items passed, 2872 s
+
+The DRC run took the kit's deck with its extra rules. The rebuilt check
+held ``doc/pins_b128.txt`` and ``doc/spares_b128.txt`` to the maps written
+from the final DEF. ``make b128-checks`` passed on the same layout: scan
+shift through all eight chains (1,108 flops on each ``clk`` chain, 822 on
+chain 7 on ``ring_clk``) of the stitched and final netlists, known outputs
+on the synthesized and final netlists, and the floorplan check on the
+placed and final layouts, and each broken copy failed.
+
