@@ -47,5 +47,5 @@ release 1.4                                   9f8ab2b  release sign-off, PASS   
 128-bin derivative, first layout              7e24e00  sign-off slack, PARTIAL   +0.408   0        +0.092        0                 0             0.949, placed 55.8%
 128-bin derivative, useful skew               f49c4de  sign-off slack, PARTIAL   +0.650   0        +0.091        0                 0             1.028, utilization 58.1%
 128-bin derivative, outline and gaps          f49c4de  sign-off slack, layout    +0.650   0        +0.091        46, then 0        0             1.028, utilization 58.1%
-128-bin derivative, clock report              2f8e5c9  sign-off slack, clocks    +0.656   0        +0.092        0                 0             1.028, utilization 58.1%
+128-bin derivative, clock report              2f8e5c9  sign-off, no testbench    +0.656   0        +0.092        0                 0 (kit deck)  1.028, utilization 58.1%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
