@@ -108,3 +108,19 @@ chain 7 on ``ring_clk``) of the stitched and final netlists, known outputs
 on the synthesized and final netlists, and the floorplan check on the
 placed and final layouts, and each broken copy failed.
 
+With the derivative's testbench patch as main held it at b5f2344, the bench,
+power, drop and goal checks passed on the same layout too:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 16 s
+   PASS  power        4 of 4 items passed, 173 s
+   PASS  ir           2 of 2 items passed, 341 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_sample_rate_pct=100 bench_update_cycles=1310 die_area_um2=6.5773e+06 power_mw=35.304
+
+The workload run lasts 694,647 ns and takes 24,524 nJ, of which the clock
+tree's cells draw 5.92 mW and the macros 9.27 mW, and the static drop is
+0.066% (0.796 mV). Not run on this layout: coverage, mutants, gate
+simulation, faults, levels, lock and record.
+
