@@ -24,6 +24,8 @@ RTL_FILES := $(shell python3 -c 'import json,os,glob; print(" ".join(json.load(o
 endif
 
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC_FILES) $(filter-out $(SDC_FILES),$(FLOW_SDC))
+# scripts that a settings file sources in the clock tree stage, so that a change to them builds the tree again
+POST_TREE_FILES ?=
 
 .PHONY: ci synth floorplan place equivalence early check-floorplan clean FORCE
 synth: $(B)/synth/$(TOP).v $(B)/reports/cells_by_unit.txt
@@ -129,7 +131,7 @@ layout: $(B)/final/$(TOP).gds
 $(B)/final:
 	mkdir -p $@
 
-$(eval $(call content,cts,$(B)/6_place.odb flow/cts.tcl $(FLOW_COMMON)))
+$(eval $(call content,cts,$(B)/6_place.odb flow/cts.tcl $(POST_TREE_FILES) $(FLOW_COMMON)))
 $(eval $(call content,grt,$(B)/7_cts.odb flow/global_route.tcl $(FLOW_COMMON)))
 $(eval $(call content,route,$(B)/8_grt.odb flow/route.tcl $(FLOW_COMMON)))
 $(eval $(call content,repair,$(B)/9_route.odb flow/repair.tcl $(FLOW_COMMON)))

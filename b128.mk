@@ -28,7 +28,7 @@ $(B128)/src/applied.txt: $(LP)/src/applied.txt $(B128)/sums/patches.sum
 B128_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("b128/dcal_b128.json"))["files"]))')
 B128_SETTINGS := b128/settings.tcl
 B128_FLOW = $(MAKE) B=$(B128) SETTINGS=$(B128_SETTINGS) FLOW_SDC=$(ECO_SDC) RTL_FILES="$(B128_RTL)" \
-  MACROS="$(B128_MACROS)" THREADS=8
+  MACROS="$(B128_MACROS)" POST_TREE_FILES="b128/post_tree.tcl grade/useful_skew.tcl" THREADS=8
 .PHONY: b128 b128-% b128-early b128-check-floorplan b128-pins b128-channels
 b128: b128-channels
 	$(B128_FLOW) gds
