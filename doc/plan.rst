@@ -1012,16 +1012,16 @@ lane channel, ``est0`` and ``est1`` face the canceller, and the update engine
 sits between the lane read data and the estimate macros. The released
 arrangement of two lane columns of three pairs does not fit. Three pairs of
 the 219.77 um high two-port macros with 120 um lane channels stand about
-1,710 um, and ``est2`` (336.46 um) with the update band above them would need
-more than the core's height of about 2,050 um. The lanes therefore stand in three columns
-of two pairs, and ``est2`` and the hit memory move to the top row over the
-update band.
+1,710 um, and ``est2`` (336.46 um) with the update band above them would
+need more than the core's height of about 2,050 um. The lanes therefore
+stand in three columns of two pairs, and ``est2`` and the hit memory move to
+the top row over the update band.
 
 Outline
 ~~~~~~~
 
 The stitched scan netlist of the full RTL measures 0.878 mm² of cells
-(43,104 cells), so the outline is fixed from it:
+(43,086 cells), so the outline is fixed from it:
 
 .. code-block:: text
 
@@ -1063,7 +1063,7 @@ lies west of centre and the lane read bus takes the west gap more. At
 of pairs is 2 x 219.77 + 150 = 589.54 um high, and the two rows stand 16 um
 apart, which holds both keep-outs of 6 um. The lane channels are 30 um
 taller than the released 120 um, and the rest of the height goes to the
-update band (511 um), which holds the update engine of 13,382 cells with
+update band (511 um), which holds the update engine of 13,450 cells with
 its third multiplier. ``est2`` and the hit memory end on the top row at
 2,071.44 um. The canceller channel keeps the released height of about
 520 um, and the front end takes the remaining 694 um.
@@ -1086,11 +1086,9 @@ drive                         north  40 to 426.78            over the front end,
 probe                         west   1,590 down to 1,427     beside the probe generator in the front end
 observation                   south  100 to 700              under the observation band
 ``clk``, ``rst_n``            north  1,724 to 1,736          between ``est2`` and the hit memory
-test and scan                 north  2,400 to 2,706          over the east part of the update band
+test and scan                 north  2,400 to 2,706          east of the hit memory
 ring                          east   1,240 to 2,050          beside the ring node, above the east lane column
 ============================  =====  ======================  ==============================================
-
-The clock enters at the north edge between ``est2`` and the hit memory.
 
 Track demand
 ~~~~~~~~~~~~
