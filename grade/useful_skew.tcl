@@ -131,10 +131,11 @@ foreach iterm $clock_iterms {
 
   # with skew_by_trial set, the pin tries each net with room and keeps the one whose timed arrivals lie nearest the
   # target, at this macro and at those moved before it, since a net that runs far from the pin arrives later than its
-  # own loads show, and a macro on a trunk net slows the subtrees below it
+  # own loads show, and a macro on a trunk net slows the subtrees below it; a tie goes to this macro's own error
   if {[info exists skew_by_trial] && $skew_by_trial} {
     set best ""
     set best_error 1e9
+    set best_own 1e9
     set start [$iterm getNet]
     foreach candidate $candidates {
       $iterm disconnect
@@ -147,11 +148,13 @@ foreach iterm $clock_iterms {
         if {$other_skew > $allowed} { set fits 0 }
         set error [expr {max($error, abs($other_skew - $target))}]
       }
+      set own [expr {abs([dict get $before_arrival $pin] - [clock_arrival $pin] - $target)}]
       note [format "  %s on %s: earlier by %.3f ns, worst error %.3f ns" $pin [$candidate getName] \
         [expr {[dict get $before_arrival $pin] - [clock_arrival $pin]}] $error]
-      if {$fits && $error < $best_error} {
+      if {$fits && ($error < $best_error - 1e-6 || ($error <= $best_error + 1e-6 && $own < $best_own))} {
         set best $candidate
         set best_error $error
+        set best_own $own
       }
     }
     $iterm disconnect
