@@ -71,7 +71,7 @@ ends, which keep 5.260 and 2.275 ns. It lies above the plan's 0.4 ns
 because the nets next to it on ``est0``'s path gave 0.161 and 0.600 ns. Once
 ``est0``'s error of 0.094 ns sets the worst error, ``est1`` and ``est2`` take
 the first candidate that keeps it. Here those were also the nearest to the
-target. From commit 20bcc40 on, such a tie goes to the candidate with the
+target. From commit df7c0c1 on, such a tie goes to the candidate with the
 smaller error at the macro itself, which chose the same nets here. Sign-off's slack check of the final layout of the
 last run passed in ``func``, ``shift`` and ``capture`` at every corner:
 
