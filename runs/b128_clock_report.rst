@@ -121,6 +121,9 @@ power, drop and goal checks passed on the same layout too:
 
 The workload run lasts 694,647 ns and takes 24,524 nJ, of which the clock
 tree's cells draw 5.92 mW and the macros 9.27 mW, and the static drop is
-0.066% (0.796 mV). Not run on this layout: coverage, mutants, gate
-simulation, faults, levels, lock and record.
+0.066% (0.796 mV). Gate simulation passed as well (24 of 24 items, 216 s).
+Lock, frozen, levels and faults have nothing to judge here. The record
+check fails, since only a whole run gives it figures and
+``runs/signoff.csv`` has no row of the derivative yet. Coverage and mutants
+were not run.
 
