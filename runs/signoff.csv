@@ -14,6 +14,21 @@ dcal,setup_slack_ns,0.923754
 dcal,synth_cells,38461
 dcal,timed_endpoints,53631
 dcal,wire_length_um,3.74457e+06
+dcal-b128,bench_sample_rate_pct,100
+dcal-b128,bench_update_cycles,1310
+dcal-b128,cell_area_um2,1.02802e+06
+dcal-b128,core_area_um2,6.3528e+06
+dcal-b128,die_area_um2,6.57725e+06
+dcal-b128,excepted_endpoints,2466
+dcal-b128,exceptions,20
+dcal-b128,hold_slack_ns,0.091693
+dcal-b128,max_delays_ns,48.7
+dcal-b128,period_ns,8.7
+dcal-b128,power_mw,35.304
+dcal-b128,setup_slack_ns,0.655795
+dcal-b128,synth_cells,43086
+dcal-b128,timed_endpoints,57498
+dcal-b128,wire_length_um,4.32288e+06
 dcal-eco,bench_sample_rate_pct,100
 dcal-eco,bench_update_cycles,1048
 dcal-eco,cell_area_um2,941469
