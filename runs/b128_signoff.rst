@@ -40,7 +40,8 @@ coverage, mutants               100% of lines and branches, 28 of 30 and 19 of 2
 The setup path is the estimate read, as the plan's budget expected: the
 1024x64 macro's clock to output, with the macros clocked 0.46 to 0.51 ns
 before their capture registers on the final layout. Of the 8,584
-registers, 469 (the alignment unit's squares and pair registers behind
-their clock gates) rest on the check's 20,000 random cycles, not on a
-proof. The DRC density rules were not checked. The three surviving mutants
+registers, 469 rest on the check's 20,000 random cycles, not on a proof:
+296 in the canceller's multiplier stages, 113 in the update engine, 54
+among the alignment unit's squares and pair address, and 6 in the lanes
+(``build/signoff/dcal_b128/rtl/points.txt``). The DRC density rules were not checked. The three surviving mutants
 are listed in the record "128-bin derivative, first bench runs".
