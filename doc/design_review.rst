@@ -16,7 +16,8 @@ reading of the 128-bin derivative's plan and its locked limits against the
 low-power revision's RTL, the block plan, the interface reference, the
 testbench, the kit's Liberty and the release records found
 cases X1 to X5, whose fixes are in the derivative's plan, its interface
-section and its limits. The last
+section and its limits. A review of release 1.4 found cases F1 to F5, fixed
+in the derivative, its bench and the records. The last
 column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. The testbench runs
 are listed in the verification section of the README.
@@ -376,3 +377,55 @@ are listed in the verification section of the README.
      - The plan gives die and core, and the cap is 6,625,000 um².
      - ``signoff validate`` of the limits, the derivative's floorplan check
        and ``die_area_um2`` in its sign-off
+   * - F1
+     - The four-state simulator fails eight of the twelve locked runs on
+       metal revision 1's RTL, where Verilator passes them: ``cap`` at seed 3
+       stops with a read mismatch at clk cycle 83,761. The bench reads each
+       observation's source entry at ``5'(cycle - tx_delay)``, a signed
+       index that lies at -16 to -1 in half of all cycles, which that
+       simulator reads as out of range.
+     - serious
+     - The derivative's bench holds the slot in an unsigned variable. The
+       locked bench and the released RTL stay as released; the RTL is not
+       involved, and sign-off's runs in Verilator stand.
+     - ``make bench-fourstate`` (both released revisions, as released and
+       fixed), ``make bench-trace`` (first differing signal) and ``make
+       b128-fourstate`` (all twelve of the derivative's runs)
+   * - F2
+     - The low-power revision's gate proof ends undecided on its planted
+       enable fault, so it has not been seen to find a difference.
+     - minor
+     - A second planted fault, the first estimate macro's address gate held
+       off, which the proof shows not equivalent with a counterexample; the
+       undecided case stays listed.
+     - ``make lp-gate-proof``
+   * - F3
+     - The power split gives the captures 146.49 and 135.63 mW against a
+       whole run of 50.67 and 40.32 mW of which they fill 40.8%. Both tools
+       weigh each macro clock pin state by the product of its enable pins'
+       duties, and a lane macro's ``A_MEN`` and ``A_REN`` are one net, so a
+       read counts at 0.17 of its edges. Sign-off's whole-run figure shares
+       the error.
+     - serious
+     - The bench counts every macro port's clock edges by state, and the
+       phases take the macro clock pins at the counted edges; the phases
+       then add up to the whole run within 0.01%. With the edges counted
+       the low-power revision draws 73.39 mW against its goal of 43.0 mW,
+       which stays open as a tool row in the pending list.
+     - ``make power-split-m1``, ``make power-split-lp``, ``make
+       power-split-b128`` and ``make lp-power-goal``
+   * - F4
+     - The low-power revision's branch coverage is 96.8% against metal
+       revision 1's 98.7%.
+     - minor
+     - The 13 uncovered branches are listed; eight are the enable-false arms
+       behind its clock gates, reached only with ``scan_en`` high. The
+       derivative's bench covers all 13 on its RTL.
+     - run ``resets,shift`` and the derivative's coverage (100% of lines
+       and branches)
+   * - F5
+     - Three two-column tables of the README had a three-column separator
+       row.
+     - minor
+     - The separator rows have two columns.
+     - reading of the README
