@@ -193,6 +193,13 @@ nothing. The kept halves are cleared by ``ring_rst_n``, and a kept low half
 is used by one high-half write that is answered ok, and survives busy and
 retry answers.
 
+The ring node of the base revision, the drive bus revision, metal revision
+1, the 130 MHz grade and the low-power revision departs from this
+reference in one case: an error or busy answer to a read of a kept high
+half carries that half in its data bits, not zero. Firmware must not read
+data from an answer whose status is not ok. The 128-bin derivative answers
+with zero data.
+
 Where requests meet
 -------------------
 
