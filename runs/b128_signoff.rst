@@ -27,7 +27,7 @@ Figure                          Result
 ==============================  ==========================================================
 setup, slow corner, ``func``    +0.656 ns, ``u_est1.u_macro/A_DOUT[46]`` to ``u_cancel.gp_q[14]``
 hold, fast corner               +0.092 ns, ``u_lane1.wr_en_q`` to ``u_lane1.u_acc_q.u_macro/B_MEN``
-shift and capture, slow         +15.68 ns setup, reset recovery +15.68 ns, removal +0.144 ns
+shift and capture, slow         +16.27 ns setup, reset recovery +15.68 ns, removal +0.144 ns (fast)
 port skew, ``clk``              0.207 ns (at most 0.5)
 static drop                     VDD 0.042%, VSS 0.066% (at most 3%)
 power                           35.30 mW over the 694,647 ns workload run
