@@ -452,7 +452,7 @@ simulator (`make b128-fourstate`), its flow through placement
 (`make b128-place`), equivalence of its placed netlist
 (`make b128-equivalence`), early sign-off and its floorplan check
 (`make b128-check-floorplan`), and ends with a line `N passed, N failed`. It
-took 14 minutes from a clean clone of `a7d3acc` with an empty home folder
+took 12 minutes from a clean clone of `c48175a` with an empty home folder
 (23 passed).
 
 `make layout` builds the routed design and GDS in `build/flow/final/` in
