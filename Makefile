@@ -319,26 +319,40 @@ grade-check-floorplan: $(GB)/6_place.odb $(B)/6_place.odb scripts/check_floorpla
 	mv $(GB)/reports/check_floorplan.txt.new $(GB)/reports/check_floorplan.txt
 	tail -n 1 $(GB)/reports/check_floorplan.txt
 
-# the low-power revision: metal revision 1's patched copy with the units of lp/rtl put over it, laid out afresh at
-# 8.70 ns by the same stages with its own settings and the drive bus revision's constraints, in a build folder of its
-# own; lp-STAGE runs a stage there
+# the low-power revision: metal revision 1's patched copy with the released low-power units of lp/rtl put over it,
+# then the re-spin's units of lp/respin, laid out afresh at 8.70 ns by the same stages with its own settings and the
+# drive bus revision's constraints, in a build folder of its own; lp-STAGE runs a stage there. The copy with the
+# released units alone stays the 128-bin derivative's base
 LP := build/lp
+LPB := build/lpbase
 LP_RTL := $(addprefix $(LP)/src/,$(RTL_FILES))
-LP_UNITS := $(wildcard lp/rtl/*.sv)
+LP_BASE_UNITS := $(wildcard lp/rtl/*.sv)
+LP_UNITS := $(wildcard lp/respin/*.sv)
 LOWPOWER = $(MAKE) B=$(LP) SETTINGS=lp/settings.tcl FLOW_SDC=$(ECO_SDC) RTL_FILES="$(LP_RTL)"
 .PHONY: lp lp-src lp-%
 lp: lp-layout
 lp-src: $(LP)/src/applied.txt
 
-# a unit taken out of lp/rtl leaves no newer file behind, so the copy follows a sum of the list and its contents
-$(LP)/sums/units.sum: FORCE
-	@mkdir -p $(@D)
-	@{ echo 'units: $(LP_UNITS)'; $(if $(LP_UNITS),sha256sum $(LP_UNITS);) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# a unit taken out of a list leaves no newer file behind, so each copy follows a sum of its list and the contents
+# unit_sum(sum file, units)
+define unit_sum
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ echo 'units: $(2)'; $(if $(2),sha256sum $(2);) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call unit_sum,$(LPB)/sums/units.sum,$(LP_BASE_UNITS)))
+$(eval $(call unit_sum,$(LP)/sums/units.sum,$(LP_UNITS)))
 
-$(LP)/src/applied.txt: $(M)/src/applied.txt $(LP)/sums/units.sum
+$(LPB)/src/applied.txt: $(M)/src/applied.txt $(LPB)/sums/units.sum
+	rm -rf $(LPB)/src && mkdir -p $(LPB)
+	cp -r $(M)/src $(LPB)/src
+	$(if $(LP_BASE_UNITS),cp $(LP_BASE_UNITS) $(LPB)/src/rtl/)
+	cd $(LPB)/src && sha256sum rtl/* tb/* > applied.txt
+
+$(LP)/src/applied.txt: $(LPB)/src/applied.txt $(LP)/sums/units.sum
 	rm -rf $(LP)/src && mkdir -p $(LP)
-	cp -r $(M)/src $(LP)/src
+	cp -r $(LPB)/src $(LP)/src
 	$(if $(LP_UNITS),cp $(LP_UNITS) $(LP)/src/rtl/)
 	cd $(LP)/src && sha256sum rtl/* tb/* > applied.txt
 

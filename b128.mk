@@ -1,4 +1,4 @@
-# the 128-bin derivative: the low-power revision's copy with the unit patches of b128/rtl and the bench patch put over
+# the 128-bin derivative: the released low-power units' copy with the unit patches of b128/rtl and the bench patch put over
 # it, in a build folder of its own; a patch taken out leaves no newer file behind, so the copy follows a sum of the list
 # and its contents
 B128 := build/b128
@@ -14,9 +14,9 @@ $(B128)/sums/patches.sum: FORCE
 	@{ echo 'patches: $(B128_PATCHES) $(B128_BENCH_PATCH)'; sha256sum /dev/null $(B128_PATCHES) $(B128_BENCH_PATCH); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(B128)/src/applied.txt: $(LP)/src/applied.txt $(B128)/sums/patches.sum
+$(B128)/src/applied.txt: $(LPB)/src/applied.txt $(B128)/sums/patches.sum
 	rm -rf $(B128)/src && mkdir -p $(B128)
-	cp -r $(LP)/src $(B128)/src
+	cp -r $(LPB)/src $(B128)/src
 	rm $(B128)/src/applied.txt
 	for patch in $(B128_PATCHES) $(B128_BENCH_PATCH); do \
 	  patch -d $(B128)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
