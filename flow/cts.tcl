@@ -20,9 +20,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 detailed_placement
 estimate_parasitics -placement
 
-# one balanced tree a clock, through the clock gates; clk enters from its pin on the north edge
+# one balanced tree a clock, through the clock gates; clk enters from its pin on the north edge. A settings file may
+# add options that build the tree for power
+if {![info exists cts_power_options]} {
+  set cts_power_options {}
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew {*}$cts_power_options
 report_cts -out_file $build/reports/cts_tree.txt
 
 # port delays now count from the tree's mean arrival
