@@ -20,7 +20,7 @@ section and its limits. A review of release 1.4 found cases F1 to F5, fixed
 in the derivative, its bench and the records. The last
 column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. The testbench runs
-are listed in the verification section of the README.
+are listed in the verification reference, section "Testbench".
 
 .. list-table::
    :header-rows: 1
