@@ -275,7 +275,8 @@ memory models: ``make b128-checks``, ``make spare-map-b128``
 (``doc/spares_b128.txt``), ``make b128-views`` into ``build/views/b128/``
 with its pin order held to ``doc/pins_b128.txt``, ``make b128-clocks``,
 ``make b128-antenna-strict`` and ``make b128-fourstate``. ``make b128-channels``
-measures the channels' track demand at global routing. ``make view-check``
+measures the channels' track demand at global routing and writes it to
+``build/b128/logs/channels.log``. ``make view-check``
 includes its views (record "128-bin derivative, own checks and views").
 
 Continuous integration

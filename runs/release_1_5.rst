@@ -444,8 +444,28 @@ release 1.1.
 Status at release 1.5
 ---------------------
 
+Closed at this release: the specification and interface reference (with the
+main reset's release to the clock edge, the clock gates' running cycles,
+metal revision 1, the 130 MHz grade, the low-power revision and the 128-bin
+derivative), the reference model and self-checking testbench, the full RTL,
+constraints for ``func``, ``shift`` and ``capture``, synthesis, floorplan,
+power grid, scan (eight chains, each starting and ending at its pins),
+placement with spare cells, clock tree, global routing without overflow,
+detailed routing, a repair stage on the routed design, GDS, the drive bus
+revision, metal revision 1 on the spare cells, the 130 MHz grade with its
+useful skew, the low-power revision with its power split, the 128-bin
+derivative with its own floorplan, update engine, bench patch and useful
+skew, and the hand-off views of all six builds (``make views``, ``make
+b128-views``).
+
 All six builds have SIGNOFF PASS with the release bars from a clean
-checkout, and the project's own checks pass on each. The exception is the
+checkout, and the project's own checks pass on each: scan shift through
+every chain, known outputs after reset, the floorplan check, pin order,
+spare map, LEF check with antenna areas and timing models, for the grade
+also its clock report, budget rows and resend edges, for the low-power
+revision its clock report, lockstep with metal revision 1 and gate proof,
+and for the derivative its clock report, its runs in the four-state
+simulator and the stricter antenna deck. The exception is the
 low-power revision's power goal, which its own check holds open, so five
 builds are signed off and the low-power revision is signed off on every
 target but its power. Open at this release:

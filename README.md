@@ -121,7 +121,7 @@ from a clean clone of `c48175a`.
 | `make metal` | metal revision 1 in `build/metal/final/` |
 | `make grade` | the 130 MHz grade in `build/g130/final/` (`make grade-STAGE` for one stage) |
 | `make lp` | the low-power revision in `build/lp/final/` (`make lp-STAGE`) |
-| `make b128` | the derivative in `build/b128/final/` (`make b128-STAGE`) |
+| `make b128` | the derivative in `build/b128/final/` (`make b128-STAGE`), with the channels' track demand in `build/b128/logs/channels.log` |
 | `make views`, `make b128-views` | the hand-off views in `build/views/` |
 | `make signoff` | everything from a clean checkout, the project's own checks and the sign-off of every build |
 
