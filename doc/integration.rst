@@ -28,9 +28,9 @@ low-power revision  north edge, west of x = 800 um   4.35 ns              0xDCA1
 
 The top should take metal revision 1. It has the drive bus revision's pins,
 outline, base layers, clock tree and port budgets, so a top floorplanned
-and timed with the drive bus revision takes it without change; the masks
-that differ are listed in the README. The drive bus revision is a timing
-ECO on the routed base. The 67 drive pins move with their port buffers, and
+and timed with the drive bus revision takes it without change. The masks
+that differ are listed in the run record "Metal revision 1". The drive bus
+revision is a timing ECO on the routed base. The 67 drive pins move with their port buffers, and
 every other cell, pin and wire stays. Metal revision 1 uses 34 spare gates
 and one spare flop of the drive bus revision and moves no cell.
 
