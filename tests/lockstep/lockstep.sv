@@ -94,6 +94,7 @@ module dcal (
   function automatic void summary();
     if (summarized) return;
     summarized = 1'b1;
+    held_summary();
     $display("lockstep: %0d clk and %0d ring_clk edges compared after both resets, %0d differences",
              clk_compared, ring_compared, differences);
     if (differences != 0) $error("lockstep: FAIL");
@@ -142,6 +143,225 @@ module dcal (
     if (ring_rst_n === 1'b0) ring_reset_seen = 1'b1;
     if (ring_rst_n === 1'b1 && ring_reset_seen) ring_released = 1'b1;
   end
+
+  // macro pins of both copies, sampled at clk and counted only where the macro's own clock rose, because the
+  // revision gates macro clocks that metal revision 1 leaves running
+  localparam int MACROS = 16;
+  localparam int UNITS = 7;
+  localparam string MACRO_NAMES [MACROS] = '{"u_lane0.u_acc_i", "u_lane0.u_acc_q", "u_lane1.u_acc_i",
+    "u_lane1.u_acc_q", "u_lane2.u_acc_i", "u_lane2.u_acc_q", "u_lane3.u_acc_i", "u_lane3.u_acc_q",
+    "u_lane4.u_acc_i", "u_lane4.u_acc_q", "u_lane5.u_acc_i", "u_lane5.u_acc_q", "u_hits.u_mem", "u_est0",
+    "u_est1", "u_est2"};
+  localparam string UNIT_NAMES [UNITS] = '{"u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_lane4", "u_lane5",
+                                           "u_hits"};
+
+  typedef struct {
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [8:0]  addr;
+    logic [63:0] din;
+    logic [63:0] bm;
+    logic        dly;
+    logic        bist_clk;
+    logic        bist_en;
+    logic        bist_men;
+    logic        bist_wen;
+    logic        bist_ren;
+    logic [8:0]  bist_addr;
+    logic [63:0] bist_din;
+    logic [63:0] bist_bm;
+  } port_pins;
+
+  port_pins pins [2][MACROS][2];
+  bit       ticked [2][MACROS][2];
+
+`define LOCKSTEP_PORT(side, s, m, p, path, P) \
+  always @(posedge side.path.u_macro.P``_CLK) ticked[s][m][p] = 1'b1; \
+  always @(posedge clk) begin \
+    pins[s][m][p].men       = side.path.u_macro.P``_MEN; \
+    pins[s][m][p].wen       = side.path.u_macro.P``_WEN; \
+    pins[s][m][p].ren       = side.path.u_macro.P``_REN; \
+    pins[s][m][p].addr      = 9'(side.path.u_macro.P``_ADDR); \
+    pins[s][m][p].din       = 64'(side.path.u_macro.P``_DIN); \
+    pins[s][m][p].bm        = 64'(side.path.u_macro.P``_BM); \
+    pins[s][m][p].dly       = side.path.u_macro.P``_DLY; \
+    pins[s][m][p].bist_clk  = side.path.u_macro.P``_BIST_CLK; \
+    pins[s][m][p].bist_en   = side.path.u_macro.P``_BIST_EN; \
+    pins[s][m][p].bist_men  = side.path.u_macro.P``_BIST_MEN; \
+    pins[s][m][p].bist_wen  = side.path.u_macro.P``_BIST_WEN; \
+    pins[s][m][p].bist_ren  = side.path.u_macro.P``_BIST_REN; \
+    pins[s][m][p].bist_addr = 9'(side.path.u_macro.P``_BIST_ADDR); \
+    pins[s][m][p].bist_din  = 64'(side.path.u_macro.P``_BIST_DIN); \
+    pins[s][m][p].bist_bm   = 64'(side.path.u_macro.P``_BIST_BM); \
+  end
+
+`define LOCKSTEP_ONE_PORT(m, path) \
+  `LOCKSTEP_PORT(u_ref, 0, m, 0, path, A) \
+  `LOCKSTEP_PORT(u_lp, 1, m, 0, path, A)
+
+`define LOCKSTEP_TWO_PORT(m, path) \
+  `LOCKSTEP_ONE_PORT(m, path) \
+  `LOCKSTEP_PORT(u_ref, 0, m, 1, path, B) \
+  `LOCKSTEP_PORT(u_lp, 1, m, 1, path, B)
+
+  `LOCKSTEP_TWO_PORT(0, u_lane0.u_acc_i)
+  `LOCKSTEP_TWO_PORT(1, u_lane0.u_acc_q)
+  `LOCKSTEP_TWO_PORT(2, u_lane1.u_acc_i)
+  `LOCKSTEP_TWO_PORT(3, u_lane1.u_acc_q)
+  `LOCKSTEP_TWO_PORT(4, u_lane2.u_acc_i)
+  `LOCKSTEP_TWO_PORT(5, u_lane2.u_acc_q)
+  `LOCKSTEP_TWO_PORT(6, u_lane3.u_acc_i)
+  `LOCKSTEP_TWO_PORT(7, u_lane3.u_acc_q)
+  `LOCKSTEP_TWO_PORT(8, u_lane4.u_acc_i)
+  `LOCKSTEP_TWO_PORT(9, u_lane4.u_acc_q)
+  `LOCKSTEP_TWO_PORT(10, u_lane5.u_acc_i)
+  `LOCKSTEP_TWO_PORT(11, u_lane5.u_acc_q)
+  `LOCKSTEP_TWO_PORT(12, u_hits.u_mem)
+  `LOCKSTEP_ONE_PORT(13, u_est0)
+  `LOCKSTEP_ONE_PORT(14, u_est1)
+  `LOCKSTEP_ONE_PORT(15, u_est2)
+
+  // metal revision 1's read pipeline of each unit: a pair read, and two cycles later whether forwarding took it
+  logic unit_pair_read [UNITS];
+  logic unit_aux_read [UNITS];
+  logic unit_forwarded [UNITS];
+
+`define LOCKSTEP_UNIT(u, path) \
+  always @(posedge clk) begin \
+    unit_pair_read[u] = u_ref.path.valid[0] & ~unit_aux_read[u]; \
+    unit_aux_read[u]  = u_ref.path.aux_rd_en; \
+    unit_forwarded[u] = u_ref.path.valid[2] & (u_ref.path.take_sum | u_ref.path.take_fwd); \
+  end
+
+  `LOCKSTEP_UNIT(0, u_lane0)
+  `LOCKSTEP_UNIT(1, u_lane1)
+  `LOCKSTEP_UNIT(2, u_lane2)
+  `LOCKSTEP_UNIT(3, u_lane3)
+  `LOCKSTEP_UNIT(4, u_lane4)
+  `LOCKSTEP_UNIT(5, u_lane5)
+  `LOCKSTEP_UNIT(6, u_hits)
+
+  function automatic int unit_of(int macro);
+    return macro < 12 ? macro / 2 : 6;
+  endfunction
+
+  // held-off reads wait two cycles for metal revision 1's forwarding decision
+  bit     held_new [MACROS];
+  bit     held_one [MACROS];
+  bit     held_two [MACROS];
+  bit     read_new [UNITS];
+  bit     read_one [UNITS];
+  bit     read_two [UNITS];
+  logic [8:0] held_addr [3][MACROS];
+  longint held_cycle [3][MACROS];
+  longint held_accepted [UNITS] = '{default: 0};
+  longint forwarded_reads [UNITS] = '{default: 0};
+  longint macro_compared = 0;
+
+  function automatic void macro_difference(int macro, string pin, string what, logic [63:0] ref_value,
+                                           logic [63:0] lp_value, longint cycle);
+    differences++;
+    $display("LOCKSTEP %s %s %s at %0.3f ns, clk cycle %0d: metal revision 1 0x%0h, low-power revision 0x%0h",
+             MACRO_NAMES[macro], pin, what, $realtime, cycle, ref_value, lp_value);
+    if (differences >= STOP_AFTER) begin
+      summary();
+      $fatal(1, "lockstep: stopped after %0d differences", differences);
+    end
+  endfunction
+
+  function automatic void compare_pin(int macro, string pin, logic [63:0] ref_value, logic [63:0] lp_value);
+    if (ref_value !== lp_value) macro_difference(macro, pin, "differs", ref_value, lp_value, clk_cycle);
+  endfunction
+
+  function automatic void compare_port(int macro, int port);
+    port_pins r;
+    port_pins l;
+    logic [2:0] ref_use;
+    logic [2:0] lp_use;
+    string p;
+    r = pins[0][macro][port];
+    l = pins[1][macro][port];
+    p = port == 0 ? "A" : "B";
+    ref_use = {ticked[0][macro][port] & r.men, ticked[0][macro][port] & r.men & r.ren,
+               ticked[0][macro][port] & r.men & r.wen};
+    lp_use = {ticked[1][macro][port] & l.men, ticked[1][macro][port] & l.men & l.ren,
+              ticked[1][macro][port] & l.men & l.wen};
+    // registers of the macro paths take no reset, so the pins count only from the first release of rst_n
+    if (!main_released) return;
+
+    compare_pin(macro, {p, "_BIST_CLK"}, 64'(r.bist_clk), 64'(l.bist_clk));
+    compare_pin(macro, {p, "_BIST_EN"}, 64'(r.bist_en), 64'(l.bist_en));
+    compare_pin(macro, {p, "_BIST_MEN"}, 64'(r.bist_men), 64'(l.bist_men));
+    compare_pin(macro, {p, "_BIST_WEN"}, 64'(r.bist_wen), 64'(l.bist_wen));
+    compare_pin(macro, {p, "_BIST_REN"}, 64'(r.bist_ren), 64'(l.bist_ren));
+    compare_pin(macro, {p, "_BIST_ADDR"}, 64'(r.bist_addr), 64'(l.bist_addr));
+    compare_pin(macro, {p, "_BIST_DIN"}, r.bist_din, l.bist_din);
+    compare_pin(macro, {p, "_BIST_BM"}, r.bist_bm, l.bist_bm);
+
+    // a two-port read that the revision leaves out is settled two cycles later
+    if (ref_use === 3'b110 && lp_use === 3'b000 && macro <= 12 && port == 0) begin
+      if (unit_pair_read[unit_of(macro)] !== 1'b1) begin
+        macro_difference(macro, "A_REN", "held off on a read that is no pair's", 64'(1), 64'(0), clk_cycle);
+        return;
+      end
+      held_new[macro] = 1'b1;
+      held_addr[0][macro] = r.addr;
+      held_cycle[0][macro] = clk_cycle;
+      return;
+    end
+    compare_pin(macro, {p, "_MEN"}, 64'(ref_use[2]), 64'(lp_use[2]));
+    compare_pin(macro, {p, "_REN"}, 64'(ref_use[1]), 64'(lp_use[1]));
+    compare_pin(macro, {p, "_WEN"}, 64'(ref_use[0]), 64'(lp_use[0]));
+    if (ref_use[2] !== 1'b1 || lp_use[2] !== 1'b1) return;
+    compare_pin(macro, {p, "_ADDR"}, 64'(r.addr), 64'(l.addr));
+    compare_pin(macro, {p, "_DLY"}, 64'(r.dly), 64'(l.dly));
+    if (ref_use[0] !== 1'b1) return;
+    compare_pin(macro, {p, "_DIN"}, r.din, l.din);
+    compare_pin(macro, {p, "_BM"}, r.bm, l.bm);
+  endfunction
+
+  always @(negedge clk) begin
+    if (main_released && ring_released) macro_compared++;
+    for (int u = 0; u < UNITS; u++) read_new[u] = unit_pair_read[u] === 1'b1;
+    for (int m = 0; m < MACROS; m++) begin
+      held_new[m] = 1'b0;
+      for (int p = 0; p < 2; p++) compare_port(m, p);
+    end
+
+    // reads held off two cycles ago, against the forwarding that metal revision 1 took for them now
+    for (int u = 0; u < UNITS; u++) begin
+      if (read_two[u] && unit_forwarded[u] === 1'b1) forwarded_reads[u]++;
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      bit accepted;
+      accepted = 1'b0;
+      for (int m = 0; m < MACROS; m++) begin
+        if (!held_two[m] || unit_of(m) != u) continue;
+        if (unit_forwarded[u] === 1'b1) accepted = 1'b1;
+        else macro_difference(m, "A_REN", $sformatf("held off (A_ADDR 0x%0h), with no forwarding two cycles later,",
+                                                    held_addr[2][m]), 64'(1), 64'(0), held_cycle[2][m]);
+      end
+      if (accepted) held_accepted[u]++;
+    end
+
+    held_two = held_one;
+    held_one = held_new;
+    read_two = read_one;
+    read_one = read_new;
+    held_addr[2] = held_addr[1];
+    held_addr[1] = held_addr[0];
+    held_cycle[2] = held_cycle[1];
+    held_cycle[1] = held_cycle[0];
+    for (int p = 0; p < 2; p++) for (int m = 0; m < MACROS; m++) for (int s = 0; s < 2; s++) ticked[s][m][p] = 1'b0;
+  end
+
+  function automatic void held_summary();
+    for (int u = 0; u < UNITS; u++)
+      $display("lockstep: %s held off %0d of %0d pair reads that forwarding replaces", UNIT_NAMES[u],
+               held_accepted[u], forwarded_reads[u]);
+    $display("lockstep: the macro pins of %0d macros compared in %0d clk cycles", MACROS, macro_compared);
+  endfunction
 
   final summary();
 
