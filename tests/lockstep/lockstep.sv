@@ -242,6 +242,13 @@ module dcal (
   `LOCKSTEP_UNIT(5, u_lane5)
   `LOCKSTEP_UNIT(6, u_hits)
 
+  // a main reset inside those two cycles flushes the pair, so its read is never used
+  logic main_reset_now;
+  bit   flushed_one;
+  bit   flushed_two;
+
+  always @(posedge clk) main_reset_now = u_ref.rst_main_n !== 1'b1;
+
   function automatic int unit_of(int macro);
     return macro < 12 ? macro / 2 : 6;
   endfunction
@@ -257,6 +264,7 @@ module dcal (
   longint held_cycle [3][MACROS];
   longint held_accepted [UNITS] = '{default: 0};
   longint forwarded_reads [UNITS] = '{default: 0};
+  longint held_flushed [UNITS] = '{default: 0};
   longint macro_compared = 0;
 
   function automatic void macro_difference(int macro, string pin, string what, logic [63:0] ref_value,
@@ -301,7 +309,7 @@ module dcal (
 
     // a two-port read that the revision leaves out is settled two cycles later
     if (ref_use === 3'b110 && lp_use === 3'b000 && macro <= 12 && port == 0) begin
-      if (unit_pair_read[unit_of(macro)] !== 1'b1) begin
+      if (unit_pair_read[unit_of(macro)] !== 1'b1 && !main_reset_now) begin
         macro_difference(macro, "A_REN", "held off on a read that is no pair's", 64'(1), 64'(0), clk_cycle);
         return;
       end
@@ -335,16 +343,22 @@ module dcal (
     end
     for (int u = 0; u < UNITS; u++) begin
       bit accepted;
+      bit flushed;
       accepted = 1'b0;
+      flushed = 1'b0;
       for (int m = 0; m < MACROS; m++) begin
         if (!held_two[m] || unit_of(m) != u) continue;
         if (unit_forwarded[u] === 1'b1) accepted = 1'b1;
+        else if (flushed_two || main_reset_now) flushed = 1'b1;
         else macro_difference(m, "A_REN", $sformatf("held off (A_ADDR 0x%0h), with no forwarding two cycles later,",
                                                     held_addr[2][m]), 64'(1), 64'(0), held_cycle[2][m]);
       end
       if (accepted) held_accepted[u]++;
+      if (flushed) held_flushed[u]++;
     end
 
+    flushed_two = flushed_one | main_reset_now;
+    flushed_one = main_reset_now;
     held_two = held_one;
     held_one = held_new;
     read_two = read_one;
@@ -358,8 +372,8 @@ module dcal (
 
   function automatic void held_summary();
     for (int u = 0; u < UNITS; u++)
-      $display("lockstep: %s held off %0d of %0d pair reads that forwarding replaces", UNIT_NAMES[u],
-               held_accepted[u], forwarded_reads[u]);
+      $display("lockstep: %s held off %0d of %0d pair reads that forwarding replaces, and %0d that the main reset flushed",
+               UNIT_NAMES[u], held_accepted[u], forwarded_reads[u], held_flushed[u]);
     $display("lockstep: the macro pins of %0d macros compared in %0d clk cycles", MACROS, macro_compared);
   endfunction
 
