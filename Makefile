@@ -1048,6 +1048,15 @@ LOCKSTEP_PLANT_FILE := dcal_probe.sv
 LOCKSTEP_PLANT := s/prb_data\[2\*i+1\] <= enable & (bit1 ^ code\[i\]);/prb_data[2*i+1] <= enable \& (bit1 ^ code[i] ^ (i == 6));/
 LOCKSTEP_PLANTED_RUN := workload
 LOCKSTEP_MESSAGE := LOCKSTEP prb_data differs at
+# the second planted difference: a lane that leaves out the read of a pair whose bin only the pair four reads
+# before has, which forwarding does not replace. A revision whose lane holds off reads sets an expression of its own
+LOCKSTEP_HOLDOFF_FILE := dcal_lane.sv
+LOCKSTEP_HOLDOFF_PLANT := s/rd_en   <= aux_rd_en | pair_valid/rd_en   <= aux_rd_en | pair_valid \& ~(valid[3] \& pair_addr == wr_addr)/
+LOCKSTEP_HOLDOFF_RUN := workload
+LOCKSTEP_HOLDOFF_MESSAGE := A_REN held off
+# metal revision 1 with the lane and hit counter of tests/lockstep/holdoff, which hold off every read that
+# forwarding replaces: the fixture must pass with such reads counted, and fail with the planted difference
+LOCKSTEP_FIXTURE := $(wildcard tests/lockstep/holdoff/*.sv)
 LOCKSTEP_BENCH = +incdir+$(M)/src/tb $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv
 lockstep_files = $(wildcard $(LS)/ref/*.sv) $(wildcard $(LS)/$(1)/*.sv) tests/lockstep/lockstep.sv
 
@@ -1077,7 +1086,7 @@ verilate = verilator $(LOCKSTEP_VERILATOR_FLAGS) --top-module dcal_tb -Mdir $(1)
 
 .PHONY: lockstep lockstep-runs
 lockstep: $(M)/src/applied.txt $(LOCKSTEP_LP)/applied.txt tests/lockstep/lockstep.sv tests/lockstep/random_tb.sv \
-    tests/lockstep/prefix_modules.py tests/lockstep/bench_runs.py design.json eco/dcal_m1.json
+    tests/lockstep/prefix_modules.py tests/lockstep/bench_runs.py design.json eco/dcal_m1.json $(LOCKSTEP_FIXTURE)
 	rm -rf $(LS) && mkdir -p $(LS)/logs $(LS)/planted_src
 	python3 tests/lockstep/prefix_modules.py --prefix ref_ --out $(LS)/ref $(M)/src/rtl/*.sv
 	python3 tests/lockstep/prefix_modules.py --prefix lp_ --out $(LS)/lp $(LOCKSTEP_LP)/rtl/*.sv
@@ -1086,6 +1095,19 @@ lockstep: $(M)/src/applied.txt $(LOCKSTEP_LP)/applied.txt tests/lockstep/lockste
 	! cmp -s $(LOCKSTEP_LP)/rtl/$(LOCKSTEP_PLANT_FILE) $(LS)/planted_src/$(LOCKSTEP_PLANT_FILE) \
 	  || { echo "the planted change matches no line of $(LOCKSTEP_LP)/rtl/$(LOCKSTEP_PLANT_FILE)"; exit 1; }
 	python3 tests/lockstep/prefix_modules.py --prefix lp_ --out $(LS)/planted $(LS)/planted_src/*.sv
+	mkdir -p $(LS)/holdoff_src $(LS)/fixture_src $(LS)/fixture_holdoff_src
+	cp $(LOCKSTEP_LP)/rtl/*.sv $(LS)/holdoff_src/
+	cp $(M)/src/rtl/*.sv $(LS)/fixture_src/
+	cp $(LOCKSTEP_FIXTURE) $(LS)/fixture_src/
+	cp $(LS)/fixture_src/*.sv $(LS)/fixture_holdoff_src/
+	for copy in holdoff fixture_holdoff; do sed -i '$(LOCKSTEP_HOLDOFF_PLANT)' $(LS)/$${copy}_src/$(LOCKSTEP_HOLDOFF_FILE); done
+	! cmp -s $(LOCKSTEP_LP)/rtl/$(LOCKSTEP_HOLDOFF_FILE) $(LS)/holdoff_src/$(LOCKSTEP_HOLDOFF_FILE) \
+	  || { echo "the held-off read matches no line of $(LOCKSTEP_LP)/rtl/$(LOCKSTEP_HOLDOFF_FILE)"; exit 1; }
+	! cmp -s $(LS)/fixture_src/$(LOCKSTEP_HOLDOFF_FILE) $(LS)/fixture_holdoff_src/$(LOCKSTEP_HOLDOFF_FILE) \
+	  || { echo "the held-off read matches no line of the fixture's $(LOCKSTEP_HOLDOFF_FILE)"; exit 1; }
+	for copy in holdoff fixture fixture_holdoff; do \
+	  python3 tests/lockstep/prefix_modules.py --prefix lp_ --out $(LS)/$$copy $(LS)/$${copy}_src/*.sv || exit 1; \
+	done
 	python3 tests/lockstep/bench_runs.py --design design.json --revision eco/dcal_m1.json --bench $(M)/src/tb/dcal_tb.sv \
 	  --added errors seeds > $(LS)/runs.txt
 	$(MAKE) -j 4 -k --no-print-directory lockstep-runs
@@ -1099,7 +1121,10 @@ LOCKSTEP_VERILATED_LOGS := $(filter $(LOCKSTEP_VERILATED:%=$(LS)/logs/bench_%.lo
 LOCKSTEP_RANDOM_LOGS := $(LOCKSTEP_SEEDS:%=$(LS)/logs/random_%.log)
 lockstep_args = $$(sed -n 's/^$(1) //p' $(LS)/runs.txt)
 
-lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LS)/logs/planted_random.log $(LS)/logs/planted_bench.log
+LOCKSTEP_FIXTURE_LOGS := $(LOCKSTEP_RUNS:%=$(LS)/logs/fixture_bench_%.log) $(LOCKSTEP_SEEDS:%=$(LS)/logs/fixture_random_%.log)
+LOCKSTEP_PLANTED_LOGS := $(foreach copy,planted holdoff fixture_holdoff,$(LS)/logs/$(copy)_random.log $(LS)/logs/$(copy)_bench.log)
+
+lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LOCKSTEP_FIXTURE_LOGS) $(LOCKSTEP_PLANTED_LOGS)
 	test -n "$(LOCKSTEP_RUNS)" || { echo "$(LS)/runs.txt lists no run"; exit 1; }
 	for run in $(LOCKSTEP_RUNS); do \
 	  case " $(LOCKSTEP_VERILATED) " in *" $$run "*) tool=Verilator;; *) tool=simulator;; esac; \
@@ -1108,13 +1133,24 @@ lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LS)/logs/planted
 	for seed in $(LOCKSTEP_SEEDS); do \
 	  echo "random seed $$seed, simulator: $$(sed -n 's/^lockstep: \(.*differences\)$$/\1/p' $(LS)/logs/random_$$seed.log)"; \
 	done >> $(LS)/summary.txt
-	for run in random bench; do echo "planted, $$run: $$(grep -m 1 '^LOCKSTEP ' $(LS)/logs/planted_$$run.log)"; done >> $(LS)/summary.txt
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  grep '^lockstep: u_.* held off' $(LS)/logs/random_$$seed.log | sed "s/^lockstep:/random seed $$seed:/"; \
+	done >> $(LS)/summary.txt
+	for run in $(LOCKSTEP_RUNS); do \
+	  echo "fixture, $$run: $$(sed -n 's/^lockstep: \(.*differences\)$$/\1/p' $(LS)/logs/fixture_bench_$$run.log)"; \
+	done >> $(LS)/summary.txt
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  grep '^lockstep: u_.* held off' $(LS)/logs/fixture_random_$$seed.log | sed "s/^lockstep:/fixture, random seed $$seed:/"; \
+	done >> $(LS)/summary.txt
+	for copy in planted holdoff fixture_holdoff; do for run in random bench; do \
+	  echo "$$copy, $$run: $$(grep -m 1 '^LOCKSTEP ' $(LS)/logs/$${copy}_$$run.log)"; \
+	done; done >> $(LS)/summary.txt
 
 $(LS)/bench/Vdcal_tb:
 	$(call verilate,$(LS)/bench,lp)
 
-$(LS)/planted_bench/Vdcal_tb:
-	$(call verilate,$(LS)/planted_bench,planted)
+$(LS)/%_bench/Vdcal_tb:
+	$(call verilate,$(LS)/$*_bench,$*)
 
 $(LOCKSTEP_VERILATED_LOGS): $(LS)/logs/bench_%.log: $(LS)/bench/Vdcal_tb
 	$(call verilated,$<,$@,$(call lockstep_args,$*))
@@ -1132,6 +1168,31 @@ $(LS)/logs/planted_random.log:
 
 $(LS)/logs/planted_bench.log: $(LS)/planted_bench/Vdcal_tb
 	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_PLANTED_RUN)),$(LOCKSTEP_MESSAGE))
+
+$(LS)/logs/holdoff_random.log $(LS)/logs/fixture_holdoff_random.log: $(LS)/logs/%_random.log:
+	$(call simulate_fails,random_tb,$(call lockstep_files,$*) tests/lockstep/random_tb.sv,$@,+seed=1 +cycles=$(LOCKSTEP_CYCLES),$(LOCKSTEP_HOLDOFF_MESSAGE))
+
+$(LS)/logs/holdoff_bench.log $(LS)/logs/fixture_holdoff_bench.log: $(LS)/logs/%_bench.log: $(LS)/%_bench/Vdcal_tb
+	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_HOLDOFF_RUN)),$(LOCKSTEP_HOLDOFF_MESSAGE))
+
+# the fixture holds off exactly the reads that forwarding replaces, and the random runs must have some in every unit
+fixture_held = awk '/^lockstep: u_.* held off [0-9]+ of [0-9]+ / { units++; if ($$5 != $$7) wrong++; if ($$5 > 0) seen++ } \
+  END { exit !(units == 7 && !wrong && seen >= $(2)) }' $(1) \
+  || { echo "$(1): the fixture's held-off reads differ from those that forwarding replaces"; grep 'held off' $(1); exit 1; }
+
+$(filter $(LOCKSTEP_VERILATED:%=$(LS)/logs/fixture_bench_%.log),$(LOCKSTEP_FIXTURE_LOGS)): $(LS)/logs/fixture_bench_%.log: $(LS)/fixture_bench/Vdcal_tb
+	$(call verilated,$<,$@,$(call lockstep_args,$*))
+	$(call fixture_held,$@,0)
+
+$(filter-out $(LOCKSTEP_VERILATED:%=$(LS)/logs/fixture_bench_%.log) $(LS)/logs/fixture_random_%.log,$(LOCKSTEP_FIXTURE_LOGS)): $(LS)/logs/fixture_bench_%.log:
+	$(call simulate,dcal_tb,$(call lockstep_files,fixture) $(LOCKSTEP_BENCH),$@,$(call lockstep_args,$*))
+	$(call lockstep_passed,$@,BENCH PASS)
+	$(call fixture_held,$@,0)
+
+$(LOCKSTEP_SEEDS:%=$(LS)/logs/fixture_random_%.log): $(LS)/logs/fixture_random_%.log:
+	$(call simulate,random_tb,$(call lockstep_files,fixture) tests/lockstep/random_tb.sv,$@,+seed=$* +cycles=$(LOCKSTEP_CYCLES))
+	$(call lockstep_passed,$@,random traffic seed $*: probes.* resets seen)
+	$(call fixture_held,$@,7)
 endif
 
 # the locked testbench of metal revision 1 and of the low-power revision in the four-state simulator, once as
