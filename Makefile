@@ -1134,6 +1134,7 @@ lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LOCKSTEP_FIXTURE
 	  echo "random seed $$seed, simulator: $$(sed -n 's/^lockstep: \(.*differences\)$$/\1/p' $(LS)/logs/random_$$seed.log)"; \
 	done >> $(LS)/summary.txt
 	for seed in $(LOCKSTEP_SEEDS); do \
+	  grep '^random traffic seed .*: pairs in the bin' $(LS)/logs/random_$$seed.log; \
 	  grep '^lockstep: u_.* held off' $(LS)/logs/random_$$seed.log | sed "s/^lockstep:/random seed $$seed:/"; \
 	done >> $(LS)/summary.txt
 	for run in $(LOCKSTEP_RUNS); do \

@@ -256,6 +256,35 @@ module random_tb;
     if (dut.u_ref.upd_done === 1'b1) updates++;
   end
 
+  // pair reads of metal revision 1's first lane by the nearest earlier pair in the same bin, one to four
+  // reads back, and the lane accesses of the control while drained
+  int         same_bin [5] = '{default: 0};
+  bit         recent_valid [4] = '{default: 1'b0};
+  logic [7:0] recent_addr [4];
+  int         lane_reads = 0;
+  int         lane_writes = 0;
+
+  always @(posedge clk) begin
+    bit found;
+    found = 1'b0;
+    if (dut.u_ref.u_lane0.valid[0] === 1'b1) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        if (!found && recent_valid[distance - 1] && recent_addr[distance - 1] === dut.u_ref.u_lane0.rd_addr) begin
+          same_bin[distance]++;
+          found = 1'b1;
+        end
+      end
+    end
+    for (int back = 3; back > 0; back--) begin
+      recent_valid[back] = recent_valid[back - 1];
+      recent_addr[back] = recent_addr[back - 1];
+    end
+    recent_valid[0] = dut.u_ref.u_lane0.valid[0] === 1'b1;
+    recent_addr[0] = dut.u_ref.u_lane0.rd_addr;
+    if (dut.u_ref.ctl_rd_lane_en === 1'b1) lane_reads++;
+    if ((|dut.u_ref.ctl_wr_i) === 1'b1 || (|dut.u_ref.ctl_wr_q) === 1'b1) lane_writes++;
+  end
+
   always @(posedge ring_clk) begin
     if (ring_out_valid === 1'b1 && ring_out_data[63:59] == {NODE, 1'b1} && ring_out_data[55:48] != PASSING_TAG) begin
       if (ring_out_data[55]) memory_answers[ring_out_data[57:56]]++;
@@ -293,6 +322,12 @@ module random_tb;
              register_answers[0], register_answers[1], register_answers[2], register_answers[3]);
     $display("random traffic seed %0d: memory answers ok %0d, retry %0d, busy %0d, error %0d", seed,
              memory_answers[0], memory_answers[1], memory_answers[2], memory_answers[3]);
+    $display("random traffic seed %0d: pairs in the bin of a pair 1, 2, 3 and 4 reads back %0d, %0d, %0d and %0d", seed,
+             same_bin[1], same_bin[2], same_bin[3], same_bin[4]);
+    $display("random traffic seed %0d: lane reads by firmware %0d, lane writes of the control (firmware, sweep, clears) %0d",
+             seed, lane_reads, lane_writes);
+    if (same_bin[1] == 0 || same_bin[2] == 0 || same_bin[3] == 0 || same_bin[4] == 0 || lane_reads == 0)
+      $fatal(1, "random traffic seed %0d: no pair in a bin of one of the four before it, or no lane read by firmware", seed);
     if (probe_cycles == 0 || pairs_taken == 0 || updates == 0 || register_answers[0] == 0 || memory_answers[0] == 0
         || main_resets == 0 || ring_resets == 0)
       $fatal(1, "random traffic seed %0d: probes, captures, updates, answers or resets never happened, so the run says little", seed);
