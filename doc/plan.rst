@@ -998,7 +998,12 @@ An RTL change for power is a copy of metal revision 1's unit in ``lp/rtl``,
 so that the released RTL and builds stay as they are. Its behaviour at the
 ports equals metal revision 1's cycle for cycle, as a lockstep run of both
 under every run of the testbench and under random traffic shows
-(``make lockstep``). Where a change only adds gates, the equivalence tool
+(``make lockstep``). The same run compares the pins of all 16 macros at
+every edge of each macro's clock, so a macro access must also match. The one
+difference allowed is a lane or hit-count read that the revision leaves out
+where metal revision 1 replaces that pair's read with a forwarded sum two
+cycles later. A lane that leaves out a read at distance four must fail the
+run. Where a change only adds gates, the equivalence tool
 proves the revision's netlist equal to metal revision 1's RTL, scan held off,
 with the two units whose registers change taken from the revision
 (``make lp-gate-proof``). The same proof must show a copy with the first
