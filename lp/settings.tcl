@@ -8,3 +8,9 @@ set clock_buffer_pattern sg13g2_buf_*
 # the revision's clock gates split the registers into many trees, so each chain takes the flops behind one gate
 # together; stitched by location alone, 324 shift paths between the delay line's entries needed hold cells
 set scan_by_gate 1
+
+# clock tree for power
+# at the kit's pace the leaves aim at a slew of 92 ps and drive three registers on average; an aim of 0.6 ns lets the
+# tree use smaller cells, for 0.46 mW less tree power at the first tree of the re-spin's placement (record
+# "Low-power re-spin, counted power"), while register pins still see under 0.45 ns
+set cts_power_options {-max_slew 0.60}
