@@ -993,11 +993,12 @@ lp-antenna-strict: $(LP)/final/$(TOP).gds
 	$(MAKE) antenna-strict ANTENNA_GDS=$(LP)/final/$(TOP).gds ANTENNA_OUT=build/antenna-lp
 
 # the revision's gates proved against metal revision 1 with scan held off: its placed netlist against metal
-# revision 1's RTL with only the units whose registers change taken from the revision (the delay line's and the
-# estimate pins'), so that every gate elsewhere is proved to keep its registers; then copies of the placed netlist
-# with one planted enable fault each, which the same proof must not pass
+# revision 1's RTL with only the units whose registers change taken from the revision (the delay line's, the estimate
+# pins', the lanes' and hit counter's with their held-off reads, and the top's read buses), so that every gate
+# elsewhere is proved to keep its registers; then copies of the placed netlist with one planted enable fault each,
+# which the same proof must not pass
 LPG := build/lp-gates
-LP_REGISTERS_CHANGED := dcal_align.sv dcal_update.sv
+LP_REGISTERS_CHANGED := dcal.sv dcal_align.sv dcal_hits.sv dcal_lane.sv dcal_update.sv
 LPG_RTL := $(addprefix $(LPG)/reference/,$(RTL_FILES))
 # name, gate, the gate or constant (0, 1) that gives its enable, and the verdict: the first estimate macro's address gate
 # tied low holds the macro's address pins where the reference loads them, which the proof must show as a
@@ -1049,9 +1050,9 @@ LOCKSTEP_PLANT := s/prb_data\[2\*i+1\] <= enable & (bit1 ^ code\[i\]);/prb_data[
 LOCKSTEP_PLANTED_RUN := workload
 LOCKSTEP_MESSAGE := LOCKSTEP prb_data differs at
 # the second planted difference: a lane that leaves out the read of a pair whose bin only the pair four reads
-# before has, which forwarding does not replace. A revision whose lane holds off reads sets an expression of its own
+# before has, which forwarding does not replace; the expression fits the released lane, the re-spin's and the fixture's
 LOCKSTEP_HOLDOFF_FILE := dcal_lane.sv
-LOCKSTEP_HOLDOFF_PLANT := s/rd_en   <= aux_rd_en | pair_valid/rd_en   <= aux_rd_en | pair_valid \& ~(valid[3] \& pair_addr == wr_addr)/
+LOCKSTEP_HOLDOFF_PLANT := s/rd_en   <= aux_rd_en | (\?pair_valid/& \& ~(valid[3] \& pair_addr == wr_addr)/
 LOCKSTEP_HOLDOFF_RUN := workload
 LOCKSTEP_HOLDOFF_MESSAGE := A_REN held off
 # metal revision 1 with the lane and hit counter of tests/lockstep/holdoff, which hold off every read that
