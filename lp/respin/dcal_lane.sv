@@ -63,6 +63,9 @@ module dcal_lane (
   logic [31:0] sum_q;
   logic [31:0] sum_i_d;
   logic [31:0] sum_q_d;
+  logic        forward_clk;
+  logic        delayed_clk;
+  logic        delayed_needed;
 
   // clock runs while a pair, a read or a write is in flight
   assign active = pair_valid | aux_rd_en | aux_wr_i | aux_wr_q | rd_en | fetch | (|valid) | wr_en_i | wr_en_q;
@@ -127,8 +130,20 @@ module dcal_lane (
   always_ff @(posedge lane_clk) begin
     take_sum <= match1;
     take_fwd <= match2 | match3;
-    fwd_i    <= match2 ? sum_i : sum_i_d;
-    fwd_q    <= match2 ? sum_q : sum_q_d;
+  end
+
+  // the forwarded sum loads only for a match, and the delayed sum only where the next cycle's match three takes it;
+  // the pair that reads them then is the one the match found, so their other values are never used
+  dcal_clock_gate u_forward_gate (
+    .clk         (lane_clk),
+    .enable      (match2 | match3),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    fwd_i <= match2 ? sum_i : sum_i_d;
+    fwd_q <= match2 ? sum_q : sum_q_d;
   end
 
   // accumulate loop
@@ -141,6 +156,19 @@ module dcal_lane (
   always_ff @(posedge lane_clk) begin
     sum_i   <= aux_write ? aux_wr_data : operand_i + {{15{gain_i[16]}}, gain_i};
     sum_q   <= aux_write ? aux_wr_data : operand_q + {{15{gain_q[16]}}, gain_q};
+  end
+
+  // match three of the next cycle compares the read address with this cycle's write address
+  assign delayed_needed = valid[3] & (rd_addr == wr_addr);
+
+  dcal_clock_gate u_delayed_gate (
+    .clk         (lane_clk),
+    .enable      (delayed_needed),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk) begin
     sum_i_d <= sum_i;
     sum_q_d <= sum_q;
   end
@@ -175,6 +203,10 @@ module dcal_lane (
   // the macro model hides a read and a write of one word in one cycle, so such a read must never be used
   assert property (@(posedge clk) disable iff (!rst_main_n)
     $past(valid[0] && (wr_en_i || wr_en_q) && rd_addr == wr_addr, 2) |-> (take_sum || take_fwd));
+
+  // a forwarded sum from match three must come from the cycle before
+  assert property (@(posedge lane_clk) disable iff (!rst_main_n)
+    (match3 & ~match2) |-> (sum_i_d == $past(sum_i)) && (sum_q_d == $past(sum_q)));
 
   // a pair whose read was held off must take the forwarded sum
   assert property (@(posedge clk) disable iff (!rst_main_n)
