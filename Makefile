@@ -328,7 +328,7 @@ LPB := build/lpbase
 LP_RTL := $(addprefix $(LP)/src/,$(RTL_FILES))
 LP_BASE_UNITS := $(wildcard lp/rtl/*.sv)
 LP_UNITS := $(wildcard lp/respin/*.sv)
-LOWPOWER = $(MAKE) B=$(LP) SETTINGS=lp/settings.tcl FLOW_SDC=$(ECO_SDC) RTL_FILES="$(LP_RTL)"
+LOWPOWER = $(MAKE) B=$(LP) SETTINGS=lp/settings.tcl FLOW_SDC=$(ECO_SDC) RTL_FILES="$(LP_RTL)" POST_TREE_FILES=lp/post_tree.tcl
 .PHONY: lp lp-src lp-%
 lp: lp-layout
 lp-src: $(LP)/src/applied.txt
@@ -994,8 +994,9 @@ lp-antenna-strict: $(LP)/final/$(TOP).gds
 
 # the revision's gates proved against metal revision 1 with scan held off: its placed netlist against metal
 # revision 1's RTL with only the units whose registers change taken from the revision (the delay line's, the estimate
-# pins', the lanes' and hit counter's with their held-off reads, and the top's read buses), so that every gate
-# elsewhere is proved to keep its registers; then copies of the placed netlist with one planted enable fault each,
+# pins', the lanes' and hit counter's with their held-off reads, and the top's read buses, whose u_ctrl loses the
+# scan enable that metal revision 1's control has no port for), so that every gate elsewhere is proved to keep its
+# registers; then copies of the placed netlist with one planted enable fault each,
 # which the same proof must not pass
 LPG := build/lp-gates
 LP_REGISTERS_CHANGED := dcal.sv dcal_align.sv dcal_hits.sv dcal_lane.sv dcal_update.sv
@@ -1011,6 +1012,8 @@ lp-gate-proof: $(LP)/6_place.odb $(LP)/src/applied.txt $(M)/src/applied.txt test
 	rm -rf $(LPG) && mkdir -p $(LPG)/reference/rtl
 	cp $(M)/src/rtl/*.sv $(LPG)/reference/rtl/
 	cp $(addprefix $(LP)/src/rtl/,$(LP_REGISTERS_CHANGED)) $(LPG)/reference/rtl/
+	sed -i '/^  dcal_ctrl u_ctrl (/,/^  );/{/\.scan_en/d}' $(LPG)/reference/rtl/dcal.sv
+	! cmp -s $(LP)/src/rtl/dcal.sv $(LPG)/reference/rtl/dcal.sv || { echo "the reference top still gives u_ctrl a scan enable"; exit 1; }
 	$(call equivalence,place B=$(LP) EQ=$$(realpath $(LPG))/eq RTL_FILES="$(LPG_RTL)")
 	for fault in $(LPG_FAULTS); do \
 	  set -- $$(echo "$$fault" | tr , ' '); \

@@ -14,3 +14,6 @@ set scan_by_gate 1
 # tree use smaller cells, for 0.46 mW less tree power at the first tree of the re-spin's placement (record
 # "Low-power re-spin, counted power"), while register pins still see under 0.45 ns
 set cts_power_options {-max_slew 0.60}
+set post_tree_script [file join [file dirname [info script]] post_tree.tcl]
+# at the slow corner, with room left for routing
+set tree_slew_bound 0.26
