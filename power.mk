@@ -85,6 +85,20 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 	mv $$@.new $$@
 	grep -A 14 '^kind' $$@ | head -15
 
+$(PW)/$(1)/slews.tsv: $(2) $(4) scripts/clock_pin_slew.tcl
+	mkdir -p $(PW)/$(1)
+	DCAL_SETTINGS=$(8) DCAL_NETLIST=$(2) DCAL_SPEF=$(4) DCAL_SDC=$(ECO_SDC) DCAL_OUT=$$@ \
+	  sta -threads $(THREADS) -no_splash -exit scripts/clock_pin_slew.tcl > $(PW)/$(1)/slews.log 2>&1 \
+	  || { tail $(PW)/$(1)/slews.log; exit 1; }
+	test -s $$@
+
+.PHONY: power-clock-pins-$(1)
+power-clock-pins-$(1): $(PW)/$(1)/slews.tsv $(PW)/$(1)/split.txt scripts/clock_pin_energy.py
+	python3 scripts/clock_pin_energy.py --liberty $(PW_LIB) --activity $(PW)/$(1)/whole.saif --slews $(PW)/$(1)/slews.tsv \
+	  --signoff $(PW)/$(1)/signoff/power/instances.tsv --with-clocks $(PW)/$(1)/whole/cells.json \
+	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --title "$(1): register clock pins by hand and by each tool" \
+	  $(foreach register,$(PW_HAND_$(1)),'$(register)')
+
 $(PW)/$(1)/phases.txt: $(PW)/$(1)/split.txt scripts/power_phases.py tests/test_power_phases.py
 	DCAL_POWER_SPLIT=$(PW)/$(1) DCAL_POWER_NETLIST=$(2) DCAL_POWER_LIBERTY="$(call pw_liberty,$(7))" \
 	  python3 -m unittest -v tests.test_power_phases > $(PW)/$(1)/phases_test.log 2>&1 || { tail -25 $(PW)/$(1)/phases_test.log; exit 1; }
@@ -94,6 +108,10 @@ $(PW)/$(1)/phases.txt: $(PW)/$(1)/split.txt scripts/power_phases.py tests/test_p
 	mv $$@.new $$@
 	cat $$@
 endef
+
+# one register of each kind in each build for the clock pin energy by hand; the spare flops have their clocks tied
+PW_HAND_m1 := u_regs.acc_ack u_align.i_ll[1] spare_g00_dfrbp_0
+PW_HAND_lp := u_regs.acc_ack u_align.chips_d2[12] spare_g00_dfrbp_0
 
 $(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml,$(MACROS),$(SETTINGS)))
 $(eval $(call power_split,lp,$(LP)/final/$(TOP).v,$(LP)/final/$(TOP).odb,$(V)/lp/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_lp.toml,$(MACROS),$(SETTINGS)))
