@@ -34,7 +34,8 @@ $(PW)/cells.v: $(PW_LIB) | $(PW)
 # run side by side, then the reports, the splits and the phases' energies
 define power_split
 .PHONY: power-split-$(1)
-power-split-$(1): $(PW)/$(1)/split.txt $(PW)/$(1)/phases.txt
+power-split-$(1): $(PW)/$(1)/split.txt $(PW)/$(1)/phases.txt $(PW)/$(1)/counted.txt
+	cat $(PW)/$(1)/counted.txt
 
 $(PW)/$(1)/binds.sv: power.mk
 	mkdir -p $(PW)/$(1)
@@ -84,6 +85,15 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 	done >> $$@.new
 	mv $$@.new $$@
 	grep -A 14 '^kind' $$@ | head -15
+
+# the layout tool's whole run with the macro clock pins counted, by kind, unit and clock source
+$(PW)/$(1)/counted.txt: $(PW)/$(1)/split.txt scripts/power_split.py
+	python3 scripts/power_split.py --netlist $(2) --power $(PW)/$(1)/whole/cells.json \
+	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --activity $(PW)/$(1)/whole.saif --edges $(PW)/$(1)/whole.log \
+	  $(addprefix --liberty ,$(call pw_liberty,$(7))) --groups \
+	  --title "$(1): the whole workload run, every kind at the typical Liberty's energies" > $$@.new
+	grep -q '^whole run with the macro clock pins counted: [0-9.]* mW' $$@.new
+	mv $$@.new $$@
 
 $(PW)/$(1)/slews.tsv: $(2) $(4) scripts/clock_pin_slew.tcl
 	mkdir -p $(PW)/$(1)

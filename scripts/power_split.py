@@ -142,6 +142,135 @@ def register_clocks(path, period_ns):
     return groups
 
 
+def register_edges(path):
+    """DURATION in ps and each register's clock toggles, from the per-instance ports of a SAIF file."""
+    text = open(path).read()
+    duration = re.search(r"\(DURATION (\d+)\)", text)
+    if not duration:
+        sys.exit(f"{path}: no DURATION")
+    edges = {}
+    clock = re.compile(r"\(INSTANCE (\S+)\s*\(NET\s*\(CLK \(T0 \d+\) \(T1 \d+\)[^\n]*?\(TC (\d+)\)\)")
+    for match in clock.finditer(text):
+        edges[match.group(1).replace("\\", "")] = int(match.group(2))
+    return int(duration.group(1)), edges
+
+
+def clock_sources(cells, netlist):
+    """For each register, the gate or root that drives its clock and the tree cells between them."""
+    driver = {}
+    inputs = {}
+    for master, name, body in INSTANCE.findall(open(netlist).read()):
+        if master in KEYWORDS:
+            continue
+        name = name.lstrip("\\").strip()
+        for pin, net in PIN.findall(body):
+            if not net:
+                continue
+            net = net.strip().lstrip("\\")
+            if pin in OUTPUTS and not master.startswith("RM_IHPSG13"):
+                driver[net] = name
+            elif pin in ("A", "CLK"):
+                inputs[name, pin] = net
+    sources = {}
+    for name, master in cells.items():
+        if not re.match(r"sg13g2_s?df", master) or (name, "CLK") not in inputs:
+            continue
+        net = inputs[name, "CLK"]
+        tree = []
+        while True:
+            cell = driver.get(net)
+            if cell is None:
+                source = net
+                break
+            if kind_of(cell, cells[cell]) == "clock tree" and (cell, "A") in inputs:
+                tree.append(cell)
+                net = inputs[cell, "A"]
+                continue
+            source = cell
+            break
+        sources[name] = (source, tree)
+    return sources
+
+
+def counted_macro_clocks(cells, edges_log, liberties, seconds):
+    """Each macro's clock pin power from the bench's edge counts at the Liberty's energies, in watts."""
+    from power_phases import clock_energies, read_edges
+
+    energies = dict(clock_energies(path) for path in liberties)
+    power = collections.Counter()
+    for port, counts in read_edges(edges_log).items():
+        macro, _, side = port.rpartition(".port_")
+        instance = next((cell for cell in cells if cells[cell].startswith("RM_IHPSG13")
+                         and (macro.endswith("." + cell) or macro.endswith("/" + cell) or macro == cell)), None)
+        if instance is None:
+            sys.exit(f"the counted port {port} is no macro of the netlist")
+        states = energies[cells[instance]][side.upper()]
+        power[instance] += sum(count * energy for count, energy in zip(counts, states)) / seconds
+    ports = sum(len(energies[master]) for master in cells.values() if master.startswith("RM_IHPSG13"))
+    if sum(1 for _ in read_edges(edges_log)) != ports:
+        sys.exit(f"{edges_log}: the bench counted other ports than the netlist's {ports}")
+    return power
+
+
+def clock_groups(cells, power, still, netlist, activity, period_ns):
+    """Registers by the gate or root that clocks them: bits, edges a cycle, clock pin power and the tree below."""
+    duration, edges = register_edges(activity)
+    cycles = duration / (period_ns * 1000.0)
+    sources = clock_sources(cells, netlist)
+    groups = collections.defaultdict(lambda: {"bits": 0, "edges": 0.0, "clock": 0.0, "data": 0.0, "tree": set(),
+                                              "names": collections.Counter()})
+    for name, (source, tree) in sources.items():
+        if name not in power or name.startswith("spare_"):
+            continue
+        group = groups[source]
+        group["bits"] += 1
+        group["edges"] += edges.get(name, 0) / 2 / cycles
+        data = min(still.get(name, 0.0), power[name])
+        group["clock"] += power[name] - data
+        group["data"] += data
+        group["tree"].update(tree)
+        group["names"][re.sub(r"\$_.*", "", re.sub(r"\[\d+\]", "[]", name))] += 1
+    below = set().union(*(group["tree"] for group in groups.values()))
+    tree_cells = [name for name in power if name in cells and kind_of(name, cells[name]) == "clock tree"]
+    above = [name for name in tree_cells if name not in below]
+    lines = [f"{'clock source':44} {'bits':>5} {'edges':>7} {'clock mW':>9} {'data mW':>8} {'tree':>5} "
+             f"{'tree mW':>8}  registers"]
+    rows = sorted(groups.items(), key=lambda item: -(item[1]["clock"] + sum(power[cell] for cell in item[1]["tree"])))
+    for source, group in rows:
+        tree_mw = sum(power.get(cell, 0.0) for cell in group["tree"]) * 1e3
+        kinds = group["names"].most_common(2)
+        names = ", ".join(f"{name} {count}" for name, count in kinds)
+        if len(group["names"]) > 2:
+            names += f", {len(group['names']) - 2} more"
+        lines.append(f"{source[:44]:44} {group['bits']:5d} {group['edges']:7.1f} {group['clock'] * 1e3:9.3f} "
+                     f"{group['data'] * 1e3:8.3f} {len(group['tree']):5d} {tree_mw:8.3f}  {names}")
+    lines.append(f"{'all registers':44} {sum(g['bits'] for g in groups.values()):5d} "
+                 f"{sum(g['edges'] for g in groups.values()):7.1f} {sum(g['clock'] for g in groups.values()) * 1e3:9.3f} "
+                 f"{sum(g['data'] for g in groups.values()) * 1e3:8.3f} {len(below):5d} "
+                 f"{sum(power[cell] for cell in below) * 1e3:8.3f}")
+    lines.append(f"tree above the gates: {len(above)} cells, {sum(power[cell] for cell in above) * 1e3:.3f} mW")
+    clock = sum(group["clock"] for group in groups.values())
+    count = sum(group["edges"] for group in groups.values())
+    lines.append(f"register clock pins: {clock / count * 1e6:.3f} uW for each clock edge a cycle")
+
+    # registers on a clock root, by register group
+    roots = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, (source, _) in sources.items():
+        if source in cells or name not in power or name.startswith("spare_"):
+            continue
+        group = roots[source, re.sub(r"\$_.*", "", re.sub(r"\[\d+\]", "[]", name))]
+        data = min(still.get(name, 0.0), power[name])
+        group[0] += 1
+        group[1] += edges.get(name, 0) / 2 / cycles
+        group[2] += power[name] - data
+        group[3] += data
+    lines.append("")
+    lines.append(f"{'registers on a clock root':44} {'bits':>5} {'edges':>7} {'clock mW':>9} {'data mW':>8}")
+    for (root, group), (bits, count, clock, data) in sorted(roots.items(), key=lambda item: -item[1][2]):
+        lines.append(f"{(root + ' ' + group)[:44]:44} {bits:5d} {count:7.1f} {clock * 1e3:9.3f} {data * 1e3:8.3f}")
+    return "\n".join(lines)
+
+
 def table(title, rows, total):
     lines = [f"{title:34} {'mW':>8} {'share':>7}"]
     for key, value in sorted(rows.items(), key=lambda item: -item[1]):
@@ -159,6 +288,9 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--activity", help="a SAIF file with the ports of every cell, for the register groups' clocks")
     parser.add_argument("--period", type=float, default=8.70)
+    parser.add_argument("--edges", help="the bench's log with each macro port's clock edges, to count the macro clock pins")
+    parser.add_argument("--liberty", action="append", default=[], help="the typical Liberty of each macro")
+    parser.add_argument("--groups", action="store_true", help="registers by the gate or root that clocks them")
     args = parser.parse_args()
 
     cells, loads, drives = read_netlist(args.netlist)
@@ -171,6 +303,15 @@ def main():
     # a register's data share is the layout tool's figure with its clock pin still; the rest is its clock pin's
     still = read_power(args.still_clocks) if args.still_clocks else {}
     running = read_power(args.with_clocks) if args.with_clocks else {}
+
+    # macro clock pins from the counted edges in place of the table's own share
+    if args.edges:
+        if not still or not args.activity:
+            sys.exit("counting the macro clock pins needs --still-clocks and --activity")
+        duration, _ = register_edges(args.activity)
+        counted = counted_macro_clocks(cells, args.edges, args.liberty, duration * 1e-12)
+        for name, watts in counted.items():
+            power[name] = still[name] + watts
 
     by_kind = collections.Counter()
     by_unit = collections.Counter()
@@ -199,10 +340,18 @@ def main():
     print(table("unit", by_unit, total))
     print()
     kinds = sorted(by_kind, key=lambda kind: -by_kind[kind])
-    short = [kind.split(",")[-1].strip()[:9] for kind in kinds]
+    labels = {"register clock pins": "clock pin", "register data": "reg data", "clock tree": "tree"}
+    short = [labels.get(kind, kind.split(",")[-1].strip()[:9]) for kind in kinds]
     print(f"{'unit, mW':10}" + "".join(f" {label:>9}" for label in short))
     for unit in sorted(by_unit, key=lambda unit: -by_unit[unit]):
         print(f"{unit:10}" + "".join(f" {by_unit_kind[unit, kind] * 1e3:9.3f}" for kind in kinds))
+    if args.edges:
+        print()
+        print(f"whole run with the macro clock pins counted: {total * 1e3:.3f} mW "
+              f"(macro clock pins {sum(counted.values()) * 1e3:.3f} mW)")
+    if args.groups:
+        print()
+        print(clock_groups(cells, power, still, args.netlist, args.activity, args.period))
     if args.activity:
         groups = register_clocks(args.activity, args.period)
         registers = sum(count for count, _, _ in groups.values())
