@@ -18,6 +18,7 @@ PW_TOLERANCE ?= 1.0
 PW_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) --output-split-cfuncs 1000
 PW_SEED := +verilator+seed+1 +test=workload
+PW_BASIS = $(PW_SEED), func, $(notdir $(PW_LIB)), constraints $(ECO_SDC), macro clock pins counted
 
 $(PW):
 	mkdir -p $@
@@ -90,7 +91,7 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 $(PW)/$(1)/counted.txt: $(PW)/$(1)/split.txt scripts/power_split.py
 	python3 scripts/power_split.py --netlist $(2) --power $(PW)/$(1)/whole/cells.json \
 	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --activity $(PW)/$(1)/whole.saif --edges $(PW)/$(1)/whole.log \
-	  $(addprefix --liberty ,$(call pw_liberty,$(7))) --groups \
+	  $(addprefix --liberty ,$(call pw_liberty,$(7))) --groups --basis "$(PW_BASIS)" \
 	  --title "$(1): the whole workload run, every kind at the typical Liberty's energies" > $$@.new
 	grep -q '^whole run with the macro clock pins counted: [0-9.]* mW' $$@.new
 	mv $$@.new $$@
@@ -118,6 +119,37 @@ $(PW)/$(1)/phases.txt: $(PW)/$(1)/split.txt scripts/power_phases.py tests/test_p
 	mv $$@.new $$@
 	cat $$@
 endef
+
+# pair reads of the lane and hit macros whose data forwarding replaces, counted on metal revision 1's RTL in the
+# workload run, at the Liberty's read energy of each macro
+.PHONY: power-forwarding
+power-forwarding: $(PW)/forwarding.txt
+
+$(PW)/forwarding/obj/bench: $(M)/src/applied.txt tests/power/forward_reads.sv tests/power/clock_gate_model.sv $(PW)/cells.v
+	rm -rf $(PW)/forwarding && mkdir -p $(PW)/forwarding
+	{ echo "bind dcal_lane forward_reads reads (.clock(lane_clk), .valid(valid), .take_sum(take_sum), .take_fwd(take_fwd));"; \
+	  echo "bind dcal_hits forward_reads reads (.clock(clk), .valid(valid), .take_sum(take_sum), .take_fwd(take_fwd));"; \
+	} > $(PW)/forwarding/binds.sv
+	$(PW_VERILATOR) --top-module dcal_tb --Mdir $(PW)/forwarding/obj -o bench -I$(M)/src/tb $(PW)/cells.v \
+	  tests/power/clock_gate_model.sv $(call pw_models,$(MACROS)) $(addprefix $(M)/src/,$(RTL_FILES)) \
+	  $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv tests/power/forward_reads.sv $(PW)/forwarding/binds.sv \
+	  > $(PW)/forwarding/build.log 2>&1 || { tail -25 $(PW)/forwarding/build.log; exit 1; }
+
+$(PW)/forwarding.txt: $(PW)/forwarding/obj/bench scripts/forward_reads.py
+	cd $(PW)/forwarding && ./obj/bench $(PW_SEED) > run.log 2>&1
+	grep -q '^BENCH PASS' $(PW)/forwarding/run.log || { tail -25 $(PW)/forwarding/run.log; exit 1; }
+	python3 scripts/forward_reads.py --log $(PW)/forwarding/run.log $(addprefix --liberty ,$(call pw_liberty,$(MACROS))) > $@.new
+	mv $@.new $@
+	cat $@
+
+# savings of new clock gates on the revision, from its counted split and the forwarding count
+.PHONY: power-estimates-lp
+power-estimates-lp: $(PW)/lp/counted.txt $(PW)/forwarding.txt scripts/gate_estimate.py
+	python3 scripts/gate_estimate.py --netlist $(LP)/final/$(TOP).v --with-clocks $(PW)/lp/whole/cells.json \
+	  --still-clocks $(PW)/lp/whole/still_clocks.json --activity $(PW)/lp/whole.saif --edges $(PW)/lp/whole.log \
+	  --forwarding $(PW)/forwarding.txt > $(PW)/lp/estimates.txt.new
+	mv $(PW)/lp/estimates.txt.new $(PW)/lp/estimates.txt
+	cat $(PW)/lp/estimates.txt
 
 # one register of each kind in each build for the clock pin energy by hand; the spare flops have their clocks tied
 PW_HAND_m1 := u_regs.acc_ack u_align.i_ll[1] spare_g00_dfrbp_0

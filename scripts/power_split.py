@@ -291,6 +291,7 @@ def main():
     parser.add_argument("--edges", help="the bench's log with each macro port's clock edges, to count the macro clock pins")
     parser.add_argument("--liberty", action="append", default=[], help="the typical Liberty of each macro")
     parser.add_argument("--groups", action="store_true", help="registers by the gate or root that clocks them")
+    parser.add_argument("--basis", help="workload, mode, corner and constraints of the run, printed as they are")
     args = parser.parse_args()
 
     cells, loads, drives = read_netlist(args.netlist)
@@ -345,8 +346,12 @@ def main():
     print(f"{'unit, mW':10}" + "".join(f" {label:>9}" for label in short))
     for unit in sorted(by_unit, key=lambda unit: -by_unit[unit]):
         print(f"{unit:10}" + "".join(f" {by_unit_kind[unit, kind] * 1e3:9.3f}" for kind in kinds))
-    if args.edges:
+    if args.basis:
         print()
+        print(f"basis: {args.basis}")
+    if args.edges:
+        duration, _ = register_edges(args.activity)
+        print(f"run: {duration / 1e6:.3f} us")
         print(f"whole run with the macro clock pins counted: {total * 1e3:.3f} mW "
               f"(macro clock pins {sum(counted.values()) * 1e3:.3f} mW)")
     if args.groups:
