@@ -158,13 +158,16 @@ PW_HAND_lp := u_regs.acc_ack u_align.chips_d2[12] spare_g00_dfrbp_0
 $(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml,$(MACROS),$(SETTINGS)))
 $(eval $(call power_split,lp,$(LP)/final/$(TOP).v,$(LP)/final/$(TOP).odb,$(V)/lp/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_lp.toml,$(MACROS),$(SETTINGS)))
 
-# the low-power revision's power goal held to its workload power with the macro clock pins counted, which stands in
-# for sign-off's figure, since sign-off weighs those pins' states by the product of the enables' duties; the script
-# must pass on a copy with the counted figure under the goal and fail on a copy without the figure's line
+# the low-power revision's power goal, held to metal revision 1's power on the counted basis of both splits in place
+# of sign-off's figure, which undercounts the macro clock pins and overcounts the register clock pins; the script
+# must pass on a copy with the revision's figure under the goal and fail on a copy without that figure
+PW_GOAL_RATIO := 0.85
+
 .PHONY: lp-power-goal
-lp-power-goal: $(PW)/lp/phases.txt scripts/power_goal.py signoff/dcal_lp.limits.toml
-	sed 's/counted [0-9.]* mW/counted 42.000 mW/' $< > $(PW)/lp/phases_under.txt
-	python3 scripts/power_goal.py --phases $(PW)/lp/phases_under.txt --limits signoff/dcal_lp.limits.toml
-	grep -v '^sign-off, whole run' $< > $(PW)/lp/phases_cut.txt
-	! python3 scripts/power_goal.py --phases $(PW)/lp/phases_cut.txt --limits signoff/dcal_lp.limits.toml
-	python3 scripts/power_goal.py --phases $< --limits signoff/dcal_lp.limits.toml
+lp-power-goal: $(PW)/m1/counted.txt $(PW)/lp/counted.txt scripts/power_goal.py
+	sed 's/^\(whole run with the macro clock pins counted:\) [0-9.]* mW/\1 1.000 mW/' $(PW)/lp/counted.txt > $(PW)/lp/counted_under.txt
+	python3 scripts/power_goal.py --reference $(PW)/m1/counted.txt --revision $(PW)/lp/counted_under.txt --ratio $(PW_GOAL_RATIO)
+	grep -v '^whole run with the macro clock pins counted' $(PW)/lp/counted.txt > $(PW)/lp/counted_cut.txt
+	! python3 scripts/power_goal.py --reference $(PW)/m1/counted.txt --revision $(PW)/lp/counted_cut.txt --ratio $(PW_GOAL_RATIO)
+	python3 scripts/power_goal.py --reference $(PW)/m1/counted.txt --revision $(PW)/lp/counted.txt --ratio $(PW_GOAL_RATIO) \
+	  > $(PW)/goal.txt; status=$$?; cat $(PW)/goal.txt; exit $$status

@@ -1,29 +1,39 @@
 #!/usr/bin/env python3
-"""Hold a build's workload power with the macro clock pins counted to the power goal of its limits."""
+"""Hold the low-power revision's workload power to a share of metal revision 1's, both on the counted basis."""
 import argparse
 import re
 import sys
-import tomllib
+
+FIGURE = re.compile(r"^whole run with the macro clock pins counted: ([0-9.]+) mW", re.M)
+BASIS = re.compile(r"^basis: (.+)$", re.M)
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--phases", required=True, help="phases.txt of the power split")
-parser.add_argument("--limits", required=True, help="the build's limits file, with a goal on power_mw")
+parser.add_argument("--reference", required=True, help="counted.txt of metal revision 1's power split")
+parser.add_argument("--revision", required=True, help="counted.txt of the low-power revision's power split")
+parser.add_argument("--ratio", type=float, required=True, help="the revision's power as a share of the reference's")
 args = parser.parse_args()
 
-with open(args.limits, "rb") as handle:
-    limits = tomllib.load(handle)
-goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal]
-if len(goals) != 1:
-    sys.exit(f"FAIL {args.limits}: {len(goals)} goals with a max on power_mw, one expected")
-limit = float(goals[0]["max"])
 
-text = open(args.phases).read()
-found = re.findall(r"^sign-off, whole run: ([0-9.]+) mW.*; with the macro clock pins counted ([0-9.]+) mW", text, re.M)
-if len(found) != 1:
-    sys.exit(f"FAIL {args.phases}: no single line with sign-off's and the counted whole-run power")
-signoff_mw, counted_mw = (float(value) for value in found[0])
+def read(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"FAIL {path}: {error.strerror}")
+    figures = FIGURE.findall(text)
+    bases = BASIS.findall(text)
+    if len(figures) != 1 or len(bases) != 1:
+        sys.exit(f"FAIL {path}: {len(figures)} counted whole-run figures and {len(bases)} basis lines, one of each expected")
+    return float(figures[0]), bases[0].strip()
 
-verdict = "pass" if counted_mw <= limit else "FAIL"
-print(f"{verdict} power_mw with the macro clock pins counted: {counted_mw:.3f} mW against a max of {limit:.1f} "
-      f"(sign-off's figure {signoff_mw:.3f} mW)")
+
+reference, reference_basis = read(args.reference)
+revision, revision_basis = read(args.revision)
+if reference_basis != revision_basis:
+    sys.exit(f"FAIL the two figures stand on different bases: '{reference_basis}' and '{revision_basis}'")
+
+limit = args.ratio * reference
+verdict = "pass" if revision <= limit else "FAIL"
+print(f"basis: {revision_basis}")
+print(f"{verdict} the revision draws {revision:.3f} mW against {args.ratio:.2f} x {reference:.3f} = {limit:.3f} mW "
+      f"({revision - limit:+.3f} mW, {100 * revision / reference:.1f}% of metal revision 1)")
 sys.exit(0 if verdict == "pass" else 1)
