@@ -58,5 +58,5 @@ phase energies of the workload run            456ef93  power split, PASS
 128-bin derivative, power                     ac48154  power split, PASS         +0.656   0        +0.092        0                 0 (kit deck)  1.028, utilization 58.1%
 128-bin derivative, sign-off                  96415e2  sign-off, PASS (record)   +0.656   0        +0.092        0                 0 (kit deck)  1.028, utilization 58.1%
 release 1.5                                   96415e2  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
-low-power re-spin, counted power              a308f75  register clock pins
+low-power re-spin, counted power              aca4a50  power goal, FAIL (record)
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
