@@ -18,6 +18,7 @@ PW_TOLERANCE ?= 1.0
 PW_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) --output-split-cfuncs 1000
 PW_SEED := +verilator+seed+1 +test=workload
+PW_BASIS = $(PW_SEED), func, $(notdir $(PW_LIB)), constraints $(ECO_SDC), macro clock pins counted
 
 $(PW):
 	mkdir -p $@
@@ -34,7 +35,8 @@ $(PW)/cells.v: $(PW_LIB) | $(PW)
 # run side by side, then the reports, the splits and the phases' energies
 define power_split
 .PHONY: power-split-$(1)
-power-split-$(1): $(PW)/$(1)/split.txt $(PW)/$(1)/phases.txt
+power-split-$(1): $(PW)/$(1)/split.txt $(PW)/$(1)/phases.txt $(PW)/$(1)/counted.txt
+	cat $(PW)/$(1)/counted.txt
 
 $(PW)/$(1)/binds.sv: power.mk
 	mkdir -p $(PW)/$(1)
@@ -85,6 +87,29 @@ $(PW)/$(1)/split.txt: $(PW)/$(1)/windows.txt $(3) $(4) scripts/power_report.tcl 
 	mv $$@.new $$@
 	grep -A 14 '^kind' $$@ | head -15
 
+# the layout tool's whole run with the macro clock pins counted, by kind, unit and clock source
+$(PW)/$(1)/counted.txt: $(PW)/$(1)/split.txt scripts/power_split.py
+	python3 scripts/power_split.py --netlist $(2) --power $(PW)/$(1)/whole/cells.json \
+	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --activity $(PW)/$(1)/whole.saif --edges $(PW)/$(1)/whole.log \
+	  $(addprefix --liberty ,$(call pw_liberty,$(7))) --groups --basis "$(PW_BASIS)" \
+	  --title "$(1): the whole workload run, every kind at the typical Liberty's energies" > $$@.new
+	grep -q '^whole run with the macro clock pins counted: [0-9.]* mW' $$@.new
+	mv $$@.new $$@
+
+$(PW)/$(1)/slews.tsv: $(2) $(4) scripts/clock_pin_slew.tcl
+	mkdir -p $(PW)/$(1)
+	DCAL_SETTINGS=$(8) DCAL_NETLIST=$(2) DCAL_SPEF=$(4) DCAL_SDC=$(ECO_SDC) DCAL_OUT=$$@ \
+	  sta -threads $(THREADS) -no_splash -exit scripts/clock_pin_slew.tcl > $(PW)/$(1)/slews.log 2>&1 \
+	  || { tail $(PW)/$(1)/slews.log; exit 1; }
+	test -s $$@
+
+.PHONY: power-clock-pins-$(1)
+power-clock-pins-$(1): $(PW)/$(1)/slews.tsv $(PW)/$(1)/split.txt scripts/clock_pin_energy.py
+	python3 scripts/clock_pin_energy.py --liberty $(PW_LIB) --activity $(PW)/$(1)/whole.saif --slews $(PW)/$(1)/slews.tsv \
+	  --signoff $(PW)/$(1)/signoff/power/instances.tsv --with-clocks $(PW)/$(1)/whole/cells.json \
+	  --still-clocks $(PW)/$(1)/whole/still_clocks.json --title "$(1): register clock pins by hand and by each tool" \
+	  $(foreach register,$(PW_HAND_$(1)),'$(register)')
+
 $(PW)/$(1)/phases.txt: $(PW)/$(1)/split.txt scripts/power_phases.py tests/test_power_phases.py
 	DCAL_POWER_SPLIT=$(PW)/$(1) DCAL_POWER_NETLIST=$(2) DCAL_POWER_LIBERTY="$(call pw_liberty,$(7))" \
 	  python3 -m unittest -v tests.test_power_phases > $(PW)/$(1)/phases_test.log 2>&1 || { tail -25 $(PW)/$(1)/phases_test.log; exit 1; }
@@ -95,16 +120,54 @@ $(PW)/$(1)/phases.txt: $(PW)/$(1)/split.txt scripts/power_phases.py tests/test_p
 	cat $$@
 endef
 
+# pair reads of the lane and hit macros whose data forwarding replaces, counted on metal revision 1's RTL in the
+# workload run, at the Liberty's read energy of each macro
+.PHONY: power-forwarding
+power-forwarding: $(PW)/forwarding.txt
+
+$(PW)/forwarding/obj/bench: $(M)/src/applied.txt tests/power/forward_reads.sv tests/power/clock_gate_model.sv $(PW)/cells.v
+	rm -rf $(PW)/forwarding && mkdir -p $(PW)/forwarding
+	{ echo "bind dcal_lane forward_reads reads (.clock(lane_clk), .valid(valid), .take_sum(take_sum), .take_fwd(take_fwd));"; \
+	  echo "bind dcal_hits forward_reads reads (.clock(clk), .valid(valid), .take_sum(take_sum), .take_fwd(take_fwd));"; \
+	} > $(PW)/forwarding/binds.sv
+	$(PW_VERILATOR) --top-module dcal_tb --Mdir $(PW)/forwarding/obj -o bench -I$(M)/src/tb $(PW)/cells.v \
+	  tests/power/clock_gate_model.sv $(call pw_models,$(MACROS)) $(addprefix $(M)/src/,$(RTL_FILES)) \
+	  $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv tests/power/forward_reads.sv $(PW)/forwarding/binds.sv \
+	  > $(PW)/forwarding/build.log 2>&1 || { tail -25 $(PW)/forwarding/build.log; exit 1; }
+
+$(PW)/forwarding.txt: $(PW)/forwarding/obj/bench scripts/forward_reads.py
+	cd $(PW)/forwarding && ./obj/bench $(PW_SEED) > run.log 2>&1
+	grep -q '^BENCH PASS' $(PW)/forwarding/run.log || { tail -25 $(PW)/forwarding/run.log; exit 1; }
+	python3 scripts/forward_reads.py --log $(PW)/forwarding/run.log $(addprefix --liberty ,$(call pw_liberty,$(MACROS))) > $@.new
+	mv $@.new $@
+	cat $@
+
+# savings of new clock gates on the revision, from its counted split and the forwarding count
+.PHONY: power-estimates-lp
+power-estimates-lp: $(PW)/lp/counted.txt $(PW)/forwarding.txt scripts/gate_estimate.py
+	python3 scripts/gate_estimate.py --netlist $(LP)/final/$(TOP).v --with-clocks $(PW)/lp/whole/cells.json \
+	  --still-clocks $(PW)/lp/whole/still_clocks.json --activity $(PW)/lp/whole.saif --edges $(PW)/lp/whole.log \
+	  --forwarding $(PW)/forwarding.txt > $(PW)/lp/estimates.txt.new
+	mv $(PW)/lp/estimates.txt.new $(PW)/lp/estimates.txt
+	cat $(PW)/lp/estimates.txt
+
+# one register of each kind in each build for the clock pin energy by hand; the spare flops have their clocks tied
+PW_HAND_m1 := u_regs.acc_ack u_align.i_ll[1] spare_g00_dfrbp_0
+PW_HAND_lp := u_regs.acc_ack u_align.chips_d2[12] spare_g00_dfrbp_0
+
 $(eval $(call power_split,m1,$(M)/final/$(TOP).v,$(M)/final/$(TOP).odb,$(V)/m1/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal_m1.toml,$(MACROS),$(SETTINGS)))
 $(eval $(call power_split,lp,$(LP)/final/$(TOP).v,$(LP)/final/$(TOP).odb,$(V)/lp/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_lp.toml,$(MACROS),$(SETTINGS)))
 
-# the low-power revision's power goal held to its workload power with the macro clock pins counted, which stands in
-# for sign-off's figure, since sign-off weighs those pins' states by the product of the enables' duties; the script
-# must pass on a copy with the counted figure under the goal and fail on a copy without the figure's line
+# the low-power revision's power goal, held to metal revision 1's power on the counted basis of both splits in place
+# of sign-off's figure, which undercounts the macro clock pins and overcounts the register clock pins; the script
+# must pass on a copy with the revision's figure under the goal and fail on a copy without that figure
+PW_GOAL_RATIO := 0.85
+
 .PHONY: lp-power-goal
-lp-power-goal: $(PW)/lp/phases.txt scripts/power_goal.py signoff/dcal_lp.limits.toml
-	sed 's/counted [0-9.]* mW/counted 42.000 mW/' $< > $(PW)/lp/phases_under.txt
-	python3 scripts/power_goal.py --phases $(PW)/lp/phases_under.txt --limits signoff/dcal_lp.limits.toml
-	grep -v '^sign-off, whole run' $< > $(PW)/lp/phases_cut.txt
-	! python3 scripts/power_goal.py --phases $(PW)/lp/phases_cut.txt --limits signoff/dcal_lp.limits.toml
-	python3 scripts/power_goal.py --phases $< --limits signoff/dcal_lp.limits.toml
+lp-power-goal: $(PW)/m1/counted.txt $(PW)/lp/counted.txt scripts/power_goal.py
+	sed 's/^\(whole run with the macro clock pins counted:\) [0-9.]* mW/\1 1.000 mW/' $(PW)/lp/counted.txt > $(PW)/lp/counted_under.txt
+	python3 scripts/power_goal.py --reference $(PW)/m1/counted.txt --revision $(PW)/lp/counted_under.txt --ratio $(PW_GOAL_RATIO)
+	grep -v '^whole run with the macro clock pins counted' $(PW)/lp/counted.txt > $(PW)/lp/counted_cut.txt
+	! python3 scripts/power_goal.py --reference $(PW)/m1/counted.txt --revision $(PW)/lp/counted_cut.txt --ratio $(PW_GOAL_RATIO)
+	python3 scripts/power_goal.py --reference $(PW)/m1/counted.txt --revision $(PW)/lp/counted.txt --ratio $(PW_GOAL_RATIO) \
+	  > $(PW)/goal.txt; status=$$?; cat $(PW)/goal.txt; exit $$status
