@@ -108,3 +108,34 @@ lp-power-goal: $(PW)/lp/phases.txt scripts/power_goal.py signoff/dcal_lp.limits.
 	grep -v '^sign-off, whole run' $< > $(PW)/lp/phases_cut.txt
 	! python3 scripts/power_goal.py --phases $(PW)/lp/phases_cut.txt --limits signoff/dcal_lp.limits.toml
 	python3 scripts/power_goal.py --phases $< --limits signoff/dcal_lp.limits.toml
+
+# the base and drive bus revisions run the locked bench of tb, which the split reads from a copy beside the list of
+# sums it builds on, as it reads metal revision 1's patched copy
+PW_LOCKED := $(PW)/locked
+$(PW_LOCKED)/applied.txt: $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
+	rm -rf $(PW_LOCKED) && mkdir -p $(PW_LOCKED)
+	cp -r rtl tb $(PW_LOCKED)/
+	cd $(PW_LOCKED) && sha256sum rtl/* tb/* > applied.txt
+
+$(eval $(call power_split,base,$(B)/final/$(TOP).v,$(B)/final/$(TOP).odb,$(V)/base/$(TOP)_typ_1p20V_25C.spef,$(PW_LOCKED),signoff/dcal.toml,$(MACROS),$(SETTINGS)))
+$(eval $(call power_split,eco,$(E)/final/$(TOP).v,$(E)/final/$(TOP).odb,$(V)/eco/$(TOP)_typ_1p20V_25C.spef,$(PW_LOCKED),signoff/dcal_eco.toml,$(MACROS),$(SETTINGS)))
+
+# the grade's workload runs with clk at its own period, as sign-off runs it; the split takes the bench's arguments
+# when it is defined, so they are set for this one build and put back
+PW_SEED := +verilator+seed+1 +test=workload +period_ns=$(GRADE_PERIOD)
+$(eval $(call power_split,g130,$(GB)/final/$(TOP).v,$(GB)/final/$(TOP).odb,$(V)/g130/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal130.toml,$(MACROS),grade/settings.tcl))
+PW_SEED := +verilator+seed+1 +test=workload
+
+# every build's workload power on the counted basis in one table, which must fail on a copy of the base split without
+# sign-off's line; run it without -j, since every split takes THREADS threads and runs four benches at once
+PW_BUILDS := base eco m1 g130 lp b128
+.PHONY: power-builds
+power-builds: $(foreach build,$(PW_BUILDS),$(PW)/$(build)/phases.txt) scripts/power_builds.py
+	rm -rf $(PW)/cut/base && mkdir -p $(PW)/cut/base
+	cp $(PW)/base/whole.log $(PW)/cut/base/
+	grep -v '^sign-off, whole run' $(PW)/base/phases.txt > $(PW)/cut/base/phases.txt
+	! python3 scripts/power_builds.py $(PW)/cut/base > $(PW)/cut/builds.txt 2>&1
+	grep -q 'no sign-off figure' $(PW)/cut/builds.txt
+	python3 scripts/power_builds.py $(addprefix $(PW)/,$(PW_BUILDS)) > $(PW)/builds.txt.new
+	mv $(PW)/builds.txt.new $(PW)/builds.txt
+	cat $(PW)/builds.txt
