@@ -46,13 +46,9 @@ grade), and the clock tree's skew figures for ``clk`` include that.
 
 A top at 115 MHz that needs less power takes the low-power revision in
 metal revision 1's place. It has metal revision 1's behaviour at the ports,
-outline, ports, pin shapes, pin order and port budgets, and draws 40.3 mW at
-the workload against metal revision 1's 50.7 mW (plan, section Low-power
-revision). These are sign-off's figures, which take the macro clock pins at
-a quarter of their energy. With the macros' clock edges counted the workload
-draws 73.4 and 83.7 mW, so a top should budget its supply on those (run
-record "Phase energies of the workload run"). Like the grade, its cells, clock tree, scan chains and every
-layer are its own, so the top times it from its own views and runs its own
+outline, ports, pin shapes, pin order and port budgets, and draws 67.6 mW at
+the workload against metal revision 1's 75.7 mW (section Supply). Like the
+grade, its cells, clock tree, scan chains and every layer are its own, so the top times it from its own views and runs its own
 LVS against its own netlist. Its macros sit where the base floorplan puts
 them and are clocked from the same tree as its registers, with no skew
 taken on purpose.
@@ -238,6 +234,30 @@ the full length of every strap, so its figure holds only the drop inside the
 block. The top's drop from its bumps or pads down to the straps adds to it,
 and may take the rest of the 3%. The figures are for the testbench's
 workload at its mean power, at the typical corner.
+
+The top budgets each build's supply on its counted power below. It is the
+mean power of the testbench's workload run at the typical corner, with every
+kind of power at the typical Liberty's energies for the run's activity on
+the final layout, and each macro clock pin taken from the clock edges that
+the testbench counts in each port state. Sign-off's figure weighs a macro
+clock pin's states by the product of its enables' duties, which takes a lane
+macro's reads at about a fifth of their edges, so it is given for
+comparison only. The 128-bin derivative reads back all 512 hit-count words,
+so its run is longer and its energy is given beside its power.
+
+==================  =======  ========  ===========  ===========  ========
+Build               clk      Run       Counted      Energy       Sign-off
+                    (ns)     (us)      (mW)         (uJ)         (mW)
+==================  =======  ========  ===========  ===========  ========
+base                8.70     552.367   75.6         41.77        50.6
+drive bus revision  8.70     552.367   75.7         41.81        50.7
+metal revision 1    8.70     552.367   75.7         41.82        50.7
+130 MHz grade       7.69     517.447   80.8         41.82        53.3
+low-power revision  8.70     552.367   67.6         37.32        40.3
+128-bin derivative  8.70     694.647   68.9         47.88        35.3
+==================  =======  ========  ===========  ===========  ========
+The figures are those of the run record "Workload power of every build",
+and the derivative's those of the record "128-bin derivative, power".
 
 .. include:: interface_slack.rst
    :start-after: .. supply begins
