@@ -59,4 +59,6 @@ phase energies of the workload run            456ef93  power split, PASS
 128-bin derivative, sign-off                  96415e2  sign-off, PASS (record)   +0.656   0        +0.092        0                 0 (kit deck)  1.028, utilization 58.1%
 release 1.5                                   96415e2  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
 low-power re-spin, counted power              aca4a50  power goal, FAIL (record)
+low-power re-spin, first layout               073a24d  power goal, FAIL          +0.939   0        +0.094        0                 0             0.941, utilization 59.4%
+low-power re-spin, second layout              c5fb32b  power goal, PASS          +0.962   0        +0.100        0                 0             0.939, utilization 59.3%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================

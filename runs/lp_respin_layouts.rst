@@ -1,0 +1,102 @@
+Low-power re-spin, first layouts
+================================
+
+The re-spin takes the causes that the counted split of the released
+revision showed (record "Low-power re-spin, counted power"): registers
+clocked in every cycle that hold their value, macro reads that forwarding
+replaces, and a clock tree built for skew alone. Two layouts were made from
+synthesis with ``make lp`` at 8 threads, each judged by ``make
+lp-power-goal``, which runs both power splits on the counted basis (the
+layout tool's per-instance power of the whole workload run at the typical
+corner, with the macro clock pins at the counted edges).
+
+Tree trials
+-----------
+
+The tree was tried first on the released placement, with the released
+workload activity on the new tree (``scripts/tree_power.tcl``, placement
+parasitics). The tree builder aims the leaves at 92 ps at the kit's pace,
+so they drive three registers on average (2,084 leaf buffers for 7,192
+sinks of ``clk``).
+
+================================  =========  =========  =============
+Tree settings                     Buffers    Tree mW    Setup at tree
+================================  =========  =========  =============
+released (diameter 60, 0.15 ns)   2,796      5.912      +0.846
+cluster diameter 120 um           1,945      7.135      +0.817
+skew limit 0.30 ns                2,783      6.079      +0.938
+leaf slew 0.25 ns                 2,891      5.894      +0.756
+leaf slew 0.40 ns                 2,862      5.596      +0.809
+leaf slew 0.60 ns                 2,853      5.456      +0.814
+leaf slew 0.60, no NDR            2,853      5.468      +0.814
+leaf slew 1.0 ns                  2,794      6.128      +0.789
+leaf slew 0.60, diameter 40 um    3,954      5.952
+leaf slew 0.60, no insertion      2,691      5.746
+================================  =========  =========  =============
+
+A leaf slew of 0.6 ns was taken (``cts_power_options`` in the revision's
+settings, empty for every other build). It left two register clock pins at
+0.22 and 0.17 ns at the typical corner, where sign-off's clocks check
+allows 150 ps. ``lp/post_tree.tcl`` now sizes up the tree buffer of any
+register clock pin over 0.26 ns at the slow corner; it sized up one buffer
+in the second layout. A rebuild of the base revision from its placement
+with the changed tree stage gave a final DEF byte for byte that of release
+1.5.
+
+Attempts
+--------
+
+==============================  ==========  ========  =========  =========
+Layout                          Counted mW  Goal mW   Setup ns   Hold ns
+==============================  ==========  ========  =========  =========
+release 1.5                     67.571      64.349    +0.821     +0.098
+first (read hold-off, gates     65.448      64.349    +0.939     +0.094
+on read buses and hit counter,
+tree at 0.6 ns)
+second (and the lanes'          62.832      64.349    +0.962     +0.100
+forwarded and delayed sums
+gated)
+==============================  ==========  ========  =========  =========
+
+Setup and hold are the flow's final report at the slow and fast corners.
+The first layout saved 2.12 mW against the 1.44 mW that the record
+estimated for the gates and the held-off reads plus 0.46 mW from the tree
+trial. Its split showed the tree at 4.92 mW (6.03 before), the register
+clock pins at 5.02 mW (5.42) and the hit counter at 0.70 mW (1.34). The
+held-off reads were 830 of the 26,000 pair reads in each lane and the hit
+counter, against 1,201 that forwarding replaces: a match at distance two
+still reads, because an update or firmware write in the next cycle can
+reload the write address that it compares.
+
+The split then showed the six lanes' registers at 0.42 mW of clock pins and
+about 0.6 mW of data each. Of a lane's 379 registers, the forwarded sums
+(64) load in every active cycle and are used only after a match, and the
+delayed sums (64) only where the next cycle's match three takes them. Two
+gates a lane load them only then. The second layout reads 62.832 mW, 83.0%
+of metal revision 1's 75.705 mW, which meets the goal by 1.517 mW. Its
+split: register clock pins 4.180 mW at 1,690 clock edges a cycle (2,170
+released), tree 4.141 mW, register data 5.944 mW, logic 2.575 mW, repair
+and port buffers 1.226 mW, hold delay cells 0.738 mW. Sign-off's own figure
+of the second layout is 34.64 mW. The figures come from ``make lp`` and
+``make lp-power-goal`` at commit c5fb32b (the first layout at 073a24d).
+
+Checks on the second layout
+---------------------------
+
+``make lockstep`` passed every run of the testbench and four random seeds
+with the macro pins compared, and the planted probe sign and the
+distance-four hold-off failed as they must. ``make lp-gate-proof`` proved
+the placed netlist equal to metal revision 1's RTL with the top, lanes,
+hit counter, delay line and estimate pins taken from the revision, and the
+planted faults ended as before. ``make lp-checks`` passed. ``signoff run signoff/dcal_lp.toml --only
+clocks,slack,electrical,frozen`` passed every item (63 of 63 in slack, 24
+of 24 in clocks, the design, bench and coverage groups too), so the two slow
+clock pins of the first layout are gone.
+
+Not run
+-------
+
+A whole sign-off of the second layout, the kit's extra DRC rules, the
+stricter antenna deck, the phase split of the revision (its ``phases.txt``
+is the first layout's) and the release run. The earlier macro clocks against
+hold and downsizing against repair buffers were not tried.

@@ -47,10 +47,14 @@ and the [run table](runs/runs.rst) lists every run that decided something.
 ## Targets and results
 
 Every figure comes from the release run of `96415e2` but the counted power,
-which comes from `make power-split-m1`, `make power-split-lp` and `make
-power-split-b128` (records "Phase energies of the workload run" and "128-bin
-derivative, power"). Setup is at the slow corner and hold at the fast corner,
-in ns. Power is at the released workload, typical corner, over the whole run.
+which is every kind of power at the typical Liberty's energies for the
+workload run's activity: the layout tool's per-instance power with the macro
+clock pins at the edges counted in the bench, the basis on which a top
+budgets each build (records "Low-power re-spin, counted power" and "Workload power of
+every build"). Setup is at the slow corner and hold at the fast corner, in
+ns. Power is at the released workload, typical corner, over the whole run.
+The `dcal-lp` column is release 1.5's layout; the re-spin on main is in the
+section below.
 
 | Target | Specification | `dcal` | `dcal-eco` | `dcal-m1` | `dcal130` | `dcal-lp` | `dcal-b128` |
 |---|---|---|---|---|---|---|---|
@@ -63,7 +67,7 @@ in ns. Power is at the released workload, typical corner, over the whole run.
 | static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% | 0.05% | 0.07% |
 | update of one chain, cycles | ≤ 1,500 | 1,048 | 1,048 | 1,048 | 1,048 | 1,048 | 1,310 |
 | power, sign-off, mW | `dcal-lp` ≤ 43.0 | 50.6 | 50.7 | 50.7 | 53.3 | 40.3 | 35.3 |
-| power, macro clock pins counted, mW | | not run | not run | 83.7 | not run | 73.4 | 74.2 |
+| power, counted, mW | `dcal-lp` ≤ 0.85 × `dcal-m1` | 75.6 | 75.7 | 75.7 | 80.8 | 67.6 | 68.9 |
 | global routing overflow | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 | synthesized cells | about 31,000 | 38,461 | 38,461 | 38,478 | 38,847 | 38,573 | 43,086 |
@@ -71,6 +75,27 @@ in ns. Power is at the released workload, typical corner, over the whole run.
 The derivative's workload run is 694.6 us against 552.4 us for the others,
 since it reads back all 512 hit-count words. Its energy is 24.52 uJ in
 sign-off. The ring clock is met in every mode of every build.
+
+## Low-power re-spin on main
+
+Release 1.5's low-power revision misses its requirement, a 15% saving against
+metal revision 1 on one basis: it draws 67.571 mW against 0.85 × 75.705 =
+64.349 mW counted. Main holds a re-spin of it, laid out afresh from
+synthesis. The released low-power units stay in `lp/rtl/` as the derivative's
+base, and the re-spin's units are in `lp/respin/`: lane and hit-count reads
+that forwarding replaces are held off, the hit counter and the top's read
+buses run on clock gates, the lanes' forwarded and delayed sums load only when
+a match takes them, and the tree is built for power. Its second layout
+(commit `c5fb32b`, `make lp` and `make lp-power-goal`) draws 62.832 mW, 83.0%
+of metal revision 1, so `make lp-power-goal` passes, with setup +0.962 ns and
+hold +0.100 ns in the flow's final report. Sign-off's own figure is 34.6 mW.
+Lockstep against metal revision 1 with every macro pin compared, the gate
+proof, the revision's own checks and sign-off's design, bench, coverage,
+frozen, electrical, slack and clocks groups pass on it.
+A whole sign-off of this layout and the release run of all six builds were
+not made yet, so main's low-power revision is not signed off. The record
+[Low-power re-spin, first layouts](runs/lp_respin_layouts.rst) gives the
+trials and attempts.
 
 ## Status
 
@@ -83,10 +108,10 @@ Closed:
 
 Open:
 
-- The low-power revision's power goal of 43.0 mW is met only by sign-off's
-  figure. With the macro clock edges counted it draws 73.39 mW, of which the
-  macros take 44.4 mW. `make lp-power-goal` fails, and `signoff/pending`
-  lists it, so the revision is signed off on every target but its power.
+- The low-power re-spin meets its counted goal but has had no whole sign-off
+  and no release run; sign-off's power figure undercounts the macro clock
+  pins and overcounts the register clock pins, both listed in
+  `signoff/pending` as tool rows.
 - Mutants that survive without a difference at the ports, in the released
   RTL and in the derivative.
 - Registers left to random runs by sign-off's comparison of netlist and RTL
@@ -125,8 +150,7 @@ from a clean clone of `c48175a`.
 | `make views`, `make b128-views` | the hand-off views in `build/views/` |
 | `make signoff` | everything from a clean checkout, the project's own checks and the sign-off of every build |
 
-`make signoff` ends on the low-power revision's power goal, which fails while
-that goal is open. `SIGNOFF_FLAGS=--release` applies the release bars.
+`make signoff` ends on the low-power revision's counted power goal. `SIGNOFF_FLAGS=--release` applies the release bars.
 Recorded figures in `runs/signoff.csv` are renewed only in a run of their own
 with `signoff run ... --record`. Every check beside sign-off, with its make
 target and what it covers, is in the verification reference.
@@ -152,7 +176,7 @@ step. Make, Python 3 and patch come from the distribution.
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, routed repair, final and view scripts, and the settings by stage |
 | `eco/` | the drive bus revision (ECO script, constraints, pin table) and metal revision 1 (ECO stage scripts, patches, design description) |
 | `grade/` | the 130 MHz grade's settings, useful skew step and design description |
-| `lp/` | the low-power revision's settings and design description, and in `lp/rtl/` the units that replace metal revision 1's |
+| `lp/` | the low-power revision's settings, tree step and design description, in `lp/rtl/` the released units that replace metal revision 1's, and in `lp/respin/` the re-spin's units put over them |
 | `b128/` | the derivative's settings, tree step and design description, its unit patches in `b128/rtl/` and its bench patch |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of the six builds, locked limits and the list of open items |
