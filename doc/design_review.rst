@@ -429,3 +429,60 @@ are listed in the verification reference, section "Testbench".
      - minor
      - The separator rows have two columns.
      - reading of the README
+   * - C1
+     - Synthesis may not use the gate cells, so an RTL enable on
+       ``lane_bus`` or the hit counter's read path becomes a hold
+       multiplexer that keeps every clock edge.
+     - serious
+     - Each new group takes an instantiated ``dcal_clock_gate`` with
+       ``scan_en`` on its test enable; the synthesis settings of every build
+       are unchanged.
+     - the re-spin's split (1,690 clock edges a cycle against 2,170) and
+       ``make lp-checks`` (scan shift through every chain)
+   * - C2
+     - Sign-off takes a register clock pin at about 4.8 uW an edge a cycle
+       and the layout tool at about 2.4 uW, and the first goal took
+       sign-off's registers with counted macros.
+     - serious
+     - One register of each flop kind worked from the typical Liberty
+       agrees with the layout tool within 0.2% and 6%, while sign-off reads
+       1.65 to 2.0 times as much; the goal is 0.85 times
+       metal revision 1 on the layout tool's figures with the macro clock
+       pins counted, both from one make run, and sign-off's register figure
+       is a second tool row.
+     - ``make power-clock-pins-lp``, ``make power-clock-pins-m1`` and
+       ``make lp-power-goal``, which fails on release 1.5's layout
+   * - C3
+     - The listed causes could not cover the gap: about 440 registers and
+       the read buses idle half the run, and the tree, hold cells and
+       repair buffers had no estimate.
+     - serious
+     - Every measure has a measured estimate from the counted split, the
+       shortfall is named with further causes, and the tree is built for
+       power; the lanes' forwarded and delayed sums were the further cause
+       taken in the second layout.
+     - records "Low-power re-spin, counted power" and "Low-power re-spin,
+       first layouts"
+   * - C4
+     - The derivative's sources copy the low-power sources, and the tree
+       scripts are shared, so a change for the re-spin would change the
+       derivative and the other builds.
+     - serious
+     - The released low-power units stay in ``lp/rtl`` and build the
+       derivative's base, the re-spin's units are in ``lp/respin``, and the
+       tree options and post-tree step are settings of the revision alone,
+       empty elsewhere.
+     - the derivative's source sums equal release 1.5's; the base rebuilt
+       from its placement with the changed tree stage gives release 1.5's
+       final DEF byte for byte; the release run compares all five
+   * - C5
+     - With a read held off, the read data registers keep the previous
+       read, the gate proof compares macro pins, and the lockstep compared
+       output ports only.
+     - serious
+     - The lockstep compares every macro pin at each edge of the macro's
+       clock and accepts a held-off read only where metal revision 1
+       forwards into that pair's read; the gate proof takes the top, lanes
+       and hit counter from the revision.
+     - ``make lockstep`` (a lane that holds off at distance four fails) and
+       ``make lp-gate-proof``

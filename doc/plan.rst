@@ -1023,6 +1023,36 @@ clock gates                     31                68
 standard cells                  52,943            53,340
 ==============================  ================  ==================
 
+Re-spin for the counted power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's revision saves 10.75% against metal revision 1 on the basis
+that takes every kind of power at the typical Liberty's energies (the
+layout tool's per-instance power with the macro clock pins counted), where
+the requirement is 15%. The re-spin keeps every port, pin and target and
+changes only the units in ``lp/respin``, which are put over the released
+low-power units; these stay in ``lp/rtl`` as the derivative's base.
+
+* A pair's lane and hit-count read is held off where forwarding certainly
+  replaces its data: a valid pair at distance one with the same bin, or at
+  distance three with no aux write in that cycle, and never beside an aux
+  read. A match at distance two still reads, because a write in the next
+  cycle can reload the write address that it compares. The read data
+  registers then keep the previous read, and forwarding is taken.
+* The hit counter runs on a unit gate while a pair, read or write is in
+  flight, and the top's read select, lane read bus and hit read bus load
+  only for a read of their own. Between reads they hold, where metal
+  revision 1 reloads them; only the control and the update engine read
+  them, four cycles after their own read.
+* A lane's forwarded sums load only for a match, and its delayed sums only
+  where the next cycle's match three takes them.
+* The tree's leaves aim at a slew of 0.6 ns at the slow corner, and a
+  post-tree step sizes up the buffer of any register clock pin over
+  0.26 ns, to keep sign-off's 150 ps at typical.
+
+Each new gate takes ``scan_en`` on its test enable. The goal is checked by
+``make lp-power-goal`` on both builds' splits in one run.
+
 128-bin derivative
 ------------------
 
