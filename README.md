@@ -136,8 +136,8 @@ It calls `scripts/ci.sh`, which runs the function checks of sign-off, the
 flow through placement, equivalence of the placed netlist, early sign-off and
 the floorplan check for the base revision, metal revision 1, the grade, the
 low-power revision and the derivative, with the lockstep and four-state runs.
-It ends with a line `N passed, N failed`, and took 12 minutes (23 passed)
-from a clean clone of `c48175a`.
+It ends with a line `N passed, N failed`, and took 14 minutes (23 passed)
+from a clean clone of `662885e`, whose later commits change documents only.
 
 | Command | Builds |
 |---|---|
