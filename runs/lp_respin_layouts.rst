@@ -80,6 +80,25 @@ and port buffers 1.226 mW, hold delay cells 0.738 mW. Sign-off's own figure
 of the second layout is 34.64 mW. The figures come from ``make lp`` and
 ``make lp-power-goal`` at commit c5fb32b (the first layout at 073a24d).
 
+Phases of the second layout
+---------------------------
+
+``make power-split-lp`` (``THREADS=4``) was rerun on the second layout at
+commit 9b2fee3, so ``phases.txt`` is now this layout's. The three phases add
+up to the whole run within 0.00% (tolerance 1.0%):
+
+================  ==========  ==========  ==========  ==========
+mean power, mW    captures    readback    updates     whole
+================  ==========  ==========  ==========  ==========
+the tool          125.707     3.914       12.103      29.692
+counted           134.146     4.039       26.610      62.832
+================  ==========  ==========  ==========  ==========
+
+The phases are 225.265, 186.789 and 140.314 us of the 552.367 us run, and
+the counted energy is 34.706 uJ. Sign-off's figure of the same layout is
+34.637 mW (19.132 uJ), or 67.776 mW with the macro clock pins counted on
+sign-off's own activity and register figures.
+
 Checks on the second layout
 ---------------------------
 

@@ -23,11 +23,18 @@ sign-off runs it, and its bench log gives ``clk period 7.690 ns``.
 Figures
 -------
 
-The splits come from ``make power-split-base``, ``power-split-eco``,
+The splits of the base, drive bus revision, metal revision 1 and the grade
+come from ``make power-split-base``, ``power-split-eco``,
 ``power-split-g130`` and ``power-split-m1`` (``THREADS=4``) at commit
-6e4f05d, one at a time, on the final layouts and typical SPEF views copied from the release 1.5
-clone's build folder (layouts byte-identical to the released ones), with no
-stage but the power targets run:
+6e4f05d, one at a time, on the final layouts and typical SPEF views copied
+from the release 1.5 clone's build folder (layouts byte-identical to the
+released ones), with no stage but the power targets run. The low-power
+revision's and the derivative's come from ``make power-split-lp`` and
+``make power-split-b128`` (``THREADS=4``) at commit 9b2fee3, side by side,
+on main's build: the low-power revision is the re-spin's second layout
+(record "Low-power re-spin, first layouts") and the derivative's final DEF is
+release 1.5's byte for byte (sha256 3c32c52c...). The table was written by
+``python3 scripts/power_builds.py`` on the six folders:
 
 ======== ======= ========= ============ =========== ==========
 build     clk ns    run us  sign-off mW  counted mW  energy uJ
@@ -36,8 +43,13 @@ base        8.70   552.367       50.576      75.612     41.766
 eco         8.70   552.367       50.658      75.693     41.810
 m1          8.70   552.367       50.670      75.705     41.817
 g130        7.69   517.447       53.328      80.813     41.816
-lp          8.70   552.367       40.323      67.571     37.324
+lp          8.70   552.367       34.637      62.832     34.706
+b128        8.70   694.647       35.304      68.932     47.884
 ======== ======= ========= ============ =========== ==========
+
+Release 1.5's layout of the low-power revision, which the re-spin replaces,
+read 40.323 mW in sign-off and 67.571 mW counted (37.324 uJ), from the same
+split at 6e4f05d on the release 1.5 clone's folder.
 Energies are the counted power over the run. In every split the three
 phases add up to the whole run within 0.01%, and sign-off's macro power
 equals the layout tool's to the digit. The base line reads:
@@ -65,15 +77,8 @@ cycles of 7.69 ns, and the table takes the period from the bench log.
 Not run
 -------
 
-The low-power revision's split was not rerun. Its folder is the release 1.5
-clone's ``build/power/lp``, made by ``make power-split-lp`` on the same
-layout, and ``power.mk``'s split rule and every script that it runs are
-unchanged since. The 128-bin derivative's split was not run in time, so
-``make power-builds`` did not finish and the table above was written by
-``python3 scripts/power_builds.py`` on the five folders (the check that it
-fails on the base split without sign-off's line was run alone). The
-derivative's row elsewhere comes from the record "128-bin derivative,
-power" (47.884 uJ over 694.647 us, 68.93 mW; sign-off 35.304 mW). The slow
-and fast corners and the ``shift`` and ``capture`` modes were not split,
-and the low-power revision's power goal (``make lp-power-goal``) was not
-run.
+The slow and fast corners and the ``shift`` and ``capture`` modes were not
+split. ``make power-builds`` itself, which runs every split in one build
+folder, was not run: the table above is the script on the six folders (the
+check that it fails on the base split without sign-off's line was run
+alone at 6e4f05d).
