@@ -1061,6 +1061,16 @@ LOCKSTEP_HOLDOFF_MESSAGE := A_REN held off
 # metal revision 1 with the lane and hit counter of tests/lockstep/holdoff, which hold off every read that
 # forwarding replaces: the fixture must pass with such reads counted, and fail with the planted difference
 LOCKSTEP_FIXTURE := $(wildcard tests/lockstep/holdoff/*.sv)
+# two copies of the revision with a measure weakened, which change power alone and no port or macro pin beyond the
+# reads that must be held off: a lane that reads again at distance one, and a lane that loads its delayed sums in
+# every cycle after a pair; each must fail the lockstep's checks of the measures
+LOCKSTEP_UNHELD_PLANT := s/(valid\[0\] & (pair_addr == rd_addr))/(valid[0] \& ~valid[0] \& (pair_addr == rd_addr))/
+LOCKSTEP_UNHELD_MESSAGE := A_REN not held off on a read that forwarding replaces
+LOCKSTEP_LOADS_PLANT := s/assign delayed_needed = valid\[3\] & (rd_addr == wr_addr);/assign delayed_needed = valid[3];/
+LOCKSTEP_LOADS_MESSAGE := delayed sum loaded with no match three after it
+LOCKSTEP_POWER_RUN := workload
+# the copies of the revision, whose lanes have the gated sums that the lockstep checks; the fixture's have none
+LOCKSTEP_GATED_COPIES := lp planted holdoff unheld loads
 LOCKSTEP_BENCH = +incdir+$(M)/src/tb $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv
 lockstep_files = $(wildcard $(LS)/ref/*.sv) $(wildcard $(LS)/$(1)/*.sv) tests/lockstep/lockstep.sv
 
@@ -1109,9 +1119,17 @@ lockstep: $(M)/src/applied.txt $(LOCKSTEP_LP)/applied.txt tests/lockstep/lockste
 	  || { echo "the held-off read matches no line of $(LOCKSTEP_LP)/rtl/$(LOCKSTEP_HOLDOFF_FILE)"; exit 1; }
 	! cmp -s $(LS)/fixture_src/$(LOCKSTEP_HOLDOFF_FILE) $(LS)/fixture_holdoff_src/$(LOCKSTEP_HOLDOFF_FILE) \
 	  || { echo "the held-off read matches no line of the fixture's $(LOCKSTEP_HOLDOFF_FILE)"; exit 1; }
-	for copy in holdoff fixture fixture_holdoff; do \
+	mkdir -p $(LS)/unheld_src $(LS)/loads_src
+	cp $(LOCKSTEP_LP)/rtl/*.sv $(LS)/unheld_src/
+	cp $(LOCKSTEP_LP)/rtl/*.sv $(LS)/loads_src/
+	sed -i '$(LOCKSTEP_UNHELD_PLANT)' $(LS)/unheld_src/dcal_lane.sv
+	sed -i '$(LOCKSTEP_LOADS_PLANT)' $(LS)/loads_src/dcal_lane.sv
+	for copy in unheld loads; do ! cmp -s $(LOCKSTEP_LP)/rtl/dcal_lane.sv $(LS)/$${copy}_src/dcal_lane.sv \
+	  || { echo "the $$copy plant matches no line of $(LOCKSTEP_LP)/rtl/dcal_lane.sv"; exit 1; }; done
+	for copy in holdoff fixture fixture_holdoff unheld loads; do \
 	  python3 tests/lockstep/prefix_modules.py --prefix lp_ --out $(LS)/$$copy $(LS)/$${copy}_src/*.sv || exit 1; \
 	done
+	for copy in $(LOCKSTEP_GATED_COPIES); do echo '`define LOCKSTEP_GATED_SUMS' > $(LS)/$$copy/gated_sums.sv; done
 	python3 tests/lockstep/bench_runs.py --design design.json --revision eco/dcal_m1.json --bench $(M)/src/tb/dcal_tb.sv \
 	  --added errors seeds > $(LS)/runs.txt
 	$(MAKE) -j 4 -k --no-print-directory lockstep-runs
@@ -1128,7 +1146,10 @@ lockstep_args = $$(sed -n 's/^$(1) //p' $(LS)/runs.txt)
 LOCKSTEP_FIXTURE_LOGS := $(LOCKSTEP_RUNS:%=$(LS)/logs/fixture_bench_%.log) $(LOCKSTEP_SEEDS:%=$(LS)/logs/fixture_random_%.log)
 LOCKSTEP_PLANTED_LOGS := $(foreach copy,planted holdoff fixture_holdoff,$(LS)/logs/$(copy)_random.log $(LS)/logs/$(copy)_bench.log)
 
-lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LOCKSTEP_FIXTURE_LOGS) $(LOCKSTEP_PLANTED_LOGS)
+LOCKSTEP_POWER_LOGS := $(LS)/logs/unheld_bench.log $(LS)/logs/loads_bench.log
+
+lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LOCKSTEP_FIXTURE_LOGS) $(LOCKSTEP_PLANTED_LOGS) \
+  $(LOCKSTEP_POWER_LOGS)
 	test -n "$(LOCKSTEP_RUNS)" || { echo "$(LS)/runs.txt lists no run"; exit 1; }
 	for run in $(LOCKSTEP_RUNS); do \
 	  case " $(LOCKSTEP_VERILATED) " in *" $$run "*) tool=Verilator;; *) tool=simulator;; esac; \
@@ -1150,6 +1171,9 @@ lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LOCKSTEP_FIXTURE
 	for copy in planted holdoff fixture_holdoff; do for run in random bench; do \
 	  echo "$$copy, $$run: $$(grep -m 1 '^LOCKSTEP ' $(LS)/logs/$${copy}_$$run.log)"; \
 	done; done >> $(LS)/summary.txt
+	for copy in unheld loads; do \
+	  echo "$$copy, bench: $$(grep -m 1 '^LOCKSTEP ' $(LS)/logs/$${copy}_bench.log)"; \
+	done >> $(LS)/summary.txt
 
 $(LS)/bench/Vdcal_tb:
 	$(call verilate,$(LS)/bench,lp)
@@ -1164,9 +1188,22 @@ $(filter-out $(LOCKSTEP_VERILATED_LOGS),$(LOCKSTEP_BENCH_LOGS)): $(LS)/logs/benc
 	$(call simulate,dcal_tb,$(call lockstep_files,lp) $(LOCKSTEP_BENCH),$@,$(call lockstep_args,$*))
 	$(call lockstep_passed,$@,BENCH PASS)
 
+# the measures' checks must have something to judge: reads to hold off in every unit, and loads in every lane
+must_hold_seen = awk '/^lockstep: u_.* must hold off [0-9]+ reads/ { units++; if ($$6 > 0) held++ } \
+  /^lockstep: u_lane.* loaded its forwarded sums in/ { lanes++; if ($$8 > 0 && $$15 > 0) loaded++ } \
+  END { exit !(units == 7 && held == 7 && lanes == 6 && loaded == 6) }' $(1) \
+  || { echo "$(1): a unit with no read to hold off or a lane with no load"; grep 'must hold\|loaded its' $(1); exit 1; }
+
 $(LOCKSTEP_RANDOM_LOGS): $(LS)/logs/random_%.log:
 	$(call simulate,random_tb,$(call lockstep_files,lp) tests/lockstep/random_tb.sv,$@,+seed=$* +cycles=$(LOCKSTEP_CYCLES))
 	$(call lockstep_passed,$@,random traffic seed $*: probes.* resets seen)
+	$(call must_hold_seen,$@)
+
+$(LS)/logs/unheld_bench.log: $(LS)/unheld_bench/Vdcal_tb
+	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_POWER_RUN)),$(LOCKSTEP_UNHELD_MESSAGE))
+
+$(LS)/logs/loads_bench.log: $(LS)/loads_bench/Vdcal_tb
+	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_POWER_RUN)),$(LOCKSTEP_LOADS_MESSAGE))
 
 $(LS)/logs/planted_random.log:
 	$(call simulate_fails,random_tb,$(call lockstep_files,planted) tests/lockstep/random_tb.sv,$@,+seed=1 +cycles=$(LOCKSTEP_CYCLES),$(LOCKSTEP_MESSAGE))

@@ -229,32 +229,49 @@ Low-power revision
 ~~~~~~~~~~~~~~~~~~
 
 ``make lp-checks``, ``make spare-map-lp`` and ``make lp-clocks`` are the
-grade's checks for the revision. Sign-off's mutant check catches 29 of 30 and
-19 of 20 on the revision too, with the same two survivors.
+grade's checks for the revision. On the re-spin's layout sign-off's mutant
+check catches 29 of 30 in all and 17 of 20 in the control logic (record
+"Low-power re-spin, first layouts"). Survivors 1 and 105 are release 1.5's
+two. The new survivors 99 and 100 weaken a power measure and change no port:
+``make lockstep`` runs a copy of each (the ``loads`` and ``unheld`` copies)
+and fails both.
 
 =========================  ================================================  ==============================================
 Target                     Checks                                            Leaves out
 =========================  ================================================  ==============================================
-``make lockstep``          the revision's RTL beside metal revision 1's in   scan, netlists, differences that no port
-                           one ``dcal`` that compares every output at        shows, and power
-                           every edge of its clock, under all twelve runs
-                           of metal revision 1's testbench and four seeds
-                           of random traffic with resets of both domains;
-                           fails on a copy with one probe sign inverted,
-                           in about half a minute
+``make lockstep``          the revision's RTL beside metal revision 1's in   scan, netlists, the gates of the lanes, the hit
+                           one ``dcal`` that compares every output at        counter and the read buses, which may open
+                           every edge of its clock and every macro port's    more often than needed, and the sums' loads
+                           enables, addresses and write data at each macro   for an empty pair slot (counted, not judged)
+                           clock edge, under all twelve runs of metal
+                           revision 1's testbench and four seeds of random
+                           traffic with resets of both domains. A read
+                           held off is accepted only where metal revision
+                           1's forwarding takes that pair two cycles
+                           later, and every read that forwarding replaces
+                           at distance one or three must be held off. The
+                           lanes' forwarded sums may load only for a match
+                           two or three and the delayed sums only before a
+                           match three. Fails on copies with a probe sign
+                           inverted, a read held off at distance four (the
+                           revision and a fixture), the distance-one
+                           hold-off removed, and the delayed sums loaded
+                           after every pair; about two and a half minutes
 ``make lp-gate-proof``     the placed netlist equal to metal revision 1's    the drop counter's planted fault, which stays
-                           RTL, scan held off, with only the delay line's    undecided and must not pass
-                           and the estimate pins' units taken from the
-                           revision; shows a copy with the first estimate
-                           macro's address gate held off not equivalent,
-                           with its counterexample, in 22 s
+                           RTL, scan held off, with the top, delay line,     undecided and must not pass
+                           estimate pins, lanes and hit counter taken
+                           from the revision; shows a copy with the first
+                           estimate macro's address gate held off not
+                           equivalent, with its counterexample
 ``make power-split-lp``    sign-off's power split by kind and unit, and      the macro pins other than the clock, which
                            the energy of each phase of the workload by the   keep the tools' weighting
                            layout tool, with the macro clock edges counted
                            by the bench
-``make lp-power-goal``     the revision's counted power against its goal
-                           of 43.0 mW, in place of sign-off's figure, and
-                           a copy under the goal that must pass
+``make lp-power-goal``     the revision's counted power at most 0.85 times
+                           metal revision 1's, both from one make run, in
+                           place of sign-off's figure; a copy under the
+                           goal must pass and a copy without the figure
+                           must fail
 =========================  ================================================  ==============================================
 
 ``make power-split-m1`` and ``make power-split-b128`` split metal revision

@@ -226,21 +226,88 @@ module dcal (
   logic unit_pair_read [UNITS];
   logic unit_aux_read [UNITS];
   logic unit_forwarded [UNITS];
+  // the read that the revision must hold off: a pair whose bin the pair one or three before it has, with no
+  // firmware read of the unit in that cycle and, at distance three, no firmware write in between (the re-spin's
+  // measure, worked out on metal revision 1's pipeline one cycle before the read reaches the macro pins)
+  logic unit_must_hold [UNITS];
+  logic unit_must_next [UNITS];
 
-`define LOCKSTEP_UNIT(u, path) \
+`define LOCKSTEP_UNIT(u, path, aux_write) \
   always @(posedge clk) begin \
     unit_pair_read[u] = u_ref.path.valid[0] & ~unit_aux_read[u]; \
     unit_aux_read[u]  = u_ref.path.aux_rd_en; \
     unit_forwarded[u] = u_ref.path.valid[2] & (u_ref.path.take_sum | u_ref.path.take_fwd); \
+    unit_must_hold[u] = unit_must_next[u]; \
+    unit_must_next[u] = u_ref.path.pair_valid & ~u_ref.path.aux_rd_en \
+      & ((u_ref.path.valid[0] & (u_ref.path.pair_addr == u_ref.path.rd_addr)) \
+         | (u_ref.path.valid[2] & ~(aux_write) & (u_ref.path.pair_addr == u_ref.path.addr2))); \
   end
 
-  `LOCKSTEP_UNIT(0, u_lane0)
-  `LOCKSTEP_UNIT(1, u_lane1)
-  `LOCKSTEP_UNIT(2, u_lane2)
-  `LOCKSTEP_UNIT(3, u_lane3)
-  `LOCKSTEP_UNIT(4, u_lane4)
-  `LOCKSTEP_UNIT(5, u_lane5)
-  `LOCKSTEP_UNIT(6, u_hits)
+  `LOCKSTEP_UNIT(0, u_lane0, u_ref.u_lane0.aux_wr_i | u_ref.u_lane0.aux_wr_q)
+  `LOCKSTEP_UNIT(1, u_lane1, u_ref.u_lane1.aux_wr_i | u_ref.u_lane1.aux_wr_q)
+  `LOCKSTEP_UNIT(2, u_lane2, u_ref.u_lane2.aux_wr_i | u_ref.u_lane2.aux_wr_q)
+  `LOCKSTEP_UNIT(3, u_lane3, u_ref.u_lane3.aux_wr_i | u_ref.u_lane3.aux_wr_q)
+  `LOCKSTEP_UNIT(4, u_lane4, u_ref.u_lane4.aux_wr_i | u_ref.u_lane4.aux_wr_q)
+  `LOCKSTEP_UNIT(5, u_lane5, u_ref.u_lane5.aux_wr_i | u_ref.u_lane5.aux_wr_q)
+  `LOCKSTEP_UNIT(6, u_hits, u_ref.u_hits.aux_wr_en)
+
+`ifdef LOCKSTEP_GATED_SUMS
+  // the re-spin's lanes load their forwarded sums only in a cycle where metal revision 1's lane finds a match two
+  // or three, and their delayed sums only in a cycle before one where it finds a match three, judged where the pair
+  // slot that the match serves (valid[1]) holds a pair; a load beyond these changes no port or macro pin, only the
+  // power. A load for an empty slot compares stale addresses and is counted apart. Defined for the revision's
+  // copies only, since the fixture's lanes have no such gates
+  bit     delayed_loaded [6];
+  longint forward_loads [6] = '{default: 0};
+  longint delayed_loads [6] = '{default: 0};
+  longint empty_loads [6] = '{default: 0};
+
+  function automatic void gate_difference(int u, string what);
+    differences++;
+    $display("LOCKSTEP %s %s at %0.3f ns, clk cycle %0d", UNIT_NAMES[u], what, $realtime, clk_cycle);
+    if (differences >= STOP_AFTER) begin
+      summary();
+      $fatal(1, "lockstep: stopped after %0d differences", differences);
+    end
+  endfunction
+
+`define LOCKSTEP_LOADS(u, path) \
+  always @(posedge clk) begin \
+    if (main_released && u_ref.rst_main_n === 1'b1 && scan_en === 1'b0) begin \
+      if (u_lp.path.u_forward_gate.enable === 1'b1 && u_ref.path.valid[1] !== 1'b1) empty_loads[u]++; \
+      else if (u_lp.path.u_forward_gate.enable === 1'b1) begin \
+        forward_loads[u]++; \
+        if ((u_ref.path.match2 | u_ref.path.match3) !== 1'b1) \
+          gate_difference(u, $sformatf("forwarded sum loaded with no match (metal revision 1's match two %b, three %b)", \
+                                       u_ref.path.match2, u_ref.path.match3)); \
+      end \
+      if (delayed_loaded[u] && u_ref.path.valid[1] !== 1'b1) empty_loads[u]++; \
+      else if (delayed_loaded[u]) begin \
+        delayed_loads[u]++; \
+        if (u_ref.path.match3 !== 1'b1) \
+          gate_difference(u, $sformatf("delayed sum loaded with no match three after it (metal revision 1's %b)", \
+                                       u_ref.path.match3)); \
+      end \
+    end \
+    delayed_loaded[u] = u_lp.path.u_delayed_gate.enable === 1'b1; \
+  end
+
+  `LOCKSTEP_LOADS(0, u_lane0)
+  `LOCKSTEP_LOADS(1, u_lane1)
+  `LOCKSTEP_LOADS(2, u_lane2)
+  `LOCKSTEP_LOADS(3, u_lane3)
+  `LOCKSTEP_LOADS(4, u_lane4)
+  `LOCKSTEP_LOADS(5, u_lane5)
+
+  function automatic void loads_summary();
+    for (int u = 0; u < 6; u++)
+      $display("lockstep: %s loaded its forwarded sums in %0d cycles and its delayed sums in %0d for a pair, and %0d times for an empty slot",
+               UNIT_NAMES[u], forward_loads[u], delayed_loads[u], empty_loads[u]);
+  endfunction
+`else
+  function automatic void loads_summary();
+  endfunction
+`endif
 
   // a main reset inside those two cycles flushes the pair, so its read is never used
   logic main_reset_now;
@@ -265,6 +332,8 @@ module dcal (
   longint held_accepted [UNITS] = '{default: 0};
   longint forwarded_reads [UNITS] = '{default: 0};
   longint held_flushed [UNITS] = '{default: 0};
+  longint must_hold [UNITS] = '{default: 0};
+  longint must_held [UNITS] = '{default: 0};
   longint macro_compared = 0;
 
   function automatic void macro_difference(int macro, string pin, string what, logic [63:0] ref_value,
@@ -306,6 +375,16 @@ module dcal (
     compare_pin(macro, {p, "_BIST_ADDR"}, 64'(r.bist_addr), 64'(l.bist_addr));
     compare_pin(macro, {p, "_BIST_DIN"}, r.bist_din, l.bist_din);
     compare_pin(macro, {p, "_BIST_BM"}, r.bist_bm, l.bist_bm);
+
+    // a pair read that the measure replaces must be held off; counted once a unit, at its first macro
+    if (ref_use === 3'b110 && macro <= 12 && port == 0 && unit_must_hold[unit_of(macro)] === 1'b1
+        && !main_reset_now) begin
+      if (macro == 12 || macro % 2 == 0) must_hold[unit_of(macro)]++;
+      if (lp_use !== 3'b000)
+        macro_difference(macro, "A_REN", "not held off on a read that forwarding replaces at distance one or three,",
+                         64'(1), 64'(lp_use[1]), clk_cycle);
+      else if (macro == 12 || macro % 2 == 0) must_held[unit_of(macro)]++;
+    end
 
     // a two-port read that the revision leaves out is settled two cycles later
     if (ref_use === 3'b110 && lp_use === 3'b000 && macro <= 12 && port == 0) begin
@@ -371,9 +450,13 @@ module dcal (
   end
 
   function automatic void held_summary();
+    loads_summary();
     for (int u = 0; u < UNITS; u++)
       $display("lockstep: %s held off %0d of %0d pair reads that forwarding replaces, and %0d that the main reset flushed",
                UNIT_NAMES[u], held_accepted[u], forwarded_reads[u], held_flushed[u]);
+    for (int u = 0; u < UNITS; u++)
+      $display("lockstep: %s must hold off %0d reads at distance one or three and held off %0d of them",
+               UNIT_NAMES[u], must_hold[u], must_held[u]);
     $display("lockstep: the macro pins of %0d macros compared in %0d clk cycles", MACROS, macro_compared);
   endfunction
 
