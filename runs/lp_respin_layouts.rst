@@ -144,6 +144,23 @@ sums in every cycle after a pair, and ``valid[0]`` stuck at 0 in
 ``replaced`` leaves the distance-one reads unheld. Neither shows at a port or
 a macro pin that the lockstep compared then.
 
+Both got a better test in ``make lockstep`` (commit 2fe98ae): every pair
+read that metal revision 1's pipeline shows forwarding will replace at
+distance one or three (no firmware read in that cycle, and no firmware
+write in between at distance three) must be held off, and the lanes'
+forwarded sums may load only in a cycle of a match two or three and the
+delayed sums only before a match three, judged where the pair slot that
+the match serves holds a pair. Two copies of the revision carry the two
+mutants (``unheld``: ``valid[0]`` stuck at 0 in ``replaced``; ``loads``:
+``delayed_needed = valid[3]``) and fail it in the workload run, at clk
+cycles 2,011 and 1,912. The revision passes it in every run: in the
+workload it held off all 830 of the reads it must in each unit, and in the
+random runs 381 to 1,445. The loads for an empty slot, where stale
+addresses happen to match, are counted and not judged: 15 in each lane of
+the workload and 129 to 386 in the random runs. The gates of the lanes, the hit
+counter and the top's read buses have no such check, so a gate that opens
+more often than needed still passes every test.
+
 Not run
 -------
 

@@ -61,4 +61,7 @@ release 1.5                                   96415e2  release sign-off, PASS   
 low-power re-spin, counted power              aca4a50  power goal, FAIL (record)
 low-power re-spin, first layout               073a24d  power goal, FAIL          +0.939   0        +0.094        0                 0             0.941, utilization 59.4%
 low-power re-spin, second layout              c5fb32b  power goal, PASS          +0.962   0        +0.100        0                 0             0.939, utilization 59.3%
+low-power re-spin, first layouts              9b2fee3  sign-off, FAIL (record)   +1.002   0        +0.104        0                 0 (kit deck)  0.939, utilization 59.3%
+low-power re-spin, first layouts              9b2fee3  sign-off record, PARTIAL  +1.002   0        +0.104        0                 not run       0.939, utilization 59.3%
+low-power re-spin, first layouts              2fe98ae  RTL lockstep, PASS
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
