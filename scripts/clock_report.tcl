@@ -47,21 +47,31 @@ if {[info exists est_master]} {
   }
 }
 
-# register clock pins of each clock, macros left out; each must hang on a tree buffer
+# register clock pins of each clock, macros left out; each must hang on a tree buffer or inverter, since a tree built
+# for a larger slew pairs inverters below some clock gates (the low-power revision's leaves are inverters)
+if {![info exists clock_inverter_pattern]} { set clock_inverter_pattern sg13g2_inv_* }
 set clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]
 set sinks [dict create]
 foreach clock $clocks {
   set pins {}
   set bare 0
+  set bare_drivers [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
     if {[is_macro $pin]} continue
     set name [get_full_name $pin]
     if {![dict exists $drivers $name]} { stop "$name is not a clocked pin of the database" }
-    if {![string match $clock_buffer_pattern [dict get $drivers $name]]} { incr bare }
+    set driver [dict get $drivers $name]
+    if {![string match $clock_buffer_pattern $driver] && ![string match $clock_inverter_pattern $driver]} {
+      incr bare
+      dict incr bare_drivers $driver
+    }
     lappend pins $pin
   }
   if {[llength $pins] == 0} { stop "$clock reaches no register" }
-  if {$bare > 0} { stop "$clock has no clock tree: $bare of [llength $pins] register clock pins hang on no tree buffer ($clock_buffer_pattern)" }
+  if {$bare > 0} {
+    set by_driver [lmap {driver count} [lsort -stride 2 -index 1 -integer -decreasing $bare_drivers] { string cat "$driver $count" }]
+    stop "$clock has no clock tree: $bare of [llength $pins] register clock pins hang on no tree buffer ($clock_buffer_pattern) or inverter ($clock_inverter_pattern); their drivers: [join [lrange $by_driver 0 4] {, }]"
+  }
   dict set sinks $clock $pins
 }
 

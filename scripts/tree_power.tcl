@@ -25,8 +25,11 @@ proc is_gate {inst} {
   string match *lgcp* [[$inst getMaster] getName]
 }
 
+# a tree built for a larger slew pairs inverters below some clock gates, so inverters count as tree cells too
+if {![info exists clock_inverter_pattern]} { set clock_inverter_pattern sg13g2_inv_* }
 proc is_tree_buffer {inst} {
-  string match $::clock_buffer_pattern [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  expr {[string match $::clock_buffer_pattern $master] || [string match $::clock_inverter_pattern $master]}
 }
 
 # walk one group from its root net: buffers, sinks and gates below it
