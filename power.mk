@@ -202,3 +202,15 @@ power-builds: $(foreach build,$(PW_BUILDS),$(PW)/$(build)/phases.txt) scripts/po
 	python3 scripts/power_builds.py $(addprefix $(PW)/,$(PW_BUILDS)) > $(PW)/builds.txt.new
 	mv $(PW)/builds.txt.new $(PW)/builds.txt
 	cat $(PW)/builds.txt
+
+# the tree's power by gated group on the revision's final layout at the typical corner, from the workload run's
+# activity: each clock port and clock gate output with the tree buffers and inverters below it
+.PHONY: lp-tree-power
+lp-tree-power: $(PW)/lp/tree_power.txt
+	cat $<
+
+$(PW)/lp/tree_power.txt: $(PW)/lp/split.txt $(LP)/final/$(TOP).odb scripts/tree_power.tcl lp/settings.tcl
+	DCAL_BUILD=$(LP) DCAL_SETTINGS=lp/settings.tcl DCAL_SDC=$(ECO_SDC) DCAL_DB=$(LP)/final/$(TOP).odb \
+	  DCAL_SPEF=$(V)/lp/$(TOP)_typ_1p20V_25C.spef DCAL_ACTIVITY=$(PW)/lp/whole.saif DCAL_OUT=$@ \
+	  $(call timer,$(PW)/lp/tree_power.log,scripts/tree_power.tcl)
+	grep -q '^tree buffers [0-9]*, internal' $@ || { echo "$@: no total line"; exit 1; }

@@ -112,6 +112,36 @@ clocks,slack,electrical,frozen`` passed every item (63 of 63 in slack, 24
 of 24 in clocks, the design, bench and coverage groups too), so the two slow
 clock pins of the first layout are gone.
 
+Tree power by gated group
+-------------------------
+
+``make lp-tree-power`` (added at this record's last commit) runs
+``scripts/tree_power.tcl`` on the second layout's final database with the
+typical SPEF view and the workload run's activity. The tree has 2,868 cells
+(869 buffers and 1,999 inverters, which the tree builder pairs below the
+clock gates at a 0.6 ns slew; the trial trees on the released placement had
+none) and draws 4.140 mW, against 4.141 mW for the tree in the counted
+split. The largest groups:
+
+=============================  =====  =====  =====  ======
+Group                          Sinks  Cells  Gates  mW
+=============================  =====  =====  =====  ======
+``clk`` above the gates        309    142    63     1.472
+``u_cancel.u_gate``            925    203    0      0.599
+``u_lane0.u_gate``             253    128    2      0.237
+``u_lane2.u_gate``             253    89     2      0.222
+``u_lane5.u_gate``             253    83     2      0.213
+``u_align.u_square_gate``      202    72     0      0.188
+``u_lane1.u_gate``             253    74     2      0.187
+``u_lane4.u_gate``             253    68     2      0.169
+``ring_clk``                   276    75     9      0.166
+``u_lane3.u_gate``             253    64     2      0.161
+=============================  =====  =====  =====  ======
+
+Until commit c0d2104 the script took inverters for sinks, and the clock
+report took a register on a leaf inverter for one without a tree; the
+second release run stopped on that (record "Release 1.6").
+
 Record run of the second layout
 -------------------------------
 
