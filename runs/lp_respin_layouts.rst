@@ -115,7 +115,7 @@ clock pins of the first layout are gone.
 Tree power by gated group
 -------------------------
 
-``make lp-tree-power`` (added at this record's last commit) runs
+``make lp-tree-power`` (commit 28bcfd1) runs
 ``scripts/tree_power.tcl`` on the second layout's final database with the
 typical SPEF view and the workload run's activity. The tree has 2,868 cells
 (869 buffers and 1,999 inverters, which the tree builder pairs below the
