@@ -267,6 +267,9 @@ Target                     Checks                                            Lea
                            the energy of each phase of the workload by the   keep the tools' weighting
                            layout tool, with the macro clock edges counted
                            by the bench
+``make lp-tree-power``     the tree's power by gated group on the final        a report, with no bound
+                           layout, each clock port and gate output with the
+                           tree buffers and inverters below it
 ``make lp-power-goal``     the revision's counted power at most 0.85 times
                            metal revision 1's, both from one make run, in
                            place of sign-off's figure; a copy under the
