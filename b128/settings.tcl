@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] .. lp settings.tcl]
+# the low-power revision's tree for power is its own: the derivative keeps the tree it was released with
+unset -nocomplain cts_power_options tree_slew_bound
 
 # kit
 set macro_masters {
