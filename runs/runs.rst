@@ -64,4 +64,6 @@ low-power re-spin, second layout              c5fb32b  power goal, PASS         
 low-power re-spin, first layouts              9b2fee3  sign-off, FAIL (record)   +1.002   0        +0.104        0                 0 (kit deck)  0.939, utilization 59.3%
 low-power re-spin, first layouts              9b2fee3  sign-off record, PARTIAL  +1.002   0        +0.104        0                 not run       0.939, utilization 59.3%
 low-power re-spin, first layouts              2fe98ae  RTL lockstep, PASS
+release 1.6 runs                              c775d36  lp clock report, FAIL
+release 1.6 runs                              3fcdaeb  release sign-off, FAIL    +1.002   0        +0.104        0 (lp)            0 (kit deck)  0.939 (lp), 5 of 6 builds
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================

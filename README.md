@@ -24,78 +24,72 @@ The grade and the low-power revision keep metal revision 1's outline, pins
 and pin order, so each takes its place in the same top. The derivative is not
 a drop-in part.
 
-![layout of the 128-bin derivative, cells coloured by unit](runs/layout_b128.png)
+![layout of the low-power revision, cells coloured by unit](runs/layout_lp.png)
 
-The picture is the derivative's final layout as drawn by `make picture` at
-commit `9f9f546`.
+The picture is the low-power re-spin's final layout as drawn by `make
+picture` at commit `dcfb553`.
 
-## Release 1.5
+## Release state
 
-Release 1.5 is commit `96415e2`. From a clean checkout beside the locked
-limits, with an empty home folder, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt all six builds, ran the project's own checks and gave SIGNOFF PASS
-with the release bars for every build in the modes `func`, `shift` and
-`capture`. The six sign-offs passed after 88 minutes, and the whole run,
-with the hand-off views, took 96 minutes. It ends on the low-power
-revision's power goal with the macro clock pins counted, which fails and is
-listed as open. `make view-check` then passed in the same clone for all six
-builds (10 minutes). The release record ([Release 1.5](runs/release_1_5.rst))
-gives the run, what changed since release 1.4, the full table of targets and
-the hand-off files. Earlier releases have records of their own in `runs/`,
-and the [run table](runs/runs.rst) lists every run that decided something.
+Release 1.5 (commit `96415e2`, record [Release 1.5](runs/release_1_5.rst))
+is the last release of all six builds. Main replaces its low-power revision
+with a re-spin that meets the revision's requirement, a 15% saving against
+metal revision 1 on one basis. Lane and hit-count reads that forwarding
+replaces are held off, and the hit counter and the top's read buses run on
+clock gates. The lanes' forwarded and delayed sums load only when a match
+takes them, and the tree is built for power. The released low-power units
+stay in `lp/rtl/` as the derivative's base, and the re-spin's units are in
+`lp/respin/` (records [Low-power re-spin, counted
+power](runs/lp_counted_power.rst) and [Low-power re-spin, first
+layouts](runs/lp_respin_layouts.rst)).
+
+Release 1.6 is not made yet. Its third release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `3fcdaeb` beside the locked
+limits, took 104 minutes. It gave SIGNOFF PASS with the release bars in
+`func`, `shift` and `capture` for `dcal`, `dcal-eco`, `dcal-m1`, `dcal130`
+and the re-spin `dcal-lp`. The first four are release 1.5's layouts byte for
+byte. It failed `dcal-b128`: the re-spin's tree options had reached the
+derivative's settings. That is fixed on main at `9238b5b`, where the
+derivative rebuilds to its released DEF byte for byte. The whole release run
+of all six is still to be made (record [Release 1.6
+runs](runs/release_1_6.rst)). The [run table](runs/runs.rst) lists every run
+that decided something.
 
 ## Targets and results
 
-Every figure comes from the release run of `96415e2` but the counted power,
-which is every kind of power at the typical Liberty's energies for the
-workload run's activity: the layout tool's per-instance power with the macro
-clock pins at the edges counted in the bench, the basis on which a top
-budgets each build (records "Low-power re-spin, counted power" and "Workload power of
-every build"). Setup is at the slow corner and hold at the fast corner, in
-ns. Power is at the released workload, typical corner, over the whole run.
-The `dcal-lp` column is release 1.5's layout; the re-spin on main is in the
-section below.
+The figures of `dcal`, `dcal-eco`, `dcal-m1`, `dcal130` and the re-spin
+`dcal-lp` come from the release run of `3fcdaeb`. The first four equal
+release 1.5's. The `dcal-b128` figures are release 1.5's, since the same
+layout rebuilds on main. The counted power takes every kind of power at the
+typical Liberty's energies for the workload run's activity: the layout
+tool's per-instance power, with the macro clock pins at the edges counted in
+the bench. It is the basis on which a top budgets each build (record
+[Workload power of every build](runs/power_builds.rst)). Setup is at the
+slow corner and hold at the fast corner, in ns. Power is at the released
+workload, typical corner, over the whole run.
 
 | Target | Specification | `dcal` | `dcal-eco` | `dcal-m1` | `dcal130` | `dcal-lp` | `dcal-b128` |
 |---|---|---|---|---|---|---|---|
-| `clk` setup slack | 8.70 ns (grade 7.69 ns) | +0.924 | +0.924 | +0.924 | +0.279 | +0.821 | +0.656 |
-| hold slack, every mode | ≥ 0 | +0.087 | +0.087 | +0.087 | +0.087 (a removal) | +0.098 | +0.092 |
-| scan shift setup slack | 40 ns | +16.92 | +16.92 | +16.33 | +15.86 | +18.01 | +16.27 |
-| worst port setup slack | 3.5 or 4.35 ns | +2.564 | +1.714 | +1.714 | +1.299 | +1.804 | +1.490 |
-| utilization, routed | 56% at start | 58.9% | 58.9% | 58.9% | 59.3% | 59.4% | 58.1% |
+| `clk` setup slack | 8.70 ns (grade 7.69 ns) | +0.924 | +0.924 | +0.924 | +0.279 | +1.002 | +0.656 |
+| hold slack, every mode | ≥ 0 | +0.087 | +0.087 | +0.087 | +0.087 (a removal) | +0.104 | +0.092 |
+| scan shift setup slack | 40 ns | +16.92 | +16.92 | +16.33 | +15.86 | +16.35 | +16.27 |
+| worst port setup slack | 3.5 or 4.35 ns | +2.564 | +1.714 | +1.714 | +1.299 | +1.856 | +1.490 |
+| utilization, routed | 56% at start | 58.9% | 58.9% | 58.9% | 59.3% | 59.3% | 58.1% |
 | outline, um | fixed at RTL freeze | 2,619 × 1,746 | same | same | same | same | 3,141 × 2,094 |
-| static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% | 0.05% | 0.07% |
+| static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% | 0.04% | 0.07% |
 | update of one chain, cycles | ≤ 1,500 | 1,048 | 1,048 | 1,048 | 1,048 | 1,048 | 1,310 |
-| power, sign-off, mW | `dcal-lp` ≤ 43.0 | 50.6 | 50.7 | 50.7 | 53.3 | 40.3 | 35.3 |
-| power, counted, mW | `dcal-lp` ≤ 0.85 × `dcal-m1` | 75.6 | 75.7 | 75.7 | 80.8 | 67.6 | 68.9 |
+| power, sign-off, mW | `dcal-lp` ≤ 43.0 | 50.6 | 50.7 | 50.7 | 53.3 | 34.6 | 35.3 |
+| power, counted, mW | `dcal-lp` ≤ 0.85 × `dcal-m1` | 75.6 | 75.7 | 75.7 | 80.8 | 62.8 | 68.9 |
+| workload run, us | | 552.4 | 552.4 | 552.4 | 517.4 | 552.4 | 694.6 |
+| energy of the run, counted, uJ | | 41.77 | 41.81 | 41.82 | 41.82 | 34.71 | 47.88 |
+| saving against `dcal-m1`, counted | `dcal-lp` ≥ 15% | | | | | 17.0% | |
 | global routing overflow | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
-| synthesized cells | about 31,000 | 38,461 | 38,461 | 38,478 | 38,847 | 38,573 | 43,086 |
+| synthesized cells | about 31,000 | 38,461 | 38,461 | 38,478 | 38,847 | 38,967 | 43,086 |
+| clock gates | | 31 | 31 | 31 | 31 | 84 | 72 |
 
-The derivative's workload run is 694.6 us against 552.4 us for the others,
-since it reads back all 512 hit-count words. Its energy is 24.52 uJ in
-sign-off. The ring clock is met in every mode of every build.
-
-## Low-power re-spin on main
-
-Release 1.5's low-power revision misses its requirement, a 15% saving against
-metal revision 1 on one basis: it draws 67.571 mW against 0.85 × 75.705 =
-64.349 mW counted. Main holds a re-spin of it, laid out afresh from
-synthesis. The released low-power units stay in `lp/rtl/` as the derivative's
-base, and the re-spin's units are in `lp/respin/`: lane and hit-count reads
-that forwarding replaces are held off, the hit counter and the top's read
-buses run on clock gates, the lanes' forwarded and delayed sums load only when
-a match takes them, and the tree is built for power. Its second layout
-(commit `c5fb32b`, `make lp` and `make lp-power-goal`) draws 62.832 mW, 83.0%
-of metal revision 1, so `make lp-power-goal` passes, with setup +0.962 ns and
-hold +0.100 ns in the flow's final report. Sign-off's own figure is 34.6 mW.
-Lockstep against metal revision 1 with every macro pin compared, the gate
-proof, the revision's own checks and sign-off's design, bench, coverage,
-frozen, electrical, slack and clocks groups pass on it.
-A whole sign-off of this layout and the release run of all six builds were
-not made yet, so main's low-power revision is not signed off. The record
-[Low-power re-spin, first layouts](runs/lp_respin_layouts.rst) gives the
-trials and attempts.
+The sign-off energy of the low-power revision's run is 19.13 uJ and the
+derivative's 24.52 uJ. The ring clock is met in every mode of every build.
 
 ## Status
 
@@ -103,24 +97,33 @@ Closed:
 
 - RTL, constraints for `func`, `shift` and `capture`, and the full flow from
   synthesis to GDS for all six builds
-- SIGNOFF PASS with the release bars from a clean checkout for all six
-- the project's own checks on each build, and the hand-off views of all six
+- SIGNOFF PASS with the release bars from a clean checkout for all six in
+  release 1.5, and for five of them, the re-spin among them, at `3fcdaeb`
+- the project's own checks on each build, and the low-power re-spin's counted
+  power goal (`make lp-power-goal` on main: 62.832 against 64.349 mW)
 
 Open:
 
-- The low-power re-spin meets its counted goal but has had no whole sign-off
-  and no release run; sign-off's power figure undercounts the macro clock
-  pins and overcounts the register clock pins, both listed in
-  `signoff/pending` as tool rows.
+- The release run of all six builds at one commit, with the derivative
+  signed off again and the view check, for release 1.6.
+- Sign-off's power figure undercounts the macro clock pins and overcounts
+  the register clock pins. Both are listed in `signoff/pending` as tool
+  rows, and `make lp-power-goal` stands in for the goal.
+- The re-spin's hold delay cells (0.74 mW) and repair buffers (1.23 mW)
+  were not reduced: earlier macro clocks and downsizing were not tried.
 - Mutants that survive without a difference at the ports, in the released
-  RTL and in the derivative.
+  RTL and in the derivative. The re-spin's two new survivors change power
+  alone, and the lockstep fails on copies of them.
 - Registers left to random runs by sign-off's comparison of netlist and RTL
   in the low-power revision and the derivative.
-- Runs in Verilator from a random start fail in the low-power revision and
+- Runs in Verilator from a random start fail in the low-power revision (as
+  released in 1.5; not rerun on the re-spin) and
   the derivative.
 - The released ring node answers an error or busy read of a kept high half
   with that half, not zero. Only the derivative is fixed.
-- The DRC density rules were not run.
+- The DRC density rules were not run, and the kit's extra DRC rules ran in
+  the record runs of the re-spin, the grade and the derivative, not in the
+  release run.
 
 The release record lists every open item with its figures, and the
 [Verification reference](doc/verification.rst), section "Limits of the
@@ -136,8 +139,9 @@ It calls `scripts/ci.sh`, which runs the function checks of sign-off, the
 flow through placement, equivalence of the placed netlist, early sign-off and
 the floorplan check for the base revision, metal revision 1, the grade, the
 low-power revision and the derivative, with the lockstep and four-state runs.
-It ends with a line `N passed, N failed`, and took 14 minutes (23 passed)
-from a clean clone of `662885e`, whose later commits change documents only.
+It ends with a line `N passed, N failed`, and took 17 minutes (23 passed,
+0 failed) from a clean clone of `3fcdaeb` with an empty home folder, beside
+a release run on the same machine.
 
 | Command | Builds |
 |---|---|
