@@ -140,7 +140,7 @@ Group                          Sinks  Cells  Gates  mW
 
 Until commit c0d2104 the script took inverters for sinks, and the clock
 report took a register on a leaf inverter for one without a tree; the
-second release run stopped on that (record "Release 1.6").
+second release run stopped on that (record "Release 1.6 runs").
 
 Record run of the second layout
 -------------------------------
