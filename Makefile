@@ -1068,9 +1068,17 @@ LOCKSTEP_UNHELD_PLANT := s/(valid\[0\] & (pair_addr == rd_addr))/(valid[0] \& ~v
 LOCKSTEP_UNHELD_MESSAGE := A_REN not held off on a read that forwarding replaces
 LOCKSTEP_LOADS_PLANT := s/assign delayed_needed = valid\[3\] & (rd_addr == wr_addr);/assign delayed_needed = valid[3];/
 LOCKSTEP_LOADS_MESSAGE := delayed sum loaded with no match three after it
+# three copies with a clock that opens beyond the work in flight: the lane read bus one cycle early, and the clock of
+# a lane and of the hit counter while their last pair address is not zero, which is nearly always
+LOCKSTEP_OPEN_BUS_PLANT := s/\.enable      (lane_read_d\[2\]),/.enable      (lane_read_d[2] | lane_read_d[1]),/
+LOCKSTEP_OPEN_BUS_MESSAGE := u_lane_bus_gate opened with no read in flight
+LOCKSTEP_OPEN_UNIT_PLANT := s/assign active = pair_valid/assign active = (|addr2) | pair_valid/
+LOCKSTEP_OPEN_LANE_MESSAGE := u_lane0 clock ran with nothing in flight
+LOCKSTEP_OPEN_HITS_MESSAGE := u_hits clock ran with nothing in flight
 LOCKSTEP_POWER_RUN := workload
-# the copies of the revision, whose lanes have the gated sums that the lockstep checks; the fixture's have none
-LOCKSTEP_GATED_COPIES := lp planted holdoff unheld loads
+# the copies of the revision, whose lanes have the gated sums and whose units and read buses have the clock gates
+# that the lockstep checks; the fixture's have none
+LOCKSTEP_GATED_COPIES := lp planted holdoff unheld loads open_bus open_lane open_hits
 LOCKSTEP_BENCH = +incdir+$(M)/src/tb $(M)/src/tb/dcal_model.sv $(M)/src/tb/dcal_tb.sv
 lockstep_files = $(wildcard $(LS)/ref/*.sv) $(wildcard $(LS)/$(1)/*.sv) tests/lockstep/lockstep.sv
 
@@ -1126,7 +1134,14 @@ lockstep: $(M)/src/applied.txt $(LOCKSTEP_LP)/applied.txt tests/lockstep/lockste
 	sed -i '$(LOCKSTEP_LOADS_PLANT)' $(LS)/loads_src/dcal_lane.sv
 	for copy in unheld loads; do ! cmp -s $(LOCKSTEP_LP)/rtl/dcal_lane.sv $(LS)/$${copy}_src/dcal_lane.sv \
 	  || { echo "the $$copy plant matches no line of $(LOCKSTEP_LP)/rtl/dcal_lane.sv"; exit 1; }; done
-	for copy in holdoff fixture fixture_holdoff unheld loads; do \
+	for copy in open_bus open_lane open_hits; do mkdir -p $(LS)/$${copy}_src && cp $(LOCKSTEP_LP)/rtl/*.sv $(LS)/$${copy}_src/; done
+	sed -i '$(LOCKSTEP_OPEN_BUS_PLANT)' $(LS)/open_bus_src/dcal.sv
+	sed -i '$(LOCKSTEP_OPEN_UNIT_PLANT)' $(LS)/open_lane_src/dcal_lane.sv
+	sed -i '$(LOCKSTEP_OPEN_UNIT_PLANT)' $(LS)/open_hits_src/dcal_hits.sv
+	for planted in open_bus/dcal.sv open_lane/dcal_lane.sv open_hits/dcal_hits.sv; do \
+	  ! cmp -s $(LOCKSTEP_LP)/rtl/$$(basename $$planted) $(LS)/$$(dirname $$planted)_src/$$(basename $$planted) \
+	  || { echo "the $$(dirname $$planted) plant matches no line of $(LOCKSTEP_LP)/rtl/$$(basename $$planted)"; exit 1; }; done
+	for copy in holdoff fixture fixture_holdoff unheld loads open_bus open_lane open_hits; do \
 	  python3 tests/lockstep/prefix_modules.py --prefix lp_ --out $(LS)/$$copy $(LS)/$${copy}_src/*.sv || exit 1; \
 	done
 	for copy in $(LOCKSTEP_GATED_COPIES); do echo '`define LOCKSTEP_GATED_SUMS' > $(LS)/$$copy/gated_sums.sv; done
@@ -1146,7 +1161,8 @@ lockstep_args = $$(sed -n 's/^$(1) //p' $(LS)/runs.txt)
 LOCKSTEP_FIXTURE_LOGS := $(LOCKSTEP_RUNS:%=$(LS)/logs/fixture_bench_%.log) $(LOCKSTEP_SEEDS:%=$(LS)/logs/fixture_random_%.log)
 LOCKSTEP_PLANTED_LOGS := $(foreach copy,planted holdoff fixture_holdoff,$(LS)/logs/$(copy)_random.log $(LS)/logs/$(copy)_bench.log)
 
-LOCKSTEP_POWER_LOGS := $(LS)/logs/unheld_bench.log $(LS)/logs/loads_bench.log
+LOCKSTEP_POWER_LOGS := $(LS)/logs/unheld_bench.log $(LS)/logs/loads_bench.log $(LS)/logs/open_bus_bench.log \
+  $(LS)/logs/open_lane_bench.log $(LS)/logs/open_hits_bench.log
 
 lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LOCKSTEP_FIXTURE_LOGS) $(LOCKSTEP_PLANTED_LOGS) \
   $(LOCKSTEP_POWER_LOGS)
@@ -1171,7 +1187,7 @@ lockstep-runs: $(LOCKSTEP_BENCH_LOGS) $(LOCKSTEP_RANDOM_LOGS) $(LOCKSTEP_FIXTURE
 	for copy in planted holdoff fixture_holdoff; do for run in random bench; do \
 	  echo "$$copy, $$run: $$(grep -m 1 '^LOCKSTEP ' $(LS)/logs/$${copy}_$$run.log)"; \
 	done; done >> $(LS)/summary.txt
-	for copy in unheld loads; do \
+	for copy in unheld loads open_bus open_lane open_hits; do \
 	  echo "$$copy, bench: $$(grep -m 1 '^LOCKSTEP ' $(LS)/logs/$${copy}_bench.log)"; \
 	done >> $(LS)/summary.txt
 
@@ -1204,6 +1220,15 @@ $(LS)/logs/unheld_bench.log: $(LS)/unheld_bench/Vdcal_tb
 
 $(LS)/logs/loads_bench.log: $(LS)/loads_bench/Vdcal_tb
 	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_POWER_RUN)),$(LOCKSTEP_LOADS_MESSAGE))
+
+$(LS)/logs/open_bus_bench.log: $(LS)/open_bus_bench/Vdcal_tb
+	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_POWER_RUN)),$(LOCKSTEP_OPEN_BUS_MESSAGE))
+
+$(LS)/logs/open_lane_bench.log: $(LS)/open_lane_bench/Vdcal_tb
+	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_POWER_RUN)),$(LOCKSTEP_OPEN_LANE_MESSAGE))
+
+$(LS)/logs/open_hits_bench.log: $(LS)/open_hits_bench/Vdcal_tb
+	$(call verilated_fails,$<,$@,$(call lockstep_args,$(LOCKSTEP_POWER_RUN)),$(LOCKSTEP_OPEN_HITS_MESSAGE))
 
 $(LS)/logs/planted_random.log:
 	$(call simulate_fails,random_tb,$(call lockstep_files,planted) tests/lockstep/random_tb.sv,$@,+seed=1 +cycles=$(LOCKSTEP_CYCLES),$(LOCKSTEP_MESSAGE))

@@ -239,10 +239,11 @@ and fails both.
 =========================  ================================================  ==============================================
 Target                     Checks                                            Leaves out
 =========================  ================================================  ==============================================
-``make lockstep``          the revision's RTL beside metal revision 1's in   scan, netlists, the gates of the lanes, the hit
-                           one ``dcal`` that compares every output at        counter and the read buses, which may open
-                           every edge of its clock and every macro port's    more often than needed, and the sums' loads
-                           enables, addresses and write data at each macro   for an empty pair slot (counted, not judged)
+``make lockstep``          the revision's RTL beside metal revision 1's in   scan, netlists, the clock gates of the
+                           one ``dcal`` that compares every output at        alignment, control and register units, which
+                           every edge of its clock and every macro port's    may open more often than needed, and the
+                           enables, addresses and write data at each macro   sums' loads for an empty pair slot (counted,
+                                                                             not judged)
                            clock edge, under all twelve runs of metal
                            revision 1's testbench and four seeds of random
                            traffic with resets of both domains. A read
@@ -252,11 +253,19 @@ Target                     Checks                                            Lea
                            at distance one or three must be held off. The
                            lanes' forwarded sums may load only for a match
                            two or three and the delayed sums only before a
-                           match three. Fails on copies with a probe sign
+                           match three. A lane's clock may run only where
+                           metal revision 1's lane clock runs, the hit
+                           counter's only while metal revision 1's hit
+                           counter has work in flight, and the read bus
+                           registers may load only three cycles after a
+                           read. Fails on copies with a probe sign
                            inverted, a read held off at distance four (the
                            revision and a fixture), the distance-one
-                           hold-off removed, and the delayed sums loaded
-                           after every pair; about two and a half minutes
+                           hold-off removed, the delayed sums loaded
+                           after every pair, the lane bus loaded a cycle
+                           early, and the clock of the lanes or of the hit
+                           counter left running; about two and a half
+                           minutes
 ``make lp-gate-proof``     the placed netlist equal to metal revision 1's    the drop counter's planted fault, which stays
                            RTL, scan held off, with the top, delay line,     undecided and must not pass
                            estimate pins, lanes and hit counter taken

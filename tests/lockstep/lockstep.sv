@@ -262,13 +262,17 @@ module dcal (
   longint delayed_loads [6] = '{default: 0};
   longint empty_loads [6] = '{default: 0};
 
-  function automatic void gate_difference(int u, string what);
+  function automatic void clock_difference(string name, string what);
     differences++;
-    $display("LOCKSTEP %s %s at %0.3f ns, clk cycle %0d", UNIT_NAMES[u], what, $realtime, clk_cycle);
+    $display("LOCKSTEP %s %s at %0.3f ns, clk cycle %0d", name, what, $realtime, clk_cycle);
     if (differences >= STOP_AFTER) begin
       summary();
       $fatal(1, "lockstep: stopped after %0d differences", differences);
     end
+  endfunction
+
+  function automatic void gate_difference(int u, string what);
+    clock_difference(UNIT_NAMES[u], what);
   endfunction
 
 `define LOCKSTEP_LOADS(u, path) \
@@ -299,10 +303,62 @@ module dcal (
   `LOCKSTEP_LOADS(4, u_lane4)
   `LOCKSTEP_LOADS(5, u_lane5)
 
+  // the re-spin's lane clocks run only where metal revision 1's lane clocks run, and its hit counter's clock only
+  // while metal revision 1's hit counter has a pair, a request, a read or its data, or a write in flight; the read
+  // bus registers load only three cycles after a read of their own, and the select pipeline in the three cycles
+  // from a lane read. A clock beyond these changes no port or macro pin, only the power
+  localparam string BUS_NAMES [3] = '{"u_select_gate", "u_lane_bus_gate", "u_hit_bus_gate"};
+  longint unit_clocked [UNITS] = '{default: 0};
+  longint bus_clocked [3] = '{default: 0};
+  bit     lane_reads [4];
+  bit     hit_reads [4];
+  bit     hit_fetch;
+  logic   unit_clock [UNITS];
+  logic   unit_work [UNITS];
+  logic   bus_clock [3];
+  logic   bus_work [3];
+
+  always @(posedge clk) begin
+    lane_reads[0] = (u_ref.ctl_rd_lane_en | u_ref.upd_lane_rd_en) === 1'b1;
+    hit_reads[0]  = u_ref.hit_rd === 1'b1;
+    unit_clock = '{u_lp.u_lane0.u_gate.enable, u_lp.u_lane1.u_gate.enable, u_lp.u_lane2.u_gate.enable,
+                   u_lp.u_lane3.u_gate.enable, u_lp.u_lane4.u_gate.enable, u_lp.u_lane5.u_gate.enable,
+                   u_lp.u_hits.u_gate.enable};
+    unit_work = '{u_ref.u_lane0.u_gate.enable, u_ref.u_lane1.u_gate.enable, u_ref.u_lane2.u_gate.enable,
+                  u_ref.u_lane3.u_gate.enable, u_ref.u_lane4.u_gate.enable, u_ref.u_lane5.u_gate.enable,
+                  u_ref.u_hits.pair_valid | u_ref.u_hits.aux_rd_en | u_ref.u_hits.aux_wr_en | u_ref.u_hits.rd_en
+                  | hit_fetch | (|u_ref.u_hits.valid) | u_ref.u_hits.wr_en};
+    bus_clock = '{u_lp.u_select_gate.enable, u_lp.u_lane_bus_gate.enable, u_lp.u_hit_bus_gate.enable};
+    bus_work = '{lane_reads[0] | lane_reads[1] | lane_reads[2], lane_reads[3], hit_reads[3]};
+    if (main_released && u_ref.rst_main_n === 1'b1 && scan_en === 1'b0) begin
+      for (int u = 0; u < UNITS; u++) begin
+        if (unit_clock[u] === 1'b1) begin
+          unit_clocked[u]++;
+          if (unit_work[u] !== 1'b1) gate_difference(u, "clock ran with nothing in flight in metal revision 1's unit");
+        end
+      end
+      for (int b = 0; b < 3; b++) begin
+        if (bus_clock[b] === 1'b1) begin
+          bus_clocked[b]++;
+          if (bus_work[b] !== 1'b1) clock_difference(BUS_NAMES[b], "opened with no read in flight");
+        end
+      end
+    end
+    hit_fetch = u_ref.u_hits.rd_en === 1'b1;
+    for (int d = 3; d > 0; d--) begin
+      lane_reads[d] = lane_reads[d - 1];
+      hit_reads[d]  = hit_reads[d - 1];
+    end
+  end
+
   function automatic void loads_summary();
     for (int u = 0; u < 6; u++)
       $display("lockstep: %s loaded its forwarded sums in %0d cycles and its delayed sums in %0d for a pair, and %0d times for an empty slot",
                UNIT_NAMES[u], forward_loads[u], delayed_loads[u], empty_loads[u]);
+    for (int u = 0; u < UNITS; u++)
+      $display("lockstep: %s clock ran in %0d cycles", UNIT_NAMES[u], unit_clocked[u]);
+    for (int b = 0; b < 3; b++)
+      $display("lockstep: %s opened in %0d cycles", BUS_NAMES[b], bus_clocked[b]);
   endfunction
 `else
   function automatic void loads_summary();
