@@ -153,11 +153,11 @@ Target                     Checks                                            Lea
                            with the bench patch before the unsigned slot
 =========================  ================================================  ===============================================
 
-Runs in Verilator from a random start fail in the low-power revision and the
-derivative, because a register behind a clock gate with an asynchronous reset
-sees no reset edge when its reset synchronizer starts at 0. The four-state
-simulator, which starts from X, and sign-off's bench, which starts from zero,
-pass.
+Runs in Verilator from a random start fail in the low-power revision, the
+re-spin included, and the derivative, because a register behind a clock
+gate with an asynchronous reset sees no reset edge when its reset
+synchronizer starts at 0. The four-state simulator, which starts from X,
+and sign-off's bench, which starts from zero, pass.
 
 Layout and netlist checks
 -------------------------

@@ -1,24 +1,22 @@
 Release 1.6 runs
 ================
 
-Release 1.6 is not made yet. Its third release run, from a clean clone of
-commit 3fcdaeb beside the locked limits, with an empty home folder and a
-build folder of its own, ran
+Release 1.6 is commit 4603688. A clean clone of it, beside the locked
+limits, with an empty home folder and a build folder of its own, ran
 
 .. code-block:: text
 
    make signoff SIGNOFF_FLAGS=--release
 
-for 104 minutes. It rebuilt the three revisions, the 130 MHz grade, the
+for 106 minutes. It rebuilt the three revisions, the 130 MHz grade, the
 low-power revision's re-spin and the 128-bin derivative from the RTL, and
-ran the project's own checks up to the derivative's (scan shift, known
-outputs after reset, the floorplan check, the overflow guard, the checks of
-each revision, the spare maps, the grade's resend edges, the low-power
-revision's lockstep with metal revision 1, with the new checks of its
-measures, and its gate proof, the pin orders, the views of the first five
-builds with their LEF checks, the clock reports and the grade's budget
-rows). Five builds passed sign-off with the release bars and the derivative
-failed:
+ran the project's own checks (scan shift, known outputs after reset, the
+floorplan check, the overflow guard, the checks of each revision, the spare
+maps, the grade's resend edges, the low-power revision's lockstep with
+metal revision 1 and its gate proof, the pin orders, the views of all six
+builds with their LEF checks, the clock reports, the grade's budget rows
+and the derivative's checks). All six builds passed sign-off with the
+release bars, and the run ended on the counted power goal:
 
 .. code-block:: text
 
@@ -27,45 +25,145 @@ failed:
    SIGNOFF PASS dcal-m1: 32 passed; not applicable: levels, faults
    SIGNOFF PASS dcal130: 32 passed; not applicable: levels, faults
    SIGNOFF PASS dcal-lp: 32 passed; not applicable: levels, faults
-   PASS  record       17 of 17 items passed      (each of those five)
-   SIGNOFF FAIL dcal-b128 (not signed off): 28 passed; failed: clocks, rebuilt, record; not applicable: frozen, levels, faults
+   SIGNOFF PASS dcal-b128: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       17 of 17 items passed      (each of the six)
+   pass the revision draws 62.832 mW against 0.85 x 75.705 = 64.349 mW (-1.517 mW, 83.0% of metal revision 1)
 
 The final DEFs of the base revision, the drive bus revision, metal revision
-1 and the grade equal those of the release 1.5 clone byte for byte (sha256
-0722d187..., 0b39379e..., 02bd44b4..., 52370d01...), and the low-power
-revision's equals that of its record run on main (eb75db0c...). The
-derivative's did not (4c573db5... against 3c32c52c...): its stages equal
-release 1.5's up to placement and differ from the tree on. The derivative's
-settings source the low-power revision's, so the re-spin's tree options
-(``cts_power_options`` with a 0.6 ns leaf slew, and ``tree_slew_bound``)
-reached the derivative's tree. Eight register clock pins then had a slow
-edge of up to 162 ps at the typical corner (sign-off allows 150), setup
-fell to +0.405 ns, and the spare map and recorded figures no longer
-matched. The derivative's settings now take both options out after sourcing
-the revision's (commit 9238b5b). ``make b128`` on main, rebuilt from the
-tree stage with that change at 8 threads, gives the derivative's final DEF
-of release 1.5 byte for byte (3c32c52c...) in 57 s. The run stopped there, so the
-derivative's checks after its sign-off, ``make lp-power-goal`` and the view
-check did not run in it. ``make lp-power-goal`` passed on main on the same
-re-spin layout (62.832 against 64.349 mW).
+1, the grade and the derivative equal those of the release 1.5 clone byte
+for byte (sha256 0722d187..., 0b39379e..., 02bd44b4..., 52370d01...,
+3c32c52c...), and the low-power revision's equals that of its record run
+(eb75db0c...). ``make view-check`` in the same clone passed the timing
+models of the base, the drive bus revision, metal revision 1, the grade and
+the derivative in all three modes, each within 0.018 ns of the routed block,
+and failed the re-spin's in all three (section "View check of the
+re-spin"). ``make slack-note`` in the clone wrote the interface slack note.
+CI from a clean clone of 4603688 passed 23 steps in 14 minutes.
 
-Two earlier release runs were stopped. The first, at
-9b2fee3, was stopped by hand once the re-spin's record run showed that the
-recorded figures were still release 1.5's layout's, which the release's
-record check would fail; they were renewed at c775d36. The second, at
-c775d36, stopped at the revision's clock report: the tree built for a
-0.6 ns slew has 1,999 inverters in pairs below its clock gates, 5,239
-register clock pins hang on leaf inverters, and the report took any pin
-not on a tree buffer for a pin without a tree. The report now takes
-inverters as tree cells too (c0d2104), and still stops on the placed
-database without a tree.
-
-Not run in these runs: the DRC density rules, the kit's extra DRC rules
+Not run in this run: the DRC density rules, the kit's extra DRC rules
 (which sign-off leaves out at this size in a release; they passed on the
 re-spin's record run, and on the record runs of the grade and the
 derivative, whose layouts are unchanged), flat timing at the top, and
 dynamic IR drop. The stricter antenna deck found no marker on the re-spin
 (``make lp-antenna-strict``, on the same layout).
+
+Earlier release runs
+--------------------
+
+Four earlier release runs of 1.6 did not give the release.
+
+- **9b2fee3.** Stopped by hand once the re-spin's record run showed that
+  the recorded figures were still those of release 1.5's layout, which the
+  release's record check would fail. They were renewed at c775d36.
+- **c775d36.** Stopped at the revision's clock report. The tree built for a
+  0.6 ns slew has 1,999 inverters in pairs below its clock gates, 5,239
+  register clock pins hang on leaf inverters, and the report took any pin
+  not on a tree buffer for a pin without a tree. The report now takes
+  inverters as tree cells too (c0d2104), and still stops on the placed
+  database without a tree.
+- **3fcdaeb, 104 minutes.** Five builds passed and the derivative failed
+  (``SIGNOFF FAIL dcal-b128 (not signed off): 28 passed; failed: clocks,
+  rebuilt, record``). Its final DEF differed from release 1.5's (4c573db5...
+  against 3c32c52c...) from the tree on. The derivative's settings source
+  the low-power revision's, so the re-spin's tree options
+  (``cts_power_options`` with a 0.6 ns leaf slew, and ``tree_slew_bound``)
+  reached the derivative's tree. Eight register clock pins then had a slow
+  edge of up to 162 ps at the typical corner (sign-off allows 150), setup
+  fell to +0.405 ns, and the spare map and recorded figures no longer
+  matched. The derivative's settings now take both options out after
+  sourcing the revision's (9238b5b), and ``make b128`` gives release 1.5's
+  DEF again.
+- **937b2c1.** Stopped by hand after 7 minutes, in the grade's layout, to
+  take in the lockstep's checks of the re-spin's unit and read bus gates
+  (4603688, below), so that the release carries them.
+
+Lockstep checks of the gates
+----------------------------
+
+Before 4603688 the lockstep checked the held-off reads and the lanes' sum
+loads but not the re-spin's other new gates, so a gate that opened more
+often than needed passed every test. The lockstep now holds each lane's
+clock to the cycles in which metal revision 1's lane clock runs, the hit
+counter's clock to the cycles in which metal revision 1's hit counter has a
+pair, a request, a read or its data, or a write in flight, the lane and hit
+read bus registers to the third cycle after a read of their own, and the
+read select pipeline to the three cycles from a lane read. Three planted
+copies fail, each on its first difference:
+
+.. code-block:: text
+
+   open_bus, bench: LOCKSTEP u_lane_bus_gate opened with no read in flight at 351223.350 ns, clk cycle 40371
+   open_lane, bench: LOCKSTEP u_lane0 clock ran with nothing in flight in metal revision 1's unit at 2892.750 ns, clk cycle 333
+   open_hits, bench: LOCKSTEP u_hits clock ran with nothing in flight in metal revision 1's unit at 2892.750 ns, clk cycle 333
+
+The first loads the lane bus one cycle early, the other two keep the clock
+of the lanes or of the hit counter running while their last pair address is
+not zero. The re-spin passes all twelve bench runs and the four random
+seeds. In the workload run (63,416 ``clk`` cycles compared) the lane clocks
+run in 28,165 to 28,417 cycles, the hit counter's in 28,647, the select
+pipeline's in 3,832, and the lane and hit bus gates open in 1,704 and 526
+cycles. The gates of the alignment, control and register units, which the
+re-spin took unchanged from release 1.5, are still not checked this way.
+
+View check of the re-spin
+-------------------------
+
+The view check times each mode's Liberty model at each corner as a cell of
+a small top and compares every interface's worst slack with the routed
+block's under the same constraints, to 0.020 ns. The re-spin's models fail
+it in every mode at the slow corner, and for two rows at the typical
+corner. In ``func``:
+
+.. code-block:: text
+
+   FAIL ring_out setup at slow_1p08V_125C in func: model differs from block by -0.031 ns
+   FAIL ring_in hold at slow_1p08V_125C in func: model differs from block by -0.028 ns
+   FAIL probe_out setup at slow_1p08V_125C in func: model differs from block by -0.025 ns
+   FAIL ring_out setup at typ_1p20V_25C in func: model differs from block by -0.024 ns
+
+with 11 failing rows in ``func`` and 14 in ``shift`` and ``capture``. The
+differences have one sign pattern: setup better and hold worse at the
+inputs, setup worse and hold better at the outputs, as if the model's clock
+arrived 20 to 30 ps late. Release 1.5's layout of the revision passed with
+at most 0.005 ns.
+
+The tree built for power left weak roots far from the clock pins (distances
+along x and y):
+
+======================  ===========================  ===========================
+Clock                   Re-spin                      Metal revision 1
+======================  ===========================  ===========================
+``clk`` root            ``sg13g2_buf_4``, 1,186 um   ``sg13g2_buf_8``, 668 um
+``clk`` port net        0.150 pF                     0.076 pF
+``ring_clk`` root       ``sg13g2_buf_1``, 1,536 um   ``sg13g2_buf_8``, 629 um
+``ring_clk`` port net   0.125 pF                     0.050 pF
+======================  ===========================  ===========================
+
+In a timing report of the worst ``ring_out`` path at the slow corner, the
+``ring_clk`` root alone takes 1.121 ns in the block. From the port to
+``ring_out_data[48]`` the block takes 3.328 ns and the model's arc 3.389 ns.
+The likely cause is that the weak root's delay changes steeply with the
+slew that the long port net gives it, and that the model's table, with
+points at 0.329 and 0.641 ns of input slew, interpolates it too coarsely.
+This was not confirmed by a run. A root of the size that the other builds
+have, placed near its pin, is the likely fix: it changes the re-spin's tree and needs
+its layout, record run and release run again. The row ``lp-view-check`` in
+``signoff/pending`` lists the miss.
+
+Runs from a random start
+------------------------
+
+A scratch Verilator build of the re-spin's RTL with its locked testbench,
+with sign-off's options, ran the twelve runs at ``+verilator+seed+1
++verilator+rand+reset+2``. All twelve fail, on the first counter read
+(``UPDATES`` read 0x3a263421 at ``clk`` cycle 1095, expected 0), as in
+release 1.5's low-power revision (record "Four-state simulator mismatch on
+metal revision 1"). All twelve pass with the registers started at zero
+(``+verilator+rand+reset+0``) and at ``+verilator+seed+4``. The cause is
+unchanged: ``stat_updates`` sits on a gated clock with an asynchronous
+reset and keeps its random start value when ``rst_main_n`` starts low and
+never falls. The four-state simulator, which starts from X, and sign-off's
+bench run pass.
 
 On main since release 1.5
 -------------------------
@@ -106,10 +204,12 @@ released, byte for byte.
   accepts a held-off read only where metal revision 1 forwards that pair.
   It also requires every read that forwarding replaces at distance one or
   three to be held off, and the lanes' sums to load only for the match that
-  takes them (commit 2fe98ae). It fails
+  takes them (commit 2fe98ae), and holds the lane, hit counter and read bus
+  gates to the work in flight (4603688). It fails
   on copies with a read held off at distance four, with a probe sign
-  inverted, with the distance-one hold-off removed and with the delayed
-  sums loaded after every pair. The gate proof takes the top, lanes and hit
+  inverted, with the distance-one hold-off removed, with the delayed
+  sums loaded after every pair, with the lane bus loaded a cycle early and
+  with the lane or hit counter clock left running. The gate proof takes the top, lanes and hit
   counter from the revision.
 - **Power of every build** is given on the counted basis beside sign-off's
   figure (record "Workload power of every build"), and the integration notes
@@ -127,9 +227,9 @@ of ``lp/respin/``, and the 128-bin derivative patches the released
 low-power units by ``b128/rtl/*.patch``. The five other builds' figures are
 those of release 1.5 (record "Release 1.5"), whose layouts this run
 rebuilt byte for byte and signed off again. The low-power revision's
-figures come from the third release run (3fcdaeb), its interface figures from
-``make slack-note`` in that run's clone (not committed, since the
-derivative's run failed), and its counted power from
+figures come from the release run of 4603688, which repeated those of the
+re-spin's record run (its record check passed), its interface figures from
+``make slack-note`` in that run's clone, and its counted power from
 ``make power-split-lp`` and ``make lp-power-goal`` on the same layout.
 
 .. list-table::
@@ -258,10 +358,12 @@ all                        67.571       62.832
 Status
 ------
 
-Five builds have SIGNOFF PASS with the release bars from the clean checkout
-of 3fcdaeb, the re-spin among them. The release of all six, with the
-derivative rebuilt byte for byte, its checks, the power goal in the release
-run and the view check, is still to be run. Open:
+All six builds have SIGNOFF PASS with the release bars from the clean
+checkout of 4603688, and the counted power goal passed in the same run.
+Open:
+
+- The re-spin's timing models fail the view check by up to 0.031 ns against
+  0.020 ns (section "View check of the re-spin", row ``lp-view-check``).
 
 - Sign-off's power figure takes each macro clock pin's states at the
   product of its enable pins' duties, which undercounts the lane macros'
@@ -277,10 +379,10 @@ run and the view check, is still to be run. Open:
 - The step after the tree sizes up only buffers. A slow register clock pin
   on a leaf inverter would be left as it is; sign-off's clocks check found
   none on this layout.
-- The lockstep checks the held-off reads and the lanes' sum loads, but not
-  the enables of the lanes' unit gates, the hit counter's gate and the top's
-  read bus gates, so a gate that opens more often than needed passes every
-  test.
+- The lockstep holds the re-spin's lane, hit counter and read bus gates to
+  the work in flight, but not the gates of the alignment, control and
+  register units, so such a gate that opens more often than needed passes
+  every test.
 - Mutants that survive without a difference at the ports: survivors 1 and
   105 in release 1.1's RTL, metal revision 1's and the re-spin's, and in
   the derivative the same two and the hit memory's write clock inverted.
@@ -289,9 +391,9 @@ run and the view check, is still to be run. Open:
 - Sign-off rests 416 of the re-spin's 28,784 compare points on random
   cycles, and the derivative's as in release 1.5. The low-power revision's
   gate proof leaves its drop counter fault undecided.
-- Runs in Verilator from a random start fail in release 1.5's low-power
-  revision and the derivative (record "Four-state simulator mismatch on
-  metal revision 1"); they were not rerun on the re-spin.
+- Runs in Verilator from a random start at ``+verilator+seed+1`` fail in the
+  re-spin, as in release 1.5's low-power revision and the derivative
+  (section "Runs from a random start").
 - In ``func`` the timing models' reset recovery arcs are not compared, and
   the top must apply the resets' exceptions itself (integration notes).
 - Metal revision 1's spare flop is on no scan chain.

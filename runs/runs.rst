@@ -66,4 +66,6 @@ low-power re-spin, first layouts              9b2fee3  sign-off record, PARTIAL 
 low-power re-spin, first layouts              2fe98ae  RTL lockstep, PASS
 release 1.6 runs                              c775d36  lp clock report, FAIL
 release 1.6 runs                              3fcdaeb  release sign-off, FAIL    +1.002   0        +0.104        0 (lp)            0 (kit deck)  0.939 (lp), 5 of 6 builds
+release 1.6 runs                              4603688  RTL lockstep, PASS
+release 1.6                                   4603688  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================

@@ -31,36 +31,34 @@ picture` at commit `dcfb553`.
 
 ## Release state
 
-Release 1.5 (commit `96415e2`, record [Release 1.5](runs/release_1_5.rst))
-is the last release of all six builds. Main replaces its low-power revision
-with a re-spin that meets the revision's requirement, a 15% saving against
-metal revision 1 on one basis. Lane and hit-count reads that forwarding
-replaces are held off, and the hit counter and the top's read buses run on
-clock gates. The lanes' forwarded and delayed sums load only when a match
-takes them, and the tree is built for power. The released low-power units
-stay in `lp/rtl/` as the derivative's base, and the re-spin's units are in
-`lp/respin/` (records [Low-power re-spin, counted
-power](runs/lp_counted_power.rst) and [Low-power re-spin, first
-layouts](runs/lp_respin_layouts.rst)).
+Release 1.6 is commit `4603688` (record [Release 1.6
+runs](runs/release_1_6.rst)). From a clean checkout beside the locked
+limits, with an empty home folder, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt all six builds from the RTL and ran the project's checks, and gave
+SIGNOFF PASS with the release bars in `func`, `shift` and `capture` for
+`dcal`, `dcal-eco`, `dcal-m1`, `dcal130`, `dcal-lp` and `dcal-b128` in 106
+minutes. It ended on `make lp-power-goal`, which passed. The final DEFs of
+the five builds other than the low-power revision equal release 1.5's byte
+for byte. `make view-check` in the same checkout passed the timing models of five
+builds and failed the re-spin's, which differ from the routed block by up to
+31 ps against the check's 20 ps (see Open).
 
-Release 1.6 is not made yet. Its third release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of `3fcdaeb` beside the locked
-limits, took 104 minutes. It gave SIGNOFF PASS with the release bars in
-`func`, `shift` and `capture` for `dcal`, `dcal-eco`, `dcal-m1`, `dcal130`
-and the re-spin `dcal-lp`. The first four are release 1.5's layouts byte for
-byte. It failed `dcal-b128`: the re-spin's tree options had reached the
-derivative's settings. That is fixed on main at `9238b5b`, where the
-derivative rebuilds to its released DEF byte for byte. The whole release run
-of all six is still to be made (record [Release 1.6
-runs](runs/release_1_6.rst)). The [run table](runs/runs.rst) lists every run
-that decided something.
+Release 1.6 replaces the low-power revision of release 1.5 (commit
+`96415e2`, record [Release 1.5](runs/release_1_5.rst)) with a re-spin that
+meets the revision's requirement, a 15% saving against metal revision 1 on
+one basis. Lane and hit-count reads that forwarding replaces are held off,
+and the hit counter and the top's read buses run on clock gates. The lanes'
+forwarded and delayed sums load only when a match takes them, and the tree
+is built for power. The released low-power units stay in `lp/rtl/` as the
+derivative's base, and the re-spin's units are in `lp/respin/` (records
+[Low-power re-spin, counted power](runs/lp_counted_power.rst) and
+[Low-power re-spin, first layouts](runs/lp_respin_layouts.rst)). The [run
+table](runs/runs.rst) lists every run that decided something.
 
 ## Targets and results
 
-The figures of `dcal`, `dcal-eco`, `dcal-m1`, `dcal130` and the re-spin
-`dcal-lp` come from the release run of `3fcdaeb`. The first four equal
-release 1.5's. The `dcal-b128` figures are release 1.5's, since the same
-layout rebuilds on main. The counted power takes every kind of power at the
+The figures come from the release run of `4603688`. Those of every build
+but `dcal-lp` equal release 1.5's, whose layouts it rebuilt. The counted power takes every kind of power at the
 typical Liberty's energies for the workload run's activity: the layout
 tool's per-instance power, with the macro clock pins at the edges counted in
 the bench. It is the basis on which a top budgets each build (record
@@ -97,28 +95,35 @@ Closed:
 
 - RTL, constraints for `func`, `shift` and `capture`, and the full flow from
   synthesis to GDS for all six builds
-- SIGNOFF PASS with the release bars from a clean checkout for all six in
-  release 1.5, and for five of them, the re-spin among them, at `3fcdaeb`
-- the project's own checks on each build, and the low-power re-spin's counted
-  power goal (`make lp-power-goal` on main: 62.832 against 64.349 mW)
+- SIGNOFF PASS with the release bars from a clean checkout for all six at
+  `4603688` (release 1.6)
+- the project's own checks on each build, the view check excepted for the
+  re-spin, and the low-power re-spin's counted power goal (`make lp-power-goal` in the release run: 62.832 against
+  64.349 mW)
 
 Open:
 
-- The release run of all six builds at one commit, with the derivative
-  signed off again and the view check, for release 1.6.
+- The re-spin's Liberty timing models differ from the routed block by up to
+  31 ps at an interface, over the view check's 20 ps. Its tree left weak
+  roots far from the `clk` and `ring_clk` pins (row `lp-view-check` in
+  `signoff/pending`).
 - Sign-off's power figure undercounts the macro clock pins and overcounts
   the register clock pins. Both are listed in `signoff/pending` as tool
   rows, and `make lp-power-goal` stands in for the goal.
 - The re-spin's hold delay cells (0.74 mW) and repair buffers (1.23 mW)
   were not reduced: earlier macro clocks and downsizing were not tried.
+- The lockstep holds the re-spin's lane, hit counter and read bus gates to
+  the work in flight, but not the gates of the alignment, control and
+  register units, which may open more often than needed.
 - Mutants that survive without a difference at the ports, in the released
   RTL and in the derivative. The re-spin's two new survivors change power
   alone, and the lockstep fails on copies of them.
 - Registers left to random runs by sign-off's comparison of netlist and RTL
   in the low-power revision and the derivative.
-- Runs in Verilator from a random start fail in the low-power revision (as
-  released in 1.5; not rerun on the re-spin) and
-  the derivative.
+- Runs in Verilator from a random start (`+verilator+seed+1`) fail in the
+  low-power revision, the re-spin included, and in the derivative, because
+  a register behind a clock gate with an asynchronous reset sees no reset
+  edge when its reset starts low.
 - The released ring node answers an error or busy read of a kept high half
   with that half, not zero. Only the derivative is fixed.
 - The DRC density rules were not run, and the kit's extra DRC rules ran in
@@ -139,9 +144,9 @@ It calls `scripts/ci.sh`, which runs the function checks of sign-off, the
 flow through placement, equivalence of the placed netlist, early sign-off and
 the floorplan check for the base revision, metal revision 1, the grade, the
 low-power revision and the derivative, with the lockstep and four-state runs.
-It ends with a line `N passed, N failed`, and took 17 minutes (23 passed,
-0 failed) from a clean clone of `3fcdaeb` with an empty home folder, beside
-a release run on the same machine.
+It ends with a line `N passed, N failed`, and took 14 minutes (23 passed,
+0 failed) from a clean clone of `4603688` with an empty home folder, beside
+the view check on the same machine.
 
 | Command | Builds |
 |---|---|
