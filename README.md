@@ -39,9 +39,9 @@ SIGNOFF PASS with the release bars in `func`, `shift` and `capture` for
 `dcal`, `dcal-eco`, `dcal-m1`, `dcal130`, `dcal-lp` and `dcal-b128` in 106
 minutes. It ended on `make lp-power-goal`, which passed. The final DEFs of
 the five builds other than the low-power revision equal release 1.5's byte
-for byte. `make view-check` in the same checkout passed the timing models of five
-builds and failed the re-spin's, which differ from the routed block by up to
-31 ps against the check's 20 ps (see Open).
+for byte. `make view-check` in the same checkout passed the timing models
+of five builds and failed the re-spin's, which differ from the routed block
+by up to 31 ps against the check's 20 ps (see Open).
 
 Release 1.6 replaces the low-power revision of release 1.5 (commit
 `96415e2`, record [Release 1.5](runs/release_1_5.rst)) with a re-spin that
@@ -57,12 +57,15 @@ table](runs/runs.rst) lists every run that decided something.
 
 ## Targets and results
 
-The figures come from the release run of `4603688`. Those of every build
-but `dcal-lp` equal release 1.5's, whose layouts it rebuilt. The counted power takes every kind of power at the
-typical Liberty's energies for the workload run's activity: the layout
-tool's per-instance power, with the macro clock pins at the edges counted in
-the bench. It is the basis on which a top budgets each build (record
-[Workload power of every build](runs/power_builds.rst)). Setup is at the
+The sign-off and layout figures come from the release run of `4603688`.
+Those of every build but `dcal-lp` equal release 1.5's, whose layouts it
+rebuilt. The counted power takes every kind of power at the typical
+Liberty's energies for the workload run's activity: the layout tool's
+per-instance power, with the macro clock pins at the edges counted in the
+bench. It comes from the record [Workload power of every
+build](runs/power_builds.rst), on the same layouts, and the release run
+repeated the figures of `dcal-m1` and `dcal-lp`. It is the basis on which a
+top budgets each build. Setup is at the
 slow corner and hold at the fast corner, in ns. Power is at the released
 workload, typical corner, over the whole run.
 
