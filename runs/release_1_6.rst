@@ -142,12 +142,29 @@ Clock                   Re-spin                      Metal revision 1
 In a timing report of the worst ``ring_out`` path at the slow corner, the
 ``ring_clk`` root alone takes 1.121 ns in the block. From the port to
 ``ring_out_data[48]`` the block takes 3.328 ns and the model's arc 3.389 ns.
-The likely cause is that the weak root's delay changes steeply with the
-slew that the long port net gives it, and that the model's table, with
-points at 0.329 and 0.641 ns of input slew, interpolates it too coarsely.
-This was not confirmed by a run. A root of the size that the other builds
-have, placed near its pin, is the likely fix: it changes the re-spin's tree and needs
-its layout, record run and release run again. The row ``lp-view-check`` in
+The weak root's delay changes steeply with the slew that the long port net
+gives it, and the model's table, with points at 0.329 and 0.641 ns of input
+slew, does not follow it closely enough.
+
+Two scratch layouts of the re-spin, in a clone of main with its own build
+folder, tested the cause. Each rebuilt the revision from the tree on, then
+its views, and ran the view check of its three modes:
+
+==================================================  ============  ==================
+Tree roots                                          Worst model   Flow timer, slow
+                                                    difference    setup, fast hold
+==================================================  ============  ==================
+as released (``buf_4`` and ``buf_1``)               0.031 ns      +0.962, +0.100 ns
+``-root_buf sg13g2_buf_8``, placed by the tree      0.022 ns      not read
+``sg13g2_buf_8``, moved next to their pins          0.006 ns      +0.944, +0.098 ns
+==================================================  ============  ==================
+
+With the root buffer alone the ``ring_clk`` rows passed, and the ``clk``
+root, now 1,270 um from its pin, still left ``probe_out`` and ``scan_out``
+setup at 0.021 and 0.022 ns. Moved next to the pins after the tree, both
+roots leave short port nets, and the models pass in every mode and corner.
+The fix changes the re-spin's tree and needs its layout, record run and
+release run again. Until then the row ``lp-view-check`` in
 ``signoff/pending`` lists the miss.
 
 Runs from a random start
