@@ -160,7 +160,7 @@ as released (``buf_4`` and ``buf_1``)               0.031 ns      +0.962, +0.100
 ==================================================  ============  ==================
 
 With the root buffer alone the ``ring_clk`` rows passed, and the ``clk``
-root, now 1,270 um from its pin, still left ``probe_out`` and ``scan_out``
+root, now 1,269 um from its pin, still left ``probe_out`` and ``scan_out``
 setup at 0.021 and 0.022 ns. Moved next to the pins after the tree, both
 roots leave short port nets, and the models pass in every mode and corner.
 The fix changes the re-spin's tree and needs its layout, record run and
