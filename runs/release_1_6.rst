@@ -150,22 +150,31 @@ Two scratch layouts of the re-spin, in a clone of main with its own build
 folder, tested the cause. Each rebuilt the revision from the tree on, then
 its views, and ran the view check of its three modes:
 
-==================================================  ============  ==================
-Tree roots                                          Worst model   Flow timer, slow
-                                                    difference    setup, fast hold
-==================================================  ============  ==================
-as released (``buf_4`` and ``buf_1``)               0.031 ns      +0.962, +0.100 ns
-``-root_buf sg13g2_buf_8``, placed by the tree      0.022 ns      not read
-``sg13g2_buf_8``, moved next to their pins          0.006 ns      +0.944, +0.098 ns
-==================================================  ============  ==================
+===================================================  ============  ==================  ===========
+Tree roots                                           Worst model   Flow timer, slow    Floorplan
+                                                     difference    setup, fast hold    check
+===================================================  ============  ==================  ===========
+as released (``buf_4`` and ``buf_1``)                0.031 ns      +0.962, +0.100 ns   58.9%, pass
+``-root_buf sg13g2_buf_8``, placed by the tree       0.022 ns      not read            not run
+the same, then moved next to their pins              0.006 ns      +0.944, +0.098 ns   59.1%, fail
+tree as released, roots sized to ``buf_8`` and       0.004 ns      +1.006, +0.088 ns   59.1%, fail
+moved next to their pins, port delays read again
+===================================================  ============  ==================  ===========
 
-With the root buffer alone the ``ring_clk`` rows passed, and the ``clk``
-root, now 1,269 um from its pin, still left ``probe_out`` and ``scan_out``
-setup at 0.021 and 0.022 ns. Moved next to the pins after the tree, both
-roots leave short port nets, and the models pass in every mode and corner.
-The fix changes the re-spin's tree and needs its layout, record run and
-release run again. Until then the row ``lp-view-check`` in
-``signoff/pending`` lists the miss.
+With the root buffer option alone the ``ring_clk`` rows passed, and the
+``clk`` root, 1,269 um from its pin, still left ``probe_out`` and
+``scan_out`` setup at 0.021 and 0.022 ns. The option also changed the
+tree: that layout has 405 more ``sg13g2_buf_8`` and 932 fewer
+``sg13g2_inv_1`` than the released one. The last layout keeps the released tree and, in the step
+after it, sizes each root to ``sg13g2_buf_8``, moves it next to its pin and
+reads the port delays again, since the move adds the former port net's
+delay to every arrival. Its models pass in every mode and corner, but the
+repair after the tree then resized 3,068 cells, removed 711 buffers and
+inserted 584 (2,110 resized and 22 inserted in the released layout), and the utilization over the core rose from
+58.9% to 59.1%, over the floorplan check's bound of 59.0%. Why the repair
+does so much more was not found. The fix is therefore not taken. Until it
+is, with the re-spin's layout, record run and release run again, the row
+``lp-view-check`` in ``signoff/pending`` lists the miss.
 
 Runs from a random start
 ------------------------
