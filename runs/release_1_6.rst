@@ -170,9 +170,11 @@ after it, sizes each root to ``sg13g2_buf_8``, moves it next to its pin and
 reads the port delays again, since the move adds the former port net's
 delay to every arrival. Its models pass in every mode and corner, but the
 repair after the tree then resized 3,068 cells, removed 711 buffers and
-inserted 584 (2,110 resized and 22 inserted in the released layout), and the utilization over the core rose from
-58.9% to 59.1%, over the floorplan check's bound of 59.0%. Why the repair
-does so much more was not found. The fix is therefore not taken. Until it
+inserted 584 (2,110 resized and 22 inserted in the released layout), and
+its hold repair found 1,222 failing endpoints and inserted 1,859 hold
+buffers (1,099 and 1,656). The utilization over the core rose from 58.9% to
+59.1%, over the floorplan check's bound of 59.0%. Which paths the move made
+shorter for hold was not traced. The fix is therefore not taken. Until it
 is, with the re-spin's layout, record run and release run again, the row
 ``lp-view-check`` in ``signoff/pending`` lists the miss.
 
