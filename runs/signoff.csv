@@ -46,19 +46,19 @@ dcal-eco,timed_endpoints,53631
 dcal-eco,wire_length_um,3.76529e+06
 dcal-lp,bench_sample_rate_pct,100
 dcal-lp,bench_update_cycles,1048
-dcal-lp,cell_area_um2,938584
+dcal-lp,cell_area_um2,939115
 dcal-lp,core_area_um2,4.38613e+06
 dcal-lp,die_area_um2,4.57277e+06
 dcal-lp,excepted_endpoints,2460
 dcal-lp,exceptions,20
-dcal-lp,hold_slack_ns,0.103651
+dcal-lp,hold_slack_ns,0.100068
 dcal-lp,max_delays_ns,48.7
 dcal-lp,period_ns,8.7
-dcal-lp,power_mw,34.6369
-dcal-lp,setup_slack_ns,1.00197
+dcal-lp,power_mw,34.6916
+dcal-lp,setup_slack_ns,1.00531
 dcal-lp,synth_cells,38967
 dcal-lp,timed_endpoints,53889
-dcal-lp,wire_length_um,4.00845e+06
+dcal-lp,wire_length_um,4.01294e+06
 dcal-m1,bench_sample_rate_pct,100
 dcal-m1,bench_update_cycles,1048
 dcal-m1,cell_area_um2,941469
