@@ -46,8 +46,8 @@ grade), and the clock tree's skew figures for ``clk`` include that.
 
 A top at 115 MHz that needs less power takes the low-power revision in
 metal revision 1's place. It has metal revision 1's behaviour at the ports,
-outline, ports, pin shapes, pin order and port budgets, and draws 62.8 mW at
-the workload against metal revision 1's 75.7 mW, a saving of 17.0% (section
+outline, ports, pin shapes, pin order and port budgets, and draws 62.9 mW at
+the workload against metal revision 1's 75.7 mW, a saving of 16.9% (section
 Supply). Like the
 grade, its cells, clock tree, scan chains and every layer are its own, so the top times it from its own views and runs its own
 LVS against its own netlist. Its macros sit where the base floorplan puts
@@ -254,7 +254,7 @@ base                8.70     552.367   75.6         41.77        50.6
 drive bus revision  8.70     552.367   75.7         41.81        50.7
 metal revision 1    8.70     552.367   75.7         41.82        50.7
 130 MHz grade       7.69     517.447   80.8         41.82        53.3
-low-power revision  8.70     552.367   62.8         34.71        34.6
+low-power revision  8.70     552.367   62.9         34.74        34.7
 128-bin derivative  8.70     694.647   68.9         47.88        35.3
 ==================  =======  ========  ===========  ===========  ========
 The figures are those of the run record "Workload power of every build";

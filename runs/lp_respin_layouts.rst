@@ -188,8 +188,13 @@ workload it held off all 830 of the reads it must in each unit, and in the
 random runs 381 to 1,445. The loads for an empty slot, where stale
 addresses happen to match, are counted and not judged: 15 in each lane of
 the workload and 129 to 386 in the random runs. The gates of the lanes, the hit
-counter and the top's read buses have no such check, so a gate that opens
-more often than needed still passes every test.
+counter and the top's read buses had no such check then; the lockstep has
+held them to the work in flight since 4603688 (record "Release 1.6 runs").
+
+The released layout of the re-spin differs from the second layout by a
+clock buffer next to each clock pin, added after the tree so that the
+timing models pass the view check (record "Release 1.6 runs", section
+"View check of the re-spin").
 
 Not run
 -------

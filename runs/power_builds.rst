@@ -33,8 +33,12 @@ revision's and the derivative's come from ``make power-split-lp`` and
 ``make power-split-b128`` (``THREADS=4``) at commit 9b2fee3, side by side,
 on main's build: the low-power revision is the re-spin's second layout
 (record "Low-power re-spin, first layouts") and the derivative's final DEF is
-release 1.5's byte for byte (sha256 3c32c52c...). The table was written by
-``python3 scripts/power_builds.py`` on the six folders:
+release 1.5's byte for byte (sha256 3c32c52c...). The re-spin's released
+layout adds a clock buffer next to each clock pin (record "Release 1.6
+runs"). With it, ``make lp-power-goal`` and ``make power-builds`` reran the
+split of every build on main's build at d026696, and every row but the
+re-spin's came out as before. The table was written by ``python3 scripts/power_builds.py`` on
+the six folders:
 
 ======== ======= ========= ============ =========== ==========
 build     clk ns    run us  sign-off mW  counted mW  energy uJ
@@ -43,7 +47,7 @@ base        8.70   552.367       50.576      75.612     41.766
 eco         8.70   552.367       50.658      75.693     41.810
 m1          8.70   552.367       50.670      75.705     41.817
 g130        7.69   517.447       53.328      80.813     41.816
-lp          8.70   552.367       34.637      62.832     34.706
+lp          8.70   552.367       34.692      62.886     34.736
 b128        8.70   694.647       35.304      68.932     47.884
 ======== ======= ========= ============ =========== ==========
 

@@ -1,22 +1,23 @@
 Release 1.6 runs
 ================
 
-Release 1.6 is commit 4603688. A clean clone of it, beside the locked
+Release 1.6 is commit d026696. A clean clone of it, beside the locked
 limits, with an empty home folder and a build folder of its own, ran
 
 .. code-block:: text
 
    make signoff SIGNOFF_FLAGS=--release
 
-for 106 minutes. It rebuilt the three revisions, the 130 MHz grade, the
-low-power revision's re-spin and the 128-bin derivative from the RTL, and
-ran the project's own checks (scan shift, known outputs after reset, the
-floorplan check, the overflow guard, the checks of each revision, the spare
-maps, the grade's resend edges, the low-power revision's lockstep with
-metal revision 1 and its gate proof, the pin orders, the views of all six
-builds with their LEF checks, the clock reports, the grade's budget rows
-and the derivative's checks). All six builds passed sign-off with the
-release bars, and the run ended on the counted power goal:
+for 111 minutes, beside other runs on the same machine. It rebuilt the
+three revisions, the 130 MHz grade, the low-power revision's re-spin and
+the 128-bin derivative from the RTL, and ran the project's own checks (scan
+shift, known outputs after reset, the floorplan check, the overflow guard,
+the checks of each revision, the spare maps, the grade's resend edges, the
+low-power revision's lockstep with metal revision 1 and its gate proof, the
+pin orders, the views of all six builds with their LEF checks, the clock
+reports, the grade's budget rows and the derivative's checks). All six
+builds passed sign-off with the release bars, and the run ended on the
+counted power goal:
 
 .. code-block:: text
 
@@ -27,30 +28,41 @@ release bars, and the run ended on the counted power goal:
    SIGNOFF PASS dcal-lp: 32 passed; not applicable: levels, faults
    SIGNOFF PASS dcal-b128: 31 passed; not applicable: frozen, levels, faults
    PASS  record       17 of 17 items passed      (each of the six)
-   pass the revision draws 62.832 mW against 0.85 x 75.705 = 64.349 mW (-1.517 mW, 83.0% of metal revision 1)
+   pass the revision draws 62.886 mW against 0.85 x 75.705 = 64.349 mW (-1.463 mW, 83.1% of metal revision 1)
 
 The final DEFs of the base revision, the drive bus revision, metal revision
 1, the grade and the derivative equal those of the release 1.5 clone byte
 for byte (sha256 0722d187..., 0b39379e..., 02bd44b4..., 52370d01...,
 3c32c52c...), and the low-power revision's equals that of its record run
-(eb75db0c...). ``make view-check`` in the same clone passed the timing
-models of the base, the drive bus revision, metal revision 1, the grade and
-the derivative in all three modes, each within 0.018 ns of the routed block,
-and failed the re-spin's in all three (section "View check of the
-re-spin"). ``make slack-note`` in the clone wrote the interface slack note.
-CI from a clean clone of 4603688 passed 23 steps in 14 minutes.
+(54e4a975...). ``make view-check`` in the same clone then passed the
+timing models of all six builds in all three modes and corners, the
+re-spin's within 0.005 ns of the routed block and the others within 0.018
+ns. ``make slack-note`` in the clone wrote the interface slack note. CI
+from a clean clone of cae48f0, the release commit with the re-spin's
+picture redrawn, passed 23 steps in 16 minutes beside the release run.
 
-Not run in this run: the DRC density rules, the kit's extra DRC rules
-(which sign-off leaves out at this size in a release; they passed on the
-re-spin's record run, and on the record runs of the grade and the
-derivative, whose layouts are unchanged), flat timing at the top, and
-dynamic IR drop. The stricter antenna deck found no marker on the re-spin
-(``make lp-antenna-strict``, on the same layout).
+The re-spin's record runs were made on the same layout in a clone of main
+with its own build folder. A ``--record`` run of every check but mutants,
+gate simulation, RTL, DRC and LVS wrote its figures to
+``runs/signoff.csv`` (setup +1.005 ns, hold +0.100 ns, 34.692 mW, 4.013 m
+of wire). A run of every check outside a release, so that DRC also ran the
+kit's extra rules, gave ``SIGNOFF PASS dcal-lp: 31 passed; not applicable:
+lock, levels, faults``, where ``lock`` had no lock beside that clone to
+compare. DRC ran the deck's 862 rules with no marker in 2,209 s, LVS
+passed in 715 s, and the mutant check caught 29 of 30 in all and 17 of 20
+in the control logic, with survivors 1, 99, 100 and 105 as before. The
+stricter antenna deck found no marker in its 31 rules (``make
+lp-antenna-strict``).
+
+Not run in the release run: the DRC density rules, the kit's extra DRC
+rules (which sign-off leaves out at this size in a release; they passed in
+the record runs of the re-spin, the grade and the derivative, whose layouts
+are the released ones), flat timing at the top, and dynamic IR drop.
 
 Earlier release runs
 --------------------
 
-Four earlier release runs of 1.6 did not give the release.
+Five earlier release runs of 1.6 did not give the release.
 
 - **9b2fee3.** Stopped by hand once the re-spin's record run showed that
   the recorded figures were still those of release 1.5's layout, which the
@@ -76,6 +88,13 @@ Four earlier release runs of 1.6 did not give the release.
 - **937b2c1.** Stopped by hand after 7 minutes, in the grade's layout, to
   take in the lockstep's checks of the re-spin's unit and read bus gates
   (4603688, below), so that the release carries them.
+- **4603688, 106 minutes.** SIGNOFF PASS with the release bars for all six
+  builds, ``record`` passed on each, and the counted power goal passed
+  (62.832 against 64.349 mW). ``make view-check`` in its clone then failed
+  the re-spin's timing models by up to 0.031 ns against 0.020 ns (section
+  "View check of the re-spin"). The re-spin was laid out again with a clock
+  buffer at each clock pin (1c07ef6), its spare map and recorded figures
+  renewed (d026696), and the release run repeated.
 
 Lockstep checks of the gates
 ----------------------------
@@ -110,9 +129,9 @@ View check of the re-spin
 
 The view check times each mode's Liberty model at each corner as a cell of
 a small top and compares every interface's worst slack with the routed
-block's under the same constraints, to 0.020 ns. The re-spin's models fail
-it in every mode at the slow corner, and for two rows at the typical
-corner. In ``func``:
+block's under the same constraints, to 0.020 ns. In the release run of
+4603688 the re-spin's models failed it in every mode at the slow corner,
+and for two rows at the typical corner. In ``func``:
 
 .. code-block:: text
 
@@ -127,11 +146,11 @@ inputs, setup worse and hold better at the outputs, as if the model's clock
 arrived 20 to 30 ps late. Release 1.5's layout of the revision passed with
 at most 0.005 ns.
 
-The tree built for power left weak roots far from the clock pins (distances
-along x and y):
+The tree built for power had left weak roots far from the clock pins
+(distances along x and y):
 
 ======================  ===========================  ===========================
-Clock                   Re-spin                      Metal revision 1
+Clock                   Re-spin at 4603688           Metal revision 1
 ======================  ===========================  ===========================
 ``clk`` root            ``sg13g2_buf_4``, 1,186 um   ``sg13g2_buf_8``, 668 um
 ``clk`` port net        0.150 pF                     0.076 pF
@@ -146,37 +165,43 @@ The weak root's delay changes steeply with the slew that the long port net
 gives it, and the model's table, with points at 0.329 and 0.641 ns of input
 slew, does not follow it closely enough.
 
-Two scratch layouts of the re-spin, in a clone of main with its own build
-folder, tested the cause. Each rebuilt the revision from the tree on, then
-its views, and ran the view check of its three modes:
+Four layouts of the re-spin, rebuilt from the tree on in a clone of main
+with its own build folder, each with its views and the view check of its
+three modes, tested the cause:
 
 ===================================================  ============  ==================  ===========
 Tree roots                                           Worst model   Flow timer, slow    Floorplan
                                                      difference    setup, fast hold    check
 ===================================================  ============  ==================  ===========
-as released (``buf_4`` and ``buf_1``)                0.031 ns      +0.962, +0.100 ns   58.9%, pass
+at 4603688 (``buf_4`` and ``buf_1``)                 0.031 ns      +0.962, +0.100 ns   58.9%, pass
 ``-root_buf sg13g2_buf_8``, placed by the tree       0.022 ns      not read            not run
 the same, then moved next to their pins              0.006 ns      +0.944, +0.098 ns   59.1%, fail
-tree as released, roots sized to ``buf_8`` and       0.004 ns      +1.006, +0.088 ns   59.1%, fail
+tree as built, roots sized to ``buf_8`` and          0.004 ns      +1.006, +0.088 ns   59.1%, fail
 moved next to their pins, port delays read again
+tree as built, an ``sg13g2_buf_8`` next to each      0.005 ns      +0.947, +0.093 ns   58.9%, pass
+clock pin driving the root
 ===================================================  ============  ==================  ===========
 
 With the root buffer option alone the ``ring_clk`` rows passed, and the
 ``clk`` root, 1,269 um from its pin, still left ``probe_out`` and
-``scan_out`` setup at 0.021 and 0.022 ns. The option also changed the
-tree: that layout has 405 more ``sg13g2_buf_8`` and 932 fewer
-``sg13g2_inv_1`` than the released one. The last layout keeps the released tree and, in the step
-after it, sizes each root to ``sg13g2_buf_8``, moves it next to its pin and
-reads the port delays again, since the move adds the former port net's
-delay to every arrival. Its models pass in every mode and corner, but the
-repair after the tree then resized 3,068 cells, removed 711 buffers and
-inserted 584 (2,110 resized and 22 inserted in the released layout), and
+``scan_out`` setup at 0.021 and 0.022 ns. The option also changed the tree:
+that layout has 405 more ``sg13g2_buf_8`` and 932 fewer ``sg13g2_inv_1``
+than the released one. Moving the roots to the pins passed the view check,
+but the repair after the tree then resized 3,068 cells, removed 711
+buffers and inserted 584 (2,110 resized and 22 inserted at 4603688), and
 its hold repair found 1,222 failing endpoints and inserted 1,859 hold
-buffers (1,099 and 1,656). The utilization over the core rose from 58.9% to
-59.1%, over the floorplan check's bound of 59.0%. Which paths the move made
-shorter for hold was not traced. The fix is therefore not taken. Until it
-is, with the re-spin's layout, record run and release run again, the row
-``lp-view-check`` in ``signoff/pending`` lists the miss.
+buffers (1,099 and 1,656). The utilization over the core rose from 58.9%
+to 59.1%, over the floorplan check's bound of 59.0%. The likely cause is
+that the tree's first level, balanced about the root's place, lies at
+different distances from the pin; this was not traced.
+
+The last layout is taken (``lp/post_tree.tcl``, commit 1c07ef6). In the
+step after the tree, an ``sg13g2_buf_8`` is placed 20 um inside the core
+next to each clock pin and drives the former port net to the root. The
+tree stays as built, the top's driver sees a short net, and the long net is
+inside the block, where the model's arcs hold it. The revision has two more
+clock cells, and its port nets of ``clk`` and ``ring_clk`` are the pin
+buffers' inputs.
 
 Runs from a random start
 ------------------------
@@ -221,12 +246,13 @@ released, byte for byte.
   gate, and the top's read select, lane bus and hit bus are gated. The
   lanes' forwarded and delayed sums load only when a match takes them. The
   tree is built for power (leaf slew 0.6 ns, from ten trials), with a step
-  after it that sizes up the buffer of any slow register clock pin. These
+  after it that sizes up the buffer of any slow register clock pin and
+  places an ``sg13g2_buf_8`` next to each clock pin to drive the root. These
   settings are the revision's alone, and a base rebuilt with the changed
   tree stage gives its released DEF byte for byte.
-- **Figures.** The re-spin draws 62.832 mW counted against metal revision
-  1's 75.705 mW, a saving of 17.0%, and 34.637 mW in sign-off. Setup is
-  +1.002 ns and hold +0.104 ns at sign-off.
+- **Figures.** The re-spin draws 62.886 mW counted against metal revision
+  1's 75.705 mW, a saving of 16.9%, and 34.692 mW in sign-off. Setup is
+  +1.005 ns and hold +0.100 ns at sign-off.
 - **Checks.** The lockstep run against metal revision 1 compares every
   output port and every macro port's enables, addresses and write data, and
   accepts a held-off read only where metal revision 1 forwards that pair.
@@ -255,10 +281,11 @@ of ``lp/respin/``, and the 128-bin derivative patches the released
 low-power units by ``b128/rtl/*.patch``. The five other builds' figures are
 those of release 1.5 (record "Release 1.5"), whose layouts this run
 rebuilt byte for byte and signed off again. The low-power revision's
-figures come from the release run of 4603688, which repeated those of the
+figures come from the release run of d026696, which repeated those of the
 re-spin's record run (its record check passed), its interface figures from
 ``make slack-note`` in that run's clone, and its counted power from
-``make power-split-lp`` and ``make lp-power-goal`` on the same layout.
+``make lp-power-goal`` on the same layout. The re-spin's figures before the
+clock pin buffers are in the record "Low-power re-spin, first layouts".
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +297,11 @@ re-spin's record run (its record check passed), its interface figures from
      - Release 1.5's layout
    * - main clock, slow corner, 5% OCV, 0.26 ns uncertainty
      - 8.70 ns
-     - setup slack +1.002 ns (typical +2.766, fast +3.273)
+     - setup slack +1.005 ns (typical +2.759, fast +3.259)
      - +0.821 ns (typical +2.742, fast +3.263)
    * - hold, 50 ps uncertainty, every mode and corner
      - ≥ 0 (block aim +30 ps at the fast corner)
-     - +0.104 ns fast, +0.168 typical, +0.245 slow
+     - +0.100 ns fast, +0.167 typical, +0.254 slow
      - +0.098 ns fast, +0.158 typical, +0.228 slow
    * - ring clock
      - 40 ns
@@ -282,15 +309,15 @@ re-spin's record run (its record check passed), its interface figures from
      - met in every mode
    * - scan shift and capture
      - 40 ns, both clocks
-     - setup slack +16.35 ns slow, hold +0.104 ns fast, capture reset recovery +18.08 ns, removal +0.169 ns
+     - setup slack +16.41 ns slow, hold +0.100 ns fast, capture reset recovery +18.13 ns, removal +0.165 ns
      - setup slack +18.01 ns slow, hold +0.098 ns fast, capture reset recovery +17.23 ns, removal +0.129 ns
    * - port budgets
      - drive in, probe out and observation in 4.35 ns, ring 16 ns
-     - drive in +1.856, probe out +2.158, observation in +1.930, ring in +17.87 ns (slow); hold +0.118 ns or more (fast); port skew 0.225 ns
+     - drive in +1.859, probe out +2.042, observation in +1.862, ring in +18.00 ns (slow); hold +0.117 ns or more (fast); port skew 0.231 ns
      - drive in +1.862, probe out +2.108, observation in +1.804, ring in +18.01 ns (slow); hold +0.138 ns or more (fast); port skew 0.072 ns
    * - clock tree
      - skew for ``clk``; useful skew only with 1.05 times the skew plus 0.1 ns left at each receiving end
-     - built for power: leaf slew 0.6 ns, 869 buffers and 1,999 inverters, 4.14 mW; ``clk`` skew 0.398 ns slow and 0.193 ns fast at the register clock pins (clock report), 0.396 ns in sign-off; no useful skew
+     - built for power: leaf slew 0.6 ns, 869 buffers and 1,999 inverters, and an ``sg13g2_buf_8`` at each clock pin, 4.18 mW (``make lp-tree-power``, 2,870 cells); ``clk`` skew 0.383 ns slow and 0.195 ns fast at the register clock pins (clock report), 0.375 ns in sign-off; no useful skew
      - built for skew, 2,796 buffers, 6.03 mW; ``clk`` skew 0.250 ns slow
    * - starting utilization
      - 56%
@@ -306,7 +333,7 @@ re-spin's record run (its record check passed), its interface figures from
      - same
    * - static IR drop
      - 3% per rail
-     - 0.045% (0.54 mV)
+     - 0.043% (0.51 mV)
      - 0.049%
    * - update of one chain
      - ≤ 1,500 cycles
@@ -314,7 +341,7 @@ re-spin's record run (its record check passed), its interface figures from
      - 1,048 cycles
    * - power at the workload, typical corner, whole run
      - at most 0.85 times metal revision 1 on one basis (counted); sign-off's figure at most 43.0 mW
-     - 62.832 mW counted over 552,367 ns (34.71 uJ), 83.0% of metal revision 1's 75.705 mW, a saving of 17.0%; sign-off 34.637 mW (19.13 uJ)
+     - 62.886 mW counted over 552,367 ns (34.74 uJ), 83.1% of metal revision 1's 75.705 mW, a saving of 16.9%; sign-off 34.692 mW (19.16 uJ)
      - 67.571 mW counted (89.3%, a saving of 10.7%); sign-off 40.323 mW
    * - DRC, LVS, antennas
      - clean, no waiver
@@ -326,7 +353,7 @@ re-spin's record run (its record check passed), its interface figures from
      - 0 tracks
    * - size
      - about 31,000 cells (estimate)
-     - 38,967 synthesized; 54,336 placed with 744 spare and tie cells, 84 clock gates
+     - 38,967 synthesized; 54,398 placed with 744 spare and tie cells, 84 clock gates
      - 38,573 synthesized; 53,340 placed with 736 spare and tie cells, 68 clock gates
    * - equality to metal revision 1
      - a drop-in part
@@ -359,13 +386,14 @@ base        8.70   552.367       50.576      75.612     41.766
 eco         8.70   552.367       50.658      75.693     41.810
 m1          8.70   552.367       50.670      75.705     41.817
 g130        7.69   517.447       53.328      80.813     41.816
-lp          8.70   552.367       34.637      62.832     34.706
+lp          8.70   552.367       34.692      62.886     34.736
 b128        8.70   694.647       35.304      68.932     47.884
 ======== ======= ========= ============ =========== ==========
 
 The low-power revision's counted power by kind, from ``make power-split-lp``
 on release 1.5's layout (record "Low-power re-spin, counted power") and on
-the re-spin's (at 9b2fee3):
+the re-spin's with its clock pin buffers (at d026696, in ``make
+lp-power-goal``; the layout without them drew 62.832 mW):
 
 =========================  ===========  ===========
 Kind, mW                   release 1.5  release 1.6
@@ -373,33 +401,30 @@ Kind, mW                   release 1.5  release 1.6
 macros, lane accumulators  35.583       35.109
 macros, estimates          7.181        7.181
 macros, hit counts         1.605        1.584
-register data              6.987        5.944
-clock tree                 6.027        4.141
+register data              6.987        5.955
+clock tree                 6.027        4.138
 register clock pins        5.422        4.180
-logic                      2.707        2.575
-repair and port buffers    1.190        1.226
-hold delay cells           0.736        0.738
+logic                      2.707        2.567
+repair and port buffers    1.190        1.254
+hold delay cells           0.736        0.764
 clock gates and latches    0.133        0.154
-all                        67.571       62.832
+all                        67.571       62.886
 =========================  ===========  ===========
 
 Status
 ------
 
 All six builds have SIGNOFF PASS with the release bars from the clean
-checkout of 4603688, and the counted power goal passed in the same run.
-Open:
-
-- The re-spin's timing models fail the view check by up to 0.031 ns against
-  0.020 ns (section "View check of the re-spin", row ``lp-view-check``).
+checkout of d026696, the counted power goal passed in the same run, and
+the timing models of all six passed the view check. Open:
 
 - Sign-off's power figure takes each macro clock pin's states at the
   product of its enable pins' duties, which undercounts the lane macros'
   reads, and takes a register's clock pin at 1.65 to 2.0 times the typical
   Liberty's energy. Both are rows with ``tool:`` in ``signoff/pending``, and
-  ``make lp-power-goal`` stands in for the goal with 62.832 against
+  ``make lp-power-goal`` stands in for the goal with 62.886 against
   64.349 mW.
-- The re-spin's hold delay cells (0.738 mW) and repair buffers (1.226 mW)
+- The re-spin's hold delay cells (0.764 mW) and repair buffers (1.254 mW)
   were not reduced: earlier macro clocks and downsizing were not tried, and
   no slack was traded. A distance-two hold-off was not taken, since an
   update or firmware write in the next cycle can reload the address it

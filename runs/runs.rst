@@ -67,5 +67,9 @@ low-power re-spin, first layouts              2fe98ae  RTL lockstep, PASS
 release 1.6 runs                              c775d36  lp clock report, FAIL
 release 1.6 runs                              3fcdaeb  release sign-off, FAIL    +1.002   0        +0.104        0 (lp)            0 (kit deck)  0.939 (lp), 5 of 6 builds
 release 1.6 runs                              4603688  RTL lockstep, PASS
-release 1.6                                   4603688  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
+release 1.6 runs                              4603688  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
+release 1.6 runs                              4603688  view check, FAIL (lp)
+release 1.6 runs                              1c07ef6  view check, PASS (lp)     +0.947   0        +0.093        0                 not run       0.939, utilization 59.3%
+release 1.6 runs                              d026696  sign-off, PASS (lp)       +1.005   0        +0.100        0                 0 (kit deck)  0.939, utilization 59.3%
+release 1.6                                   d026696  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================

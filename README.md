@@ -27,21 +27,20 @@ a drop-in part.
 ![layout of the low-power revision, cells coloured by unit](runs/layout_lp.png)
 
 The picture is the low-power re-spin's final layout as drawn by `make
-picture` at commit `dcfb553`.
+picture` from the sources of commit `d026696`.
 
 ## Release state
 
-Release 1.6 is commit `4603688` (record [Release 1.6
+Release 1.6 is commit `d026696` (record [Release 1.6
 runs](runs/release_1_6.rst)). From a clean checkout beside the locked
 limits, with an empty home folder, `make signoff SIGNOFF_FLAGS=--release`
 rebuilt all six builds from the RTL and ran the project's checks, and gave
 SIGNOFF PASS with the release bars in `func`, `shift` and `capture` for
-`dcal`, `dcal-eco`, `dcal-m1`, `dcal130`, `dcal-lp` and `dcal-b128` in 106
+`dcal`, `dcal-eco`, `dcal-m1`, `dcal130`, `dcal-lp` and `dcal-b128` in 111
 minutes. It ended on `make lp-power-goal`, which passed. The final DEFs of
 the five builds other than the low-power revision equal release 1.5's byte
 for byte. `make view-check` in the same checkout passed the timing models
-of five builds and failed the re-spin's, which differ from the routed block
-by up to 31 ps against the check's 20 ps (see Open).
+of all six builds.
 
 Release 1.6 replaces the low-power revision of release 1.5 (commit
 `96415e2`, record [Release 1.5](runs/release_1_5.rst)) with a re-spin that
@@ -49,15 +48,16 @@ meets the revision's requirement, a 15% saving against metal revision 1 on
 one basis. Lane and hit-count reads that forwarding replaces are held off,
 and the hit counter and the top's read buses run on clock gates. The lanes'
 forwarded and delayed sums load only when a match takes them, and the tree
-is built for power. The released low-power units stay in `lp/rtl/` as the
-derivative's base, and the re-spin's units are in `lp/respin/` (records
-[Low-power re-spin, counted power](runs/lp_counted_power.rst) and
-[Low-power re-spin, first layouts](runs/lp_respin_layouts.rst)). The [run
-table](runs/runs.rst) lists every run that decided something.
+is built for power, with a clock buffer next to each clock pin. The
+released low-power units stay in `lp/rtl/` as the derivative's base, and
+the re-spin's units are in `lp/respin/` (records [Low-power re-spin,
+counted power](runs/lp_counted_power.rst) and [Low-power re-spin, first
+layouts](runs/lp_respin_layouts.rst)). The [run table](runs/runs.rst) lists
+every run that decided something.
 
 ## Targets and results
 
-The sign-off and layout figures come from the release run of `4603688`.
+The sign-off and layout figures come from the release run of `d026696`.
 Those of every build but `dcal-lp` equal release 1.5's, whose layouts it
 rebuilt. The counted power takes every kind of power at the typical
 Liberty's energies for the workload run's activity: the layout tool's
@@ -71,25 +71,25 @@ workload, typical corner, over the whole run.
 
 | Target | Specification | `dcal` | `dcal-eco` | `dcal-m1` | `dcal130` | `dcal-lp` | `dcal-b128` |
 |---|---|---|---|---|---|---|---|
-| `clk` setup slack | 8.70 ns (grade 7.69 ns) | +0.924 | +0.924 | +0.924 | +0.279 | +1.002 | +0.656 |
-| hold slack, every mode | ≥ 0 | +0.087 | +0.087 | +0.087 | +0.087 (a removal) | +0.104 | +0.092 |
-| scan shift setup slack | 40 ns | +16.92 | +16.92 | +16.33 | +15.86 | +16.35 | +16.27 |
-| worst port setup slack | 3.5 or 4.35 ns | +2.564 | +1.714 | +1.714 | +1.299 | +1.856 | +1.490 |
+| `clk` setup slack | 8.70 ns (grade 7.69 ns) | +0.924 | +0.924 | +0.924 | +0.279 | +1.005 | +0.656 |
+| hold slack, every mode | ≥ 0 | +0.087 | +0.087 | +0.087 | +0.087 (a removal) | +0.100 | +0.092 |
+| scan shift setup slack | 40 ns | +16.92 | +16.92 | +16.33 | +15.86 | +16.41 | +16.27 |
+| worst port setup slack | 3.5 or 4.35 ns | +2.564 | +1.714 | +1.714 | +1.299 | +1.859 | +1.490 |
 | utilization, routed | 56% at start | 58.9% | 58.9% | 58.9% | 59.3% | 59.3% | 58.1% |
 | outline, um | fixed at RTL freeze | 2,619 × 1,746 | same | same | same | same | 3,141 × 2,094 |
 | static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% | 0.04% | 0.07% |
 | update of one chain, cycles | ≤ 1,500 | 1,048 | 1,048 | 1,048 | 1,048 | 1,048 | 1,310 |
-| power, sign-off, mW | `dcal-lp` ≤ 43.0 | 50.6 | 50.7 | 50.7 | 53.3 | 34.6 | 35.3 |
-| power, counted, mW | `dcal-lp` ≤ 0.85 × `dcal-m1` | 75.6 | 75.7 | 75.7 | 80.8 | 62.8 | 68.9 |
+| power, sign-off, mW | `dcal-lp` ≤ 43.0 | 50.6 | 50.7 | 50.7 | 53.3 | 34.7 | 35.3 |
+| power, counted, mW | `dcal-lp` ≤ 0.85 × `dcal-m1` | 75.6 | 75.7 | 75.7 | 80.8 | 62.9 | 68.9 |
 | workload run, us | | 552.4 | 552.4 | 552.4 | 517.4 | 552.4 | 694.6 |
-| energy of the run, counted, uJ | | 41.77 | 41.81 | 41.82 | 41.82 | 34.71 | 47.88 |
-| saving against `dcal-m1`, counted | `dcal-lp` ≥ 15% | | | | | 17.0% | |
+| energy of the run, counted, uJ | | 41.77 | 41.81 | 41.82 | 41.82 | 34.74 | 47.88 |
+| saving against `dcal-m1`, counted | `dcal-lp` ≥ 15% | | | | | 16.9% | |
 | global routing overflow | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 | synthesized cells | about 31,000 | 38,461 | 38,461 | 38,478 | 38,847 | 38,967 | 43,086 |
 | clock gates | | 31 | 31 | 31 | 31 | 84 | 72 |
 
-The sign-off energy of the low-power revision's run is 19.13 uJ and the
+The sign-off energy of the low-power revision's run is 19.16 uJ and the
 derivative's 24.52 uJ. The ring clock is met in every mode of every build.
 
 ## Status
@@ -99,21 +99,17 @@ Closed:
 - RTL, constraints for `func`, `shift` and `capture`, and the full flow from
   synthesis to GDS for all six builds
 - SIGNOFF PASS with the release bars from a clean checkout for all six at
-  `4603688` (release 1.6)
-- the project's own checks on each build, the view check excepted for the
-  re-spin, and the low-power re-spin's counted power goal (`make lp-power-goal` in the release run: 62.832 against
-  64.349 mW)
+  `d026696` (release 1.6)
+- the project's own checks on each build, the view check of every build's
+  timing models, and the low-power re-spin's counted power goal (`make
+  lp-power-goal` in the release run: 62.886 against 64.349 mW)
 
 Open:
 
-- The re-spin's Liberty timing models differ from the routed block by up to
-  31 ps at an interface, over the view check's 20 ps. Its tree left weak
-  roots far from the `clk` and `ring_clk` pins (row `lp-view-check` in
-  `signoff/pending`).
 - Sign-off's power figure undercounts the macro clock pins and overcounts
   the register clock pins. Both are listed in `signoff/pending` as tool
   rows, and `make lp-power-goal` stands in for the goal.
-- The re-spin's hold delay cells (0.74 mW) and repair buffers (1.23 mW)
+- The re-spin's hold delay cells (0.76 mW) and repair buffers (1.25 mW)
   were not reduced: earlier macro clocks and downsizing were not tried.
 - The lockstep holds the re-spin's lane, hit counter and read bus gates to
   the work in flight, but not the gates of the alignment, control and
@@ -147,9 +143,9 @@ It calls `scripts/ci.sh`, which runs the function checks of sign-off, the
 flow through placement, equivalence of the placed netlist, early sign-off and
 the floorplan check for the base revision, metal revision 1, the grade, the
 low-power revision and the derivative, with the lockstep and four-state runs.
-It ends with a line `N passed, N failed`, and took 14 minutes (23 passed,
-0 failed) from a clean clone of `4603688` with an empty home folder, beside
-the view check on the same machine.
+It ends with a line `N passed, N failed`, and took 16 minutes (23 passed,
+0 failed) from a clean clone of `cae48f0` with an empty home folder, at a
+lowered priority beside the release run on the same machine.
 
 | Command | Builds |
 |---|---|
