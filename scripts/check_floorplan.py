@@ -22,6 +22,7 @@ foreach name {die_area core_area target_utilization utilization_tolerance macro_
 }
 """
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+ROW_HEIGHT = 3.78
 
 
 def tcl_list(text):
@@ -211,8 +212,9 @@ def check(settings, design, cells, check):
         boxes.append(box)
         want = (max(box[0] - halo, core[0]), max(box[1] - halo, core[1]), box[2] + halo, box[3] + halo)
         have = keepouts.get(name)
+        # a keep-out ends at the last whole row, which may lie up to a row height inside the core's edge
         check(have is not None and have[0] <= want[0] + 0.5 and have[1] <= want[1] + 0.5
-              and have[2] >= min(want[2], core[2]) - 3 and have[3] >= min(want[3], core[3]) - 3,
+              and have[2] >= min(want[2], core[2]) - ROW_HEIGHT and have[3] >= min(want[3], core[3]) - ROW_HEIGHT,
               f"macro {path} has a keep-out of {halo:g} um")
         for low, high in supply_bands(cells, master, orient, float(y)):
             over = [s for s in straps if min(s[1], box[2]) - max(s[0], box[0]) >= 10
