@@ -37,19 +37,20 @@ foreach port {clk ring_clk} {
   set loads [lmap iterm [$port_net getITerms] {
     expr {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
   }]
-  if {[llength $loads] != 1} { stop "$port drives [llength $loads] tree buffers, not one root" }
+  if {[llength $loads] == 0} { stop "$port drives no tree buffer" }
 
   set root_net [odb::dbNet_create $block ${port}_root]
   $root_net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master ${port}_pin_buffer]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm X] connect $root_net
-  set root [lindex $loads 0]
-  $root disconnect
-  $root connect $root_net
+  foreach root $loads {
+    $root disconnect
+    $root connect $root_net
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "[$buffer getName] placed at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, driving [[$root getInst] getName]"
+  puts "[$buffer getName] placed at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, driving [lmap root $loads { [$root getInst] getName }]"
 }
 global_connect
 estimate_parasitics -placement
