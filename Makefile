@@ -1348,3 +1348,5 @@ bench-trace: $(M)/src/applied.txt $(FS_PATCH) tests/bench_trace/trace_bench.py t
 include power.mk
 include b128.mk
 include b128_checks.mk
+include compact.mk
+include compact_checks.mk
