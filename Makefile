@@ -519,7 +519,9 @@ spare-map-lp: $(LP)/final/$(TOP).def $(LP)/6_place.odb scripts/spare_map.py lp/s
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The low-power revision is signed off after the views of the earlier
 # builds, and the 128-bin derivative follows with its layout, checks, four-state runs, spare map, pin order, views,
 # clocks and sign-off, so that its open items hold up no released build. Last comes the low-power revision's power
-# goal with the macro clock pins counted, which stands in for sign-off's figure and fails while it is over the goal
+# goal with the macro clock pins counted, which stands in for sign-off's figure and fails while it is over the goal.
+# The compact part comes after the derivative with its layout, checks, spare map, pin order, views, clocks, gate proof and
+# sign-off, and its counted power is held to the re-spin's in the same run
 .PHONY: signoff
 signoff: layout
 	$(MAKE) scan-sim xprop-sim check-floorplan grt-guard
@@ -537,7 +539,10 @@ signoff: layout
 	$(MAKE) b128
 	$(MAKE) b128-checks b128-fourstate spare-map-b128 b128-pins b128-views b128-clocks
 	signoff run signoff/dcal_b128.toml --out build/signoff/dcal_b128 $(SIGNOFF_FLAGS)
-	$(MAKE) lp-power-goal
+	$(MAKE) compact
+	$(MAKE) compact-checks spare-map-compact compact-pins compact-views compact-clocks compact-gate-proof
+	signoff run signoff/dcal_compact.toml --out build/signoff/dcal_compact $(SIGNOFF_FLAGS)
+	$(MAKE) lp-power-goal compact-power-check
 
 # the kit's extra DRC rules, which a release run of over 10,000 cells leaves out: sign-off's DRC check alone, outside
 # a release, on the final layout of each revision side by side; the run fails if its report says they were left out
@@ -998,7 +1003,9 @@ lp-antenna-strict: $(LP)/final/$(TOP).gds
 # scan enable that metal revision 1's control has no port for), so that every gate elsewhere is proved to keep its
 # registers; then copies of the placed netlist with one planted enable fault each,
 # which the same proof must not pass
-LPG := build/lp-gates
+LPG ?= build/lp-gates
+# the build whose placed netlist the proof takes: the re-spin, or the compact part, which has the same RTL
+LPG_BUILD ?= $(LP)
 LP_REGISTERS_CHANGED := dcal.sv dcal_align.sv dcal_hits.sv dcal_lane.sv dcal_update.sv
 LPG_RTL := $(addprefix $(LPG)/reference/,$(RTL_FILES))
 # name, gate, the gate or constant (0, 1) that gives its enable, and the verdict: the first estimate macro's address gate
@@ -1008,17 +1015,17 @@ LPG_RTL := $(addprefix $(LPG)/reference/,$(RTL_FILES))
 LPG_FAULTS := address,u_update.g_pins[0].u_address_gate.u_cell,0,different \
   drops,u_ctrl.u_drops_gate.u_cell,u_ctrl.u_skips_gate.u_cell,unproved
 .PHONY: lp-gate-proof
-lp-gate-proof: $(LP)/6_place.odb $(LP)/src/applied.txt $(M)/src/applied.txt tests/power/plant_gate_fault.py
+lp-gate-proof: $(LPG_BUILD)/6_place.odb $(LP)/src/applied.txt $(M)/src/applied.txt tests/power/plant_gate_fault.py
 	rm -rf $(LPG) && mkdir -p $(LPG)/reference/rtl
 	cp $(M)/src/rtl/*.sv $(LPG)/reference/rtl/
 	cp $(addprefix $(LP)/src/rtl/,$(LP_REGISTERS_CHANGED)) $(LPG)/reference/rtl/
 	sed -i '/^  dcal_ctrl u_ctrl (/,/^  );/{/\.scan_en/d}' $(LPG)/reference/rtl/dcal.sv
 	! cmp -s $(LP)/src/rtl/dcal.sv $(LPG)/reference/rtl/dcal.sv || { echo "the reference top still gives u_ctrl a scan enable"; exit 1; }
-	$(call equivalence,place B=$(LP) EQ=$$(realpath $(LPG))/eq RTL_FILES="$(LPG_RTL)")
+	$(call equivalence,place B=$(LPG_BUILD) EQ=$$(realpath $(LPG))/eq RTL_FILES="$(LPG_RTL)")
 	for fault in $(LPG_FAULTS); do \
 	  set -- $$(echo "$$fault" | tr , ' '); \
-	  mkdir -p $(LPG)/$$1/synth && cp -r $(LP)/synth/stages $(LPG)/$$1/synth/stages || exit 1; \
-	  python3 tests/power/plant_gate_fault.py $(LP)/6_place.v "$$2" "$$3" $(LPG)/$$1/6_place.v || exit 1; \
+	  mkdir -p $(LPG)/$$1/synth && cp -r $(LPG_BUILD)/synth/stages $(LPG)/$$1/synth/stages || exit 1; \
+	  python3 tests/power/plant_gate_fault.py $(LPG_BUILD)/6_place.v "$$2" "$$3" $(LPG)/$$1/6_place.v || exit 1; \
 	  $(call equivalence,place B=$(LPG)/$$1 EQ=$$(realpath $(LPG))/eq_$$1 RTL_FILES="$(LPG_RTL)" VERDICT=$$4) \
 	    > $(LPG)/$$1.log 2>&1 || { tail -25 $(LPG)/$$1.log; echo "planted fault $$1: the proof did not end as $$4"; exit 1; }; \
 	  echo "planted fault $$1, $$4:"; cat $(LPG)/eq_$$1/place/summary.txt; \

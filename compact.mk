@@ -36,3 +36,24 @@ compact-pins: $(LP)/src/applied.txt scripts/pin_order.py
 	python3 scripts/pin_order.py $(CP)/final/$(TOP).def > $(CP)/reports/pins.txt
 	diff doc/pins_compact.txt $(CP)/reports/pins.txt
 
+
+# the gate proof of the re-spin on the compact part's placed netlist, with the same planted faults
+.PHONY: compact-gate-proof
+compact-gate-proof: $(LP)/src/applied.txt
+	$(COMPACT_FLOW) place
+	$(MAKE) lp-gate-proof LPG_BUILD=$(CP) LPG=build/compact-gates
+
+# the compact part's power split by the same rules as the re-spin's, and its counted power held to the re-spin's
+# figure from the same run on the same basis; the check must first fail on a copy of the compact part's split whose
+# figure stands 1 mW above the re-spin's
+$(eval $(call power_split,compact,$(CP)/final/$(TOP).v,$(CP)/final/$(TOP).odb,$(V)/compact/$(TOP)_typ_1p20V_25C.spef,$(LP)/src,signoff/dcal_compact.toml,$(MACROS),$(COMPACT_SETTINGS)))
+
+.PHONY: compact-power-check
+compact-power-check: $(PW)/lp/counted.txt $(PW)/compact/counted.txt scripts/power_goal.py
+	over=$$(sed -n 's/^whole run with the macro clock pins counted: \([0-9.]*\) mW.*/\1/p' $(PW)/lp/counted.txt | awk '{ printf "%.3f", $$1 + 1 }'); \
+	  sed "s/^\(whole run with the macro clock pins counted:\) [0-9.]* mW/\1 $$over mW/" $(PW)/compact/counted.txt > $(PW)/compact/counted_over.txt
+	! python3 scripts/power_goal.py --reference $(PW)/lp/counted.txt --revision $(PW)/compact/counted_over.txt --ratio 1 \
+	  --reference-name "the re-spin" > $(PW)/compact/counted_over.verdict
+	grep -m 1 '^FAIL the revision draws' $(PW)/compact/counted_over.verdict
+	python3 scripts/power_goal.py --reference $(PW)/lp/counted.txt --revision $(PW)/compact/counted.txt --ratio 1 \
+	  --reference-name "the re-spin" > $(PW)/compact_check.txt; status=$$?; cat $(PW)/compact_check.txt; exit $$status

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--reference", required=True, help="counted.txt of metal revision 1's power split")
 parser.add_argument("--revision", required=True, help="counted.txt of the low-power revision's power split")
 parser.add_argument("--ratio", type=float, required=True, help="the revision's power as a share of the reference's")
+parser.add_argument("--reference-name", default="metal revision 1", help="the reference build, as the verdict names it")
 args = parser.parse_args()
 
 
@@ -35,5 +36,5 @@ limit = args.ratio * reference
 verdict = "pass" if revision <= limit else "FAIL"
 print(f"basis: {revision_basis}")
 print(f"{verdict} the revision draws {revision:.3f} mW against {args.ratio:.2f} x {reference:.3f} = {limit:.3f} mW "
-      f"({revision - limit:+.3f} mW, {100 * revision / reference:.1f}% of metal revision 1)")
+      f"({revision - limit:+.3f} mW, {100 * revision / reference:.1f}% of {args.reference_name})")
 sys.exit(0 if verdict == "pass" else 1)
