@@ -18,6 +18,8 @@ PW_TOLERANCE ?= 1.0
 PW_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) --output-split-cfuncs 1000
 PW_SEED := +verilator+seed+1 +test=workload
+# the clk period of the bench runs, for the phase report's cycle count; the grade's is set for its own split
+PW_PERIOD_NS := 8.70
 PW_BASIS = $(PW_SEED), func, $(notdir $(PW_LIB)), constraints $(ECO_SDC), macro clock pins counted
 
 $(PW):
@@ -114,7 +116,7 @@ $(PW)/$(1)/phases.txt: $(PW)/$(1)/split.txt scripts/power_phases.py tests/test_p
 	DCAL_POWER_SPLIT=$(PW)/$(1) DCAL_POWER_NETLIST=$(2) DCAL_POWER_LIBERTY="$(call pw_liberty,$(7))" \
 	  python3 -m unittest -v tests.test_power_phases > $(PW)/$(1)/phases_test.log 2>&1 || { tail -25 $(PW)/$(1)/phases_test.log; exit 1; }
 	python3 scripts/power_phases.py --folder $(PW)/$(1) --netlist $(2) $(addprefix --liberty ,$(call pw_liberty,$(7))) \
-	  --signoff $(PW)/$(1)/signoff/power/instances.tsv --tolerance $(PW_TOLERANCE) \
+	  --signoff $(PW)/$(1)/signoff/power/instances.tsv --tolerance $(PW_TOLERANCE) --period-ns $(PW_PERIOD_NS) \
 	  --title "$(1): energy of the workload run by phase" > $$@.new || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
 	cat $$@
@@ -186,8 +188,10 @@ $(eval $(call power_split,eco,$(E)/final/$(TOP).v,$(E)/final/$(TOP).odb,$(V)/eco
 # the grade's workload runs with clk at its own period, as sign-off runs it; the split takes the bench's arguments
 # when it is defined, so they are set for this one build and put back
 PW_SEED := +verilator+seed+1 +test=workload +period_ns=$(GRADE_PERIOD)
+PW_PERIOD_NS := $(GRADE_PERIOD)
 $(eval $(call power_split,g130,$(GB)/final/$(TOP).v,$(GB)/final/$(TOP).odb,$(V)/g130/$(TOP)_typ_1p20V_25C.spef,$(M)/src,signoff/dcal130.toml,$(MACROS),grade/settings.tcl))
 PW_SEED := +verilator+seed+1 +test=workload
+PW_PERIOD_NS := 8.70
 
 # every build's workload power on the counted basis in one table, which must fail on a copy of the base split without
 # sign-off's line; run it without -j, since every split takes THREADS threads and runs four benches at once

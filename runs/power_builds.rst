@@ -74,9 +74,13 @@ the layout tool's figure.
 The grade's run is 517.447 us, 6.3% shorter than metal revision 1's, since
 its register traffic runs on the 40 ns ``ring_clk``. Its energy equals
 metal revision 1's within 0.01%, so its power rises by the run's share and
-not by the clock's. The phase script labels the grade's run "59477 cycles
-of 8.70 ns", because it takes the period as fixed; the run is 67,288
-cycles of 7.69 ns, and the table takes the period from the bench log.
+not by the clock's. The phase script takes the bench's clk period from
+``--period-ns``, which the grade's split sets to 7.69 ns, so its report
+reads "67288 cycles of 7.69 ns"; the table takes the period from the bench
+log. Before release 1.7 the script took 8.70 ns as fixed and labelled the
+run "59477 cycles of 8.70 ns". The grade's phase report was written again
+by ``scripts/power_phases.py`` from its existing split, and every other line
+of it is unchanged.
 
 Not run
 -------

@@ -48,6 +48,12 @@ step equivalence_b128 make b128-equivalence
 step early_b128 signoff run signoff/dcal_b128.toml --early build/b128/6_place.def
 step floorplan_b128 make b128-check-floorplan
 
+step lock_compact sh -c 'make lp-src && signoff run signoff/dcal_compact.toml --only lock,design --out build/ci/lock_compact'
+step place_compact make compact-place
+step equivalence_compact make compact-equivalence
+step early_compact signoff run signoff/dcal_compact.toml --early build/compact/6_place.def
+step floorplan_compact make compact-check-floorplan
+
 if [ "$failed" -gt 0 ]; then
   echo "failed:$failures"
 fi

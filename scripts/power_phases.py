@@ -149,6 +149,7 @@ def main():
     parser.add_argument("--signoff", help="sign-off's instances.tsv of the whole run")
     parser.add_argument("--tolerance", type=float, default=1.0, help="percent of the whole run's energy")
     parser.add_argument("--title", default="")
+    parser.add_argument("--period-ns", type=float, default=8.70, help="the clk period of the bench run")
     args = parser.parse_args()
 
     windows = read_windows(os.path.join(args.folder, "windows.txt"))
@@ -214,7 +215,7 @@ def main():
     if args.title:
         print(args.title)
         print()
-    print(f"run: {whole_duration / 1e6:.3f} us, {whole_duration / 8700.0:.0f} cycles of 8.70 ns; "
+    print(f"run: {whole_duration / 1e6:.3f} us, {whole_duration / (1000.0 * args.period_ns):.0f} cycles of {args.period_ns:.2f} ns; "
           f"{len(whole_nets)} nets, {whole_toggles} toggles")
     print(f"windows against the whole run: durations add up exactly; a net's toggles differ by at most "
           f"{toggle_gap}, its high time by at most {high_gap / 1000.0:.1f} ns")
