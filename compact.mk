@@ -57,3 +57,9 @@ compact-power-check: $(PW)/lp/counted.txt $(PW)/compact/counted.txt scripts/powe
 	grep -m 1 '^FAIL the revision draws' $(PW)/compact/counted_over.verdict
 	python3 scripts/power_goal.py --reference $(PW)/lp/counted.txt --revision $(PW)/compact/counted.txt --ratio 1 \
 	  --reference-name "the re-spin" > $(PW)/compact_check.txt; status=$$?; cat $(PW)/compact_check.txt; exit $$status
+
+# the compact part's final layout, cells coloured by unit
+$(eval $(call content,unit_picture_compact,$(CP)/final/$(TOP).def scripts/unit_picture.py scripts/png_note.py))
+picture: runs/layout_compact.png
+runs/layout_compact.png: $(B)/sums/unit_picture_compact.sum | $(P)
+	$(call unit_picture,$(CP)/final/$(TOP).def,compact revision,$@)
