@@ -17,7 +17,10 @@ low-power revision's RTL, the block plan, the interface reference, the
 testbench, the kit's Liberty and the release records found
 cases X1 to X5, whose fixes are in the derivative's plan, its interface
 section and its limits. A review of release 1.4 found cases F1 to F5, fixed
-in the derivative, its bench and the records. The last
+in the derivative, its bench and the records. A reading of the compact
+revision's plan against the requirements, its locked limits, the released
+settings and records and the memories' LEF found cases D1 to D5; no flow was
+run for it. The last
 column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. The testbench runs
 are listed in the verification reference, section "Testbench".
@@ -486,3 +489,57 @@ are listed in the verification reference, section "Testbench".
        and hit counter from the revision.
      - ``make lockstep`` (a lane that holds off at distance four fails) and
        ``make lp-gate-proof``
+   * - D1
+     - The 187.7 um update band with the top row beside ``est2`` and the
+       hit memory has about 0.36 mm² net of keep-outs, and the update
+       engine, hit counter, capture control, register bank and ring node
+       take 0.26 to 0.30 mm² at synthesis: 72 to 83%, against a placement
+       density of 62%.
+     - serious
+     - Region area is budgeted by unit before the arrangement is fixed.
+       Moving the register bank and capture control to the front end was
+       tried and overflowed global routing by 9,838 tracks, so they stay
+       in the band and the ring corner; density caps keep the update
+       engine's surplus off the top lane channel of column A, the edge
+       under ``est0``'s pins and the band, and every gap and channel gets a
+       track count.
+     - the region area table of the block plan, section "Compact
+       revision"; ``make compact-channels``; record "Compact revision,
+       first layouts"
+   * - D2
+     - A target of 62.69% with 3 points allows 0.118 mm² of growth from the
+       stitched netlist to the routed layout; the re-spin grew by
+       0.114 mm², its roots-at-pins trial by 0.123 mm² and the base by
+       0.128 mm², and the plan's area measures were only to be tried.
+     - serious
+     - Target and tolerance stay, with the target from the measured
+       stitched netlist (62.55%). Earlier macro clocks, taking out the
+       placement's buffers after the tree, and repair to 0.05 ns of hold and
+       0.1 ns of routed setup are required steps, each with its cells and
+       slack recorded.
+     - ``make compact-checks`` (the floorplan check on the placed, treed
+       and final layouts) and record "Compact revision, first layouts"
+   * - D3
+     - 1,656 um is 438.1 rows of 3.78 um; rounding both sides up to the
+       site and row grid, as the derivative's cap was derived, gives
+       4,121,999 um², 6,503 um² over the cap.
+     - minor
+     - The die is 2,484 by 1,656 um in whole microns (4,113,504 um²), as the
+       released dies are, with rows from 22.68 to 1,632.96 um.
+     - ``die_area_um2`` in the compact part's sign-off
+   * - D4
+     - The requirements set 56% starting utilization for die cost, and the
+       compact cap forces 62.55%.
+     - note
+     - The plan states that the die cap replaces it as a stricter
+       requirement on die cost; every timing and electrical target stays.
+     - the block plan, section "Compact revision", outline
+   * - D5
+     - The power ceiling of 62.886 mW came from the re-spin's release run,
+       so a change of tool, basis or bench would move the compact part's
+       figure and not the ceiling.
+     - note
+     - ``make compact-power-check`` computes the re-spin's figure and the
+       compact part's in the same run on the same basis, and fails on a
+       copy of the compact part's split 1 mW over the re-spin's.
+     - ``make compact-power-check`` in the release run

@@ -24,6 +24,7 @@ metal revision 1    north edge, west of x = 800 um   4.35 ns              0xDCA1
 130 MHz grade       north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make grade``
 low-power revision  north edge, west of x = 800 um   4.35 ns              0xDCA10101        ``make lp``
 128-bin derivative  north edge, west of x = 800 um   4.35 ns              0xDCA20100        ``make b128``
+compact revision    north edge, west of x = 427 um   4.35 ns              0xDCA10101        ``make compact``
 ==================  ===============================  ===================  ================  ==================
 
 The top should take metal revision 1. It has the drive bus revision's pins,
@@ -79,6 +80,34 @@ tree, scan chains and every layer are its own, so the top times it from its
 own views and runs its own LVS against its own netlist. Its three estimate
 macros are clocked early on purpose (plan, Floorplan of the 128-bin
 derivative), and the clock tree's skew figures for ``clk`` include that.
+
+A top that re-floorplans around a smaller block takes the compact
+revision ``dcal-compact``. It has the low-power revision's RTL, function,
+``ID``, ports, modes, resets and port budgets, so it behaves at the ports as
+metal revision 1 does, but it is not a drop-in part: its die is 2,484 by
+1,656 um (4,113,504 um², 90% of the released 2,619 by 1,746 um), and its
+pins lie on the drive bus revision's edges in metal revision 1's order at
+positions of their own (``doc/pins_compact.txt``):
+
+==================  =====  ==========================  =======================================
+Group               Edge   Span (um along the edge)    Change from metal revision 1
+==================  =====  ==========================  =======================================
+drive               north  40 to 426.78                none
+``clk``, ``rst_n``  north  1,715 to 1,727              15 um west
+test and scan       north  2,200 to 2,440              closer together, 44 um further west
+probe               west   1,205 down to 1,042         90 um lower
+observation         south  100 to 700                  none
+ring                east   1,270 to 1,620              all 132 pins above the lane columns
+==================  =====  ==========================  =======================================
+
+A top that takes it moves its block outline and its routes to the east,
+north and west pins, and times and checks the block from its own views
+(GDS, LEF, Liberty, netlist, SPEF and SDC in ``build/views/compact``). Its
+cells, clock tree, scan chains and every layer are its own, so the top runs
+its own LVS against its own netlist. Its sixteen macros are clocked 0.29 to
+0.94 ns before their registers on purpose (plan, section Compact revision),
+and the clock tree's skew figures for ``clk`` include that. The clocks enter
+through a buffer next to each clock pin, as in the low-power revision.
 
 The tables whose captions name a sign-off run are written by
 ``make slack-note`` from the last whole sign-off of the three revisions

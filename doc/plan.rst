@@ -1322,3 +1322,185 @@ over the second row of lanes             y 1,108      301     1,462   21%
 row 2 lane channel, columns A to B       x 1,645      237     553     43%
 row 2 lane channel, columns B to C       x 2,403      212     553     38%
 =======================================  ===========  ======  ======  =====
+
+Compact revision
+----------------
+
+``dcal-compact`` is the low-power re-spin's RTL as released in 1.6, laid out
+in a smaller die for a top that re-floorplans around the block to cut die
+cost. Its function, ``ID`` 0xDCA10101, ports, clocks, modes, resets and
+behaviour at the ports are the re-spin's, and so is every timing and
+electrical target. It is not a drop-in part: the outline and pin positions
+are its own, with the drive bus revision's edges and metal revision 1's
+order along each edge. Its settings are in ``compact/``, its build in
+``build/compact``, and its sign-off configuration is ``signoff/dcal_compact.toml``.
+
+Outline
+~~~~~~~
+
+The 56% starting utilization of the released parts was set for die cost.
+This part's requirement on die cost is stricter and replaces it: a 3:2 die
+of at most 0.90 × 4,572,774 = 4,115,496 um², which the locked limits cap.
+The die is 2,484 by 1,656 um in whole microns (4,113,504 um²), with the core
+20 um inside it (3,949,504 um²) and rows from 22.68 to 1,632.96 um. Rounding
+both sides up to the site and row grid, as the derivative's cap was derived,
+would give 2,484 by 1,659.42 um, over the cap.
+
+.. code-block:: text
+
+   stitched scan netlist   0.807 mm^2 of cells, 38,965 cells
+   macros                  1.663 mm^2
+   starting utilization    (0.807 + 1.663) / 3.9495 = 62.55%
+   floorplan check         62.55% with the released tolerance of 3 points, so 65.55% at most
+   growth budget           0.03 x 3.9495 = 0.118 mm^2 from the stitched netlist to the routed layout
+
+The area left to standard cells falls from 2.735 to 2.287 mm². The
+re-spin's own growth was 0.121 mm² by the same count, so growth is a budget
+with steps of its own (closure plan below).
+
+Arrangement
+~~~~~~~~~~~
+
+The released arrangement is 2,619 um wide: 40 um to ``est0`` and ``est1``
+(784.48 um), the west gap (139.5 um), two lane columns (702.83 um) with a
+column gap of 99.17 um, and the east strip (130 um). The west gap
+overflowed at 99 um in the base, so both gaps keep their widths. The compact
+part gives up the east strip and 15 um of the west margin. Up the east side,
+the lane pairs keep their rows, and ``est2`` and the hit memory end on the
+top row, which leaves an update band of 187.7 um. Up the west side the
+observation band gives up 90 um, so that the canceller channel and the front
+end keep their heights.
+
+================================  ======================  ===========  ==============================================
+Region or macro                   Position                Orientation  Holds
+================================  ======================  ===========  ==============================================
+observation band                  x 20 to 809, y 20 to 93              observation port registers and delay
+``est1``                          (25, 93)                MX           pins north
+canceller channel                 x 20 to 809, y 284 to 807            canceller, estimate write data
+``est0``                          (25, 807)               R0           pins south
+front end                         x 20 to 809, y 999 to 1,636          drive port registers, alignment, binning, probe
+west gap                          x 809 to 949                         residual broadcast, links of ``est0`` and ``est1``
+lane pairs, column A (lanes 0-2)  x 949, y 40, 450, 860   Q MX, I R0   I 256.97 um above Q, a 120 um lane channel
+lane pairs, column B (lanes 3-5)  x 1,751, same rows      same
+column gap                        x 1,652 to 1,751                     lane read bus
+update band                       y 1,254 to 1,442                     update engine, hit counter, control, registers
+``est2``                          (909, 1,441.62)         R0           pins south
+hit memory                        (1,745, 1,495.99)       R0           pins south
+ring corner                       x 2,165 to 2,464, y 1,496 up         ring node and its port registers
+================================  ======================  ===========  ==============================================
+
+Region area
+~~~~~~~~~~~
+
+The areas below are the cells of each unit in the synthesized netlist with
+its hierarchy kept (``make compact-synth``, 0.696 mm² before scan), scaled
+by 1.16 to the stitched netlist's 0.807 mm². Each region's room is its area
+net of keep-outs, at the placement density of 62%.
+
+========================================  ==========  =============================  ==========  =======
+Region                                    Room (mm²)  Units                          Cells (mm²)  Share
+========================================  ==========  =============================  ==========  =======
+front end                                 0.50        ``u_align``, ``u_probe``       0.134       27%
+canceller channel                         0.41        ``u_cancel``                   0.150       36%
+six lane channels                         0.51        ``u_lane0`` to ``u_lane5``     0.216       43%
+update band and ring corner               0.35        ``u_update``, ``u_hits``,      0.294       83%
+                                                      ``u_ring``, ``u_regs``,
+                                                      ``u_ctrl``
+========================================  ==========  =============================  ==========  =======
+
+The band cannot hold its units at 62%. The plan first moved the register
+bank and the capture control (0.109 mm²) into the front end, but the first
+placement with them held there asked the global router for 60% more wire
+(942,928 against 589,299 gcell tracks) and overflowed by 9,838 tracks,
+because the register bank's settings reach every unit and its ring-domain
+half talks to the ring node at the east pins (run record "Compact revision,
+first layouts"). The measured demand therefore keeps them in the band and
+the ring corner, where the placer puts them, and the update engine's
+surplus spreads into the canceller channel, the west gap and the top lane
+channel of column A. Density caps keep that spread off the places where the
+first global routes overflowed:
+
+==========================  =========================  ====  ================
+Cap                         Box (um)                   Cap   Placed
+==========================  =========================  ====  ================
+front end                   20, 999 to 809, 1,636      50%   28%
+west gap                    809, 20 to 949, 1,636      40%   22%
+column gap                  1,652, 20 to 1,751, 1,254  40%   19%
+top lane channel, column A  949, 997 to 1,652, 1,117   45%   23%
+under ``est0``'s pins       20, 740 to 809, 807        45%   23%
+update band                 809, 1,254 to 1,745, 1,442 50%   27%
+==========================  =========================  ====  ================
+
+Pins
+~~~~
+
+The pins keep the drive bus revision's edges and metal revision 1's order
+along each edge (``doc/pins_compact.txt``, written from the final layout by
+``scripts/pin_order.py``). Metal2 carries the north and south pins, Metal3
+the west and east ones.
+
+============================  =====  ======================  ==============================================
+Group                         Edge   Span (um)               Note
+============================  =====  ======================  ==============================================
+drive                         north  40 to 426.78            over the front end, with the port registers
+probe                         west   1,205 down to 1,042     beside the probe generator in the front end
+observation                   south  100 to 700              under the observation band
+``clk``, ``rst_n``            north  1,715 to 1,727          in the 51.5 um between ``est2`` and the hit memory
+test and scan                 north  2,200 to 2,440          east of the hit memory
+ring                          east   1,270 to 1,620          beside the ring node, above the east lane column
+============================  =====  ======================  ==============================================
+
+Clocks
+~~~~~~
+
+The tree is built for power as the re-spin's is, with its leaves aimed at a
+slew of 0.45 ns, since at 0.60 ns the final layout kept four slew misses
+and used up the growth budget. From the first tree on, each clock enters
+through an ``sg13g2_buf_8`` 20 um inside the core next to its pin, which
+drives the tree's first buffers. Those nets, ``clk_root`` (1,313 um) and
+``ring_clk_root`` (1,017 um), still cross half the die from the pins at the
+edges to the middle of their registers, so they take a non-default rule,
+``clock_trunk``, of double width and spacing on Metal2 to Metal5. The
+tree's own upper nets keep the router's rule of double spacing.
+
+Every macro is clocked earlier on the built tree (``compact/early_clocks.tcl``).
+Hold into the macros misses by 0.2 to 0.8 ns on the built tree, so each
+macro's clock pins move together to a tree net nearer the root under the
+same clock gate, by 0.6 ns or by what hold into it misses, where setup into
+the macro and hold out of it each keep 1.05 × skew + 0.1 ns. The lane and hit
+registers stay on the later branches under their gates. Each candidate net
+is tried and timed with the pins on it, since a net that runs far from the
+macro arrives later than its own loads show.
+
+Closure plan
+~~~~~~~~~~~~
+
+Area is the constraint. Growth from the stitched netlist is spent on the
+placement's buffers, the tree, the tie cells that repair gives each macro
+pin, hold cells and repair, and each step that trades area is recorded:
+
+- Earlier macro clocks, as above.
+- The buffers that timing-driven placement adds on placement estimates are
+  taken out after the tree, and the repairs on the built tree put back those
+  that its timing needs.
+- Hold is repaired to 0.05 ns on the tree and the global routes, and setup
+  on the extracted wires to 0.1 ns, not 1.0 ns: the router's timer reads
+  setup up to 0.18 ns below sign-off, and no later change is planned on this
+  layout.
+
+Every gap and channel gets a track count at global routing against the
+tracks left after the router's held-back share (``make compact-channels``,
+cuts in ``compact/settings.tcl``), and the flow routes in detail only
+without overflow.
+
+Budgets at the new distances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the drive bus revision's, and the distances from the
+pins to their port registers are those of the released builds, since the
+front end, the observation band's registers and the ring node stay beside
+their pins. The ring node stands next to the ring pins in the ring corner,
+and the register bank beside it in the band, so the firmware read path and
+the crossings' 8.70 ns bound are timed by sign-off as in the re-spin. The
+macros' budgets are the block plan's, with the early clocks above taken out
+of the hold of the paths into them.
