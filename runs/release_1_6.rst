@@ -203,6 +203,22 @@ inside the block, where the model's arcs hold it. The revision has two more
 clock cells, and its port nets of ``clk`` and ``ring_clk`` are the pin
 buffers' inputs.
 
+The long nets that the pin buffers drive are routed on the router's
+default rule, without the double spacing that the tree's own upper nets
+get. ``scripts/clock_net_length.py`` on the final DEF of release 1.6
+(sha256 54e4a975..., read during release 1.7's work) gives:
+
+=================  ==========  ========  ==================================
+Net                Length      Rule      Layers (um)
+=================  ==========  ========  ==================================
+``clk_root``       1,156 um    default   Metal4 710, Metal5 446
+``ring_clk_root``  1,519 um    default   TopMetal1 1,186, Metal5 331, Metal4 2
+=================  ==========  ========  ==================================
+
+The re-spin stays as released. The compact revision places the same
+buffers from its first tree and routes these nets on double width and
+spacing (record "Compact revision, first layouts").
+
 Runs from a random start
 ------------------------
 
