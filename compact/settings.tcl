@@ -86,6 +86,8 @@ set post_tree_script [file join [file dirname [info script]] post_tree.tcl]
 # each macro is clocked earlier by up to this much, or by what hold into it misses, where each receiving end keeps
 # 1.05 times the skew plus 0.1 ns
 set early_clock_target 0.6
+# every macro is clocked apart, so the clock report takes them all
+set est_master RM_IHPSG13_*
 set skew_factor 1.05
 set skew_margin 0.1
 

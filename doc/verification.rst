@@ -308,6 +308,27 @@ measures the channels' track demand at global routing and writes it to
 ``build/b128/logs/channels.log``. ``make view-check``
 includes its views (record "128-bin derivative, own checks and views").
 
+Compact revision
+~~~~~~~~~~~~~~~~
+
+The compact part has the re-spin's RTL, so the re-spin's bench, four-state
+runs and lockstep against metal revision 1 stand for its RTL, and sign-off
+runs the locked testbench's twelve runs on its RTL and in gate simulation of
+its final netlist. Its own checks, with its settings, are ``make
+compact-checks`` (scan shift through every chain of the stitched and final
+netlists, known outputs on the synthesized and final netlists, and the
+floorplan check on the placed, treed and final layouts, each of which must
+also fail on its broken input), ``make spare-map-compact``
+(``doc/spares_compact.txt``), ``make compact-views`` into
+``build/views/compact/`` with its pin order held to ``doc/pins_compact.txt``,
+``make compact-clocks``, ``make compact-antenna-strict`` and ``make
+compact-gate-proof``, the re-spin's gate proof with its two planted faults on
+the compact part's placed netlist. ``make compact-channels`` writes the
+track demand at global routing to ``build/compact/reports/grt_channels.txt``.
+``make compact-power-check`` holds its counted power to the re-spin's from
+the same run and must first fail on a copy 1 mW over it. ``make view-check``
+includes its views.
+
 Continuous integration
 ----------------------
 
@@ -336,6 +357,9 @@ low-power revision              lock, design and bench on its own copy (``make l
                                 (``make b128-src``), ``make b128-fourstate``,
                                 ``make b128-place``, ``make b128-equivalence``, early
                                 sign-off, ``make b128-check-floorplan``
+compact revision                lock and design checks, ``make compact-place``,
+                                ``make compact-equivalence``, early sign-off,
+                                ``make compact-check-floorplan``
 ==============================  ==========================================================
 
 CI took 12 minutes from a clean clone of c48175a with an empty home folder
