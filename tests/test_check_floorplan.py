@@ -78,6 +78,12 @@ class CheckFloorplan(unittest.TestCase):
             file.write(text.replace(f"BLOCKAGES {count} ;", f"BLOCKAGES {count - 1} ;"))
         self.assert_fails(path2, r"FAIL  macro u_lane3/u_acc_q/u_macro has a keep-out")
 
+    def test_short_keepout_fails(self):
+        # a keep-out may end up to a row height short of its macro's halo, where the core's last row ends; 4.5 um is more
+        match = re.search(r"(    - PLACEMENT \+ COMPONENT u_lane3\.u_acc_q\.u_macro RECT \( \d+ \d+ \) \( \d+ )(\d+)( \) ;)", self.text)
+        path = self.broken("short_keepout", match.group(0), match.group(1) + str(int(match.group(2)) - 4500) + match.group(3))
+        self.assert_fails(path, r"FAIL  macro u_lane3/u_acc_q/u_macro has a keep-out")
+
     def test_broken_chain_fails(self):
         match = re.search(r"\( (\S+) SCD \)", self.text)
         path = self.broken("chain", match.group(0), "")
