@@ -29,6 +29,21 @@ dcal-b128,setup_slack_ns,0.655795
 dcal-b128,synth_cells,43086
 dcal-b128,timed_endpoints,57498
 dcal-b128,wire_length_um,4.32288e+06
+dcal-compact,bench_sample_rate_pct,100
+dcal-compact,bench_update_cycles,1048
+dcal-compact,cell_area_um2,935811
+dcal-compact,core_area_um2,3.93501e+06
+dcal-compact,die_area_um2,4.1135e+06
+dcal-compact,excepted_endpoints,2460
+dcal-compact,exceptions,20
+dcal-compact,hold_slack_ns,0.009686
+dcal-compact,max_delays_ns,48.7
+dcal-compact,period_ns,8.7
+dcal-compact,power_mw,35.6999
+dcal-compact,setup_slack_ns,0.706062
+dcal-compact,synth_cells,38967
+dcal-compact,timed_endpoints,53889
+dcal-compact,wire_length_um,4.40034e+06
 dcal-eco,bench_sample_rate_pct,100
 dcal-eco,bench_update_cycles,1048
 dcal-eco,cell_area_um2,941469
