@@ -112,6 +112,56 @@ lane channel of column A, whose Metal3 carries 149 of its 157 tracks (95%),
 (``clk_root``) and 1,017 um (``ring_clk_root``) on the ``clock_trunk`` rule
 (``scripts/clock_net_length.py``).
 
+Counted power
+-------------
+
+``make compact-power-check`` computed both figures in one run on the
+settled basis (the whole workload run in ``func`` at the typical corner,
+with the macro clock pins counted) and failed:
+
+.. code-block:: text
+
+   FAIL the revision draws 63.899 mW against 1.00 x 62.886 = 62.886 mW (+1.013 mW, 101.6% of the re-spin)
+
+Its copy 1 mW over the re-spin's figure failed first, as it must.
+Sign-off's own figure is 35.700 mW against the re-spin's 34.692 mW, and its
+split by kind puts the difference here:
+
+=======================  =======  =======  ========
+Kind, sign-off, mW       Re-spin  Compact  Change
+=======================  =======  =======  ========
+clock tree               4.138    4.826    +0.688
+logic                    2.600    2.987    +0.387
+repair and port buffers  1.254    1.561    +0.307
+hold delay cells         0.764    0.364    −0.400
+all others               25.936   25.962   +0.026
+all                      34.692   35.700   +1.008
+=======================  =======  =======  ========
+
+The compact part's routed wire is 4.400 m against the re-spin's 4.013 m,
+although its die is 10% smaller: the density caps that keep global routing
+free of overflow hold their regions at 22 to 28% and spread the update
+engine over the west gap, the band and the canceller channel (picture in
+``runs/layout_compact.png``). Three attempts at these causes missed:
+
+======================================  ===================================================
+Attempt                                 Result
+======================================  ===================================================
+the re-spin's tree, leaves at 0.60 ns   sign-off's power 35.579 mW (−0.12 mW); four slew
+                                        misses fail the electrical check; 65.55% utilization
+denser placement, 0.70 for 0.62         7% less wire in the global route, but one track of
+                                        overflow in the middle lane channel of column A, and
+                                        nine with that channel capped at 45%
+caps raised to 55% and the band's to    three tracks of overflow in the first route
+60%, so that the update engine stays
+near its macros
+======================================  ===================================================
+
+The check stays in ``signoff/pending`` as ``compact-power-check`` with its
+figure. The tree's share is the largest: 1,999 of the re-spin's 2,870 tree
+cells are inverters, while the compact part's 3,110 are buffers alone. Why
+the tree builder chose buffers here was not traced.
+
 Not run
 -------
 
