@@ -3,7 +3,9 @@ Compact revision, first layouts
 
 The compact part's flow ran from synthesis to GDS with ``make compact`` and
 with copies of ``compact/settings.tcl`` that changed one setting or step, in
-build folders of their own, at 5 to 8 threads. Synthesis gives the re-spin's
+build folders of their own, at 5 to 8 threads. The runs before the taken
+layout were made on uncommitted settings over commit be62d6d, and the taken
+one is commit 71759af with the clock trunks of 297b7b2. Synthesis gives the re-spin's
 netlist byte for byte (38,983 cells), and the stitched scan netlist measures
 0.807 mm² of cells, 62.55% of the core with the macros. The floorplan check
 holds every layout to 62.55% ± 3, so the routed layout may carry at most

@@ -72,4 +72,14 @@ release 1.6 runs                              4603688  view check, FAIL (lp)
 release 1.6 runs                              1c07ef6  view check, PASS (lp)     +0.947   0        +0.093        0                 not run       0.939, utilization 59.3%
 release 1.6 runs                              d026696  sign-off, PASS (lp)       +1.005   0        +0.100        0                 0 (kit deck)  0.939, utilization 59.3%
 release 1.6                                   d026696  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
+compact revision, first layouts               be62d6d  clock tree, FAIL          +0.338   0        +0.100        not run           not run       0.918, floorplan 65.6%
+compact revision, first layouts               be62d6d  global routing, FAIL      +0.848   0        +0.100        142               not run       0.918, floorplan 65.4%
+compact revision, first layouts               be62d6d  global routing, FAIL      +0.605   0        +0.100        9,838             not run       0.934 (bank north-west)
+compact revision, first layouts               be62d6d  final, FAIL (floorplan)   +1.031   0        +0.073        0                 0             0.947, floorplan 66.1%
+compact revision, first layouts               71759af  final, PASS (floorplan)   +0.244   0        +0.078        0                 0             0.925, floorplan 65.5%
+compact revision, first layouts               297b7b2  own checks, PASS          +0.346   0        +0.079        0                 0             0.925, floorplan 65.5%
+compact revision, first layouts               3c8aa09  sign-off, FAIL (record)   +0.706   0        +0.010        0                 0 (kit deck)  0.936, utilization 66.0%
+compact revision, first layouts               3c8aa09  compact power check, FAIL
+compact revision, first layouts               3c8aa09  power attempts, FAIL      +0.194   0        +0.077        0, 1, 3, 9        not run       0.926 to 0.934
+compact revision, first layouts               ac2de1f  sign-off record, PARTIAL  +0.706   0        +0.010        0                 not run       0.936, utilization 66.0%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
