@@ -37,8 +37,12 @@ release 1.5's byte for byte (sha256 3c32c52c...). The re-spin's released
 layout adds a clock buffer next to each clock pin (record "Release 1.6
 runs"). With it, ``make lp-power-goal`` and ``make power-builds`` reran the
 split of every build on main's build at d026696, and every row but the
-re-spin's came out as before. The table was written by ``python3 scripts/power_builds.py`` on
-the six folders:
+re-spin's came out as before. The compact revision's split comes from
+``make compact-power-check`` (``THREADS=6``) at commit 3c8aa09 on main's
+build, which reran the re-spin's split in the same run (62.886 mW as
+before), and its phases from ``make build/power/compact/phases.txt``. The
+table was written by ``python3 scripts/power_builds.py`` on the seven
+folders:
 
 ======== ======= ========= ============ =========== ==========
 build     clk ns    run us  sign-off mW  counted mW  energy uJ
@@ -49,6 +53,7 @@ m1          8.70   552.367       50.670      75.705     41.817
 g130        7.69   517.447       53.328      80.813     41.816
 lp          8.70   552.367       34.692      62.886     34.736
 b128        8.70   694.647       35.304      68.932     47.884
+compact     8.70   552.367       35.700      63.899     35.296
 ======== ======= ========= ============ =========== ==========
 
 Release 1.5's layout of the low-power revision, which the re-spin replaces,
