@@ -1491,7 +1491,31 @@ pin, hold cells and repair, and each step that trades area is recorded:
 Every gap and channel gets a track count at global routing against the
 tracks left after the router's held-back share (``make compact-channels``,
 cuts in ``compact/settings.tcl``), and the flow routes in detail only
-without overflow.
+without overflow. The taken layout (commit 297b7b2) gave no overflow and:
+
+====================================  ===========  ======  ======  =====  ==========================
+Cut                                   Position     Nets    Tracks  Share  Most used layer
+====================================  ===========  ======  ======  =====  ==========================
+west gap beside ``est0``              y 900        378     540     70%    Metal4 219 of 290 (76%)
+over ``est0``                         y 900        124     344     36%    TopMetal1 107 of 344 (31%)
+west gap beside ``est1``              y 190        119     540     22%    Metal2 51 of 188 (27%)
+over ``est1``                         y 190        94      344     27%    TopMetal1 86 of 344 (25%)
+west gap beside the band              y 1,300      151     540     28%    Metal2 60 of 188 (32%)
+column gap, lower lane row            y 370        236     383     62%    Metal2 105 of 134 (78%)
+column gap, top lane row              y 1,190      230     383     60%    Metal2 99 of 134 (74%)
+lane channel 1, column A              x 1,300      203     442     46%    Metal3 112 of 157 (71%)
+lane channel 2, column A              x 1,300      309     442     70%    Metal3 149 of 157 (95%)
+lane channel 3, column A              x 1,300      255     442     58%    Metal3 127 of 157 (81%)
+lane channel 1, column B              x 2,100      201     442     46%    Metal3 111 of 157 (71%)
+lane channel 2, column B              x 2,100      224     442     51%    Metal3 118 of 157 (75%)
+lane channel 3, column B              x 2,100      200     442     45%    Metal3 109 of 157 (70%)
+update band                           x 1,700      183     691     26%    Metal3 96 of 245 (39%)
+ring corner and band east             x 2,300      477     1,409   34%    Metal3 298 of 500 (60%)
+====================================  ===========  ======  ======  =====  ==========================
+
+The middle lane channel of column A is the tightest: its Metal3 carries the
+residual broadcast to column B and the lane read bus on its way to the
+column gap, and a denser placement overflowed it by one track.
 
 Budgets at the new distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
