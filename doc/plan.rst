@@ -1513,9 +1513,9 @@ update band                           x 1,700      183     691     26%    Metal3
 ring corner and band east             x 2,300      477     1,409   34%    Metal3 298 of 500 (60%)
 ====================================  ===========  ======  ======  =====  ==========================
 
-The middle lane channel of column A is the tightest: its Metal3 carries the
-residual broadcast to column B and the lane read bus on its way to the
-column gap, and a denser placement overflowed it by one track.
+The middle lane channel of column A is the tightest, on Metal3, and a
+denser placement overflowed it by one track at its east end beside the
+column gap. Which nets fill it was not traced.
 
 Budgets at the new distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
