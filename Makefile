@@ -852,14 +852,16 @@ endef
 $(foreach revision,base eco m1 g130 lp,$(foreach mode,$(VIEW_MODES),$(eval $(call view_check,$(revision),$(mode)))))
 
 # the interface slack note from the last whole sign-off of the three revisions, the 130 MHz grade, the low-power
-# revision and the 128-bin derivative, and the scan chain reports of the base layout, the grade's, the low-power
-# revision's and the derivative's; the generator must first fail on copies of the base run with one sta.tsv missing,
+# revision, the 128-bin derivative and the compact revision, and the scan chain reports of the base layout, the
+# grade's, the low-power revision's, the derivative's and the compact revision's; the generator must first fail on copies of the base run with one sta.tsv missing,
 # one slack row garbled and the drive rows taken out, on a copy of metal revision 1's run with one drive input budget
 # changed, on copies of the grade's run with one drive input budget and with the release bound of rst_n changed, on
 # the grade's run held to the base chain report, on a copy of the low-power revision's run with one drive input budget
 # changed, on its run held to the base chain report, on a copy of its limits without the IR drop limit, on the
 # derivative's run held to a copy of its limits with the drive input budget changed and to one without the IR drop
-# limit, and on its run held to the low-power revision's chain report
+# limit, and on its run held to the low-power revision's chain report, and on the compact revision's run held to the
+# same three kinds of broken input (its limits with the drive input budget changed, without the IR drop limit, and
+# the derivative's chain report)
 .PHONY: slack-note
 slack-note: SLACK := build/slack-note
 slack-note: SLACK_RUNS ?= build/signoff
@@ -867,6 +869,7 @@ slack-note: SLACK_CHAINS ?= $(B)/reports/scan_chains.txt
 slack-note: SLACK_GRADE_CHAINS ?= $(GB)/reports/scan_chains.txt
 slack-note: SLACK_LP_CHAINS ?= $(LP)/reports/scan_chains.txt
 slack-note: SLACK_B128_CHAINS ?= $(B128)/reports/scan_chains.txt
+slack-note: SLACK_COMPACT_CHAINS ?= $(CP)/reports/scan_chains.txt
 slack-note: SLACK_COMMIT ?= $(shell git log -1 --format=%h)
 slack-note: scripts/interface_slack.py
 	rm -rf $(SLACK) && mkdir -p $(SLACK)/copy
@@ -934,9 +937,25 @@ slack-note: scripts/interface_slack.py
 	    echo "$$name: the generator passed a broken copy"; exit 1; fi; \
 	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
 	done
+	sed '/^ir_drop_pct/d' signoff/dcal_compact.limits.toml > $(SLACK)/compact_limits.toml
+	sed '/^name = "drv_\*"/,/^input_ns/s/^input_ns = \[0.0, 4.35\]$$/input_ns = [0.0, 4.4]/' signoff/dcal_compact.limits.toml \
+	  > $(SLACK)/compact_budget.toml
+	for case in "compact_budget:$(SLACK_COMPACT_CHAINS):$(SLACK)/compact_budget.toml:input delay of 4.35 ns, $(SLACK)/compact_budget.toml gives 4.4" \
+	    "compact_limits:$(SLACK_COMPACT_CHAINS):$(SLACK)/compact_limits.toml:compact_limits.toml: no IR drop limit" \
+	    "compact_chains:$(SLACK_B128_CHAINS):signoff/dcal_compact.limits.toml:against dcal-compact"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; chains=$${rest%%:*}; rest=$${rest#*:}; limits=$${rest%%:*}; message=$${rest#*:}; \
+	  if python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
+	    --grade $(SLACK_RUNS)/dcal130 --grade-chains $(SLACK_GRADE_CHAINS) --lp $(SLACK_RUNS)/dcal_lp --lp-chains $(SLACK_LP_CHAINS) \
+	    --b128 $(SLACK_RUNS)/dcal_b128 --b128-chains $(SLACK_B128_CHAINS) \
+	    --compact $(SLACK_RUNS)/dcal_compact --compact-chains $$chains --compact-limits $$limits \
+	    --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out $(SLACK)/$$name.rst > $(SLACK)/$$name.log 2>&1; then \
+	    echo "$$name: the generator passed a broken copy"; exit 1; fi; \
+	  grep -F -- "$$message" $(SLACK)/$$name.log || { echo "$$name: expected '$$message'"; cat $(SLACK)/$$name.log; exit 1; }; \
+	done
 	python3 scripts/interface_slack.py --base $(SLACK_RUNS)/dcal --revision $(SLACK_RUNS)/dcal_eco --metal $(SLACK_RUNS)/dcal_m1 \
 	  --grade $(SLACK_RUNS)/dcal130 --grade-chains $(SLACK_GRADE_CHAINS) --lp $(SLACK_RUNS)/dcal_lp --lp-chains $(SLACK_LP_CHAINS) \
 	  --b128 $(SLACK_RUNS)/dcal_b128 --b128-chains $(SLACK_B128_CHAINS) \
+	  --compact $(SLACK_RUNS)/dcal_compact --compact-chains $(SLACK_COMPACT_CHAINS) \
 	  --chains $(SLACK_CHAINS) --commit $(SLACK_COMMIT) --out doc/interface_slack.rst
 	head -1 doc/interface_slack.rst
 

@@ -111,8 +111,7 @@ and the clock tree's skew figures for ``clk`` include that. The clocks enter
 through a buffer next to each clock pin, as in the low-power revision.
 
 The tables whose captions name a sign-off run are written by
-``make slack-note`` from the last whole sign-off of the three revisions
-and the grade,
+``make slack-note`` from the last whole sign-off of all seven builds,
 with the commit whose sources it read. A later whole sign-off renews them
 when ``make slack-note`` is run again.
 

@@ -327,7 +327,11 @@ the compact part's placed netlist. ``make compact-channels`` writes the
 track demand at global routing to ``build/compact/reports/grt_channels.txt``.
 ``make compact-power-check`` holds its counted power to the re-spin's from
 the same run and must first fail on a copy 1 mW over it. ``make view-check``
-includes its views.
+includes its views. ``make slack-note`` writes its rows into the interface
+slack note, held to its own limits' clocks and port budgets, and must first
+fail on its run held to a copy of its limits with the drive input budget
+changed, to a copy without the IR drop limit, and to the derivative's chain
+report.
 
 Continuous integration
 ----------------------

@@ -30,7 +30,10 @@ PLAIN_CHECKS = {"setup", "hold", "output setup", "output hold"}
 GRADE = "130 MHz grade"
 LOW_POWER = "Low-power revision"
 DERIVATIVE = "128-bin derivative"
-IN_TEXT = {GRADE: GRADE, LOW_POWER: "low-power revision", DERIVATIVE: DERIVATIVE}
+COMPACT = "Compact revision"
+IN_TEXT = {GRADE: GRADE, LOW_POWER: "low-power revision", DERIVATIVE: DERIVATIVE, COMPACT: "compact revision"}
+# parts with an outline and pins of their own, whose budgets are held to their own limits
+OWN_OUTLINE = (DERIVATIVE, COMPACT)
 SIDE_NAMES = {"max": "setup", "min": "hold"}
 BOUND_NAMES = {"max": "maximum", "min": "minimum"}
 # a spare flop that a metal fix puts on a clock is on no scan chain
@@ -419,9 +422,9 @@ def slack_part(runs, commit):
                 text += (f", but for the maximum delay {listed([f'from {port} in {mode}' for port, mode in bounds])}, "
                          "which is one clk period in both")
             parts.append(text + ".\n")
-        if title == DERIVATIVE:
+        if title in OWN_OUTLINE:
             period = describe(run["timing"]["func", "slow"].periods["clk"])
-            parts.append(f"The {DERIVATIVE} has an outline and pins of its own, so its budgets are held to its own "
+            parts.append(f"The {IN_TEXT[title]} has an outline and pins of its own, so its budgets are held to its own "
                          "limits and not to metal revision 1's delays. Its port delays and clock periods are those of "
                          f"its limits in every mode and corner, with clk at {period} ns.\n")
         rows = [interface_row(run, mode, *interface) for interface in INTERFACES for mode in MODES]
@@ -502,6 +505,10 @@ def main():
     parser.add_argument("--b128-chains", type=Path, help="scan chain report of the derivative's layout")
     parser.add_argument("--b128-limits", type=Path, default=Path("signoff/dcal_b128.limits.toml"),
                         help="limits of the derivative, which hold its budgets and give its IR drop limit")
+    parser.add_argument("--compact", type=Path, help="sign-off folder of the compact revision")
+    parser.add_argument("--compact-chains", type=Path, help="scan chain report of the compact revision's layout")
+    parser.add_argument("--compact-limits", type=Path, default=Path("signoff/dcal_compact.limits.toml"),
+                        help="limits of the compact revision, which hold its budgets and give its IR drop limit")
     parser.add_argument("--commit", required=True, help="commit whose sources the sign-off read")
     parser.add_argument("--chains", type=Path, required=True, help="scan chain report of the signed-off layout")
     parser.add_argument("--limits", type=Path, default=Path("signoff/dcal.limits.toml"))
@@ -514,12 +521,16 @@ def main():
         parser.error("--lp and --lp-chains go together")
     if bool(args.b128) != bool(args.b128_chains):
         parser.error("--b128 and --b128-chains go together")
+    if bool(args.compact) != bool(args.compact_chains):
+        parser.error("--compact and --compact-chains go together")
 
     try:
         limit = read_limit(args.limits)
         lp_limit = read_limit(args.lp_limits) if args.lp else None
         b128_limit = read_limit(args.b128_limits) if args.b128 else None
         b128_budgets = read_budgets(args.b128_limits) if args.b128 else None
+        compact_limit = read_limit(args.compact_limits) if args.compact else None
+        compact_budgets = read_budgets(args.compact_limits) if args.compact else None
         runs = [("Base revision", read_run(args.base, args.source)),
                 ("Drive bus revision", read_run(args.revision, args.source)),
                 ("Metal revision 1", read_run(args.metal, args.source))]
@@ -533,13 +544,17 @@ def main():
             later.append((LOW_POWER, args.lp, args.lp_chains, False))
         if args.b128:
             later.append((DERIVATIVE, args.b128, args.b128_chains, False))
+        if args.compact:
+            later.append((COMPACT, args.compact, args.compact_chains, False))
         for title, folder, _, per_period in later:
             runs.append((title, read_run(folder, args.source)))
             if title == DERIVATIVE:
                 match_limits(runs[-1][1], b128_budgets, args.b128_limits)
+            elif title == COMPACT:
+                match_limits(runs[-1][1], compact_budgets, args.compact_limits)
             else:
                 match_budgets(runs[-1][1], runs[2][1], per_period=per_period)
-        own_limits = {LOW_POWER: lp_limit, DERIVATIVE: b128_limit}
+        own_limits = {LOW_POWER: lp_limit, DERIVATIVE: b128_limit, COMPACT: compact_limit}
         limits = {title: own_limits.get(title, limit) for title, _ in runs}
 
         parts = {"slack": slack_part(runs, args.commit), "clocks": clock_part(runs, args.commit),
