@@ -82,4 +82,11 @@ compact revision, first layouts               3c8aa09  sign-off, FAIL (record)  
 compact revision, first layouts               3c8aa09  compact power check, FAIL
 compact revision, first layouts               3c8aa09  power attempts, FAIL      +0.194   0        +0.077        0, 1, 3, 9        not run       0.926 to 0.934
 compact revision, first layouts               ac2de1f  sign-off record, PARTIAL  +0.706   0        +0.010        0                 not run       0.936, utilization 66.0%
+release 1.7 runs                              058865d  release run, STOPPED
+release 1.7 runs                              a539119  release run, STOPPED      +0.279   0        +0.087        0                 0 (kit deck)  4 of 7 builds passed
+release 1.7 runs                              50ab70e  compact slack alone       +0.706   0        +0.010        not run           not run       removal, ring_rst_n
+release 1.7                                   50ab70e  release sign-off, PASS    +0.279   0        +0.010        0 (compact)       0 (kit deck)  1.028 (b128), 7 builds
+release 1.7                                   50ab70e  compact power check, FAIL
+release 1.7                                   50ab70e  CI, PASS (28 steps)
+release 1.7                                   50ab70e  view check, PASS (7)
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
