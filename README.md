@@ -42,7 +42,8 @@ SIGNOFF PASS with the release bars in `func`, `shift` and `capture` for
 builds equal release 1.6's byte for byte. `make lp-power-goal` passed;
 `make compact-power-check`, the last step, failed as listed below. `make
 view-check` in the same checkout passed the timing models of all seven
-builds.
+builds. Later commits change documents, records, the picture and the
+interface slack note's generator only.
 
 Release 1.7 adds the compact revision: the re-spin's RTL, unchanged, in a
 die of 2,484 by 1,656 um (4,113,504 um², under the cap of 4,115,496 um²),
