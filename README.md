@@ -69,7 +69,7 @@ ns. Power is at the released workload, typical corner, over the whole run.
 |---|---|---|---|---|---|---|---|---|
 | `clk` setup slack | 8.70 ns (grade 7.69 ns) | +0.924 | +0.924 | +0.924 | +0.279 | +1.005 | +0.656 | +0.706 |
 | hold slack, every mode | ≥ 0 | +0.087 | +0.087 | +0.087 | +0.087 (a removal) | +0.100 | +0.092 | +0.010 (a removal) |
-| scan shift setup slack | 40 ns | +16.92 | +16.92 | +16.33 | +15.86 | +16.41 | +16.27 | +16.13 |
+| scan shift setup slack | 40 ns | +16.92 | +16.92 | +16.33 | +15.86 | +16.41 | +16.27 | +16.13 (a recovery) |
 | worst port setup slack | 3.5 or 4.35 ns | +2.564 | +1.714 | +1.714 | +1.299 | +1.859 | +1.490 | +1.469 |
 | utilization, routed | 56% at start | 58.9% | 58.9% | 58.9% | 59.3% | 59.3% | 58.1% | 66.0% |
 | outline, um | fixed at RTL freeze | 2,619 × 1,746 | same | same | same | same | 3,141 × 2,094 | 2,484 × 1,656 |
@@ -98,7 +98,7 @@ block's aim of +30 ps; every register and macro hold check keeps +0.090 ns.
 |---|---|
 | die, core | 2,484 × 1,656 um (4,113,504 um², cap 4,115,496), core 20 um inside (3.9495 mm²) |
 | utilization, floorplan check (spares apart) | 62.55% stitched netlist, 63.7% placed, 65.3% with the tree, 65.5% routed (65.53%; at most 65.55%) |
-| cells | 53,798 placed with 752 spares; 0.807 mm² stitched, 0.925 mm² routed |
+| cells | 53,798 placed, with 564 spares and 188 ties; 0.807 mm² stitched, 0.925 mm² routed |
 | hold cells | 341 delay cells and 886 buffers (re-spin 1,176 and 774) |
 | macros clocked early | 0.34 to 1.16 ns before the registers that they feed |
 | worst cut at global routing | middle lane channel of column A, Metal3 149 of 157 tracks (95%), 70% over its layers |
@@ -133,7 +133,8 @@ Open:
   against a bound of 65.55%, with little room for more cells.
 - Sign-off's power figure undercounts the macro clock pins and overcounts
   the register clock pins. Both are listed in `signoff/pending` as tool
-  rows, and `make lp-power-goal` stands in for the goal.
+  rows, and `make lp-power-goal` stands in for the goal. Both were tried
+  again in the release run, and the sign-off command counts as before.
 - The re-spin's hold delay cells (0.76 mW) and repair buffers (1.25 mW)
   were not reduced in the re-spin itself; the compact revision takes the
   earlier macro clocks.
