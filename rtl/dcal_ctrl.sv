@@ -130,7 +130,7 @@ module dcal_ctrl (
   end
 
   assign extend      = active & pair_valid & run_ok & (pair_chain == cap_chain);
-  assign last_extend = length + 16'd1 == cfg_max_length;
+  assign last_extend = {1'b0, length} + 17'd1 >= {cfg_max_length == 16'd0, cfg_max_length};
   assign end_current = active & (~extend | last_extend);
   assign due_current = end_current & reach[cap_chain];
   assign open_new    = pair_valid & ~extend & run_ok & quiet & ~due_current;

@@ -204,7 +204,7 @@ module dcal_ring (
       end else if (mem_new) begin
         mem_ready <= !acc_req;
         mem_status <= refused ? ERROR : (drained ? OK : BUSY);
-        mem_pick <= reuse_high ? PICK_KEPT : PICK_ZERO;
+        mem_pick <= (reuse_high & !refused & drained) ? PICK_KEPT : PICK_ZERO;
       end else if (acc_done) begin
         mem_ready <= 1'b1;
         mem_status <= acc_status;

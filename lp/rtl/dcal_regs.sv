@@ -286,7 +286,7 @@ module dcal_regs (
   assign write_main = reg_write & main_reg & !refused;
   assign blocked = main_in_reset | resend;
   assign fw_start = reg_req & write_main & !blocked;
-  assign resend_start = !reg_req & resend & !cfg_wait;
+  assign resend_start = !reg_req & resend & !cfg_wait & !main_in_reset;
   assign cfg_start = fw_start | resend_start;
   assign cfg_acked = cfg_ack_seen == cfg_req;
   assign cfg_finished = cfg_wait & cfg_acked & main_ready;
@@ -332,7 +332,8 @@ module dcal_regs (
     .gated_clk   (cfg_clk)
   );
 
-  // held data take no reset, so they stay stable through a reset of this side
+  // held data take no reset, and a reset of this side holds main_ready low and so their gate shut, which keeps
+  // them stable for a write that the main side may still take
   always_ff @(posedge cfg_clk) begin
     cfg_index_held <= reg_req ? reg_addr[3:0] : resend_index;
     cfg_value_held <= reg_req ? reg_wdata[22:0] : value[22:0];
