@@ -353,8 +353,10 @@ Reset asserted     Effect
                    answers register reads. A write to a main-domain register is answered with
                    retry until every register has been resent and ``LOADED`` is set again.
 ``ring_rst_n``     The ring registers return to their reset values. The node takes no flit while
-alone              the reset is low and for three ``ring_clk`` cycles after it rises, so flits
-                   arriving then are lost, and ``ring_out_valid`` is 0. The main domain keeps
+alone              the reset is low and until the third rising edge of ``ring_clk`` after it
+                   rises (the fourth when the release falls in that edge's setup or hold
+                   window). The flits at the first two edges are lost, the node takes the one
+                   at the third, and ``ring_out_valid`` is 0 until then. The main domain keeps
                    running and keeps its estimates. It ends the current capture when ``LOADED``
                    falls, and the resend of the reset values clears every sum, count and
                    capture count.
@@ -362,7 +364,7 @@ both               Both of the above.
 =================  ==============================================================================
 
 ``STATUS`` shows the block ready again with ``LOADED`` = 1 and
-``SWEEPING`` = 0. While ``test_mode`` is 1 both synchronizers are bypassed,
+``SWEEPING`` = 0 (interface reference, section "Registers"). While ``test_mode`` is 1 both synchronizers are bypassed,
 and the resets act straight from their pins. Each reset then reaches the
 other domain only through that domain's two-stage copy, as in functional
 operation.

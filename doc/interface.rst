@@ -37,9 +37,11 @@ Every input is captured, and every output driven, by a register at its pin.
 While ``rst_n`` is low, and until the initial sweep has ended, the drive and
 observation ports accept nothing, ``prb_en`` is 0 and ``prb_data`` is 0.
 The cycles are given under Release of the main reset.
-While ``ring_rst_n`` is low, and in the first three ``ring_clk`` cycles
-after it rises, the ring node takes no flit (an incoming flit is lost), and
-``ring_out_valid`` is 0. Both resets must stay low for at least
+While ``ring_rst_n`` is low the ring node takes no flit, and so it stays
+until the third rising edge of ``ring_clk`` after it rises (the fourth when
+the release falls in that edge's setup or hold window). The flits at the
+first two edges are lost, the node takes the one at the third, and
+``ring_out_valid`` is 0 until then. Both resets must stay low for at least
 eight ``ring_clk`` periods.
 
 Drive, observation and probe
@@ -77,7 +79,11 @@ This node's number is 3. The node takes a flit that is valid, has node 3 and
 resp 0, and leaves its slot empty. It places a response (node 3, resp 1, the
 request's op replaced by the status, the tag and address of the request) in
 the first empty slot, that is a cycle in which ``ring_in_valid`` is 0 or a
-request is taken. Every other flit, including responses of this node that
+request is taken. An answer that needs no access to the main domain (a
+register read, an error, a retry, busy, the ok of a ``SCRATCH`` write or of
+a low-half write, a read of a kept high half) is placed in the first empty
+slot from cycle ``t + 2`` of a request on ``ring_in`` in cycle ``t``, so it
+is on ``ring_out`` from cycle ``t + 3``. Every other flit, including responses of this node that
 have come round the ring, passes unchanged. A request op of 4 to 7 is
 answered with error.
 
@@ -148,7 +154,12 @@ Bit  Name              Meaning
 ===  ================  =======================================================
 
 The status and the main-domain counters are copied to the ring domain
-continuously, with a delay of at most 0.5 us.
+continuously, with a delay of at most 0.5 us. ``LOADED`` and
+``MAIN_READY`` are kept in the ring domain, and bits 1 to 5 and the
+counters come from one snapshot of the main domain, so one read can join
+states up to 0.5 us apart. After ``rst_n``, for example, ``MAIN_READY`` can
+read 1 with ``SWEEPING`` still 0 while the sweep runs. The block is ready
+again when ``LOADED`` = 1 and ``SWEEPING`` = 0.
 
 Memory access
 -------------
@@ -203,29 +214,30 @@ with zero data.
 Where requests meet
 -------------------
 
-================================================  =====================================================================
-Case                                              Outcome
-================================================  =====================================================================
-memory request during a capture, drain or update  busy at once, no effect
-memory request while ``HOLD`` = 1 and drained     served, ok with data for a read
-register request while a memory request waits     served first, answered without waiting
-second request of a class in progress             discarded without response, ``RING_LOST`` + 1
-main-domain register write during another one     retry, no change
-main-domain register write during main reset      retry, no change
-register read                                     answered at once from the ring copy
-firmware read of an estimate across an update     cannot happen, since memory is served only when drained; the low-half read takes the whole word
-two-port read and write of one address            cannot reach the macro in one cycle: the lane forwards the newer sum
-estimate macro users                              exclusive: sweep, then canceller reads during captures, update between captures, firmware while drained
-settings write during a capture                   applied at the capture's end, with a clear of every sum, count and capture count
-settings write while ``HOLD`` = 1                 applied after the drain, with the clear; a due update goes first once ``HOLD`` = 0
-update due while ``HOLD`` = 1                     waits until ``HOLD`` = 0
-``ring_rst_n`` during a register write            the main side clears its end synchronously; the write is lost whole or arrived whole; after the ring reset every register is resent, then ``LOADED`` is set again
-``rst_n`` during a register write                 retry; after the sweep every register is resent
-``ring_rst_n`` during a memory request            the request is lost whole or done whole; no response
-``rst_n`` during a memory request                 retry, no effect on any macro beyond the sweep
-``rst_n`` alone                                   main domain reset and swept; ring node keeps its registers and serves register requests
-``ring_rst_n`` alone                              ring registers reset; main domain keeps running, ends the current capture when ``LOADED`` falls, and keeps its estimates
-================================================  =====================================================================
+==============================================================  =====================================================================
+Case                                                            Outcome
+==============================================================  =====================================================================
+memory request during a capture, drain or update                busy at once, no effect
+memory request while ``HOLD`` = 1 and drained                   served, ok with data for a read
+register request while a memory request waits                   served first, answered without waiting
+second request of a class in progress                           discarded without response, ``RING_LOST`` + 1
+main-domain register write during another one                   retry, no change
+main-domain register write during main reset                    retry, no change
+register read                                                   answered at once from the ring copy
+firmware read of an estimate across an update                   cannot happen, since memory is served only when drained; the low-half read takes the whole word
+two-port read and write of one address                          cannot reach the macro in one cycle: the lane forwards the newer sum
+estimate macro users                                            exclusive: sweep, then canceller reads during captures, update between captures, firmware while drained
+settings write during a capture                                 applied at the capture's end, with a clear of every sum, count and capture count
+settings write while ``HOLD`` = 1                               applied after the drain, with the clear; a due update goes first once ``HOLD`` = 0
+update due while ``HOLD`` = 1                                   waits until ``HOLD`` = 0
+``HOLD`` cleared while the main domain serves a memory request  the request is finished and answered as served. No capture or drain starts until it ends, at most five ``clk`` cycles after it was served (six in the derivative), and valid pairs of those cycles are dropped and counted in ``DROPS``
+``ring_rst_n`` during a register write                          the main side clears its end synchronously; the write is lost whole or arrived whole; after the ring reset every register is resent, then ``LOADED`` is set again
+``rst_n`` during a register write                               retry; after the sweep every register is resent
+``ring_rst_n`` during a memory request                          the request is lost whole or done whole; no response
+``rst_n`` during a memory request                               retry, no effect on any macro beyond the sweep
+``rst_n`` alone                                                 main domain reset and swept; ring node keeps its registers and serves register requests
+``ring_rst_n`` alone                                            ring registers reset; main domain keeps running, ends the current capture when ``LOADED`` falls, and keeps its estimates
+==============================================================  =====================================================================
 
 Release of the main reset
 -------------------------

@@ -198,18 +198,27 @@ valid pair from the end of the initial sweep on is dropped and counted in
 ``DROPS``.
 
 A capture count is 8 bits and wraps. When the end of a capture brings a chain's count
-to ``CAPTURES`` or above (0 means never), an update of that chain is due. From that cycle on no pair is accepted, including the
+to ``CAPTURES`` or above (0 means never), an update of that chain is due. The count is compared
+before it wraps, so an end that takes it from 255 to 0 makes the update due for any ``CAPTURES``
+but 0. From that cycle on no pair is accepted, including the
 pair that ended the capture by a change of chain. The lane pipelines drain
 for a fixed 16 cycles, so every accepted pair has been written, and the update
-engine then runs for that chain. An update that is due while ``HOLD`` = 1
+engine then runs for that chain. With ``HOLD`` = 0, when the capture that makes
+an update due ends in cycle ``t`` (the cycle of its ``MAX_LENGTH``-th pair, or
+else the first cycle that adds no pair to it), the first pair that can be
+accepted again is that of cycle ``t + 18 + UPDATE_CYCLES``: ``t + 1,066``, or
+``t + 1,328`` in the derivative. An update that is due while ``HOLD`` = 1
 waits until ``HOLD`` returns to 0. An update that has started always
 finishes.
 
 A write of ``DELAY``, ``BIN_SHIFT``, ``RHO_MAIN`` or ``RHO_PEAK`` takes
 effect at the next capture boundary, at once if no capture is active, and
-after any update that is due. The new values are taken when the clear starts, after the 16-cycle drain,
+after any update that is due. A settings change that waits for an update
+takes its values and starts its clear in the cycle after the update ends, with
+no second drain. The new values are taken when the clear starts, after the 16-cycle drain,
 and the clear of every accumulator, every hit count and every capture count
-takes 256 cycles, so no update mixes two settings. A write that arrives
+takes 256 cycles, so no update mixes two settings. The observation presented
+for edge ``e`` is paired by the ``DELAY`` in force after edge ``e + 1``. A write that arrives
 during a clear starts another drain and clear. The write starts a clear
 even when the value is unchanged. The estimates and weights are kept,
 because they do not depend on these settings. The other registers take
