@@ -204,13 +204,6 @@ nothing. The kept halves are cleared by ``ring_rst_n``, and a kept low half
 is used by one high-half write that is answered ok, and survives busy and
 retry answers.
 
-The ring node of the base revision, the drive bus revision, metal revision
-1, the 130 MHz grade and the low-power revision departs from this
-reference in one case: an error or busy answer to a read of a kept high
-half carries that half in its data bits, not zero. Firmware must not read
-data from an answer whose status is not ok. The 128-bin derivative answers
-with zero data.
-
 Where requests meet
 -------------------
 
@@ -521,11 +514,6 @@ so the node places a read response in the same ``ring_clk`` cycle as the
 low-power revision would, or in the next one, depending on the phase of
 the two clocks. The response format and data are unchanged, and a read of
 a kept high half is still answered without a memory access.
-
-An error or busy answer carries zero data, as every answer without read data
-does, and this includes a read of a kept high half. The node of the released
-builds returns the kept half with such an answer, which the derivative's
-node does not.
 
 Release of the main reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

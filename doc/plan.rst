@@ -189,7 +189,8 @@ ended, and no clear, settings change, drain or update is pending or running.
 The capture ends in the first cycle that has no valid pair, or whose pair
 has another chain, or in which ``RUN``, ``HOLD`` or ``LOADED`` leaves the
 values above. It also ends right after its ``MAX_LENGTH``-th pair
-(0 means 65,536). A pair that ends a capture by its chain starts the next
+(0 means 65,536). A capture that already holds ``MAX_LENGTH`` pairs or more
+when a smaller value arrives ends after its next pair. A pair that ends a capture by its chain starts the next
 capture at once if a new capture may start in that cycle. The end of a
 capture of chain ``c`` adds one to that chain's capture count.
 
