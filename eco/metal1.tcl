@@ -195,6 +195,70 @@ foreach inst [$block getInsts] {
 }
 puts "spare groups within reach of [join $changed_units {, }]: [dict size $in_reach]"
 
+# a spare is set aside when another net's wiring on Metal1 or Metal2 runs over one of its pins, within a Metal2
+# spacing on either side, for the pin's whole height: the changed nets are routed with every other net held, and
+# such a pin has no place left for a via
+set spacing [expr {round(0.21 * $dbu)}]
+set tile [expr {10 * $dbu}]
+set pin_tiles [dict create]
+dict for {kind insts} $free {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      set pin [list $iterm [expr {[$box xMin] - $spacing}] [$box yMin] [expr {[$box xMax] + $spacing}] [$box yMax]]
+      for {set tx [expr {[lindex $pin 1] / $tile}]} {$tx <= [lindex $pin 3] / $tile} {incr tx} {
+        for {set ty [expr {[lindex $pin 2] / $tile}]} {$ty <= [lindex $pin 4] / $tile} {incr ty} {
+          dict lappend pin_tiles $tx,$ty $pin
+        }
+      }
+    }
+  }
+}
+set over [dict create]
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+      for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+        if {![dict exists $pin_tiles $tx,$ty]} continue
+        foreach pin [dict get $pin_tiles $tx,$ty] {
+          lassign $pin iterm px0 py0 px1 py1
+          if {$x1 < $px0 || $x0 > $px1 || $y1 < $py0 || $y0 > $py1} continue
+          if {[$iterm getNet] eq $net} continue
+          dict lappend over $iterm [list [expr {max($y0, $py0)}] [expr {min($y1, $py1)}]]
+        }
+      }
+    }
+  }
+}
+set covered [dict create]
+dict for {iterm spans} $over {
+  set box [$iterm getBBox]
+  set reached [$box yMin]
+  foreach span [lsort -integer -index 0 [lsort -unique $spans]] {
+    lassign $span low high
+    if {$low > $reached} break
+    set reached [expr {max($reached, $high)}]
+  }
+  if {$reached >= [$box yMax]} { dict set covered [[$iterm getInst] getName] 1 }
+}
+dict for {kind insts} $free {
+  dict set free $kind [lmap inst $insts { if {[dict exists $covered [$inst getName]]} continue; set inst }]
+}
+puts "spares set aside under other nets' wiring: [dict size $covered]"
+
 proc neighbours {name} {
   set found {}
   foreach {other kind inputs} $::cones {

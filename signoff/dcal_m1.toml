@@ -23,8 +23,8 @@ sdc = ["constraints/dcal_capture.sdc"]
 start = "build/eco/final/dcal.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
-except = ["spare_g79_dfrbp_0"]
-reason = "the spare flop that holds ERROR_SEEN leaves its tie for the ungated ring_clk leaf clknet_leaf_36_ring_clk, the tree's one new sink; Metal5 and TopMetal1 carry the grid and long wires, which the changed nets, routed on Metal2 to Metal4, keep as they are"
+except = ["spare_g88_dfrbp_0"]
+reason = "the spare flop that holds ERROR_SEEN leaves its tie for the ungated ring_clk leaf clknet_leaf_10_ring_clk, the tree's one new sink; Metal5 and TopMetal1 carry the grid and long wires, which the changed nets, routed on Metal2 to Metal4, keep as they are"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
