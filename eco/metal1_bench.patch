@@ -218,7 +218,16 @@
            end
          end
        end else if (fill_ring || int'($urandom_range(99, 0)) < foreign_pct) begin
-@@ -846,6 +899,9 @@
+@@ -862,6 +915,8 @@
+         "ring":             run_ring();
+         "resets":           run_resets();
+         "sweep":            run_sweep();
++        "errors":           run_errors();
++        "seeds":            run_seeds();
+         default:            fail($sformatf("unknown test %s", name));
+       endcase
+     endtask
+@@ -887,6 +942,9 @@
        ports_open = -1;
        reset_asserted_ns = -1.0;
        window_on = 0;
@@ -228,15 +237,6 @@
        foreign_pct = 0;
        fill_ring = 0;
        next_tag = 0;
-@@ -887,6 +943,8 @@
-         "ring":      run_ring();
-         "resets":    run_resets();
-         "sweep":     run_sweep();
-+        "errors":    run_errors();
-+        "seeds":     run_seeds();
-         default:     fail($sformatf("unknown test %s", test_name));
-       endcase
-       if (updates_seen > 0) $display("FIGURE update_cycles %0d", update_cycles_max);
 --- a/tb/dcal_tb_runs.svh
 +++ b/tb/dcal_tb_runs.svh
 @@ -489,7 +489,7 @@

@@ -825,8 +825,49 @@ package dcal_bench_pkg;
       clk_idle(40);
     endtask
 
+    // a part that follows another starts from no hold, no run and the default traffic
+    task fresh_start();
+      set_ctrl(0);
+      wait_idle();
+      amplitude[0] = 128.0;
+      amplitude[1] = 128.0;
+      noise = 2;
+      peak_max = 6000;
+    endtask
+
+    // one simulation can run several parts, named in +test and separated by
+    // commas, each from where the one before left the block
+    function automatic void split_names(string names, ref string parts [$]);
+      int start;
+      parts.delete();
+      start = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          if (i > start) parts.push_back(names.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    task run_part(string name);
+      $display("part %s at %0t ns", name, $realtime);
+      case (name)
+        "workload":         run_workload();
+        "forward":          run_forward();
+        "cap":              run_cap();
+        "amplitude":        run_amplitude();
+        "ewls":             run_ewls();
+        "settings":         run_settings();
+        "access":           run_access();
+        "ring":             run_ring();
+        "resets":           run_resets();
+        "sweep":            run_sweep();
+        default:            fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
 
     task main();
+      string part_names [$];
       int timeout_us;
       rst_n_level = 0;
       ring_rst_n_level = 0;
@@ -876,19 +917,8 @@ package dcal_bench_pkg;
       join_none
       $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
       start_block();
-      case (test_name)
-        "workload":  run_workload();
-        "forward":   run_forward();
-        "cap":       run_cap();
-        "amplitude": run_amplitude();
-        "ewls":      run_ewls();
-        "settings":  run_settings();
-        "access":    run_access();
-        "ring":      run_ring();
-        "resets":    run_resets();
-        "sweep":     run_sweep();
-        default:     fail($sformatf("unknown test %s", test_name));
-      endcase
+      split_names(test_name, part_names);
+      foreach (part_names[i]) run_part(part_names[i]);
       if (updates_seen > 0) $display("FIGURE update_cycles %0d", update_cycles_max);
       finish_run();
     endtask

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Write the runs of the locked testbench, one a line: the run's name, then its plusargs."""
+"""Write the runs of the locked testbench, one a line: the run's name, then its plusargs.
+
+A run of several parts (+test=resets,ring_reset_write) is named after its first part."""
 
 import argparse
 import json
@@ -7,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-TEST = re.compile(r"^\+test=([a-z_]+)(\s+\+[A-Za-z_]+=\S+)*$")
+TEST = re.compile(r"^\+test=([a-z_]+)(,[a-z_]+)*(\s+\+[A-Za-z_]+=\S+)*$")
 
 
 def plusargs(path):
