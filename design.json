@@ -34,7 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=forward +seed=2",
-      "+test=cap +seed=3",
+      "+test=cap,lowered_length +seed=3",
       "+test=amplitude +seed=4",
       "+test=ewls +seed=5",
       "+test=settings +seed=6",

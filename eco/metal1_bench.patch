@@ -39,7 +39,7 @@
          walsh = 0;
        end
        chip_history[cycle[4:0]] = expected_prb;
-@@ -616,6 +621,7 @@
+@@ -618,6 +623,7 @@
  
      bit [31:0] regs [32];
      bit [15:0] ring_lost;
@@ -47,7 +47,7 @@
      bit read_kept;
      bit [15:0] read_kept_address;
      bit [31:0] read_kept_half;
-@@ -630,6 +636,7 @@
+@@ -632,6 +638,7 @@
      function void ring_reset(); /* verilator no_inline_task */
        for (int a = 0; a < 32; a++) regs[a] = reg_reset_value(16'(a));
        ring_lost = 0;
@@ -55,7 +55,7 @@
        read_kept = 0;
        write_kept = 0;
      endfunction
-@@ -642,6 +649,14 @@
+@@ -644,6 +651,14 @@
        if (ring_lost != 16'hFFFF) ring_lost++;
      endfunction
  
@@ -218,16 +218,16 @@
            end
          end
        end else if (fill_ring || int'($urandom_range(99, 0)) < foreign_pct) begin
-@@ -862,6 +915,8 @@
-         "ring":             run_ring();
+@@ -863,6 +916,8 @@
          "resets":           run_resets();
          "sweep":            run_sweep();
+         "lowered_length":   run_lowered_length();
 +        "errors":           run_errors();
 +        "seeds":            run_seeds();
          default:            fail($sformatf("unknown test %s", name));
        endcase
      endtask
-@@ -887,6 +942,9 @@
+@@ -888,6 +943,9 @@
        ports_open = -1;
        reset_asserted_ns = -1.0;
        window_on = 0;
@@ -266,9 +266,9 @@
            end
          endcase
          if ($urandom_range(3, 0) == 0) ring_idle(int'($urandom_range(6, 1)));
-@@ -1033,3 +1033,216 @@
-       check_counters();
-       check_registers();
+@@ -1076,3 +1076,216 @@
+       hold_and_drain();
+       check_hits(0);
      endtask
 +
 +    // errors: ERROR_SEEN after an error answer of each class with nothing else

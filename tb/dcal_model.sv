@@ -529,7 +529,9 @@ package dcal_model_pkg;
       residual_count++;
       accumulate(at, drive, bin, ri, rq);
       capture_length++;
-      if (capture_length == (regs[REG_MAX_LENGTH][15:0] == 0 ? 65536 : int'(regs[REG_MAX_LENGTH][15:0])))
+
+      // a capture already at or past a lowered MAX_LENGTH ends after this pair
+      if (capture_length >= (regs[REG_MAX_LENGTH][15:0] == 0 ? 65536 : int'(regs[REG_MAX_LENGTH][15:0])))
         end_capture();
     endfunction
 

@@ -862,6 +862,7 @@ package dcal_bench_pkg;
         "ring":             run_ring();
         "resets":           run_resets();
         "sweep":            run_sweep();
+        "lowered_length":   run_lowered_length();
         default:            fail($sformatf("unknown test %s", name));
       endcase
     endtask

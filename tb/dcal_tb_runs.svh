@@ -1033,3 +1033,46 @@
       check_counters();
       check_registers();
     endtask
+
+    // lowered_length: MAX_LENGTH written below the length of a running capture,
+    // which then ends after its next pair
+
+    task run_lowered_length();
+      bit [31:0] counts;
+      bit [7:0] captures_before;
+      int length;
+      longint answered;
+      longint rose;
+      fresh_start();
+      configure(2, 24, 0, 0);
+      probes_on();
+      captures_before = model.capture_count[0];
+      push_pairs(0, 2600, 24, 0, 63);
+      while (plan_q.size() > 0 && !(model.capture_active && model.capture_length >= 2000)) @(negedge pins.clk);
+      length = model.capture_length;
+      checks++;
+      if (!model.capture_active || length < 2000)
+        fail($sformatf("bench: the capture holds %0d pairs before the write, not 2000 or more", length));
+      reg_write(REG_MAX_LENGTH, 1000);
+      answered = cycle;
+
+      // the count reaches the ring copy with the status, within 0.5 us
+      rose = -1;
+      while (rose < 0 && cycle < answered + 200) begin
+        reg_read(REG_CAPTURE_COUNT, counts);
+        if (counts[7:0] != captures_before) rose = cycle;
+      end
+      checks++;
+      if (rose < 0)
+        fail($sformatf("capture of chain 0 still open %0d clk cycles after MAX_LENGTH 1000 was answered at length %0d",
+                       cycle - answered, length));
+      else
+        expect_equal("chain 0 captures after MAX_LENGTH fell below the length", counts[7:0], captures_before + 8'd1);
+      $display("lowered_length: MAX_LENGTH 1000 answered at length %0d, chain 0 captures %0d to %0d after %0d clk cycles",
+               length, captures_before, counts[7:0], cycle - answered);
+      traffic_done();
+      wait_idle();
+      check_counters();
+      hold_and_drain();
+      check_hits(0);
+    endtask
