@@ -40,7 +40,7 @@
       "+test=settings +seed=6",
       "+test=access +seed=7",
       "+test=ring +seed=8",
-      "+test=resets +seed=9",
+      "+test=resets,ring_reset_write +seed=9",
       "+test=sweep +seed=10",
       "+test=errors +seed=11",
       "+test=seeds +seed=12"

@@ -863,6 +863,7 @@ package dcal_bench_pkg;
         "resets":           run_resets();
         "sweep":            run_sweep();
         "lowered_length":   run_lowered_length();
+        "ring_reset_write": run_ring_reset_write();
         default:            fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -1076,3 +1076,49 @@
       hold_and_drain();
       check_hits(0);
     endtask
+
+    // ring_reset_write: ring_rst_n from 0 to 150 ns after the node took a write
+    // of DELAY, with PROBE_EN set; the main domain keeps CTRL until the resend
+
+    task run_ring_reset_write();
+      ring_request r;
+      real taken_ns;
+      real offset_ns;
+      longint start;
+      longint dropped;
+      int answered;
+      int edges;
+      fresh_start();
+      answered = 0;
+      edges = int'(RESET_MIN_NS / period_ns);
+      for (int step = 0; step <= 75; step++) begin
+        set_ctrl(32'h5);
+        clk_idle(8);
+        offset_ns = 2.0 * step;
+        r = make_request(OP_REG_WRITE, REG_DELAY, 8);
+        r.may_vanish = 1;
+        ring_present(r);
+        taken_ns = r.presented_ns + RING_PERIOD_NS / 2.0;
+        #(taken_ns + offset_ns - $realtime);
+        probe_expect = 2;
+        start = cycle;
+        dropped = -1;
+        fork
+          ring_reset_pulse(RESET_MIN_NS);
+          repeat (edges) begin
+            @(negedge pins.clk);
+            if (!pins.prb_en && dropped < 0) dropped = cycle - start;
+          end
+        join
+        checks++;
+        if (dropped >= 0)
+          fail($sformatf("prb_en fell %0d clk cycles into a ring reset %0.1f ns after the node took a write of DELAY",
+                         dropped, offset_ns));
+        if (r.done && !r.vanished) answered++;
+        wait_loaded(1);
+        tx_delay = 0;
+      end
+      $display("ring_reset_write: %0d of 76 writes answered before ring_rst_n", answered);
+      check_registers();
+      check_counters();
+    endtask
