@@ -38,7 +38,7 @@
       "+test=amplitude +seed=4",
       "+test=ewls +seed=5",
       "+test=settings +seed=6",
-      "+test=access +seed=7",
+      "+test=access,kept_refusals +seed=7",
       "+test=ring +seed=8",
       "+test=resets,ring_reset_write +seed=9",
       "+test=sweep +seed=10",

@@ -218,16 +218,16 @@
            end
          end
        end else if (fill_ring || int'($urandom_range(99, 0)) < foreign_pct) begin
-@@ -864,6 +917,8 @@
-         "sweep":            run_sweep();
+@@ -865,6 +918,8 @@
          "lowered_length":   run_lowered_length();
          "ring_reset_write": run_ring_reset_write();
+         "kept_refusals":    run_kept_refusals();
 +        "errors":           run_errors();
 +        "seeds":            run_seeds();
          default:            fail($sformatf("unknown test %s", name));
        endcase
      endtask
-@@ -889,6 +944,9 @@
+@@ -890,6 +945,9 @@
        ports_open = -1;
        reset_asserted_ns = -1.0;
        window_on = 0;
@@ -266,9 +266,9 @@
            end
          endcase
          if ($urandom_range(3, 0) == 0) ring_idle(int'($urandom_range(6, 1)));
-@@ -1122,3 +1122,216 @@
-       check_registers();
+@@ -1149,3 +1149,216 @@
        check_counters();
+       check_registers();
      endtask
 +
 +    // errors: ERROR_SEEN after an error answer of each class with nothing else

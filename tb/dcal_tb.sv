@@ -864,6 +864,7 @@ package dcal_bench_pkg;
         "sweep":            run_sweep();
         "lowered_length":   run_lowered_length();
         "ring_reset_write": run_ring_reset_write();
+        "kept_refusals":    run_kept_refusals();
         default:            fail($sformatf("unknown test %s", name));
       endcase
     endtask

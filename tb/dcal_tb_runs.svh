@@ -1122,3 +1122,30 @@
       check_registers();
       check_counters();
     endtask
+
+    // kept_refusals: error and busy answers to reads of a kept high half carry
+    // no data, and the half stays kept
+
+    task run_kept_refusals();
+      bit [2:0] status;
+      bit [31:0] value;
+      bit [15:0] address;
+      fresh_start();
+      hold_and_drain();
+      est_write(1, 77, 64'h6A5C_3E91_2B7D_48F0);
+      mem_expect(est_address(1, 77, 0), 32'h2B7D_48F0);
+      address = est_address(1, 77, 1);
+      mem_request(OP_MEM_READ, address | 16'h0800, 0, 4'b1000, status, value);
+      $display("kept_refusals: read with address bit 11 set answered %0d, data 0x%08h", status, value);
+      mem_request(3'd6, address, 0, 4'b1000, status, value);
+      $display("kept_refusals: op 6 answered %0d, data 0x%08h", status, value);
+      release_hold();
+      wait_status(32'h0000_0002, 32'h0);
+      mem_request(OP_MEM_READ, address, 0, 4'b0100, status, value);
+      $display("kept_refusals: read without HOLD answered %0d, data 0x%08h", status, value);
+      hold_and_drain();
+      est_high_expect(1, 77);
+      check_est(1, 77);
+      check_counters();
+      check_registers();
+    endtask
