@@ -14,8 +14,9 @@ command's verdict SIGNOFF PASS counts as signed off.
 Testbench
 ---------
 
-The testbench is locked as released in 1.2. Each run is chosen with
-``+test=NAME``.
+Each run is chosen with ``+test=NAME``. Sign-off takes at most twelve runs,
+so a later part runs after a released one in the same run, with the parts
+joined by commas (``+test=cap,lowered_length``).
 
 ==========================  ========================================================
 Run                         Covers
@@ -52,8 +53,32 @@ Run                         Covers
 (metal revision 1)          the model
 ==========================  ========================================================
 
-Metal revision 1's testbench is release 1.1's with the patch
-``eco/metal1_bench.patch``, which adds the last two runs and the model's
+Three parts run in every build after the released run named:
+
+==========================  ======================  ============================================
+Run                         Part                    Covers
+==========================  ======================  ============================================
+``cap``                     ``lowered_length``      ``MAX_LENGTH`` written as 1,000 while a
+                                                    capture holds 2,000 pairs; the capture count
+                                                    must rise within 200 ``clk`` cycles of the
+                                                    answer
+``access``                  ``kept_refusals``       error answers to a read of a kept high half
+                                                    with address bit 11 set and to op 6, then a
+                                                    busy answer to it once ``HOLD`` = 0, each
+                                                    with zero data; the half stays kept
+``resets``                  ``ring_reset_write``    ``ring_rst_n`` falling 0 to 150 ns after the
+                                                    node takes a ``DELAY`` write, in 2 ns steps,
+                                                    with ``RUN`` and ``PROBE_EN`` set;
+                                                    ``prb_en`` must stay 1 through the reset
+==========================  ======================  ============================================
+
+Each failed on the RTL before the mends in every build that had the defect,
+and passes after them, except ``ring_reset_write`` in the grade (see Limits
+of the checks). The derivative's node never had the kept-half defect, so
+``kept_refusals`` passed on it before and after.
+
+Metal revision 1's testbench is the base one with the patch
+``eco/metal1_bench.patch``, which adds the runs ``errors`` and ``seeds`` and the model's
 change. Its design description, ``eco/dcal_m1.json``, names the patched copy
 that ``make metal-src`` builds. The grade's description,
 ``grade/dcal130.json``, names the same copy with ``clk`` at 7.69 ns, so the
@@ -129,6 +154,8 @@ Run                         New part          Covers
 
 The new parts failed on the low-power revision's RTL before the derivative's
 RTL existed (record "128-bin derivative, first bench runs").
+The three parts that every build runs follow as well, in ``access`` and
+``resets`` after the derivative's own parts.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -392,4 +419,10 @@ Limits of the checks
   the kit's extra DRC rules, which ran on the grade, the low-power revision
   and the derivative in their record runs and on the first two revisions with
   ``make drc-extra``.
+- In the grade, ``ring_reset_write`` cannot show a held register that a ring
+  reset changes. With ``clk`` at 7.69 ns the main side takes a write on the
+  fifth edge after its toggle, at most 38.45 ns later, which is before the
+  first ``ring_clk`` edge of the reset. The run passed on the grade's RTL
+  before the mend, and the grade is held to it by the same RTL as metal
+  revision 1, where the run failed before the mend.
 - Flat timing at the top and the top's share of IR drop are the top's.
