@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] .. lp settings.tcl]
-# the low-power revision's tree for power is its own: the derivative keeps the tree it was released with
+# the low-power revision's tree for power and skew limit are its own: the derivative keeps the tree it was released
+# with, under the flow's limit
 unset -nocomplain cts_power_options tree_slew_bound
+set cts_max_skew 0.15
 
 # kit
 set macro_masters {

@@ -46,12 +46,15 @@ set pin_table {
 # placement
 # region, highest density in percent; the gaps and the front end keep the released caps. The first global routes
 # overflowed where the update engine spilled into the top lane channel of the west column, under est0's pins at the
-# canceller's top and in the update band (record "Compact revision, first layouts"), so these are capped too
+# canceller's top and in the update band (record "Compact revision, first layouts"), so these are capped too, and
+# the middle lane channel of the west column, which overflowed by a track at both ends once the RTL mends moved the
+# placement (record "RTL mends, layouts")
 set density_caps {
   {front_end {20 999 809 1636} 50}
   {west_gap {809 20 949 1636} 40}
   {column_gap {1652 20 1751 1254} 40}
   {lane_channel_3_a {949 997 1652 1117} 45}
+  {lane_channel_2_a {949 587 1652 707} 45}
   {est0_pin_edge {20 740 809 807} 45}
   {update_band {809 1254 1745 1442} 50}
 }
@@ -82,6 +85,9 @@ set channel_cuts {
 # the tree for power aims its leaves at 0.45 ns, not the re-spin's 0.60 ns: at 0.60 ns the final layout kept four slew
 # misses and its growth used the whole area budget (record "Compact revision, first layouts")
 set cts_power_options {-max_slew 0.45}
+# the re-spin's skew limit of 0.5 ns holds here too, near the 470 ps at which the builder reports room for skew on
+# purpose; at the flow's 0.15 ns the tree took 40,946 um2 and the layout went over the floorplan check once the RTL
+# mends moved the placement (record "RTL mends, layouts")
 set post_tree_script [file join [file dirname [info script]] post_tree.tcl]
 # each macro is clocked earlier by up to this much, or by what hold into it misses, where each receiving end keeps
 # 1.05 times the skew plus 0.1 ns

@@ -14,6 +14,11 @@ set scan_by_gate 1
 # tree use smaller cells, for 0.46 mW less tree power at the first tree of the re-spin's placement (record
 # "Low-power re-spin, counted power"), while register pins still see under 0.45 ns
 set cts_power_options {-max_slew 0.60}
+# the flow's skew limit of 0.15 ns is below the 368 ps that the builder keeps back for cells and routing, so it built
+# a tree balanced by large buffers alone, 33,906 um2, which with its hold cells put the layout over the floorplan
+# check once the RTL mends moved the placement; at 0.5 ns, near the 515 ps at which the builder reports room, it spends
+# skew on purpose for 22,183 um2 of tree and 11,159 um2 fewer hold cells (record "RTL mends, layouts")
+set cts_max_skew 0.5
 set post_tree_script [file join [file dirname [info script]] post_tree.tcl]
 # at the slow corner, with room left for routing
 set tree_slew_bound 0.26
