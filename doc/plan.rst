@@ -1059,6 +1059,11 @@ low-power units; these stay in ``lp/rtl`` as the derivative's base.
 * The tree's leaves aim at a slew of 0.6 ns at the slow corner, and a
   post-tree step sizes up the buffer of any register clock pin over
   0.26 ns, to keep sign-off's 150 ps at typical.
+* The tree's skew limit is 0.5 ns, near the 515 ps at which the tree builder
+  reports room for skew on purpose. Under the base's 0.15 ns, which is less
+  than the builder keeps back for cells and routing, it balanced the tree
+  with large buffers alone, and tree and hold cells took the routed layout
+  over the floorplan check (run record "RTL mends, layouts").
 
 Each new gate takes ``scan_en`` on its test enable. The goal is checked by
 ``make lp-power-goal`` on both builds' splits in one run.
@@ -1189,7 +1194,10 @@ each receiving end 1.05 times the skew plus 0.1 ns. Hold is then repaired
 in every mode at both corners. The step is judged by propagated-clock slack
 after the clock tree, because the grade's first placement read +0.13 to
 +0.19 ns on this path with ideal clocks and its built tree took it to
--0.003 ns. The clock report gives the estimate macros' skew apart.
+-0.003 ns. The clock report gives the estimate macros' skew apart. The
+tree's skew limit is 0.3 ns, just over the 271 ps at which the tree builder
+reports room for skew on purpose, for the reason given for the low-power
+revision.
 
 Power
 ~~~~~
@@ -1428,18 +1436,21 @@ first layouts"). The measured demand therefore keeps them in the band and
 the ring corner, where the placer puts them, and the update engine's
 surplus spreads into the canceller channel, the west gap and the top lane
 channel of column A. Density caps keep that spread off the places where the
-first global routes overflowed:
+first global routes overflowed, and off the middle lane channel of column A,
+which overflowed by a track at both ends once the RTL mends moved the
+placement:
 
-==========================  =========================  ====  ================
-Cap                         Box (um)                   Cap   Placed
-==========================  =========================  ====  ================
-front end                   20, 999 to 809, 1,636      50%   28%
-west gap                    809, 20 to 949, 1,636      40%   22%
-column gap                  1,652, 20 to 1,751, 1,254  40%   19%
-top lane channel, column A  949, 997 to 1,652, 1,117   45%   23%
-under ``est0``'s pins       20, 740 to 809, 807        45%   23%
-update band                 809, 1,254 to 1,745, 1,442 50%   27%
-==========================  =========================  ====  ================
+=============================  =========================  ====  ================
+Cap                            Box (um)                   Cap   Placed
+=============================  =========================  ====  ================
+front end                      20, 999 to 809, 1,636      50%   29%
+west gap                       809, 20 to 949, 1,636      40%   22%
+column gap                     1,652, 20 to 1,751, 1,254  40%   20%
+top lane channel, column A     949, 997 to 1,652, 1,117   45%   22%
+middle lane channel, column A  949, 587 to 1,652, 707     45%   24%
+under ``est0``'s pins          20, 740 to 809, 807        45%   23%
+update band                    809, 1,254 to 1,745, 1,442 50%   27%
+=============================  =========================  ====  ================
 
 Pins
 ~~~~
@@ -1465,7 +1476,7 @@ Clocks
 
 The tree is built for power as the re-spin's is, with its leaves aimed at a
 slew of 0.45 ns, since at 0.60 ns the final layout kept four slew misses
-and used up the growth budget. From the first tree on, each clock enters
+and used up the growth budget, and with the re-spin's skew limit of 0.5 ns. From the first tree on, each clock enters
 through an ``sg13g2_buf_8`` 20 um inside the core next to its pin, which
 drives the tree's first buffers. Those nets, ``clk_root`` (1,313 um) and
 ``ring_clk_root`` (1,017 um), still cross half the die from the pins at the
