@@ -20,5 +20,6 @@ set cts_power_options {-max_slew 0.60}
 # skew on purpose for 22,183 um2 of tree and 11,159 um2 fewer hold cells (record "RTL mends, layouts")
 set cts_max_skew 0.5
 set post_tree_script [file join [file dirname [info script]] post_tree.tcl]
-# at the slow corner, with room left for routing
-set tree_slew_bound 0.26
+# at the slow corner, with room left for routing; at 0.26 ns eight pins behind the 0.5 ns tree's buf_1 leaves read
+# 150.66 ps at typical in sign-off, over its 150 ps (record "RTL mends, layouts")
+set tree_slew_bound 0.25

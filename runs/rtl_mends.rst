@@ -134,6 +134,23 @@ The grade's synthesized netlist has 352 more cells than a14e3e6's
 +65). The difference comes from synthesizing the flat design, not from the
 mends, and the tree alone moved the check by more.
 
+Clock pin slew
+--------------
+
+The first sign-off of the low-power revision's new layout (record run,
+``--only`` the timing, power and layout checks) failed on the clock pins:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 150.66 ps (at most 150), u_regs.copy_rho_main[6]$_DFFE_PP0P_/CLK; 8 of 7989 pins over
+
+The pin is driven by the ring clock leaf buffer ``clkbuf_leaf_45_ring_clk``,
+an ``sg13g2_buf_1`` that the post-tree step left as it was, since the pin
+read under its bound of 0.26 ns at the slow corner on placement wires. The
+bound is now 0.25 ns: the step sizes up eight leaf buffers, not five, and the
+layout reads 58.577% in the floorplan check. The compact part runs the same
+step with the same bound and sized up four.
+
 Flow figures
 ------------
 
