@@ -30,24 +30,33 @@ proc receiving_margins {name} {
   list [path_slack -to [get_pins $name/*] -path_delay max] [path_slack -from $macro -path_delay min]
 }
 
-# upstream nets of a clock net through buffers and inverters, up to the clock gate or the port, each with its sense
+proc tree_cell {master} {
+  expr {[string match sg13g2_inv_* $master] || [string match $::clock_buffer_pattern $master]}
+}
+
+proc net_driver {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return $other }
+  }
+  return ""
+}
+
+# upstream nets of a clock net through buffers and inverters, each with its sense. The output net of a clock gate is
+# left out: the gate is a weak driver, and a macro's clock pins on it read up to 0.76 ns of slew at the slow corner
+# once routed, against 0.12 ns on placement wires and a limit of 0.595 ns (record "RTL mends, layouts")
 proc upstream_nets {net} {
   set found {}
   set inverted 0
   while 1 {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} break
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_inv_* $master]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![string match $::clock_buffer_pattern $master]} {
-      break
-    }
+    if {![tree_cell $master]} break
+    if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
     set net [[[$driver getInst] findITerm A] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
+    set upper [net_driver $net]
+    if {$upper eq "" || ![tree_cell [[[$upper getInst] getMaster] getName]]} break
     lappend found [list $net $inverted]
   }
   return $found

@@ -1491,7 +1491,10 @@ same clock gate, by 0.6 ns or by what hold into it misses, where setup into
 the macro and hold out of it each keep 1.05 × skew + 0.1 ns. The lane and hit
 registers stay on the later branches under their gates. Each candidate net
 is tried and timed with the pins on it, since a net that runs far from the
-macro arrives later than its own loads show.
+macro arrives later than its own loads show. Only nets driven by tree buffers
+and inverters are candidates: the clock gate's own output is a weak driver,
+and a macro on it read 0.76 ns of clock slew at the slow corner once routed,
+over the macros' 0.595 ns.
 
 Closure plan
 ~~~~~~~~~~~~

@@ -151,6 +151,25 @@ bound is now 0.25 ns: the step sizes up eight leaf buffers, not five, and the
 layout reads 58.577% in the floorplan check. The compact part runs the same
 step with the same bound and sized up four.
 
+Macro clock slew in the compact part
+------------------------------------
+
+The compact part's first record run on its new layout failed on two macro
+clock pins:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_lane1.u_acc_q.u_macro/A_CLK 0.7566 ns (at most 0.5952)
+
+On the shallower tree that the 0.5 ns limit gives, the step that clocks the
+macros earlier hung nine of the 16 macros on the output net of their lane's
+clock gate, an ``sg13g2_slgcp_1``. For this macro the net ran about 425 um,
+up to TopMetal1 and back, and the pins read 0.12 ns on placement wires,
+where the timing of the step is judged. The step now takes only nets driven
+by tree buffers and inverters. The mean skew taken fell from 0.538 to
+0.365 ns over the 16 macros, one macro keeps its own nets, and the layout
+reads 65.434% in the floorplan check.
+
 Flow figures
 ------------
 
@@ -163,7 +182,7 @@ Build               Setup     Hold
 base                +0.949    +0.084
 grade               +0.712    +0.088
 low-power           +0.995    +0.068
-compact             +0.427    +0.089
+compact             +0.247    +0.060
 ==================  ========  ========
 
 Sign-off's figures of every build are in the record "Release 1.8 runs".
