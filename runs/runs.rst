@@ -58,7 +58,7 @@ phase energies of the workload run            456ef93  power split, PASS
 128-bin derivative, power                     ac48154  power split, PASS         +0.656   0        +0.092        0                 0 (kit deck)  1.028, utilization 58.1%
 128-bin derivative, sign-off                  96415e2  sign-off, PASS (record)   +0.656   0        +0.092        0                 0 (kit deck)  1.028, utilization 58.1%
 release 1.5                                   96415e2  release sign-off, PASS    +0.279   0        +0.087        0 (b128)          0 (kit deck)  1.028 (b128), 6 builds
-low-power re-spin, counted power              aca4a50  power goal, FAIL (record)
+low-power re-spin, counted power              aca4a50  power goal FAIL (record)
 low-power re-spin, first layout               073a24d  power goal, FAIL          +0.939   0        +0.094        0                 0             0.941, utilization 59.4%
 low-power re-spin, second layout              c5fb32b  power goal, PASS          +0.962   0        +0.100        0                 0             0.939, utilization 59.3%
 low-power re-spin, first layouts              9b2fee3  sign-off, FAIL (record)   +1.002   0        +0.104        0                 0 (kit deck)  0.939, utilization 59.3%
@@ -79,14 +79,23 @@ compact revision, first layouts               be62d6d  final, FAIL (floorplan)  
 compact revision, first layouts               71759af  final, PASS (floorplan)   +0.244   0        +0.078        0                 0             0.925, floorplan 65.5%
 compact revision, first layouts               297b7b2  own checks, PASS          +0.346   0        +0.079        0                 0             0.925, floorplan 65.5%
 compact revision, first layouts               3c8aa09  sign-off, FAIL (record)   +0.706   0        +0.010        0                 0 (kit deck)  0.936, utilization 66.0%
-compact revision, first layouts               3c8aa09  compact power check, FAIL
+compact revision, first layouts               3c8aa09  compact power, FAIL     
 compact revision, first layouts               3c8aa09  power attempts, FAIL      +0.194   0        +0.077        0, 1, 3, 9        not run       0.926 to 0.934
 compact revision, first layouts               ac2de1f  sign-off record, PARTIAL  +0.706   0        +0.010        0                 not run       0.936, utilization 66.0%
 release 1.7 runs                              058865d  release run, STOPPED
 release 1.7 runs                              a539119  release run, STOPPED      +0.279   0        +0.087        0                 0 (kit deck)  4 of 7 builds passed
 release 1.7 runs                              50ab70e  compact slack alone       +0.706   0        +0.010        not run           not run       removal, ring_rst_n
 release 1.7                                   50ab70e  release sign-off, PASS    +0.279   0        +0.010        0 (compact)       0 (kit deck)  1.028 (b128), 7 builds
-release 1.7                                   50ab70e  compact power check, FAIL
+release 1.7                                   50ab70e  compact power, FAIL     
 release 1.7                                   50ab70e  CI, PASS (28 steps)
 release 1.7                                   50ab70e  view check, PASS (7)
+RTL mends, layouts                            ef14d51  metal ECO, FAIL                                                                           spare_g80_inv_0/Y shut in (DRT-0073)
+RTL mends, layouts                            ef14d51  global route, FAIL                                        4 (compact)                     middle lane channel, column A
+RTL mends, layouts                            ab90c41  floorplan check, FAIL                                     0                               59.007% grade, 59.019% low-power, 65.733% compact
+RTL mends, layouts                            fa82a7a  record runs, PARTIAL      +1.024   0        +0.090        0                 not run       0.934 (base, drive bus, metal revision 1)
+RTL mends, layouts                            fa82a7a  record run, PARTIAL       +0.766   0        +0.055        0                 not run       0.934 (grade), utilization 58.790%
+RTL mends, layouts                            fa82a7a  record run, FAIL (clock)  +1.317   0        +0.093        0                 not run       0.925 (low-power), 150.66 ps clock pin
+RTL mends, layouts                            fa82a7a  record run, PARTIAL       +0.690   0        +0.076        0                 not run       1.017 (derivative)
+RTL mends, layouts                            0a88018  record run, PARTIAL       +1.317   0        +0.093        0                 not run       0.925 (low-power), utilization 58.577%
+RTL mends, layouts                            0a88018  record run, FAIL (slew)   +0.486   0        +0.059        0                 not run       0.926 (compact), 0.757 ns macro clock pin
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
