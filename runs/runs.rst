@@ -98,4 +98,5 @@ RTL mends, layouts                            fa82a7a  record run, FAIL (clock) 
 RTL mends, layouts                            fa82a7a  record run, PARTIAL       +0.690   0        +0.076        0                 not run       1.017 (derivative)
 RTL mends, layouts                            0a88018  record run, PARTIAL       +1.317   0        +0.093        0                 not run       0.925 (low-power), utilization 58.577%
 RTL mends, layouts                            0a88018  record run, FAIL (slew)   +0.486   0        +0.059        0                 not run       0.926 (compact), 0.757 ns macro clock pin
+RTL mends, layouts                            1bbef46  record run, PARTIAL       +0.576   0        +0.052        0                 not run       0.932 (compact), utilization 65.434%
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
