@@ -1389,23 +1389,23 @@ top row, which leaves an update band of 187.7 um. Up the west side the
 observation band gives up 90 um, so that the canceller channel and the front
 end keep their heights.
 
-================================  ======================  ===========  ==============================================
-Region or macro                   Position                Orientation  Holds
-================================  ======================  ===========  ==============================================
-observation band                  x 20 to 809, y 20 to 93              observation port registers and delay
-``est1``                          (25, 93)                MX           pins north
-canceller channel                 x 20 to 809, y 284 to 807            canceller, estimate write data
-``est0``                          (25, 807)               R0           pins south
-front end                         x 20 to 809, y 999 to 1,636          drive port registers, alignment, binning, probe
-west gap                          x 809 to 949                         residual broadcast, links of ``est0`` and ``est1``
-lane pairs, column A (lanes 0-2)  x 949, y 40, 450, 860   Q MX, I R0   I 256.97 um above Q, a 120 um lane channel
-lane pairs, column B (lanes 3-5)  x 1,751, same rows      same
-column gap                        x 1,652 to 1,751                     lane read bus
-update band                       y 1,254 to 1,442                     update engine, hit counter, control, registers
-``est2``                          (909, 1,441.62)         R0           pins south
-hit memory                        (1,745, 1,495.99)       R0           pins south
-ring corner                       x 2,165 to 2,464, y 1,496 up         ring node and its port registers
-================================  ======================  ===========  ==============================================
+================================  =============================  ===========  ==============================================
+Region or macro                   Position                       Orientation  Holds
+================================  =============================  ===========  ==============================================
+observation band                  x 20 to 809, y 20 to 93                     observation port registers and delay
+``est1``                          (25, 93)                       MX           pins north
+canceller channel                 x 20 to 809, y 284 to 807                   canceller, estimate write data
+``est0``                          (25, 807)                      R0           pins south
+front end                         x 20 to 809, y 999 to 1,636                 drive port registers, alignment, binning, probe
+west gap                          x 809 to 949                                residual broadcast, links of ``est0`` and ``est1``
+lane pairs, column A (lanes 0-2)  x 949, y 40, 450, 860          Q MX, I R0   I 256.97 um above Q, a 120 um lane channel
+lane pairs, column B (lanes 3-5)  x 1,751, same rows             same
+column gap                        x 1,652 to 1,751                            lane read bus
+update band                       y 1,254 to 1,442                            update engine, hit counter, control, registers
+``est2``                          (909, 1,441.62)                R0           pins south
+hit memory                        (1,745, 1,495.99)              R0           pins south
+ring corner                       x 2,165 to 2,464, y 1,496 up                ring node and its port registers
+================================  =============================  ===========  ==============================================
 
 Region area
 ~~~~~~~~~~~
@@ -1415,16 +1415,16 @@ its hierarchy kept (``make compact-synth``, 0.696 mm² before scan), scaled
 by 1.16 to the stitched netlist's 0.807 mm². Each region's room is its area
 net of keep-outs, at the placement density of 62%.
 
-========================================  ==========  =============================  ==========  =======
+========================================  ==========  =============================  ===========  =======
 Region                                    Room (mm²)  Units                          Cells (mm²)  Share
-========================================  ==========  =============================  ==========  =======
-front end                                 0.50        ``u_align``, ``u_probe``       0.134       27%
-canceller channel                         0.41        ``u_cancel``                   0.150       36%
-six lane channels                         0.51        ``u_lane0`` to ``u_lane5``     0.216       43%
-update band and ring corner               0.35        ``u_update``, ``u_hits``,      0.294       83%
+========================================  ==========  =============================  ===========  =======
+front end                                 0.50        ``u_align``, ``u_probe``       0.134        27%
+canceller channel                         0.41        ``u_cancel``                   0.150        36%
+six lane channels                         0.51        ``u_lane0`` to ``u_lane5``     0.216        43%
+update band and ring corner               0.35        ``u_update``, ``u_hits``,      0.294        83%
                                                       ``u_ring``, ``u_regs``,
                                                       ``u_ctrl``
-========================================  ==========  =============================  ==========  =======
+========================================  ==========  =============================  ===========  =======
 
 The band cannot hold its units at 62%. The plan first moved the register
 bank and the capture control (0.109 mm²) into the front end, but the first
@@ -1440,17 +1440,17 @@ first global routes overflowed, and off the middle lane channel of column A,
 which overflowed by a track at both ends once the RTL mends moved the
 placement:
 
-=============================  =========================  ====  ================
-Cap                            Box (um)                   Cap   Placed
-=============================  =========================  ====  ================
-front end                      20, 999 to 809, 1,636      50%   29%
-west gap                       809, 20 to 949, 1,636      40%   22%
-column gap                     1,652, 20 to 1,751, 1,254  40%   20%
-top lane channel, column A     949, 997 to 1,652, 1,117   45%   22%
-middle lane channel, column A  949, 587 to 1,652, 707     45%   24%
-under ``est0``'s pins          20, 740 to 809, 807        45%   23%
-update band                    809, 1,254 to 1,745, 1,442 50%   27%
-=============================  =========================  ====  ================
+=============================  ==========================  ====  ================
+Cap                            Box (um)                    Cap   Placed
+=============================  ==========================  ====  ================
+front end                      20, 999 to 809, 1,636       50%   29%
+west gap                       809, 20 to 949, 1,636       40%   22%
+column gap                     1,652, 20 to 1,751, 1,254   40%   20%
+top lane channel, column A     949, 997 to 1,652, 1,117    45%   22%
+middle lane channel, column A  949, 587 to 1,652, 707      45%   24%
+under ``est0``'s pins          20, 740 to 809, 807         45%   23%
+update band                    809, 1,254 to 1,745, 1,442  50%   27%
+=============================  ==========================  ====  ================
 
 Pins
 ~~~~

@@ -19,27 +19,27 @@ Each row changes the row before it. Utilization is the floorplan check's,
 with the spare cells apart; hold cells are the cells that hold repair added,
 delay cells and buffers together.
 
-=============================================  ========  ===========  ==========  =========  ===================================
-Run                                            Overflow  Hold cells   Final util  Verdict    What it showed
-=============================================  ========  ===========  ==========  =========  ===================================
-released arrangement, re-spin's tree           not run   1,414 (tree) 65.6% tree  fails      hold into the macros takes 1,134
-                                                                                             of the tree stage's hold cells
-earlier macro clocks, 0.6 ns                   142       627 (tree)   65.4% tree  overflow   Metal3 in the top lane channel of
-                                                                                             column A, where 0.020 mm² of the
-                                                                                             update engine lay
-register bank and control held in the front    9,838     not run      not run     overflow   60% more wire; the bank's settings
-end                                                                                          reach every unit
-cap 45% on the top lane channel of column A    2         not run      not run     overflow   under ``est0``'s pins
-cap 45% under ``est0``'s pins                  1         not run      not run     overflow   after repair, in the update band
-cap 50% on the update band                     0         1,324        66.1%       fails      routed repair added 1,476 buffers
-                                                                                             to reach 1.0 ns of setup
-routed setup repaired to 0.4 ns                0         1,294        65.7%       fails
-each macro early by what hold into it misses   2         not run      not run     overflow   column gap and lane channel ends
-placement buffers out after the tree           0         1,316        65.6%       fails      0.003 mm² fewer at the tree
-hold to 0.05 ns, routed setup to 0.1 ns        0         1,322        65.5%       passes     65.54%, four slew misses left
-tree leaves at 0.45 ns                         0         1,154        65.5%       passes     65.52%, no slew miss
-trunks on double width and spacing             0         1,227        65.5%       passes     65.53%, taken
-=============================================  ========  ===========  ==========  =========  ===================================
+=============================================  ========  ============  ==========  =========  ===================================
+Run                                            Overflow  Hold cells    Final util  Verdict    What it showed
+=============================================  ========  ============  ==========  =========  ===================================
+released arrangement, re-spin's tree           not run   1,414 (tree)  65.6% tree  fails      hold into the macros takes 1,134
+                                                                                              of the tree stage's hold cells
+earlier macro clocks, 0.6 ns                   142       627 (tree)    65.4% tree  overflow   Metal3 in the top lane channel of
+                                                                                              column A, where 0.020 mm² of the
+                                                                                              update engine lay
+register bank and control held in the front    9,838     not run       not run     overflow   60% more wire; the bank's settings
+end                                                                                           reach every unit
+cap 45% on the top lane channel of column A    2         not run       not run     overflow   under ``est0``'s pins
+cap 45% under ``est0``'s pins                  1         not run       not run     overflow   after repair, in the update band
+cap 50% on the update band                     0         1,324         66.1%       fails      routed repair added 1,476 buffers
+                                                                                              to reach 1.0 ns of setup
+routed setup repaired to 0.4 ns                0         1,294         65.7%       fails
+each macro early by what hold into it misses   2         not run       not run     overflow   column gap and lane channel ends
+placement buffers out after the tree           0         1,316         65.6%       fails      0.003 mm² fewer at the tree
+hold to 0.05 ns, routed setup to 0.1 ns        0         1,322         65.5%       passes     65.54%, four slew misses left
+tree leaves at 0.45 ns                         0         1,154         65.5%       passes     65.52%, no slew miss
+trunks on double width and spacing             0         1,227         65.5%       passes     65.53%, taken
+=============================================  ========  ============  ==========  =========  ===================================
 
 Three runs that led nowhere are left out of the table: placing without
 timing (65.7%, and 4,764 tie cells), caps of 45% and 50% on all six lane
