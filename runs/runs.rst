@@ -99,4 +99,8 @@ RTL mends, layouts                            fa82a7a  record run, PARTIAL      
 RTL mends, layouts                            0a88018  record run, PARTIAL       +1.317   0        +0.093        0                 not run       0.925 (low-power), utilization 58.577%
 RTL mends, layouts                            0a88018  record run, FAIL (slew)   +0.486   0        +0.059        0                 not run       0.926 (compact), 0.757 ns macro clock pin
 RTL mends, layouts                            1bbef46  record run, PARTIAL       +0.576   0        +0.052        0                 not run       0.932 (compact), utilization 65.434%
+release 1.8 runs                              6581579  release run, KILLED                                                                       out of memory at the base sign-off
+release 1.8                                   6581579  CI, PASS (28 steps)
+release 1.8                                   d4802b5  release sign-off, PASS    +0.576   0        +0.052        0 (compact)       0 (kit deck)  1.017 (b128), 7 builds
+release 1.8                                   d4802b5  compact power, FAIL
 ============================================  =======  ========================  =======  =======  ============  ================  ============  ========================
