@@ -416,9 +416,9 @@ Limits of the checks
   8,115 of 8,584. The rest, mostly the canceller's and the update engine's
   multiplier stages, rest on the random runs.
 - The DRC density rules are not run. A release run of this size leaves out
-  the kit's extra DRC rules, which ran on the grade, the low-power revision
-  and the derivative in their record runs and on the first two revisions with
-  ``make drc-extra``.
+  the kit's extra DRC rules. They ran on the layouts of release 1.7 and
+  earlier (in record runs and with ``make drc-extra``), not on those of
+  release 1.8.
 - In the grade, ``ring_reset_write`` cannot show a held register that a ring
   reset changes. With ``clk`` at 7.69 ns the main side takes a write on the
   fifth edge after its toggle, at most 38.45 ns later, which is before the
