@@ -104,8 +104,8 @@ A top that takes it moves its block outline and its routes to the east,
 north and west pins, and times and checks the block from its own views
 (GDS, LEF, Liberty, netlist, SPEF and SDC in ``build/views/compact``). Its
 cells, clock tree, scan chains and every layer are its own, so the top runs
-its own LVS against its own netlist. Its sixteen macros are clocked 0.34 to
-1.16 ns before the registers that their outputs reach, on purpose (plan,
+its own LVS against its own netlist. Its sixteen macros are clocked 0.31 to
+1.30 ns before the registers that their outputs reach, on purpose (plan,
 section Compact revision, and ``make compact-clocks`` at the slow corner),
 and the clock tree's skew figures for ``clk`` include that. The clocks enter
 through a buffer next to each clock pin, as in the low-power revision.
