@@ -90,18 +90,18 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 =============================  ==================  ==================  ====================
-Figure                         Release 1.1 RTL,    Low-power revision  128-bin derivative
-                               metal revision 1
+Figure                         Base RTL,           Low-power and       128-bin derivative
+                               metal revision 1    compact revisions
 =============================  ==================  ==================  ====================
 line coverage                  99.5%               99.5%               100%
 branch coverage                98.7%               96.8%               100%
 mutants caught, all            29 of 30            29 of 30            28 of 30
-mutants caught, control logic  19 of 20            19 of 20            19 of 20
+mutants caught, control logic  19 of 20            17 of 20            19 of 20
 =============================  ==================  ==================  ====================
 
-Two mutants survive in release 1.1's RTL and in metal revision 1's, which the
-grade and the low-power revision share, because no port shows a difference
-(record "Mutant survivors of the testbench"):
+The figures are those of the release 1.8 run. Two mutants survive in the
+base RTL and in metal revision 1's, which the grade shares, because no port
+shows a difference (record "Mutant survivors of the testbench"):
 
 - the test enable of the return gate stuck at 1, which reloads an answer
   register that nothing reads until the answer changes;
