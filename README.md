@@ -28,116 +28,132 @@ the compact revision are not drop-in parts.
 ![layout of the compact revision, cells coloured by unit](runs/layout_compact.png)
 
 The picture is the compact revision's final layout as drawn by `make
-picture` from the sources of commit `50ab70e`.
+picture` from the sources of commit `5413831`, whose layouts are release
+1.8's.
 
 ## Release state
 
-Release 1.7 is commit `50ab70e` (record [Release 1.7
-runs](runs/release_1_7.rst)). From a clean checkout beside the locked
+Release 1.8 is commit `d4802b5` (record [Release 1.8
+runs](runs/release_1_8.rst)). From a clean checkout beside the locked
 limits, with an empty home folder, `make signoff SIGNOFF_FLAGS=--release`
 rebuilt all seven builds from the RTL and ran the project's checks, and gave
 SIGNOFF PASS with the release bars in `func`, `shift` and `capture` for
 `dcal`, `dcal-eco`, `dcal-m1`, `dcal130`, `dcal-lp`, `dcal-b128` and
-`dcal-compact` in 126 minutes. The final DEFs of the six released
-builds equal release 1.6's byte for byte. `make lp-power-goal` passed;
-`make compact-power-check`, the last step, failed as listed below. `make
-view-check` in the same checkout passed the timing models of all seven
-builds. Later commits change documents, records, the picture and the
-interface slack note's generator only.
+`dcal-compact` in 145 minutes. `make lp-power-goal` passed; `make
+compact-power-check`, the last step, failed as listed below. Later commits
+change documents, records, the pictures and the interface slack note only.
 
-Release 1.7 adds the compact revision: the re-spin's RTL, unchanged, in a
-die of 2,484 by 1,656 um (4,113,504 um², under the cap of 4,115,496 um²),
-with the same timing and electrical targets. Its macros are clocked earlier
-on the built tree, its clock trunks run on double width and spacing, and its
-growth from the stitched netlist stays within the floorplan check's 3 points
-(block plan, section "Compact revision"; record [Compact revision, first
-layouts](runs/compact_layouts.rst)). The [run table](runs/runs.rst) lists
-every run that decided something.
+Release 1.8 mends three defects of the RTL, and every build carries the
+mends (record [RTL mends, layouts](runs/rtl_mends.rst)):
+
+- A capture now ends after its next pair when `MAX_LENGTH` is lowered below
+  its length, where it ran on until its length wrapped at 65,536.
+- A ring reset during a register write's crossing no longer changes the held
+  configuration that the main side may still take, so the main domain keeps
+  `CTRL` (and `prb_en`) until the resend, where it took `CTRL` = 0.
+- Error and busy answers to a read of a kept high half carry zero data in
+  every build, as the derivative's already did.
+
+Every build was laid out afresh from its mended RTL by the same stages, and
+the drive bus revision's ECO and metal revision 1's metal change ran again
+on the new base; no ECO script or patch went out of use. The layouts needed
+these changes, each traced in the record:
+
+- Metal revision 1's spare choice sets aside spares whose pins other nets'
+  wiring covers.
+- The grade's tree takes a skew limit of 0.3 ns, and the low-power and
+  compact revisions' trees 0.5 ns. The low-power revision's post-tree step
+  sizes leaf buffers to 0.25 ns at the slow corner.
+- The compact revision's middle lane channel of column A takes a density
+  cap of 45%, and its macros are clocked earlier only from nets that tree
+  cells drive.
+
+The testbench has three new parts, one for each defect, that failed before
+the mends (verification reference, section "Testbench"). The [run
+table](runs/runs.rst) lists every run that decided something.
 
 ## Targets and results
 
-The sign-off and layout figures come from the release run of `50ab70e`;
-those of the six released builds equal release 1.6's. The counted power
-takes every kind of power at the typical Liberty's energies for the
-workload run's activity, with the macro clock pins at the edges counted in
-the bench (record [Workload power of every build](runs/power_builds.rst));
-the release run repeated the figures of `dcal-m1`, `dcal-lp` and
-`dcal-compact`. Setup is at the slow corner and hold at the fast corner, in
-ns. Power is at the released workload, typical corner, over the whole run.
+The sign-off and layout figures come from the release run of `d4802b5`.
+The counted power takes every kind of power at the typical Liberty's
+energies for the workload run's activity, with the macro clock pins at the
+edges counted in the bench (record [Workload power of every
+build](runs/power_builds.rst)); the figures of `dcal-m1`, `dcal-lp` and `dcal-compact` come from the release run's power goal and check, and the other builds' counted power was not measured on the layouts of release 1.8. Setup is at the slow corner
+and hold at the fast corner, in ns. Power is at the released workload,
+typical corner, over the whole run.
 
 | Target | Specification | `dcal` | `dcal-eco` | `dcal-m1` | `dcal130` | `dcal-lp` | `dcal-b128` | `dcal-compact` |
 |---|---|---|---|---|---|---|---|---|
-| `clk` setup slack | 8.70 ns (grade 7.69 ns) | +0.924 | +0.924 | +0.924 | +0.279 | +1.005 | +0.656 | +0.706 |
-| hold slack, every mode | ≥ 0 | +0.087 | +0.087 | +0.087 | +0.087 (a removal) | +0.100 | +0.092 | +0.010 (a removal) |
-| scan shift setup slack | 40 ns | +16.92 | +16.92 | +16.33 | +15.86 | +16.41 | +16.27 | +16.13 (a recovery) |
-| worst port setup slack | 3.5 or 4.35 ns | +2.564 | +1.714 | +1.714 | +1.299 | +1.859 | +1.490 | +1.469 |
-| utilization, routed | 56% at start | 58.9% | 58.9% | 58.9% | 59.3% | 59.3% | 58.1% | 66.0% |
+| `clk` setup slack | 8.70 ns (grade 7.69 ns) | +1.024 | +1.024 | +1.024 | +0.766 | +1.317 | +0.690 | +0.576 |
+| hold slack, every mode | ≥ 0 | +0.090 | +0.090 | +0.090 | +0.055 (a removal) | +0.093 | +0.076 | +0.052 |
+| scan shift setup slack | 40 ns | +16.41 | +16.41 | +15.54 | +15.48 | +17.30 | +16.90 (a recovery) | +15.72 (a recovery) |
+| worst port setup slack | 3.5 or 4.35 ns | +2.072 | +1.223 | +1.220 | +1.348 | +1.341 | +1.996 | +1.227 |
+| utilization, routed | 56% at start | 59.2% | 59.2% | 59.2% | 59.2% | 59.0% | 58.3% | 66.0% |
 | outline, um | fixed at RTL freeze | 2,619 × 1,746 | same | same | same | same | 3,141 × 2,094 | 2,484 × 1,656 |
-| static IR drop | 3% per rail | 0.04% | 0.04% | 0.04% | 0.05% | 0.04% | 0.07% | 0.05% |
+| static IR drop | 3% per rail | 0.05% | 0.05% | 0.05% | 0.05% | 0.06% | 0.06% | 0.04% |
 | update of one chain, cycles | ≤ 1,500 | 1,048 | 1,048 | 1,048 | 1,048 | 1,048 | 1,310 | 1,048 |
-| power, sign-off, mW | `dcal-lp` ≤ 43.0 | 50.6 | 50.7 | 50.7 | 53.3 | 34.7 | 35.3 | 35.7 |
-| power, counted, mW | `dcal-lp` ≤ 0.85 × `dcal-m1`; `dcal-compact` ≤ `dcal-lp` | 75.6 | 75.7 | 75.7 | 80.8 | 62.9 | 68.9 | 63.9 (over) |
+| power, sign-off, mW | `dcal-lp` ≤ 43.0 | 49.4 | 49.5 | 49.5 | 52.1 | 33.8 | 34.6 | 35.2 |
+| power, counted, mW | `dcal-lp` ≤ 0.85 × `dcal-m1`; `dcal-compact` ≤ `dcal-lp` | not measured | not measured | 74.6 | not measured | 62.0 | not measured | 63.4 (over) |
 | workload run, us | | 552.4 | 552.4 | 552.4 | 517.4 | 552.4 | 694.6 | 552.4 |
-| energy of the run, counted, uJ | | 41.77 | 41.81 | 41.82 | 41.82 | 34.74 | 47.88 | 35.30 |
-| saving against `dcal-m1`, counted | `dcal-lp` ≥ 15% | | | | | 16.9% | | 15.6% |
+| energy of the run, counted, uJ | | | | 41.19 | | 34.27 | | 35.03 |
+| saving against `dcal-m1`, counted | `dcal-lp` ≥ 15% | | | | | 16.8% | | 15.0% |
 | global routing overflow | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean |
-| synthesized cells | about 31,000 | 38,461 | 38,461 | 38,478 | 38,847 | 38,967 | 43,086 | 38,967 |
+| synthesized cells | about 31,000 | 38,563 | 38,563 | 38,473 | 39,199 | 38,915 | 43,067 | 38,915 |
 | clock gates | | 31 | 31 | 31 | 31 | 84 | 72 | 84 |
 
 Routed utilization is sign-off's, with the spare cells. The sign-off energy
-of the low-power revision's run is 19.16 uJ, the derivative's 24.52 uJ and
-the compact revision's 19.72 uJ. The ring clock is met in every mode of
-every build. The compact revision's worst port is observation in (drive in
-+1.866, probe out +2.084 ns, slow corner; [interface slack
-note](doc/interface_slack.rst)). Its hold figure is the removal of the ring reset synchronizer
-from `ring_rst_n` in `shift` and `capture` at the fast corner, below the
-block's aim of +30 ps; every register and macro hold check keeps +0.090 ns.
+of the low-power revision's run is 18.69 uJ, the derivative's 24.05 uJ and
+the compact revision's 19.45 uJ. The ring clock is
+met in every mode of every build. The grade's hold figure is the removal of
+the ring reset synchronizer from `ring_rst_n` in `shift` at the fast corner;
+every build keeps the block's aim of +30 ps of hold. The compact revision's worst port is observation in (drive in +1.741, probe out +1.939 ns, slow corner; [interface slack note](doc/interface_slack.rst)).
 
 | Compact revision | Figure |
 |---|---|
 | die, core | 2,484 × 1,656 um (4,113,504 um², cap 4,115,496), core 20 um inside (3.9495 mm²) |
-| utilization, floorplan check (spares apart) | 62.55% stitched netlist, 63.7% placed, 65.3% with the tree, 65.5% routed (65.53%; at most 65.55%) |
-| cells | 53,798 placed, with 564 spares and 188 ties; 0.807 mm² stitched, 0.925 mm² routed |
-| hold cells | 341 delay cells and 886 buffers (re-spin 1,176 and 774) |
-| macros clocked early | 0.34 to 1.16 ns before the registers that they feed |
-| worst cut at global routing | middle lane channel of column A, Metal3 149 of 157 tracks (95%), 70% over its layers |
-| clock trunks | `clk_root` 1,313 um and `ring_clk_root` 1,017 um on double width and spacing |
+| utilization, floorplan check (spares apart) | 62.55% stitched netlist, 65.43% routed (at most 65.55%) |
+| cells | 0.807 mm² stitched, 0.932 mm² routed, spares included |
+| macros clocked early | 0.31 to 1.30 ns before the registers that they feed (`make compact-clocks`, slow corner) |
+| clock tree | skew limit 0.5 ns, leaves aimed at 0.45 ns; `clk_root` and `ring_clk_root` on double width and spacing |
 
 ## Status
 
 Closed:
 
 - RTL, constraints for `func`, `shift` and `capture`, and the full flow from
-  synthesis to GDS for all seven builds
+  synthesis to GDS for all seven builds, with the three RTL mends in each
 - SIGNOFF PASS with the release bars from a clean checkout for all seven at
-  `50ab70e` (release 1.7)
-- the project's own checks on each build, the view check of every build's
-  timing models, and the low-power re-spin's counted power goal (`make
-  lp-power-goal` in the release run: 62.886 against 64.349 mW)
+  `d4802b5` (release 1.8)
+- the project's own checks on each build, with the testbench's new parts,
+  and the low-power revision's counted power goal (`make lp-power-goal` in
+  the release run: 62.042 against 63.385 mW)
 - the compact revision's die under its cap with its floorplan check passing
-  on the placed, treed and final layouts
+  on the placed, treed and final layouts, and its hold at +0.052 ns, over the
+  block's +30 ps aim
 
 Open:
 
-- The compact revision draws 63.899 mW on the counted basis against the
-  re-spin's 62.886 mW from the same run, 1.6% over its ceiling. Its tree,
-  logic and repair buffers draw more, and its wire is 10% longer, because
+- The compact revision draws 63.411 mW on the counted basis against the
+  re-spin's 62.042 mW from the same run, 2.2% over its ceiling. Its tree,
+  repair buffers and logic draw more, and its wire is 12% longer, because
   the density caps that keep global routing free of overflow spread the
   update engine. Three attempts missed; `compact-power-check` is in
   `signoff/pending`.
-- The compact revision's ring reset synchronizer keeps +0.010 ns of removal
-  from `ring_rst_n` in `shift` and `capture`, under the block's +30 ps aim
-  for hold; its clock pin is on a later leaf than the port register that
-  the input delay is taken at. Its floorplan check passes at 65.53%
-  against a bound of 65.55%, with little room for more cells.
+- The compact revision's floorplan check passes at 65.43% against a bound of
+  65.55%, with little room for more cells.
 - Sign-off's power figure undercounts the macro clock pins and overcounts
   the register clock pins. Both are listed in `signoff/pending` as tool
-  rows, and `make lp-power-goal` stands in for the goal. Both were tried
-  again in the release run, and the sign-off command counts as before.
-- The re-spin's hold delay cells (0.76 mW) and repair buffers (1.25 mW)
-  were not reduced in the re-spin itself; the compact revision takes the
-  earlier macro clocks.
+  rows, and `make lp-power-goal` stands in for the goal.
+- In the grade the testbench's `ring_reset_write` part cannot show the ring
+  reset defect, since at 7.69 ns the main side takes a write before the
+  first `ring_clk` edge of the reset; it passed on the grade's RTL before
+  the mend (verification reference, section "Limits of the checks").
+- The content sums that decide which stages to run again cover a build's own
+  settings file but not the ones that it sources (the low-power revision's
+  under the compact revision and the derivative, the flow's under all), so
+  a change there needs the build folder removed. A clean checkout, as the
+  release run uses, is not affected.
 - The lockstep holds the re-spin's lane, hit counter and read bus gates to
   the work in flight, but not the gates of the alignment, control and
   register units, which may open more often than needed.
@@ -150,11 +166,11 @@ Open:
   low-power revision, the re-spin and compact revision included, and in the
   derivative, because a register behind a clock gate with an asynchronous
   reset sees no reset edge when its reset starts low.
-- The released ring node answers an error or busy read of a kept high half
-  with that half, not zero. Only the derivative is fixed.
-- The DRC density rules were not run, and the kit's extra DRC rules ran in
-  the record runs of the re-spin, the grade, the derivative and the compact
-  revision, not in the release run.
+- The DRC density rules were not run, and the kit's extra DRC rules, which
+  sign-off leaves out of a release run of this size, were not run on the
+  layouts of release 1.8. Nor were the view check of the timing models
+  (`make view-check`) and the counted power of the base, the drive bus
+  revision, the grade and the derivative.
 
 The release record lists every open item with its figures, and the
 [Verification reference](doc/verification.rst), section "Limits of the
@@ -171,9 +187,10 @@ flow through placement, equivalence of the placed netlist, early sign-off and
 the floorplan check for the base revision, metal revision 1, the grade, the
 low-power revision, the derivative and the compact revision, with the
 lockstep and four-state runs. It ends with a line `N passed, N failed`, and
-took 18 minutes (28 passed, 0 failed) from a clean clone of `50ab70e` with an
-empty home folder, at a lowered priority beside other runs on the same
-machine.
+took 27 minutes (28 passed, 0 failed) from a clean clone of `6581579`,
+which differs from the release only in the pending list's reasons, with an
+empty home folder, at a lowered priority beside a release run and other
+runs on the same machine.
 
 | Command | Builds |
 |---|---|
